@@ -1,0 +1,542 @@
+=================================
+Kajaani-TXP transmit queue poller
+=================================
+
+1. Design
+=========
+
+Kajaani-TXP is one of four transmit queue pollers of a cloud NIC. The engine
+owns 4,096 transmit queues. Drivers keep each queue's 16-bit producer index in
+host memory, sixteen queues to a 64-byte line, so the engine polls 256 lines.
+A polled line is compared lane by lane with the engine's last-seen and fetched
+copies of each index. An index that is ahead of the fetched index, and no
+further ahead than the queue's ring size, becomes the new last-seen index when
+it is further ahead than the old one. A queue whose last-seen index differs
+from its fetched index is pending, and the fetch arbiter turns pending queues
+into descriptor-fetch requests. Doorbell hints written by the driver through
+MMIO are merged by the same rule, so a stale poll never rewinds a queue past a
+hint.
+
+The block is one flat hardened level, ``kajaani_txp``, in ASAP7 with a core
+clock of 800 MHz (1.25 ns). It holds about 50,000 standard cells and eight
+single-port SRAM macros. The register interface is a 32-bit register ring on
+its own asynchronous clock.
+
+The port list, frame formats and register map are given in the Kajaani-TXP
+interface sheet. This document gives the function, timing and physical plan.
+
+2. Operation
+============
+
+2.1 Polling
+-----------
+
+The poll scheduler walks lines 0 to 255 of the active schedule and sends one
+64-byte read per eligible line on the host request port. The tag of the read
+is the line number, and at most one read per line is in flight. The host
+returns the line as one 512-bit completion beat with the same tag. Each 32-bit
+slot of the line holds one queue's producer index in its low half.
+
+2.2 Update slots
+----------------
+
+All table updates happen in update slots. A slot is two clk_core cycles long
+and starts on a clk_core edge S that is also a rising edge of clk_half, so the
+table ports alternate between a read and a write.
+
+The following table gives the edges of one slot on line L.
+
+========  ==================================================================
+Edge      Action
+========  ==================================================================
+S         slot kind, line L and the slot payload are registered
+S+1       u_last_lo/hi, u_fetched_lo/hi, u_ring_size and u_pend_act read L
+S+1..S+2  lanes compare and merge, pending bits and the take are formed
+S+2       the same macros are written, the line's summary bit and any
+          hand-off record are captured in clk_half registers
+========  ==================================================================
+
+Every write is a read-modify-write of the whole word, because the macros have
+no write mask. u_pend_act holds lines 2w and 2w+1 in word w, and a slot keeps
+the other line's half unchanged. A slot's write at S+2 comes before the next
+slot's read at S+3, so consecutive slots on one line need no bypass.
+
+A slot is one of four kinds. They are granted in this order:
+
+1. Hint slot, for the oldest buffered doorbell hint.
+2. Completion slot, for the one accepted completion beat that waits.
+3. Configuration slot, for a queue activation, deactivation or ring-size
+   change.
+4. Revisit slot, for the line that the fetch arbiter names.
+
+At most one accepted beat waits for a slot. host_cpl_ready is low while a
+beat waits that will not be served in the next slot, and it is also low for
+one slot whenever a configuration or revisit slot is due, so that the due
+slot gets the next free slot. A completion slot does not apply buffered
+hints. Hints come first, and because the rule below keeps the largest valid
+distance, applying a hint and a poll in two slots gives the same last-seen
+index as merging them in one.
+
+2.3 Lane rule
+-------------
+
+Each queue has a fetched index f, a last-seen index l, a ring-size code and
+an active bit. All arithmetic is modulo 2^16. A polled or hinted value c is
+valid when
+
+    0 < (c - f) <= 2^code
+
+and a valid value advances the queue when (c - f) > (l - f). An advance sets
+l := c and the queue's pending bit. A value that is not valid, or does not
+advance, changes nothing. Inactive queues never change in hint or completion
+slots. The ring-size code is 0 to 14, so a ring holds 1 to 16,384
+descriptors. A full ring (c - f equal to the ring size) is taken.
+
+The largest ring size is held to 2^14 to keep stale polls out. A poll that
+was read before a take moved f to f' returns a value c behind f'. Its
+distance c - f' is then 2^16 - (f' - c), which is valid only if the queue
+moved on by 2^16 - 2^14 = 49,152 descriptors or more while the read was in
+flight, far beyond what a read that the time-out bounds can see. With a ring
+size of 2^15 a poll one full ring behind would be valid and would rewind the
+queue.
+
+2.4 Takes and hand-off records
+------------------------------
+
+A queue is handed to the fetch arbiter only in a revisit slot. The revisit
+slot on line L takes every queue of L whose pending bit is set. For each
+taken queue the hand-off record gets the first descriptor index f and the
+count l - f, and the slot writes f := l and clears the pending bit. The
+stored pending bit therefore always equals (active and l != f). Completion
+and hint slots only advance last-seen indices and set pending bits. A revisit
+that finds no pending queue fills no record.
+
+Filling records only from round-robin revisits keeps the fetch port fair. A
+completion stream in line order can no longer claim every free record for
+the lines that it happens to carry.
+
+2.5 Fetch arbiter
+-----------------
+
+The fetch arbiter runs on clk_half. It keeps a 256-bit pending summary, one
+bit per line, which every slot rewrites at S+2 with the OR of the line's new
+pending bits. The 128-bit word summary (the OR of lines 2w and 2w+1) drives a
+round-robin find-first search that starts after the pointer. Within a word
+the lower pending line goes first, and the pointer moves past the chosen
+line.
+
+Three hand-off records form a FIFO. Each holds a line number, a take mask and
+each taken queue's first index and count. Descriptors leave the fetch port
+one per clk_half cycle, records strictly in the order they were filled and
+the lowest lane first within a record, so two takes of one queue leave the
+port in index order. A revisit is due when a record is free and not reserved
+by a revisit in flight, and some line other than one being revisited is
+pending.
+
+The number of records follows from the revisit latency. A record freed at
+clk_half edge H is filled at H+2 at the earliest, and its first descriptor is
+accepted at H+3. With two records the port idles whenever the lines hold one
+pending queue each. Three records keep the port busy while every revisited
+line holds at least one queue, as long as revisits get their slots, and with
+two or more pending queues a line covers the refill of the next record.
+
+2.6 Doorbell hints
+------------------
+
+A hint names a global queue number and a producer index. It is captured by
+clk_quarter registers at the north edge, checked against the ENGINE
+register, and pushed into a four-entry hint buffer at the clk_core edge that
+follows the clk_quarter edge. At one hint per clk_quarter cycle, hints use at
+most every second slot, so the buffer never overflows and completions keep at
+least half of the slots.
+
+2.7 Deactivation
+----------------
+
+A deactivation slot clears the queue's active and pending bits and, at its
+S+2 edge, clears the queue's take bits in all three records. A descriptor of
+that queue already offered at the fetch port stays until it is accepted. The
+ring acknowledge of the deactivation is given only once the port offers no
+descriptor of that queue, so a driver that has seen the acknowledge can free
+the ring.
+
+2.8 Reads in flight
+-------------------
+
+Each line has an in-flight bit, a stale bit, a lost bit and a two-bit age.
+
+* A completion is accepted for the line only if its read is in flight, and
+  accepting it clears the in-flight bit.
+* A completion whose tag has no read in flight is dropped and counted
+  (UNEXPECTED).
+* An activation or deactivation of a queue on a line in flight, and a
+  schedule swap for every line in flight, set the stale bit. A stale line's
+  completion is dropped and counted (STALE), and clears the stale bit.
+* The ages of lines in flight advance on a tick every TICK core cycles. A
+  line whose age would pass 3 times out. It is counted (TIMEOUT), its number
+  goes to LOST_LINE, and it becomes lost. A lost line stays in flight and is
+  not polled.
+* The late completion of a lost line is dropped and counted (LATE), and
+  clears the in-flight and lost bits. Software can also release a lost line
+  with the RELEASE command once the host reports the read as failed.
+
+A dropped completion never takes a slot. A lost line is not polled again
+until its late completion or a release, because a reissued read would carry
+the same tag, and its completion could not be told from the late one.
+
+2.9 Schedules
+-------------
+
+The two schedule macros hold one entry per line: the line's host address, a
+poll divider d and an enable bit. The scheduler reads the active schedule and
+configuration writes only the shadow one. A swap command takes effect when
+the walk wraps to line 0. A line is polled in walk w only when w is a
+multiple of 2^d, where w counts completed walks modulo 2^16.
+
+2.10 Register ring
+------------------
+
+The ring node forwards every frame one clk_ring cycle later and decrements
+its hop count. A register write or read with hop count 0 is for this engine.
+It is held in a ring-side register and crosses into clk_core through the
+four-phase request and acknowledge handshake of "Multi-Bit Bus Handshake
+Clock-Domain Crossing" (the reference design), with two-stage synchronizers
+on the request and the acknowledge. The held access stays stable from request
+until acknowledge. Read data returns in a core-side hold register that is
+loaded only together with the acknowledge and has no reset, so a core reset
+during the acknowledge cannot change a reply. The reply is placed in the next
+cycle without an incoming frame. A frame for this engine that meets a busy
+handshake or a core domain in reset passes with its acknowledge bit clear,
+and the ring master retries.
+
+3. Clocks, resets and modes
+===========================
+
+3.1 Clocks
+----------
+
+The block has four clocks. clk_half and clk_quarter are made on the block by
+clock gates on the clk_core root, so no divided clock passes through a
+flip-flop output.
+
+The following table lists the clocks.
+
+===========  ==================================  ========  ===============
+Clock        Source                              Period    Relation
+===========  ==================================  ========  ===============
+clk_core     port clk_core, south edge           1.25 ns   reference
+clk_half     gate u_clkrst.u_half_gate           2.5 ns    synchronous 2:1
+clk_quarter  gate u_clkrst.u_quarter_gate        5 ns      synchronous 4:1
+clk_ring     port clk_ring, east edge            10 ns     asynchronous
+===========  ==================================  ========  ===============
+
+The root drives three identical clock gates side by side (kit cell
+ICGx4_ASAP7_75t_R). Two are the dividers, and the third, u_core_gate, heads
+the clk_core branch with its enable tied high, so the three branches start
+with the same cell delay. Every clk_core register and all eight macros are
+clocked from u_core_gate. The gates take test_mode as test enable.
+
+A two-bit phase counter in clk_core becomes 0 at every rising edge of
+clk_quarter. clk_half rises at the edges where the phase becomes 0 or 2.
+Each divided clock rises with a clk_core edge and is high for half a
+clk_core period. Its SDC definition is a generated clock on the gate output
+with edges 1, 2 and 5 (clk_half) or 1, 2 and 9 (clk_quarter) of clk_core.
+
+div_sync marks clk_quarter edges. A high div_sync sampled at clk_core edge E
+says that E is a clk_quarter edge. While the core domain is in reset the
+counter takes that phase, and the next clk_quarter edge comes four cycles
+after E. Out of reset, a high div_sync at an edge that is not a clk_quarter
+edge sets a sticky status bit and changes nothing, because a re-phase would
+shorten a divided clock cycle.
+
+Core-to-divided paths are timed at their natural edges. The design has no
+multicycle path.
+
+3.2 Resets
+----------
+
+rst_core_n resets the clk_core, clk_half and clk_quarter domains, and
+rst_ring_n resets the clk_ring domain. Each passes through a two-stage reset
+synchronizer with asynchronous assertion. Every other flip-flop is reset
+synchronously from its domain's synchronized reset or has no reset, so that
+every functional flip-flop maps to an ASAP7 scan flip-flop. Divided-domain
+registers take the core's synchronized reset, and every legal reset holds it
+across several clk_quarter edges.
+
+The following table gives each reset's minimum length and what it clears.
+
+==========  ========  ========================================================
+Reset       Minimum   What the length covers
+==========  ========  ========================================================
+rst_core_n  80 ns     reset synchronizer (2 clk_core cycles), a clk_quarter
+                      edge for the divided domains (4 cycles), and the ring
+                      side seeing the core reset through its synchronizer and
+                      dropping its request (3 clk_ring cycles, 30 ns) before
+                      the core side leaves reset
+rst_ring_n  80 ns     reset synchronizer (2 clk_ring cycles) and the core side
+                      seeing the request fall (3 clk_core cycles)
+==========  ========  ========================================================
+
+Each valid and ready output is low while its domain's synchronized reset is
+asserted: host_req_valid, host_cpl_ready and fch_valid for the core reset,
+ring_out_valid for the ring reset. A hint that arrives in reset is dropped.
+
+rst_core_n is asserted only together with a reset of the host read path, so
+that no completion of a read issued before the reset arrives after it. This
+is a precondition on the system, not checked by the block.
+
+A core reset alone has these effects:
+
+* Every core, clk_half and clk_quarter register returns to its reset value.
+  Records, the pending summary, reads in flight and the hint buffer are
+  emptied, and the ENGINE register returns to 0.
+* The SRAM contents are kept. After reset the initialization sweep clears
+  u_pend_act and both schedules (section 3.3).
+* The ring node keeps forwarding. Frames for this engine pass with their
+  acknowledge bit clear while the core is in reset. An access in the
+  handshake is abandoned: its request falls, and a read gets a reply with
+  the acknowledge bit clear, which the master retries.
+
+A ring reset alone has these effects:
+
+* The ring node's registers return to their reset values, and frames that
+  arrive while the ring domain is in reset (including the two clk_ring
+  cycles of the synchronizer) are not forwarded.
+* The core side abandons an access whose request falls before it was
+  acknowledged. An access that the core has already performed stays
+  performed, and a read's reply is lost.
+* The ring side starts no new access until it has seen the acknowledge low.
+
+3.3 Initialization sweep
+------------------------
+
+After rst_core_n ends, the sweep clears u_pend_act (128 words) and both
+schedules (256 entries each) in 256 core cycles. Until it ends,
+host_cpl_ready is low, no request is issued, every hint is discarded, and
+register accesses wait in the handshake. u_last, u_fetched and u_ring_size
+are not cleared, because an activation writes all three before a queue is
+used. After reset u_sched0 is the active schedule and every line is
+disabled.
+
+Hints are discarded during the sweep, not held. A hint read before the sweep
+reaches its word would see an active bit from before the reset, and 64 hints
+can arrive in 256 cycles against four buffer entries. No queue is active
+during the sweep, so no valid hint is lost.
+
+3.4 Modes
+---------
+
+There are two sign-off modes.
+
+=======  =========  =======  ==============================================
+Mode     test_mode  scan_en  Clocks
+=======  =========  =======  ==============================================
+func     0          0        as in section 3.1
+shift    1          1        clk_core and clk_ring at 10 ns, the divided
+                             domains clocked by clk_core through the gates
+=======  =========  =======  ==============================================
+
+4. Units
+========
+
+Each unit is one module in one file. The top contains only instances and
+wires, and all eight macro wrappers are instantiated at the top.
+
+The following table lists the units.
+
+==================  ======================  ====================================
+Module              Clock                   Function
+==================  ======================  ====================================
+kajaani_txp         all                     top level
+txp_clkrst          clk_core, clk_ring      gates, phase counter, div_sync
+                                            check, reset synchronizers
+txp_host_if         clk_core                request queue, completion capture
+txp_poll_sched      clk_core                walk, reads in flight, time-outs,
+                                            schedule swap
+txp_slot_arb        clk_core                slot kind and payload
+txp_update          clk_core                table reads and writes, lanes,
+                                            take, summary bits, records data
+txp_lane            clk_core                compare and merge of one queue
+txp_hint_if         clk_quarter, clk_core   hint capture, four-entry buffer
+txp_fetch_arb       clk_half                records, descriptor issue,
+                                            round-robin over the summary
+txp_ring_node       clk_ring                forwarding, decode, request side
+txp_cfg             clk_core                acknowledge side, registers,
+                                            commands, initialization sweep
+txp_sram_*          clk_core                macro wrappers
+txp_clock_gate      any                     clock gate wrapper
+txp_sync            any                     two-stage synchronizer
+txp_reset_sync      any                     reset synchronizer
+==================  ======================  ====================================
+
+The parameter LANES is 16, or 8, in which case a slot handles the low or the
+high half of a line and a line takes four core cycles.
+
+5. Memories
+===========
+
+All eight macros are single-port memories with a registered read of one
+cycle and no write mask, clocked from u_core_gate.
+
+The following table lists the macros.
+
+=============================  ==================  ========================================
+Instance                       Macro               Contents
+=============================  ==================  ========================================
+u_sched0, u_sched1             fakeram_256x64      schedule entry of each line
+u_last_lo, u_last_hi           fakeram_256x128     last-seen index, lanes 0-7 and 8-15
+u_fetched_lo, u_fetched_hi     fakeram_256x128     fetched index, same split
+u_ring_size                    fakeram_256x128     8-bit ring-size code of each queue
+u_pend_act                     fakeram7_128x64     pending and active bits, lines 2w, 2w+1
+=============================  ==================  ========================================
+
+Lane k of a 128-bit index word occupies bits [16k+15:16k] (k = 0 to 7 of its
+half). Lane k of a ring-size word occupies bits [8k+7:8k], of which bits
+[8k+3:8k] hold the code and the rest are written as zero. Word w of
+u_pend_act holds line 2w in bits [31:0] and line 2w+1 in bits [63:32], each
+with the pending bits of lanes 0 to 15 in its low half and the active bits in
+its high half. The kit ships no model of fakeram7_128x64, so the project
+supplies one for simulation.
+
+6. Latency and throughput
+=========================
+
+6.1 Completion latency
+----------------------
+
+A beat is accepted at a slot edge t0 and served by the slot that starts at
+t0+2, whose write lands at t0+4. Behind one hint slot the write lands at
+t0+6. The limit is six core cycles after acceptance absent hint traffic, and
+an RTL assertion checks that every accepted beat's write comes within six
+cycles when no hint slot intervened.
+
+6.2 Throughput
+--------------
+
+The poll rate is one line per two core cycles. The scheduler reads one
+schedule entry per core cycle and issues at most one request per two cycles,
+exactly one per two at full rate, with no bubble where the walk wraps. Each
+beat takes one slot, and slots come every two core cycles, so completions at
+full rate use every slot. Revisits, configuration and hints take slots from
+polling. The workload measures the poll rate with no fetch demand.
+
+The fetch rate is one descriptor per clk_half cycle while the backlog holds
+lines with two or more pending queues (section 2.5). The workload measures it
+over a backlog with fch_ready high.
+
+The following table gives the goals that the workload prints.
+
+==============================  ======  ============================================
+Figure                          Goal    Measured over
+==============================  ======  ============================================
+core_cycles_per_line            2.0     whole walks, no fetch demand
+half_cycles_per_fetch           1.0     a dense backlog with fch_ready high
+==============================  ======  ============================================
+
+At LANES = 8 a line takes two slots and the poll goal becomes 4.0, the
+requirement's own figure for eight lanes.
+
+7. Timing budget
+================
+
+The critical loop is the second cycle of a slot, from the macro read at S+1
+to the macro write and the clk_half capture at S+2. The following table gives
+its budget at the slow corner.
+
+====================================================  =====
+Item                                                   ps
+====================================================  =====
+macro clock to output, 218 ps with 10% derate          240
+wire to the lanes and back to the macro inputs          60
+compare, merge and pending                             430
+take and write-data select                              80
+macro setup with derate                                 55
+setup uncertainty                                       35
+5% derate on the path, clock skew between macros        60
+total, of 1,250                                        960
+====================================================  =====
+
+The clk_half capture of records and summary bits closes the same path into
+clk_half registers, with up to 80 ps of core-to-half skew in place of the
+macro skew.
+
+Port budgets are external delays from the port's clock edge. The host port
+has 700 ps inside the block for inputs and 750 ps for outputs, so host inputs
+go straight to registers and host outputs come straight from registers. The
+fetch port outputs are clk_half registers, with 1.4 ns inside the block, and
+fch_ready has 1.25 ns, which it spends only on load enables.
+
+8. Floorplan
+============
+
+The outline is an L around the NIC's MSI-X table, which takes the northeast
+quarter of the bounding box. That quarter is a hard placement blockage, a
+routing blockage on M1 to M7 and free of power grid. Signals route on M1 to
+M7.
+
+The die is sized from the synthesized netlist. With A_cells the standard-cell
+area and A_macro = 8,788 um2 (five 256x128 macros of 16.72 x 84 um, two
+256x64 of 16.72 x 42 um and one 128x64 of 16.72 x 21.6 um), the L's area is
+(A_cells + A_macro) / 0.53, and the bounding box is 4/3 of that. Two tiers of
+84 um macros set the height at about 200 um, and the width follows from the
+area.
+
+The index group stands in the west half, close to the 512-bit completion
+input, and leaves the southeast quarter to the fetch arbiter. u_last_lo and
+u_last_hi form one column and u_fetched_lo and u_fetched_hi a second, with
+the lane spine between them, low halves in the south tier and high halves in
+the north. The macros' pins are all on one edge, and the orientations face
+every pin edge into the spine. u_pend_act stands in the spine's middle if the
+height allows, else at its south end. u_ring_size stands east of
+u_fetched_lo across a narrow channel, oriented so that the high lanes' read
+pins are at its north end. The schedule pair and the poll scheduler stand
+east of u_fetched_hi, in the northwest quarter. The request queue sits at the
+west edge, and host pins are ordered along it so that each lane's index bits
+meet their lane. The fetch arbiter's issue logic and the fetch port take the
+south edge of the southeast quarter, the ring node the east edge, and the
+hint port the north edge of the west half.
+
+9. Clock tree
+=============
+
+clk_core enters at the south edge under the spine. The root drives the three
+matched gates, and the macro clock pins hang on the register tree, not on a
+separate macro tree. clk_ring has its own small tree at the east edge.
+
+The following table gives the clock targets.
+
+==========================================================  ========
+Target                                                       Limit
+==========================================================  ========
+insertion delay, clk_core                                    350 ps
+insertion delay, clk_half and clk_quarter                    420 ps
+skew within each clock                                       80 ps
+skew between clk_core and each divided clock on crossings    80 ps
+==========================================================  ========
+
+10. Power
+=========
+
+M1 and M2 follow the rows, M5 and M6 form the mesh, and M7 straps are the
+block's supply pins, which the chip grid joins from above. Macro grids join
+the macros' M4 rails to the M5 straps. Static IR drop is at most 3% on each
+rail, with 2.5 mW for each 256x128 macro and 1.5 mW for each other macro. The
+analysis feeds each rail only at the chip grid's via sites on the M7 straps,
+not along whole straps. The block is one level, so the whole 3% is its own.
+
+11. Scan
+========
+
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched
+by location after a first global placement into 16 chains. Chain 15 holds the
+clk_ring flip-flops and no others, no chain links flip-flops of two clock
+branches, and no chain ends on a synchronizer's first stage. The reset
+synchronizers stay out of the chains. scan_en is buffered as a tree.
+
+12. Sizing
+==========
+
+Cells are counted at the first synthesis with LANES at 16 and at 8, and
+LANES takes the value nearest 50,000 cells. The sign-off cell ceiling is
+100,000, twice the estimate, because synthesis settings alone move the count
+by half.
