@@ -1,0 +1,179 @@
+=========================
+Kajaani-TXP design review
+=========================
+
+1. Findings
+===========
+
+The plan was read against the requirements by reviewers who had no part in
+it, and each finding below was shown with a failing case. A second reading
+added findings 13 to 18 after the plan was fixed. The following table gives
+each finding, its fix and the test or run that covers it. The test plan lists the
+testbench runs named here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Eight lines bring new indices while the others bring none. Both
+       records fill, the remaining lines find no free record, and at full
+       poll rate a revisit is never granted, so the fetch port idles with
+       96 queues pending. A hinted queue on a disabled line hangs.
+     - serious
+     - A revisit is due whenever a record is free and a line is pending,
+       and host_cpl_ready is held low for one slot so that it gets the next
+       slot. Takes happen only in revisit slots (finding 13).
+     - workload backlog phase (half_cycles_per_fetch); directed test of a
+       hint on a disabled line
+   * - 2
+     - Beats accepted at edges 0 and 1 with a ring write pending push the
+       second beat's write to t0+7; four back-to-back beats reach t0+7.
+     - serious
+     - At most one accepted beat waits. Configuration and revisit slots are
+       granted only when none waits, with host_cpl_ready held low for one
+       slot to make room.
+     - RTL assertion of the six-cycle write, exercised by bursty
+       completions with ring writes and revisits
+   * - 3
+     - Queue 5.3 is reactivated at index 0 while line 5's read is in
+       flight. The old 0x0040 returns, is ahead and within the ring, and 64
+       descriptors that were never written are fetched. A swap or a core
+       reset with a reissue does the same.
+     - serious
+     - A stale bit per line, set by an activation or deactivation on a line
+       in flight and by a swap for every line in flight. Stale completions
+       are dropped and counted. The host read path is reset with
+       rst_core_n, and every valid output is low in reset.
+     - host model delaying a beat past an activation, past a swap and past
+       a mid-traffic core reset; the scoreboard allows no descriptor beyond
+       the activated index
+   * - 4
+     - Line 9 is taken into record A with lane 15 last, and a hint takes
+       queue 9.15 again into record B. Serving B first sends (110, 4)
+       before (100, 10).
+     - serious
+     - Records are served strictly in fill order.
+     - scoreboard check that each queue's descriptors are contiguous
+   * - 5
+     - Record A busy and B free. Word 20 is named, line 40 takes B, and
+       line 41 waits a whole pass of the pointer.
+     - minor
+     - Replaced by findings 13 and 17. A revisit names one line, any free
+       record can be filled, and three records cover the refill time.
+     - directed revisit test; workload backlog phase
+   * - 6
+     - The core raises the acknowledge with 0x1234 and rst_core_n falls
+       2 ns after the first ring synchronizer edge. A synchronous reset of
+       the read data returns 0 as a good reply.
+     - serious
+     - The read-data hold register has no reset and is loaded only with
+       the acknowledge. A read abandoned by a core reset gets a reply with
+       its acknowledge bit clear.
+     - minimum-length rst_core_n started in each core cycle over two ring
+       periods after the acknowledge rises; every reply is 0x1234 or a
+       retry
+   * - 7
+     - Tag 9 ends in a host error and no beat returns, so the line is never
+       polled again.
+     - serious
+     - A two-bit age per line advanced by a programmable tick. At time-out
+       a counter advances and LOST_LINE names the line, which is polled
+       again after its late completion or a RELEASE command (finding 15).
+     - host model that drops one beat; TIMEOUT advances and the line is
+       polled again after RELEASE
+   * - 8
+     - last = fetched = 0x1000 and the driver publishes a full ring. The
+       difference fails a test of 1 to 2^15 - 1 and the queue hangs.
+     - serious
+     - Every comparison is made against the fetched index: valid when
+       0 < c - f <= size, advancing when c - f > l - f.
+     - directed full-ring jump at the largest size (2^14) and random jumps
+       against the reference model
+   * - 9
+     - 16 lanes synthesize to 62,000 cells and 8 lanes to 47,000. LANES
+       becomes 8 and the workload prints 4.0 against a goal of 2.0.
+     - serious
+     - At 8 lanes the poll goal follows the requirement's own figure of a
+       line per four cycles. The ceiling stays at 100,000 cells.
+     - cell counts at both settings in the first synthesis run record
+   * - 10
+     - Fed along all M7 straps, the drop reads about 0.2%, which says
+       nothing about the grid.
+     - serious
+     - Each rail is fed only at the chip grid's via sites at a stated
+       pitch. The block is one level, so the 3% limit is its own.
+     - sign-off drop analysis with those sources
+   * - 11
+     - At 53% the west half is about 87 um wide, and four macros, the
+       spine, the host strip, the ring-size channel and the poll scheduler
+       need about 96 um.
+     - minor
+     - The schedule pair and poll scheduler move east of u_fetched_hi, and
+       u_ring_size faces u_fetched_lo with its high-lane pins north.
+     - floorplan check in CI; u_ring_size to u_last_hi paths after
+       placement
+   * - 12
+     - An ICGx4 adds 37 to 48 ps, over half the core-to-divided skew
+       target, and a chain link from a clk_core flop to a clk_half flop
+       misses hold at FF.
+     - minor
+     - A third gate of the same cell heads clk_core. Chains never link two
+       clock branches. The flow leaves test_mode and scan_en free so that
+       shift paths get hold repair.
+     - clock report at SS and FF on crossing endpoints; shift hold at FF in
+       the sign-off timing run
+   * - 13
+     - All queues pending, fch_ready high, completions in line order. Each
+       freed record goes to the line of the next completion slot, so lines
+       n, n+16, n+32 are served and 240 lines never are.
+     - serious
+     - Takes happen only in round-robin revisit slots. Completion and hint
+       slots only advance last-seen indices and set pending bits.
+     - directed test of every pending line served within one pass of the
+       pointer under full completion load
+   * - 14
+     - Ring size 2^15, f = l = 0. A poll reads 0, the driver posts a full
+       ring with doorbell 0x8000, which is taken. The old poll returns 0,
+       whose distance 0x8000 is within the ring, and rewinds the queue.
+     - serious
+     - Ring sizes are limited to 2^14. Larger codes are rejected with a
+       status bit.
+     - directed stale poll after a hint-driven take at size 2^14; rejected
+       code 15
+   * - 15
+     - After a time-out, either the next completion is dropped and the
+       line is never polled again, or a stale bit is cleared by the wrong
+       completion and an old index is accepted as new.
+     - serious
+     - A timed-out line is lost and is not polled until its late
+       completion arrives or software releases it.
+     - directed tests of both orders: late completion, and RELEASE
+   * - 16
+     - A queue's taken work waits in a record while fch_ready is low. The
+       queue is deactivated and reactivated on a new ring, and the old
+       descriptor (100, 8) is issued into it.
+     - serious
+     - A deactivation removes the queue from every record, lets an offered
+       descriptor finish, and is acknowledged only after that.
+     - directed deactivation with fch_ready low and a reactivation
+   * - 17
+     - With revisits only when both records are free, 32 fetches take 34
+       clk_half cycles, and one pending queue per word takes three cycles
+       a fetch.
+     - serious
+     - Three records, and a revisit whenever one is free. A per-line
+       summary beside the word summary keeps revisits off empty lines.
+     - workload backlog phase (1.0); sparse backlog figure recorded without
+       a goal
+   * - 18
+     - A hint in the first cycles after reset reads word 127 before the
+       sweep clears it and fetches for a queue that the reset deactivated.
+     - serious
+     - Hints are discarded until the sweep ends. No queue is active then.
+     - directed hint during the sweep for a queue active before reset
