@@ -1,0 +1,32 @@
+# ==============================================================================
+# tools.mk
+# Tool commands behind the top-level Makefile
+# ==============================================================================
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr
+EQUIVALENCE := eqcheck
+SIMULATOR   := poppy
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,LANES,SOURCES)
+synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# $(call lay_out,SCRIPT,LOG): one stage, OpenROAD commands only
+lay_out = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+# ------------------------------------------------------------------------------
+# Versions for the run records
+# ------------------------------------------------------------------------------
+
+tool_versions = { $(SYNTHESIS) --version; $(LAYOUT) -version; \
+	$(EQUIVALENCE) --version; $(SIMULATOR) --version; } 2>&1
