@@ -36,15 +36,21 @@ clk_core            in   1      \-           south  \-
 rst_core_n          in   1      async        south  \-
 test_mode           in   1      static       south  \-
 scan_en             in   1      static       south  \-
-scan_in             in   16     clk_core     south  \-
-scan_out            out  16     clk_core     south  \-
+scan_in[14:0]       in   15     clk_core     south  \-
+scan_out[14:0]      out  15     clk_core     south  \-
+scan_in[15]         in   1      clk_ring     south  \-
+scan_out[15]        out  1      clk_ring     south  \-
 clk_ring            in   1      \-           east   \-
 rst_ring_n          in   1      async        east   \-
 ==================  ===  =====  ===========  =====  ===============================
 
 The fetch and hint ports are timed on the divided clocks, whose edges are
-clk_core edges. The chip sees their phase through div_sync (section 3.1 of
-the specification).
+clk_core edges. div_sync must be high for one clk_core cycle at every
+clk_quarter edge of the chip's own divided clocks. The block takes its
+phase from it (section 3.1 of the specification).
+
+Scan chains 0 to 14 are clocked by clk_core or its divided branches, and
+chain 15 by clk_ring.
 
 Data outputs are zero while their valid is low: host_req_addr and
 host_req_tag with host_req_valid, fch_desc with fch_valid, and ring_out_data
@@ -188,14 +194,15 @@ Address  Name        Type  Content
 0x03     INDEX       RW    [15:0] index of the next activation
 0x04     SIZE        RW    [3:0] ring-size code of the next command
 0x05     COMMAND     WO    [2:0] command, see below
-0x06     STATUS      RO    [0] sweep busy, [1] div_sync mismatch, [2] active
-                           schedule, [3] swap pending, [4] command rejected
+0x06     STATUS      RO    [1] div_sync mismatch, [2] active schedule,
+                           [4] command rejected
 0x07     SCHED_LINE  RW    [7:0] line of the next schedule write
 0x08     SCHED_DATA0 RW    entry bits [15:0]
 0x09     SCHED_DATA1 RW    entry bits [31:16]
 0x0A     SCHED_DATA2 RW    entry bits [47:32]
 0x0B     SCHED_DATA3 RW    entry bits [63:48]
-0x0C     TICK        RW    [15:0] time-out tick in core cycles, 0 disables
+0x0C     TICK        RW    [15:0] time-out tick in core cycles, 0 disables,
+                           reset value 0x1000
 0x10     UNEXPECTED  RO    completions dropped for no read in flight
 0x11     STALE       RO    completions dropped as stale
 0x12     TIMEOUT     RO    reads timed out
@@ -204,8 +211,8 @@ Address  Name        Type  Content
 =======  ==========  ====  ======================================================
 
 The counters wrap at 2^16. STATUS bits 1 and 4 are sticky and are cleared by
-writing STATUS with the bit set. All registers reset to 0 with the core
-domain.
+writing STATUS with the bit set. A set and a clear on one edge leave the bit
+set. All registers except TICK reset to 0 with the core domain.
 
 The following table gives the commands.
 
@@ -216,18 +223,19 @@ Code   Command       Action
                      active := 1, pending := 0
 2      DEACTIVATE    queue QUEUE: active := 0, pending := 0, taken work removed
 3      RING_SIZE     queue QUEUE: ring size := SIZE
-4      RELEASE       line QUEUE[11:4]: in-flight, lost, stale and age cleared
+4      RELEASE       lost line QUEUE[11:4]: in-flight, lost, stale and age cleared
 5      SWAP          swap the schedules when the walk next wraps to line 0
 6      SCHED_WRITE   shadow schedule entry SCHED_LINE := SCHED_DATA0..3
 =====  ============  ==========================================================
 
-Other codes do nothing. ACTIVATE and RING_SIZE with a code above 14 are
-rejected: no table changes and STATUS bit 4 is set. A second SWAP while one
-is pending does nothing more.
+Other codes do nothing. ACTIVATE and RING_SIZE with a code above 14, and
+RELEASE of a line that is not lost, are rejected: nothing changes and STATUS
+bit 4 is set.
 
 The acknowledge of a write to COMMAND is given once the command has taken
-effect: for codes 1 to 3 after the configuration slot's write, and for
-DEACTIVATE also only once the fetch port offers no descriptor of the queue.
+effect: for codes 1 to 3 after the configuration slot's write, for ACTIVATE
+and DEACTIVATE also only once the fetch port offers no descriptor of the
+queue, for SWAP at the wrap, and for SCHED_WRITE after the macro write.
 
 The schedule entry is laid out as follows.
 
@@ -274,4 +282,12 @@ core reset during a ring access                        the access is abandoned; 
 ring reset during a ring access                        an access not yet performed is abandoned
 hint during core reset or the sweep                    discarded
 completion on a lost line                              dropped as late; the line is polled again
+completion on a line both stale and lost               dropped as late; both bits cleared
+time-out visit and completion of one line on one edge  the completion wins, no time-out
+RELEASE and late completion of one line on one edge    counted as late; the release has no effect
+sticky STATUS bit set and cleared on one edge          the bit stays set
+activation or deactivation against a descriptor        the descriptor is issued; the acknowledge
+loaded into the port at the slot's S+2 edge            waits until it is accepted
+activation of an active queue                          its taken work is removed from the records
+                                                       as for a deactivation
 =====================================================  ============================================

@@ -69,10 +69,11 @@ A slot is one of four kinds. They are granted in this order:
    change.
 4. Revisit slot, for the line that the fetch arbiter names.
 
-At most one accepted beat waits for a slot. host_cpl_ready is low while a
-beat waits that will not be served in the next slot, and it is also low for
-one slot whenever a configuration or revisit slot is due, so that the due
-slot gets the next free slot. A completion slot does not apply buffered
+At most one accepted beat waits for a slot. host_cpl_ready is high only in a
+cycle that ends at a slot edge, when no beat will be waiting after that edge
+and no configuration or revisit slot is due. Beats are therefore accepted
+only at slot edges, one per slot at most, and a due configuration or revisit
+slot gets the next slot. A completion slot does not apply buffered
 hints. Hints come first, and because the rule below keeps the largest valid
 distance, applying a hint and a poll in two slots gives the same last-seen
 index as merging them in one.
@@ -120,10 +121,12 @@ the lines that it happens to carry.
 
 The fetch arbiter runs on clk_half. It keeps a 256-bit pending summary, one
 bit per line, which every slot rewrites at S+2 with the OR of the line's new
-pending bits. The 128-bit word summary (the OR of lines 2w and 2w+1) drives a
-round-robin find-first search that starts after the pointer. Within a word
-the lower pending line goes first, and the pointer moves past the chosen
-line.
+pending bits. The round-robin pointer is a line number. The search finds the
+first pending line after the pointer in line order, wrapping round, and the
+pointer moves to the chosen line. The 128-bit word summary (the OR of lines
+2w and 2w+1) is the first level of that search, and inside the pointer's
+word the lines up to the pointer are masked, so the two lines of a word
+cannot starve each other.
 
 Three hand-off records form a FIFO. Each holds a line number, a take mask and
 each taken queue's first index and count. Descriptors leave the fetch port
@@ -150,39 +153,51 @@ follows the clk_quarter edge. At one hint per clk_quarter cycle, hints use at
 most every second slot, so the buffer never overflows and completions keep at
 least half of the slots.
 
-2.7 Deactivation
-----------------
+2.7 Activation and deactivation
+-------------------------------
 
-A deactivation slot clears the queue's active and pending bits and, at its
-S+2 edge, clears the queue's take bits in all three records. A descriptor of
-that queue already offered at the fetch port stays until it is accepted. The
-ring acknowledge of the deactivation is given only once the port offers no
-descriptor of that queue, so a driver that has seen the acknowledge can free
-the ring.
+An activation or deactivation slot writes the queue's tables and, at its S+2
+edge, clears the queue's take bits in all three records. A descriptor of
+that queue already offered at the fetch port, or loaded into the port at that
+same edge, stays until it is accepted. The ring acknowledge of the command is
+given only once the port offers no descriptor of that queue. A driver that
+has seen the acknowledge of a deactivation can therefore free the ring, and
+descriptors after an activation start at the activation index.
 
 2.8 Reads in flight
 -------------------
 
 Each line has an in-flight bit, a stale bit, a lost bit and a two-bit age.
 
-* A completion is accepted for the line only if its read is in flight, and
-  accepting it clears the in-flight bit.
+* Accepting a completion of a line in flight clears the line's in-flight,
+  stale and lost bits and its age. The beat is dropped and counted as LATE
+  if the line was lost, else dropped and counted as STALE if the line was
+  stale, else applied.
 * A completion whose tag has no read in flight is dropped and counted
   (UNEXPECTED).
-* An activation or deactivation of a queue on a line in flight, and a
-  schedule swap for every line in flight, set the stale bit. A stale line's
-  completion is dropped and counted (STALE), and clears the stale bit.
-* The ages of lines in flight advance on a tick every TICK core cycles. A
-  line whose age would pass 3 times out. It is counted (TIMEOUT), its number
-  goes to LOST_LINE, and it becomes lost. A lost line stays in flight and is
-  not polled.
-* The late completion of a lost line is dropped and counted (LATE), and
-  clears the in-flight and lost bits. Software can also release a lost line
-  with the RELEASE command once the host reports the read as failed.
+* An activation or deactivation slot on a line in flight sets the line's
+  stale bit at the slot's first edge S, and a schedule swap sets it for every
+  line in flight at the wrap. host_cpl_ready is low at S, so no beat of the
+  line can slip in between.
+* A tick every TICK core cycles starts an age walk that visits lines 0 to
+  255, one per core cycle. A visited line that is in flight and not lost has
+  its age advanced, or times out if its age is already 3. A time-out is
+  counted (TIMEOUT), the line goes to LOST_LINE and becomes lost. Ticks that
+  come during an age walk are ignored, so TICK values below 256 act as 256.
+  A completion accepted at the visit's edge wins over the time-out.
+* A lost line stays in flight and is not polled. Its late completion is
+  dropped as above. Software can also release a lost line with the RELEASE
+  command once the host reports the read as failed. RELEASE on a line that
+  is not lost changes nothing and is rejected.
 
 A dropped completion never takes a slot. A lost line is not polled again
 until its late completion or a release, because a reissued read would carry
 the same tag, and its completion could not be told from the late one.
+
+The time-out also bounds the stale-poll argument of section 2.3. TICK resets
+to 4,096, so a read is lost after 20 to 26 us. Software that raises TICK, or
+sets it to 0 to disable time-outs, must make sure that no queue can move on
+by 49,152 descriptors while a read is in flight.
 
 2.9 Schedules
 -------------
@@ -190,7 +205,8 @@ the same tag, and its completion could not be told from the late one.
 The two schedule macros hold one entry per line: the line's host address, a
 poll divider d and an enable bit. The scheduler reads the active schedule and
 configuration writes only the shadow one. A swap command takes effect when
-the walk wraps to line 0. A line is polled in walk w only when w is a
+the walk wraps to line 0, and it is acknowledged then, so no other register
+access can meet a pending swap. A line is polled in walk w only when w is a
 multiple of 2^d, where w counts completed walks modulo 2^16.
 
 2.10 Register ring
@@ -242,12 +258,14 @@ Each divided clock rises with a clk_core edge and is high for half a
 clk_core period. Its SDC definition is a generated clock on the gate output
 with edges 1, 2 and 5 (clk_half) or 1, 2 and 9 (clk_quarter) of clk_core.
 
-div_sync marks clk_quarter edges. A high div_sync sampled at clk_core edge E
-says that E is a clk_quarter edge. While the core domain is in reset the
-counter takes that phase, and the next clk_quarter edge comes four cycles
-after E. Out of reset, a high div_sync at an edge that is not a clk_quarter
-edge sets a sticky status bit and changes nothing, because a re-phase would
-shorten a divided clock cycle.
+div_sync comes from the chip's own divider, high for one clk_core cycle at
+every clk_quarter edge of the fetch engine and PCIe target. A high div_sync
+sampled at clk_core edge E says that E is a clk_quarter edge. While the core
+domain is in reset the counter takes that phase, and the next clk_quarter
+edge comes four cycles after E. The counter has no other reset, so it is
+phased within four cycles of any reset. Out of reset, a high div_sync at an
+edge that is not a clk_quarter edge sets a sticky status bit and changes
+nothing, because a re-phase would shorten a divided clock cycle.
 
 Core-to-divided paths are timed at their natural edges. The design has no
 multicycle path.
@@ -279,7 +297,10 @@ rst_ring_n  80 ns     reset synchronizer (2 clk_ring cycles) and the core side
 
 Each valid and ready output is low while its domain's synchronized reset is
 asserted: host_req_valid, host_cpl_ready and fch_valid for the core reset,
-ring_out_valid for the ring reset. A hint that arrives in reset is dropped.
+ring_out_valid for the ring reset. Each is gated by the synchronized reset
+after its register, so it falls as soon as the reset is asserted and no port
+completes a transfer while the logic behind it is in reset. A hint that
+arrives in reset is dropped.
 
 rst_core_n is asserted only together with a reset of the host read path, so
 that no completion of a read issued before the reset arrives after it. This
@@ -295,7 +316,10 @@ A core reset alone has these effects:
 * The ring node keeps forwarding. Frames for this engine pass with their
   acknowledge bit clear while the core is in reset. An access in the
   handshake is abandoned: its request falls, and a read gets a reply with
-  the acknowledge bit clear, which the master retries.
+  the acknowledge bit clear, which the master retries. The ring side sees
+  the core reset through a synchronizer, so a write taken up to three
+  clk_ring cycles after the reset is asserted is lost with the rest of the
+  core's state.
 
 A ring reset alone has these effects:
 
@@ -418,11 +442,19 @@ schedule entry per core cycle and issues at most one request per two cycles,
 exactly one per two at full rate, with no bubble where the walk wraps. Each
 beat takes one slot, and slots come every two core cycles, so completions at
 full rate use every slot. Revisits, configuration and hints take slots from
-polling. The workload measures the poll rate with no fetch demand.
+polling. The workload measures the poll rate with no fetch demand, and a
+read's round trip must be shorter than one walk (512 core cycles, 640 ns),
+or the walk reaches lines whose reads are still in flight.
 
 The fetch rate is one descriptor per clk_half cycle while the backlog holds
 lines with two or more pending queues (section 2.5). The workload measures it
 over a backlog with fch_ready high.
+
+The two rates share the slots, so each holds on its own path. A revisit of
+a line with n pending queues feeds n fetch cycles and costs one slot, and
+each hint costs one slot. With a dense backlog of sixteen queues a line,
+polling keeps 15 of 16 slots while the port runs at one fetch a cycle.
+Hints at the port's full rate take every second slot.
 
 The following table gives the goals that the workload prints.
 
@@ -452,13 +484,17 @@ compare, merge and pending                             430
 take and write-data select                              80
 macro setup with derate                                 55
 setup uncertainty                                       35
-5% derate on the path, clock skew between macros        60
-total, of 1,250                                        960
+clock skew between macros                               80
+5% derate on wire and logic                             29
+5% derate on the clock paths that are not shared        30
+total, of 1,250                                       1,039
 ====================================================  =====
 
 The clk_half capture of records and summary bits closes the same path into
 clk_half registers, with up to 80 ps of core-to-half skew in place of the
-macro skew.
+macro skew. The records stand in the spine next to the lanes, so this path
+has no long wire, and only the fetch port's issue logic sits in the
+southeast quarter.
 
 Port budgets are external delays from the port's clock edge. The host port
 has 700 ps inside the block for inputs and 750 ps for outputs, so host inputs
