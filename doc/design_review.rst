@@ -177,3 +177,140 @@ testbench runs named here.
      - serious
      - Hints are discarded until the sweep ends. No queue is active then.
      - directed hint during the sweep for a queue active before reset
+
+2. Review of the revised plan
+=============================
+
+The revised plan (takes only in revisit slots, three records, hints in
+slots of their own, the time-out without reissue) was reviewed again in the
+same way, against the requirements and the specification alone. The
+following table gives its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - Revisits and hints take slots from polling. With two pending queues
+       a line the slots run completion, revisit, and the poll rate halves.
+       Hints at full rate take every second slot.
+     - serious
+     - None in the design. The two goals hold each on its own path, as
+       the plan measures them. The specification states the shared slot
+       budget and the combined rates.
+     - workload phases measured separately; the dense-backlog poll share
+       is stated in the specification
+   * - 20
+     - host_cpl_ready high at an odd edge lets a second beat be accepted
+       while the first waits, so two beats wait and one is lost.
+     - serious
+     - host_cpl_ready is high only in a cycle that ends at a slot edge,
+       and only when no beat will wait after it.
+     - RTL assertion of one waiting beat; full-rate completions in the
+       workload
+   * - 21
+     - A beat of line 5 accepted at the edge where an activation slot
+       starts is not yet stale and is applied after the activation.
+     - serious
+     - The stale bit is set at the slot's first edge, and host_cpl_ready
+       is low at that edge.
+     - directed activation against a beat in the same cycle
+   * - 22
+     - Activating an active queue leaves its old taken work in a record,
+       which leaves the port ahead of the new index.
+     - serious
+     - Activation clears the queue from the records and is acknowledged
+       only when the port offers none of its descriptors.
+     - directed reactivation with fch_ready low
+   * - 23
+     - A line that is both stale and lost has two outcomes, one of which
+       leaves it lost and not in flight for ever.
+     - serious
+     - Any accepted completion of a line in flight clears in-flight,
+       stale, lost and age, and counts as late before stale.
+     - directed swap during a lost read
+   * - 24
+     - Lines 10, 11 and 200 pending with line 10 pending again before
+       every search: a word-level pointer never chooses line 11.
+     - serious
+     - The pointer is a line number, and inside its word the lines up to
+       the pointer are masked.
+     - directed starvation test with lines 2w and 2w+1 kept pending
+   * - 25
+     - Lost lines keep ageing and count a time-out on every tick, and
+       many lines timing out on one tick leave TIMEOUT and LOST_LINE
+       undefined.
+     - minor
+     - An age walk visits one line per core cycle after each tick, and
+       lost lines do not age.
+     - time-out test with several lines in flight
+   * - 26
+     - RELEASE of a line whose read is in flight issues a second read with
+       the same tag.
+     - minor
+     - RELEASE acts only on lost lines and is rejected otherwise.
+     - directed RELEASE of a line in flight
+   * - 27
+     - A schedule write at the wrap of a pending swap can land in either
+       schedule, and neither command's acknowledge is defined.
+     - minor
+     - SWAP is acknowledged at the wrap and SCHED_WRITE after its write,
+       so no access meets a pending swap.
+     - schedule swap test in the workload
+   * - 28
+     - Same-edge meetings without an outcome: time-out and completion,
+       RELEASE and late completion, set and clear of a sticky bit,
+       deactivation and a descriptor loaded at the same edge.
+     - minor
+     - Each has a stated outcome in the interface sheet.
+     - directed tests where the testbench can place the edge
+   * - 29
+     - TICK resets to 0, so the stale-poll argument has no time bound.
+     - minor
+     - TICK resets to 4,096, and the specification states the condition
+       for larger values.
+     - register reset check
+   * - 30
+     - If div_sync pulses only once, a core reset alone leaves the divided
+       clocks off the chip's phase without any error.
+     - minor
+     - div_sync is a pulse train at every clk_quarter edge, and the
+       counter has no other reset.
+     - reset tests with div_sync running; the sticky mismatch bit
+   * - 31
+     - Valid outputs with a synchronous reset complete a transfer up to a
+       cycle after the reset is asserted.
+     - minor
+     - Valid and ready outputs are gated by the synchronized reset after
+       their registers.
+     - reset runs check every valid and ready output in the reset's first
+       cycle
+   * - 32
+     - STATUS bit 0 (sweep busy) can never be read as 1.
+     - minor
+     - The bit is removed, and so is the swap-pending bit.
+     - register map test
+   * - 33
+     - The loop budget leaves out skew, clock derates and the wire to the
+       records.
+     - minor
+     - The budget has its own lines for them (1,039 ps of 1,250), and the
+       records stand in the spine.
+     - placed timing at SS
+   * - 34
+     - Scan chain 15 is clocked by clk_ring but its ports were listed on
+       clk_core.
+     - minor
+     - The interface sheet puts chain 15 on clk_ring.
+     - scan shift simulation
+   * - 35
+     - The poll rate needs a read round trip below one walk (640 ns),
+       which was not stated.
+     - minor
+     - Stated as the condition of the poll goal.
+     - workload host model latency
