@@ -1,0 +1,58 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan stitch and detailed placement
+# ==============================================================================
+
+source flow/setup.tcl
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# First placement
+# ------------------------------------------------------------------------------
+
+# The density is the share of the free rows that cells may fill locally.
+set place_density 0.60
+
+buffer_ports -inputs -outputs
+global_placement -density $place_density -timing_driven -routability_driven
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# The chains add one net to every flip-flop, so the cells settle again.
+global_placement -density $place_density -incremental
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+# The scan enable and the long nets get their buffer trees here.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $layout_dir/2_place.rpt
+report_design_area > $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 20 -format end >> $report
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+check_setup -verbose >> $report
+
+write_stage 2_place

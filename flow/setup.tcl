@@ -1,0 +1,73 @@
+# ==============================================================================
+# setup.tcl
+# Libraries, corners and wire models of the flow
+# ==============================================================================
+
+set platform    $::env(FLOW_HOME)/platforms/asap7
+set lib_dir     $platform/lib/NLDM
+set layout_dir  $::env(LAYOUT_DIR)
+set macro_names {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+
+set_thread_count $::env(THREADS)
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# Setup is repaired at SS and hold at SS and FF. The fakerams have one view,
+# which serves both corners.
+define_corners slow fast
+
+set lib_groups {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
+
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT} {
+        foreach {group release} $lib_groups {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
+        }
+    }
+    foreach macro $macro_names {
+        read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+}
+
+# ------------------------------------------------------------------------------
+# Cells barred from layout
+# ------------------------------------------------------------------------------
+
+# Scan flip-flops come in only by the swap, and DFFHQx4 has no scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* ICG*_ASAP7* DFFHQx4_ASAP7*}
+
+# ------------------------------------------------------------------------------
+# Procedures shared by the stages
+# ------------------------------------------------------------------------------
+
+# Parasitic estimates and layers, once a design is loaded.
+proc load_wire_models {} {
+    source $::platform/setRC.tcl
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_dont_use $::dont_use_cells
+}
+
+proc read_stage {name} {
+    read_db $::layout_dir/$name.odb
+    read_sdc constraints/flow.sdc
+    load_wire_models
+}
+
+proc write_stage {name} {
+    write_db  $::layout_dir/$name.odb
+    write_def $::layout_dir/$name.def
+    write_verilog $::layout_dir/$name.v
+}
