@@ -13,9 +13,9 @@ source /opt/signoff/sdc.tcl
 # ------------------------------------------------------------------------------
 
 set core_edge   [at_mean_arrival clk_core]
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_inputs [matching ports {test_mode scan_en scan_in*}]
 
 set_input_delay  {*}$core_edge -max 550 $test_inputs
 set_input_delay  {*}$core_edge -min 0   $test_inputs
-set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0   [get_ports scan_out*]
+set_output_delay {*}$core_edge -max 500 [matching ports scan_out*]
+set_output_delay {*}$core_edge -min 0   [matching ports scan_out*]

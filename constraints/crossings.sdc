@@ -51,10 +51,10 @@ set_false_path -hold -from $core_reset_out -to $core_state_first
 
 # Core reset, asserted straight into its synchronizer and released through it
 set core_reset_sync [matching cells u_clkrst.u_core_reset_sync.*_stage*]
-set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_sync
-set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_sync
+set_max_delay $max_crossing -ignore_clock_latency -from [matching ports rst_core_n] -to $core_reset_sync
+set_false_path -hold -from [matching ports rst_core_n] -to $core_reset_sync
 
 # Ring reset, asserted straight into its synchronizer and released through it
 set ring_reset_sync [matching cells u_clkrst.u_ring_reset_sync.*_stage*]
-set_max_delay $max_crossing -ignore_clock_latency -from [get_ports rst_ring_n] -to $ring_reset_sync
-set_false_path -hold -from [get_ports rst_ring_n] -to $ring_reset_sync
+set_max_delay $max_crossing -ignore_clock_latency -from [matching ports rst_ring_n] -to $ring_reset_sync
+set_false_path -hold -from [matching ports rst_ring_n] -to $ring_reset_sync

@@ -11,8 +11,8 @@ set here [file dirname [info script]]
 source [file join $here clocks.sdc]
 
 # Scan is off and the gates divide.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [matching ports test_mode]
+set_case_analysis 0 [matching ports scan_en]
 
 source [file join $here boundary.sdc]
 source [file join $here ports.sdc]

@@ -11,8 +11,8 @@ set here [file dirname [info script]]
 source [file join $here clocks.sdc]
 
 # Test mode opens every gate and scan_en selects the chains.
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [matching ports test_mode]
+set_case_analysis 1 [matching ports scan_en]
 
 source [file join $here boundary.sdc]
 source [file join $here ports.sdc]
