@@ -17,8 +17,8 @@ set lib_dir  $platform/lib/NLDM
 # RVT first, since the first library sets the units. SLVT is left out and the
 # share that the scripts measure stays at 0.
 foreach vt {RVT LVT} {
-    foreach group {SEQ INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+    foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
+        read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
     }
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
