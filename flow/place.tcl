@@ -38,7 +38,33 @@ repair_timing -setup -skip_pin_swap
 
 detailed_placement
 optimize_mirroring
+
+# ------------------------------------------------------------------------------
+# Stage checks
+# ------------------------------------------------------------------------------
+
 check_placement -verbose
+
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops]} {
+    error "place: the constraints leave endpoints, registers or generated clocks untimed"
+}
+
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        error "place: the $net grid is not connected"
+    }
+}
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+if {[llength $floating]} {
+    error "place: [llength $floating] supply pins are unconnected, first [lindex $floating 0]"
+}
 
 # ------------------------------------------------------------------------------
 # Reports
