@@ -16,7 +16,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place picture FORCE
+.PHONY: all synth floorplan place picture equiv early check_layout check_cases ci FORCE
 
 all: synth
 
@@ -85,3 +85,56 @@ picture: $(LAYOUT_DIR)/2_place.odb
 	@mkdir -p $(dir $(PICTURE))
 	STAGE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(EQUIV_DIR)
+	STAGE=2_place EQUIV_NETLIST=$(EQUIV_DIR)/placed.v \
+		$(call lay_out,flow/equiv_netlist.tcl,$(EQUIV_DIR)/netlist.log)
+	$(call prove_equal,$(EQUIV_DIR),$(EQUIV_DIR)/placed.v,$(SYNTH_DIR)/stages,$(LANES),$(RTL))
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/kajaani_txp.toml
+
+early: $(LAYOUT_DIR)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def --out $(BUILD)/signoff_early
+
+check_layout: $(LAYOUT_DIR)/2_place.odb
+	LAYOUT_DEF=$(LAYOUT_DIR)/2_place.def openroad -no_splash -exit scripts/check_layout.tcl \
+		> $(LAYOUT_DIR)/check_layout.log 2>&1 || { grep -v '^\[INFO' $(LAYOUT_DIR)/check_layout.log; exit 1; }
+	@grep -v '^\[INFO' $(LAYOUT_DIR)/check_layout.log
+
+# Every damaged layout must fail the layout check.
+check_cases: $(LAYOUT_DIR)/2_place.odb
+	@for case in tests/cases/flow/*.tcl; do \
+		LAYOUT_DEF=$(LAYOUT_DIR)/2_place.def CHECK_CASE=$$case \
+			openroad -no_splash -exit scripts/check_layout.tcl > $(LAYOUT_DIR)/case.log 2>&1; \
+		if grep -q '^LAYOUT CHECK FAIL' $(LAYOUT_DIR)/case.log; then \
+			echo "rejected as expected: $$case"; \
+		else \
+			echo "not rejected: $$case"; exit 1; \
+		fi; \
+	done
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The bench, mutants and lock run under sign-off's own command.
+CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+
+ci:
+	$(CI_SIGNOFF)
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check_layout
+	$(MAKE) check_cases
