@@ -124,9 +124,13 @@ module txp_ring_master (
     open_size       = model.size_register;
     for (int counter = 0; counter < 4; counter++)
       open_low[counter] = model.count_low[counter];
+    // A write taken in the first clk_ring cycles of a core reset is lost with
+    // the rest of the core state.
     if (open_read) begin
       reply_waiting     = 1;
       reply_wait_cycles = 0;
+    end else if (core_reset_now) begin
+      open_core_reset = 1;
     end else begin
       model.register_written(open_address, open_data);
     end

@@ -123,13 +123,12 @@ module txp_tb;
   logic       quarter_edge    = 0;
   logic [1:0] phase           = 0;
   logic [2:0] core_seen_by_ring = 3'b111;
-  logic       sweep_running;
+  logic       sweep_running   = 0;
   logic       ring_reset_next;
   logic       core_reset_now;
 
   assign core_reset_now  = !rst_core_n || !core_second_stage;
   assign ring_reset_next = !rst_ring_n || !ring_second_stage;
-  assign sweep_running   = checking && !core_reset_edge && core_cycle < model.core_reset_end + SWEEP_CYCLES - 4;
 
   // The design loads its divider phase from div_sync only while in reset
   always @(posedge clk_core) begin
@@ -138,6 +137,7 @@ module txp_tb;
     if (model.core_in_reset && !core_reset_edge)
       model.core_reset_end = core_cycle;
     model.core_in_reset = core_reset_edge;
+    sweep_running       = checking && !core_reset_edge && core_cycle < model.core_reset_end + SWEEP_CYCLES - 4;
     if (div_sync && core_reset_edge)
       phase = 0;
     else
@@ -1006,6 +1006,7 @@ module txp_tb;
     longint released;
     longint acknowledged;
     int     total;
+    bit [15:0] index;
     int     fair_lines [$];
     watchdog_cycles = 320000;
     start_up(2);
@@ -1120,8 +1121,11 @@ module txp_tb;
         for (int round = 0; round < 2000; round++) begin
           queue = fair_lines[rng.below(fair_lines.size())];
           queue = queue * LANES + (queue % LANES);
-          post(queue, next_index(queue, 0), 1, 0);
-          post_cycle[queue >> 4] = core_cycle;
+          index = next_index(queue, 0);
+          if (index != model.highest[queue]) begin
+            post(queue, index, 1, 0);
+            post_cycle[queue >> 4] = core_cycle;
+          end
           if (round % 50 == 0)
             post(255 * LANES + 7, next_index(255 * LANES + 7, 0), 0, 1);
           core_cycles(rng.range(2, 14));
