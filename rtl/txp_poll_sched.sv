@@ -46,7 +46,8 @@ module txp_poll_sched (
 
   // Status and counters
   output logic        active_schedule,
-  output logic        swap_pending,
+  output logic        swap_done,
+  output logic        release_line_lost,
   output logic [15:0] count_unexpected,
   output logic [15:0] count_stale,
   output logic [15:0] count_timeout,
@@ -66,6 +67,7 @@ module txp_poll_sched (
   logic        read_enable;
   logic        walk_wrap;
   logic        swap_now;
+  logic        swap_pending;
 
   logic        read_valid;
   logic [7:0]  read_line;
@@ -131,11 +133,15 @@ module txp_poll_sched (
     if (!reset_n) begin
       active_schedule <= 1'b0;
       swap_pending    <= 1'b0;
-    end else if (swap_now) begin
-      active_schedule <= ~active_schedule;
-      swap_pending    <= 1'b0;
-    end else if (swap_request) begin
-      swap_pending    <= 1'b1;
+      swap_done       <= 1'b0;
+    end else begin
+      swap_done <= swap_now;
+      if (swap_now) begin
+        active_schedule <= ~active_schedule;
+        swap_pending    <= 1'b0;
+      end else if (swap_request) begin
+        swap_pending    <= 1'b1;
+      end
     end
   end
 
@@ -303,27 +309,48 @@ module txp_poll_sched (
   end
 
   // ---------------------------------------------------------------------------
-  // Time-out tick
+  // Age walk
   // ---------------------------------------------------------------------------
 
   logic [15:0] tick_count;
+  logic [15:0] tick_limit;
   logic        tick_due;
-  logic        tick;
+  logic        age_walk;
+  logic [7:0]  age_line;
+  logic        age_start;
 
-  // The tick is registered, because it fans out to every line's age.
-  assign tick_due = (tick_period != 16'd0) & (tick_count >= tick_period - 16'd1);
+  // A tick starts a walk that visits one line per cycle. A tick that falls due
+  // while a walk runs waits for its last line, so TICK values below 256 act
+  // as 256.
+  assign tick_due  = (tick_period != 16'd0) & (tick_count >= tick_limit);
+  assign age_start = tick_due & (~age_walk | (age_line == 8'd255));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      tick_count <= '0;
-      tick       <= 1'b0;
+      tick_limit <= '0;
     end else begin
-      tick <= tick_due;
-      if (tick_due || tick_period == 16'd0) begin
-        tick_count <= '0;
-      end else begin
-        tick_count <= tick_count + 16'd1;
-      end
+      tick_limit <= tick_period - 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || tick_period == 16'd0 || age_start) begin
+      tick_count <= '0;
+    end else if (!tick_due) begin
+      tick_count <= tick_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      age_walk <= 1'b0;
+      age_line <= '0;
+    end else if (age_start) begin
+      age_walk <= 1'b1;
+      age_line <= '0;
+    end else if (age_walk) begin
+      age_walk <= (age_line != 8'd255);
+      age_line <= age_line + 8'd1;
     end
   end
 
@@ -335,31 +362,57 @@ module txp_poll_sched (
   logic [255:0]      check_hit;
   logic [255:0]      release_hit;
   logic [255:0]      stale_hit;
+  logic [255:0]      advance_hit;
+  logic [255:0]      lost_hit;
   logic [255:0]      clear;
-  logic [255:0]      aging;
-  logic [255:0]      expire;
   logic [255:0][1:0] age;
+
+  logic visit_clear;
+  logic visit_active;
+  logic visit_timeout;
+  logic timeout_pending;
+  logic [7:0] timeout_line;
+  logic timeout_clear;
+  logic timeout_commit;
+
+  // A completion or release decides a line before the age walk can time it
+  // out. The time-out is committed one cycle after the visit, so a completion
+  // accepted at the visit's edge or at the next one still wins.
+  assign visit_clear   = (check_valid & (check_line == age_line))
+                       | (release_valid & (release_line == age_line));
+  assign visit_active  = age_walk & in_flight[age_line] & ~lost[age_line] & ~visit_clear;
+  assign visit_timeout = visit_active & (age[age_line] == 2'd3);
+
+  assign timeout_clear  = (check_valid & (check_line == timeout_line))
+                        | (release_valid & (release_line == timeout_line));
+  assign timeout_commit = timeout_pending & ~timeout_clear;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      timeout_pending <= 1'b0;
+      timeout_line    <= '0;
+    end else begin
+      timeout_pending <= visit_timeout;
+      timeout_line    <= age_line;
+    end
+  end
 
   always_comb begin
     push_hit    = '0;
     check_hit   = '0;
     release_hit = '0;
     stale_hit   = '0;
+    advance_hit = '0;
+    lost_hit    = '0;
     push_hit[request_line]    = request_push;
     check_hit[check_line]     = check_valid;
     release_hit[release_line] = release_valid;
     stale_hit[stale_line]     = stale_mark;
+    advance_hit[age_line]     = visit_active & ~visit_timeout;
+    lost_hit[timeout_line]    = timeout_commit;
   end
 
-  // A completion or release on a line decides it before a tick can time it out.
   assign clear = check_hit | release_hit;
-  assign aging = {256{tick}} & in_flight & ~lost & ~clear;
-
-  always_comb begin
-    for (int line = 0; line < 256; line++) begin
-      expire[line] = aging[line] & (age[line] == 2'd3);
-    end
-  end
 
   // A request pushed on the swap edge was read from the old schedule.
   always_ff @(posedge clk) begin
@@ -369,7 +422,7 @@ module txp_poll_sched (
       lost      <= '0;
     end else begin
       in_flight <= (in_flight & ~clear) | push_hit;
-      lost      <= (lost & ~clear) | expire;
+      lost      <= (lost & ~clear) | lost_hit;
       stale     <= (stale & ~clear)
                  | (in_flight & ~clear & ({256{swap_now}} | stale_hit))
                  | (push_hit & {256{swap_now}});
@@ -380,78 +433,25 @@ module txp_poll_sched (
     for (int line = 0; line < 256; line++) begin
       if (!reset_n || clear[line] || push_hit[line]) begin
         age[line] <= 2'd0;
-      end else if (aging[line] && !expire[line]) begin
+      end else if (advance_hit[line]) begin
         age[line] <= age[line] + 2'd1;
       end
     end
   end
 
+  assign release_line_lost = lost[release_line];
+
   // ---------------------------------------------------------------------------
   // Time-out count
   // ---------------------------------------------------------------------------
 
-  // Several lines can time out on one tick. They are counted over three
-  // stages, sixteen lines to a group, and LOST_LINE takes the highest of them.
-  logic [255:0]     expired;
-  logic [15:0][4:0] group_count;
-  logic [15:0][3:0] group_top;
-  logic [15:0][4:0] group_count_next;
-  logic [15:0][3:0] group_top_next;
-  logic [8:0]       expired_total;
-  logic [7:0]       expired_highest;
-  logic             expired_any;
-
-  always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_count_next[group] = '0;
-      group_top_next[group]   = '0;
-      for (int member = 0; member < 16; member++) begin
-        group_count_next[group] = group_count_next[group] + {4'b0, expired[16*group + member]};
-        if (expired[16*group + member]) begin
-          group_top_next[group] = 4'(member);
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      expired     <= '0;
-      group_count <= '0;
-      group_top   <= '0;
-    end else begin
-      expired     <= expire;
-      group_count <= group_count_next;
-      group_top   <= group_top_next;
-    end
-  end
-
-  always_comb begin
-    expired_total   = '0;
-    expired_highest = '0;
-    expired_any     = 1'b0;
-    for (int group = 0; group < 16; group++) begin
-      expired_total = expired_total + {4'b0, group_count[group]};
-      if (group_count[group] != 5'd0) begin
-        expired_highest = {4'(group), group_top[group]};
-        expired_any     = 1'b1;
-      end
-    end
-  end
-
-  logic [8:0] timeout_total;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      timeout_total <= '0;
       count_timeout <= '0;
       lost_line     <= '0;
-    end else begin
-      timeout_total <= expired_total;
-      count_timeout <= count_timeout + {7'b0, timeout_total};
-      if (expired_any) begin
-        lost_line <= expired_highest;
-      end
+    end else if (timeout_commit) begin
+      count_timeout <= count_timeout + 16'd1;
+      lost_line     <= timeout_line;
     end
   end
 
