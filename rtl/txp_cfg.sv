@@ -23,6 +23,7 @@ module txp_cfg (
 
   // Configuration slot
   output logic        config_valid,
+  input  logic        config_taken,
   output logic [1:0]  config_kind,
   output logic [7:0]  config_line,
   output logic [3:0]  config_lane,
@@ -46,7 +47,8 @@ module txp_cfg (
 
   // Status and counters
   input  logic        active_schedule,
-  input  logic        swap_pending,
+  input  logic        swap_done,
+  input  logic        release_line_lost,
   input  logic [15:0] count_unexpected,
   input  logic [15:0] count_stale,
   input  logic [15:0] count_timeout,
@@ -79,7 +81,8 @@ module txp_cfg (
   localparam logic [7:0] ADDRESS_LATE        = 8'h13;
   localparam logic [7:0] ADDRESS_LOST_LINE   = 8'h14;
 
-  localparam logic [15:0] ID_VALUE = 16'h7A01;
+  localparam logic [15:0] ID_VALUE   = 16'h7A01;
+  localparam logic [15:0] TICK_RESET = 16'h1000;
 
   localparam logic [2:0] COMMAND_ACTIVATE    = 3'd1;
   localparam logic [2:0] COMMAND_DEACTIVATE  = 3'd2;
@@ -115,6 +118,7 @@ module txp_cfg (
     STATE_CAPTURED,
     STATE_SLOT_WAIT,
     STATE_PORT_WAIT,
+    STATE_COMMAND_WAIT,
     STATE_ACKNOWLEDGED
   } access_state_t;
 
@@ -163,12 +167,22 @@ module txp_cfg (
   logic [2:0] command;
   logic size_bad;
   logic needs_slot;
+  logic command_rejected_now;
 
   assign perform        = (state == STATE_CAPTURED) & request_synced & ~sweep_busy;
   assign write_register = perform & ~access_read;
   assign write_command  = write_register & (access_address == ADDRESS_COMMAND);
   assign command        = access_data[2:0];
   assign size_bad       = (size > LARGEST_SIZE_CODE);
+
+  always_comb begin
+    case (command)
+      COMMAND_ACTIVATE:   command_rejected_now = size_bad;
+      COMMAND_RING_SIZE:  command_rejected_now = size_bad;
+      COMMAND_RELEASE:    command_rejected_now = ~release_line_lost;
+      default:            command_rejected_now = 1'b0;
+    endcase
+  end
 
   always_comb begin
     case (command)
@@ -179,8 +193,7 @@ module txp_cfg (
     endcase
   end
 
-  assign status = {11'b0, command_rejected, swap_pending, active_schedule,
-                   div_sync_mismatch, sweep_busy};
+  assign status = {11'b0, command_rejected, 1'b0, active_schedule, div_sync_mismatch, 1'b0};
 
   always_comb begin
     case (access_address)
@@ -217,7 +230,7 @@ module txp_cfg (
       size        <= '0;
       sched_line  <= '0;
       sched_data  <= '0;
-      tick_period <= '0;
+      tick_period <= TICK_RESET;
     end else if (write_register) begin
       case (access_address)
         ADDRESS_ENGINE:      engine            <= access_data[1:0];
@@ -235,11 +248,11 @@ module txp_cfg (
     end
   end
 
+  // A set and a clear cannot meet, because one access is performed at a time.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       command_rejected <= 1'b0;
-    end else if (write_command && size_bad
-                 && (command == COMMAND_ACTIVATE || command == COMMAND_RING_SIZE)) begin
+    end else if (write_command && command_rejected_now) begin
       command_rejected <= 1'b1;
     end else if (write_register && access_address == ADDRESS_STATUS && access_data[4]) begin
       command_rejected <= 1'b0;
@@ -254,17 +267,19 @@ module txp_cfg (
     if (!reset_n) begin
       swap_request   <= 1'b0;
       release_valid  <= 1'b0;
-      stale_mark     <= 1'b0;
       schedule_write <= 1'b0;
       mismatch_clear <= 1'b0;
     end else begin
       swap_request   <= write_command & (command == COMMAND_SWAP);
-      release_valid  <= write_command & (command == COMMAND_RELEASE);
-      stale_mark     <= write_command & needs_slot & (command != COMMAND_RING_SIZE);
+      release_valid  <= write_command & (command == COMMAND_RELEASE) & release_line_lost;
       schedule_write <= write_command & (command == COMMAND_SCHED_WRITE);
       mismatch_clear <= write_register & (access_address == ADDRESS_STATUS) & access_data[1];
     end
   end
+
+  // An activation or deactivation marks its line stale at the slot's first
+  // edge, when the slot arbiter takes the command.
+  assign stale_mark = config_taken & (config_kind != COMMAND_RING_SIZE[1:0]);
 
   // QUEUE, INDEX and SIZE cannot change while a command is in flight, because
   // the ring carries one access at a time, so the registers drive the slot.
@@ -283,6 +298,7 @@ module txp_cfg (
 
   logic access_abandoned;
   logic access_dropped;
+  logic swap_waiting;
   logic offer_blocks;
 
   assign access_dropped = access_abandoned | ~request_synced;
@@ -294,6 +310,7 @@ module txp_cfg (
       acknowledge  <= 1'b0;
       config_valid <= 1'b0;
       config_kind  <= '0;
+      swap_waiting <= 1'b0;
     end else begin
       case (state)
         STATE_CAPTURED: begin
@@ -303,6 +320,10 @@ module txp_cfg (
             state        <= STATE_SLOT_WAIT;
             config_valid <= 1'b1;
             config_kind  <= command[1:0];
+          end else if (perform && write_command
+                       && (command == COMMAND_SWAP || command == COMMAND_SCHED_WRITE)) begin
+            state        <= STATE_COMMAND_WAIT;
+            swap_waiting <= (command == COMMAND_SWAP);
           end else if (perform) begin
             state       <= STATE_ACKNOWLEDGED;
             acknowledge <= 1'b1;
@@ -310,29 +331,32 @@ module txp_cfg (
         end
 
         STATE_SLOT_WAIT: begin
-          if (config_done) begin
+          if (config_taken) begin
             config_valid <= 1'b0;
-            if (config_kind == COMMAND_DEACTIVATE[1:0]) begin
-              state <= STATE_PORT_WAIT;
-            end else if (access_dropped) begin
-              state <= STATE_IDLE;
-            end else begin
-              state       <= STATE_ACKNOWLEDGED;
-              acknowledge <= 1'b1;
-            end
+          end
+          if (config_done && config_kind == COMMAND_RING_SIZE[1:0]) begin
+            state <= access_dropped ? STATE_IDLE : STATE_ACKNOWLEDGED;
+            acknowledge <= ~access_dropped;
+          end else if (config_done) begin
+            state <= STATE_PORT_WAIT;
           end
         end
 
-        // A deactivation is acknowledged once the port offers nothing of its
-        // queue, so no descriptor of the queue leaves after the acknowledge.
+        // Activations and deactivations are acknowledged once the port offers
+        // nothing of their queue, so no descriptor of the old ring follows.
         STATE_PORT_WAIT: begin
           if (!offer_blocks) begin
-            if (access_dropped) begin
-              state <= STATE_IDLE;
-            end else begin
-              state       <= STATE_ACKNOWLEDGED;
-              acknowledge <= 1'b1;
-            end
+            state       <= access_dropped ? STATE_IDLE : STATE_ACKNOWLEDGED;
+            acknowledge <= ~access_dropped;
+          end
+        end
+
+        // A swap is acknowledged at the wrap, a schedule write once the macro
+        // has been written.
+        STATE_COMMAND_WAIT: begin
+          if (swap_waiting ? swap_done : !schedule_write) begin
+            state       <= access_dropped ? STATE_IDLE : STATE_ACKNOWLEDGED;
+            acknowledge <= ~access_dropped;
           end
         end
 
@@ -374,7 +398,10 @@ module txp_cfg (
   // Assertions
   // ---------------------------------------------------------------------------
 
+  a_taken_waits: assert property (@(posedge clk) disable iff (!reset_n)
+    config_taken |-> config_valid);
+
   a_done_waits: assert property (@(posedge clk) disable iff (!reset_n)
-    config_done |-> config_valid);
+    config_done |-> state == STATE_SLOT_WAIT && !config_valid);
 
 endmodule
