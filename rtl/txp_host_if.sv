@@ -49,13 +49,15 @@ module txp_host_if #(
   // Request queue
   // ---------------------------------------------------------------------------
 
-  logic        request_accepted;
+  logic        request_valid;
+  logic [7:0]  request_tag;
   logic [51:0] request_line_address;
+  logic        request_accepted;
   logic        spare_valid;
   logic [7:0]  spare_line;
   logic [51:0] spare_address;
 
-  assign request_accepted = host_req_valid & host_req_ready;
+  assign request_accepted = request_valid & host_req_ready;
   assign request_space    = ~spare_valid;
 
   logic request_load;
@@ -77,33 +79,37 @@ module txp_host_if #(
         end
       end
 
-      assign request_load = ~host_req_valid & (rest == 2'd0);
+      assign request_load = ~request_valid & (rest == 2'd0);
     end else begin : g_request_whole
-      assign request_load = ~host_req_valid;
+      assign request_load = ~request_valid;
     end
   endgenerate
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      host_req_valid       <= 1'b0;
-      host_req_tag         <= '0;
+      request_valid        <= 1'b0;
+      request_tag          <= '0;
       request_line_address <= '0;
     end else if (request_accepted) begin
-      host_req_valid       <= 1'b0;
-      host_req_tag         <= '0;
+      request_valid        <= 1'b0;
+      request_tag          <= '0;
       request_line_address <= '0;
     end else if (request_load && spare_valid) begin
-      host_req_valid       <= 1'b1;
-      host_req_tag         <= spare_line;
+      request_valid        <= 1'b1;
+      request_tag          <= spare_line;
       request_line_address <= spare_address;
     end else if (request_load && request_push) begin
-      host_req_valid       <= 1'b1;
-      host_req_tag         <= request_line;
+      request_valid        <= 1'b1;
+      request_tag          <= request_line;
       request_line_address <= request_address;
     end
   end
 
-  assign host_req_addr = {request_line_address, 6'b0};
+  // The port is gated by the synchronized reset, so it goes quiet as soon as
+  // the reset is asserted and not only at the next clock edge.
+  assign host_req_valid = request_valid & reset_n;
+  assign host_req_tag   = request_tag & {8{reset_n}};
+  assign host_req_addr  = {request_line_address & {52{reset_n}}, 6'b0};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -124,6 +130,7 @@ module txp_host_if #(
   // Completion capture
   // ---------------------------------------------------------------------------
 
+  logic       completion_ready;
   logic       beat_accepted;
   logic       beat_present;
   logic       beat_kept;
@@ -133,11 +140,11 @@ module txp_host_if #(
 
   assign beat_accepted = host_cpl_valid & host_cpl_ready;
 
-  // The payload loads whenever host_cpl_ready is high, so the 512-bit input
-  // goes straight to flip-flops enabled by a register. Any beat still held is
-  // handed to its slot on that same edge.
+  // The payload loads whenever the ready register is high, so the 512-bit
+  // input goes straight to flip-flops enabled by a register. Any beat still
+  // held is handed to its slot on that same edge.
   always_ff @(posedge clk) begin
-    if (host_cpl_ready) begin
+    if (completion_ready) begin
       beat_tag <= host_cpl_tag;
       for (int k = 0; k < 16; k++) begin
         beat_index[16*k +: 16] <= host_cpl_data[32*k +: 16];
@@ -197,11 +204,13 @@ module txp_host_if #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      host_cpl_ready <= 1'b0;
+      completion_ready <= 1'b0;
     end else begin
-      host_cpl_ready <= ready_next;
+      completion_ready <= ready_next;
     end
   end
+
+  assign host_cpl_ready = completion_ready & reset_n;
 
   // ---------------------------------------------------------------------------
   // Assertions

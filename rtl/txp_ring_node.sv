@@ -73,25 +73,32 @@ module txp_ring_node (
   // Forwarding and reply insertion
   // ---------------------------------------------------------------------------
 
-  logic reply_insert;
+  logic        reply_insert;
+  logic        out_valid;
+  logic [31:0] out_data;
 
   assign reply_insert = reply_pending & ~ring_in_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
+      out_valid <= 1'b0;
+      out_data  <= '0;
     end else if (ring_in_valid) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data  <= forwarded;
+      out_valid <= 1'b1;
+      out_data  <= forwarded;
     end else if (reply_pending) begin
-      ring_out_valid <= 1'b1;
-      ring_out_data  <= {OP_READ_REPLY, 2'd0, reply_ack, 3'b0, access_hold[23:16], reply_data};
+      out_valid <= 1'b1;
+      out_data  <= {OP_READ_REPLY, 2'd0, reply_ack, 3'b0, access_hold[23:16], reply_data};
     end else begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
+      out_valid <= 1'b0;
+      out_data  <= '0;
     end
   end
+
+  // The ring output is gated by the synchronized reset, so it goes quiet as
+  // soon as the reset is asserted and not only at the next clock edge.
+  assign ring_out_valid = out_valid & reset_n;
+  assign ring_out_data  = out_data & {32{reset_n}};
 
   // ---------------------------------------------------------------------------
   // Request side of the handshake
