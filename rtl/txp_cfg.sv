@@ -161,13 +161,13 @@ module txp_cfg (
   logic [15:0] status;
   logic [15:0] read_value;
 
-  logic perform;
-  logic write_register;
-  logic write_command;
+  logic       perform;
+  logic       write_register;
+  logic       write_command;
   logic [2:0] command;
-  logic size_bad;
-  logic needs_slot;
-  logic command_rejected_now;
+  logic       size_bad;
+  logic       needs_slot;
+  logic       command_rejected_now;
 
   assign perform        = (state == STATE_CAPTURED) & request_synced & ~sweep_busy;
   assign write_register = perform & ~access_read;

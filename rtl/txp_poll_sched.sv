@@ -367,13 +367,13 @@ module txp_poll_sched (
   logic [255:0]      clear;
   logic [255:0][1:0] age;
 
-  logic visit_clear;
-  logic visit_active;
-  logic visit_timeout;
-  logic timeout_pending;
+  logic       visit_clear;
+  logic       visit_active;
+  logic       visit_timeout;
+  logic       timeout_pending;
   logic [7:0] timeout_line;
-  logic timeout_clear;
-  logic timeout_commit;
+  logic       timeout_clear;
+  logic       timeout_commit;
 
   // A completion or release decides a line before the age walk can time it
   // out. The time-out is committed one cycle after the visit, so a completion
