@@ -20,6 +20,10 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 # Layout
 # ------------------------------------------------------------------------------
 
+# The tree builder trades skew for slack unless it is bounded. 40 ps of its
+# own leaves room under the 80 ps skew target for routing.
+export CTS_OPTIONS := -max_skew 40
+
 # $(call lay_out,SCRIPT,LOG): one stage, OpenROAD commands only
 lay_out = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 	|| { tail -30 $(2); exit 1; }
