@@ -71,14 +71,6 @@ if {[llength $floating]} {
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report $layout_dir/2_place.rpt
-report_design_area > $report
-report_worst_slack -max -digits 1 >> $report
-report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
-report_checks -path_delay max -group_path_count 20 -format end >> $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-check_setup -verbose >> $report
+report_stage 2_place
 
 write_stage 2_place

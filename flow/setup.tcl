@@ -60,10 +60,29 @@ proc load_wire_models {} {
     set_dont_use $::dont_use_cells
 }
 
-proc read_stage {name} {
+# After the clock tree the constraints count port budgets from the tree's
+# mean arrival and propagate the clocks.
+proc read_stage {name {tree_built 0}} {
+    set ::clock_tree_built $tree_built
     read_db $::layout_dir/$name.odb
     read_sdc constraints/flow.sdc
     load_wire_models
+}
+
+# Slack at each corner, the worst paths and the electrical misses of a stage.
+proc report_stage {name} {
+    set file $::layout_dir/$name.rpt
+    report_design_area > $file
+    report_worst_slack -max -digits 1 >> $file
+    report_worst_slack -min -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    foreach corner {slow fast} {
+        report_checks -path_delay min_max -corner $corner -format slack_only >> $file
+    }
+    report_checks -path_delay max -group_path_count 20 -format end >> $file
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
 
 proc write_stage {name} {

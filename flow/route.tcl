@@ -1,0 +1,66 @@
+# ==============================================================================
+# route.tcl
+# Global route, repair, fill and detailed route
+# ==============================================================================
+
+source flow/setup.tcl
+read_stage 3_cts 1
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global route and repair
+# ------------------------------------------------------------------------------
+
+# A quarter of every layer's capacity is held back for the detailed router.
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_report_file $layout_dir/4_congestion.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Decaps and fillers go in before the detailed route, so that the router
+# sees them and no wire ends up too close to one. Each threshold has its own
+# implant, so each gets fill of its own flavor.
+set fill_cells {}
+foreach vt {R L} {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $layout_dir/5_route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -save_guide_updates \
+    -verbose 1
+
+write_stage 5_route
+
+# ------------------------------------------------------------------------------
+# Extraction and reports
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $layout_dir/5_route.spef
+report_stage 5_route
