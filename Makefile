@@ -16,7 +16,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place picture equiv early check_layout check_cases ci FORCE
+.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases ci FORCE
 
 all: synth
 
@@ -74,6 +74,54 @@ $(LAYOUT_DIR)/place.sha: FORCE | $(LAYOUT_DIR)/1_floorplan.odb
 
 $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/place.sha
 	$(call lay_out,flow/place.tcl,$(LAYOUT_DIR)/2_place.log)
+
+CTS_SCRIPTS   := flow/setup.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/setup.tcl flow/route.tcl
+
+cts:   $(LAYOUT_DIR)/3_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+
+$(LAYOUT_DIR)/cts.sha: FORCE | $(LAYOUT_DIR)/2_place.odb
+	$(call stamp,cts $(CTS_OPTIONS),$(CTS_SCRIPTS) $(SDC) $(LAYOUT_DIR)/2_place.odb)
+
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/cts.sha
+	$(call lay_out,flow/cts.tcl,$(LAYOUT_DIR)/3_cts.log)
+
+$(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/3_cts.odb
+	$(call stamp,route,$(ROUTE_SCRIPTS) $(SDC) $(LAYOUT_DIR)/3_cts.odb)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.sha
+	$(call lay_out,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+FINAL_DIR  := $(BUILD)/final
+PLATFORM   := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS  := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS   := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+final: $(FINAL_DIR)/kajaani_txp.gds
+
+$(FINAL_DIR)/kajaani_txp.def: $(LAYOUT_DIR)/5_route.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/5_route.def $@
+	cp $(LAYOUT_DIR)/5_route.v $(FINAL_DIR)/kajaani_txp.v
+	cp $(LAYOUT_DIR)/5_route.spef $(FINAL_DIR)/kajaani_txp.spef
+
+# The fakerams have no layout of their own, so their cells stay empty in the
+# merged GDS.
+$(FINAL_DIR)/kajaani_txp.gds: $(FINAL_DIR)/kajaani_txp.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(PLATFORM)/KLayout/asap7.lyt --output $(FINAL_DIR)/klayout.lyt \
+		--lef-files $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+		--reference-dir $(FINAL_DIR) > $(FINAL_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kajaani_txp \
+		-rd in_def=$(FINAL_DIR)/kajaani_txp.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py >> $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Picture
