@@ -16,7 +16,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases ci FORCE
+.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases clock_report ci FORCE
 
 all: synth
 
@@ -159,6 +159,14 @@ check_layout: $(LAYOUT_DIR)/2_place.odb
 	LAYOUT_DEF=$(LAYOUT_DIR)/2_place.def openroad -no_splash -exit scripts/check_layout.tcl \
 		> $(LAYOUT_DIR)/check_layout.log 2>&1 || { grep -v '^\[INFO' $(LAYOUT_DIR)/check_layout.log; exit 1; }
 	@grep -v '^\[INFO' $(LAYOUT_DIR)/check_layout.log
+
+# Insertion delay and skew of the routed clocks, one corner a session.
+clock_report: $(LAYOUT_DIR)/5_route.odb
+	@status=0; for corner in SS FF; do \
+		( CORNER=$$corner LAYOUT_DB=$(LAYOUT_DIR)/5_route.odb LAYOUT_SPEF=$(LAYOUT_DIR)/5_route.spef \
+			$(call lay_out,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_$$corner.log) ) > /dev/null || status=1; \
+		grep -A13 '^clock report' $(LAYOUT_DIR)/clock_$$corner.log; \
+	done; exit $$status
 
 # Every damaged layout must fail the layout check.
 check_cases: $(LAYOUT_DIR)/2_place.odb
