@@ -16,7 +16,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases clock_report ci FORCE
+.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases clock_report slvt ci FORCE
 
 all: synth
 
@@ -168,7 +168,12 @@ clock_report: $(LAYOUT_DIR)/5_route.odb
 		grep -A13 '^clock report' $(LAYOUT_DIR)/clock_$$corner.log; \
 	done; exit $$status
 
-# Every damaged layout must fail the layout check.
+# SLVT at most 25% of the cells of the latest layout netlist.
+slvt: $(LAYOUT_DIR)/2_place.odb
+	python3 scripts/slvt_share.py $(lastword $(sort $(wildcard $(LAYOUT_DIR)/[0-9]_*.v)))
+
+# Every damaged layout must fail the layout check, and the SLVT-heavy netlist
+# the share check.
 check_cases: $(LAYOUT_DIR)/2_place.odb
 	@for case in tests/cases/flow/*.tcl; do \
 		LAYOUT_DEF=$(LAYOUT_DIR)/2_place.def CHECK_CASE=$$case \
@@ -179,6 +184,10 @@ check_cases: $(LAYOUT_DIR)/2_place.odb
 			echo "not rejected: $$case"; exit 1; \
 		fi; \
 	done
+	@if python3 scripts/slvt_share.py tests/cases/flow/slvt_heavy.v > /dev/null; then \
+		echo "not rejected: tests/cases/flow/slvt_heavy.v"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/slvt_heavy.v"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -193,4 +202,5 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check_layout
+	$(MAKE) slvt
 	$(MAKE) check_cases
