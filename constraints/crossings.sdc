@@ -14,7 +14,7 @@ set max_crossing 1250
 # ------------------------------------------------------------------------------
 
 # Request into its two-stage synchronizer
-set request_flop  [matching cells u_ring_node.request*]
+set request_flop  [matching cells {u_ring_node.request$*}]
 set request_first [matching pins u_cfg.u_request_sync.first_stage*/D]
 set_max_delay $max_crossing -ignore_clock_latency -from $request_flop -to $request_first
 set_false_path -hold -from $request_flop -to $request_first
@@ -29,7 +29,7 @@ set_false_path -hold -from $access_hold -to [get_clocks clk_core]
 # ------------------------------------------------------------------------------
 
 # Acknowledge into its two-stage synchronizer
-set acknowledge_flop  [matching cells u_cfg.acknowledge*]
+set acknowledge_flop  [matching cells {u_cfg.acknowledge$*}]
 set acknowledge_first [matching pins u_ring_node.u_acknowledge_sync.first_stage*/D]
 set_max_delay $max_crossing -ignore_clock_latency -from $acknowledge_flop -to $acknowledge_first
 set_false_path -hold -from $acknowledge_flop -to $acknowledge_first
