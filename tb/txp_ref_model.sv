@@ -172,6 +172,7 @@ package txp_ref_pkg;
     bit [15:0]    old_first   [QUEUES];
     int unsigned  old_generation [QUEUES];
     bit           line_lost   [LINES];
+    bit           release_rejected;
 
     longint descriptors;
     longint descriptor_total_count;
@@ -433,9 +434,11 @@ package txp_ref_pkg;
           swap_unsure  = 1;
           swap_pending = 1;
         end
-        CMD_RELEASE:
-          if (!line_lost[queue >> 4])
+        CMD_RELEASE: begin
+          release_rejected = !line_lost[queue >> 4];
+          if (release_rejected)
             rejected_unsure = 1;
+        end
         CMD_SCHED_WRITE:
           schedule[1 - active_schedule][sched_line] = {sched_data[3], sched_data[2], sched_data[1], sched_data[0]};
         default: ;
@@ -455,7 +458,7 @@ package txp_ref_pkg;
           end
         end
         CMD_RELEASE: begin
-          if (!line_lost[queue >> 4]) begin
+          if (release_rejected) begin
             status_rejected = 1;
             rejected_unsure = 0;
           end

@@ -621,12 +621,15 @@ module txp_tb;
     return indices;
   endfunction
 
+  // The line may be polled again as soon as the command acts, before the fence returns
   task automatic release_line(int line);
+    bit was_lost;
     set_register(REG_QUEUE, 16'(line * LANES));
+    was_lost = u_host.lost[line];
     write_register(REG_COMMAND, 16'(CMD_RELEASE));
-    fence();
-    if (u_host.lost[line])
+    if (was_lost)
       u_host.line_released(line);
+    fence();
   endtask
 
   // ===========================================================================
@@ -660,7 +663,7 @@ module txp_tb;
           activate(queue, 16'(rng.next()), 4'(rng.range(0, MAX_CODE)));
       end else if (choice < 82) begin
         if (model.state[queue] == QUEUE_OPEN)
-          activate(queue, 16'(rng.next()), 4'(rng.range(0, MAX_CODE)));
+          activate(queue, model.highest[queue], 4'(rng.range(0, MAX_CODE)));
       end else if (choice < 92) begin
         if (model.state[queue] == QUEUE_OPEN && model.code_sure[queue] < MAX_CODE) begin
           set_register(REG_QUEUE, 16'(queue));
@@ -686,8 +689,12 @@ module txp_tb;
       end
       choice = rng.range(0, 99);
       if (choice < 5) begin
+        // An index past the ring stays in memory only briefly, so that the
+        // queue cannot catch up with it
         index = model.garbage_index(queue, rng.range(0, 2000));
-        post(queue, index, rng.chance(50), rng.chance(50));
+        post(queue, index, line_polled(queue >> 4), 1);
+        core_cycles(rng.range(0, 40));
+        write_memory(queue, model.highest[queue]);
       end else if (choice < 10) begin
         u_hint.send({model.engine + 2'(rng.range(1, 3)), 12'(queue)}, next_index(queue, 1));
       end else begin
@@ -852,7 +859,7 @@ module txp_tb;
           3:       index = model.next_first[queue] + 16'(ring_size(code)) + 16'(rng.range(1, 30000));
           default: index = model.next_first[queue] + 16'(rng.range(1, ring_size(code)));
         endcase
-        post(queue, index, rng.chance(70), rng.chance(40));
+        post(queue, index, 1, rng.chance(40));
       end
       wait_hints();
       wait_quiet(3000, $sformatf("lane round %0d", round));
@@ -1443,7 +1450,7 @@ module txp_tb;
 
   task automatic run_registers();
     bit [7:0]  address;
-    bit [15:0] data;
+    bit [15:0] index;
     int        queue;
     int        walks;
     int        dividers [8];
@@ -1520,11 +1527,12 @@ module txp_tb;
       write_register(REG_ENGINE, 16'(engine));
       queue = 1 * LANES + engine * 4;
       activate(queue, 16'(rng.next()), 4'd4);
-      u_hint.send({2'(engine + 1), 12'(queue)}, model.next_first[queue] + 16'd3);
+      index = model.next_first[queue] + 16'd2;
+      u_hint.send({2'(engine + 1), 12'(queue)}, index + 16'd1);
       wait_hints();
       core_cycles(100);
-      post(queue, model.next_first[queue] + 16'd2, 0, 1);
-      wait_fetched(queue, model.highest[queue], 600, "hint of this engine");
+      post(queue, index, 0, 1);
+      wait_fetched(queue, index, 600, "hint of this engine");
     end
 
     // A second swap returns to the first schedule
