@@ -71,14 +71,14 @@ module txp_fetch_sink (
           log_half.push_back(half_cycles);
         end
         model.descriptor(previous_desc);
-      end else if (previous_valid && (!fch_valid || fch_desc != previous_desc)) begin
+      end else if (previous_valid && !core_reset_now && (!fch_valid || fch_desc != previous_desc)) begin
         fail($sformatf("descriptor %h withdrawn or changed before it was accepted", previous_desc));
       end
       previous_valid = fch_valid;
       previous_desc  = fch_desc;
       fch_ready      = rng.chance(50);
     end else begin
-      if (fch_valid != previous_valid || fch_desc != previous_desc)
+      if (!core_reset_now && (fch_valid != previous_valid || fch_desc != previous_desc))
         fail("fetch port changed between clk_half edges");
       ready_for_edge = !hold_low && rng.chance(ready_percent);
       fch_ready      = ready_for_edge;

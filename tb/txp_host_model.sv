@@ -354,7 +354,7 @@ module txp_host_model (
         fail("host_cpl_ready high during the initialization sweep");
       if (!host_req_valid && (host_req_addr != 0 || host_req_tag != 0))
         fail($sformatf("request address %h and tag %h not zero while host_req_valid is low", host_req_addr, host_req_tag));
-      if (previous_request_valid && !host_req_ready && !core_reset_edge &&
+      if (previous_request_valid && !host_req_ready && !core_reset_edge && !core_reset_now &&
           (!host_req_valid || host_req_addr != previous_request_addr || host_req_tag != previous_request_tag))
         fail($sformatf("request for line %0d withdrawn or changed before it was accepted", previous_request_tag));
     end

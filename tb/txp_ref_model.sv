@@ -67,7 +67,7 @@ package txp_ref_pkg;
 
   function automatic void fail(string message);
     error_count++;
-    $display("BENCH FAIL core cycle %0d: %s", core_cycle, message);
+    $display("BENCH FAIL core cycle %0d, ring cycle %0d: %s", core_cycle, ring_cycle, message);
     if (error_count >= error_limit) begin
       $display("BENCH FAIL stopped after %0d errors", error_count);
       $finish;

@@ -217,7 +217,7 @@ module txp_ring_master (
       open_core_reset = 1;
 
     if (checking) begin
-      if (ring_reset_edge) begin
+      if (ring_reset_edge || ring_reset_next) begin
         if (ring_out_valid)
           fail("ring_out_valid high in ring reset");
         if (previous_own)

@@ -134,6 +134,8 @@ module txp_tb;
   always @(posedge clk_core) begin
     core_cycle++;
     core_reset_edge = !rst_core_n || !core_second_stage;
+    if (core_reset_edge && !model.core_in_reset)
+      model.reset_core();
     if (model.core_in_reset && !core_reset_edge)
       model.core_reset_end = core_cycle;
     model.core_in_reset = core_reset_edge;
@@ -294,14 +296,21 @@ module txp_tb;
     write_register(address, data);
   endtask
 
+  // Resets are asserted 0.2 ns after a falling clk_core edge, so that no model
+  // samples a port in the same time step as the reset gates it.
   task automatic core_reset_pulse(real length_ns);
+    #0.2;
+    if (verbose)
+      note($sformatf("core reset at ring cycle %0d", ring_cycle));
     rst_core_n = 0;
-    model.reset_core();
     #(length_ns);
     rst_core_n = 1;
   endtask
 
   task automatic ring_reset_pulse(real length_ns);
+    #0.2;
+    if (verbose)
+      note($sformatf("ring reset at ring cycle %0d", ring_cycle));
     rst_ring_n = 0;
     #(length_ns);
     rst_ring_n = 1;
@@ -1565,12 +1574,14 @@ module txp_tb;
 
   string test_name;
   int    seed;
+  bit    verbose = 0;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    verbose = $test$plusargs("verbose");
     rng   = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     model = new();
     model.core_in_reset  = 1;
