@@ -33,7 +33,7 @@ global_route -end_incremental
 # sees them and no wire ends up too close to one. Each threshold has its own
 # implant, so each gets fill of its own flavor.
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
     foreach size {10 6 4 2 1} {
         lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
     }

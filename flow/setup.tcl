@@ -15,13 +15,14 @@ set_thread_count $::env(THREADS)
 # ------------------------------------------------------------------------------
 
 # Setup is repaired at SS and hold at SS and FF. The fakerams have one view,
-# which serves both corners.
+# which serves both corners. SLVT is read so that repair can swap late cells
+# to it, within the 25% share that the SLVT check holds.
 define_corners slow fast
 
 set lib_groups {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
 
 foreach {corner tag} {slow SS fast FF} {
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         foreach {group release} $lib_groups {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release
         }
@@ -38,6 +39,7 @@ foreach {corner tag} {slow SS fast FF} {
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro $macro_names {
     read_lef $platform/lef/$macro.lef
 }
