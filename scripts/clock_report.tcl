@@ -11,7 +11,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner   $::env(CORNER)
 
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
                              AO 211120.lib.gz OA 211120.lib.gz} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
