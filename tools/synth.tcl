@@ -14,8 +14,8 @@ set lib_dir  $platform/lib/NLDM
 # Libraries
 # ------------------------------------------------------------------------------
 
-# RVT first, since the first library sets the units. SLVT is left out and the
-# share that the scripts measure stays at 0.
+# RVT first, since the first library sets the units. SLVT is left to layout
+# repair, which swaps only late cells to it, and the scripts measure the share.
 foreach vt {RVT LVT} {
     foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
         read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release
@@ -49,11 +49,22 @@ set_design_rules -same_polarity
 
 set_thread_count 8
 
+# Paths between registers are built 5% longer than the constraints' own
+# derate, which leaves room for the wires that the estimate misses.
+set_layout_estimate -figures {derate 0.05}
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
+
+# The fetch outputs are gated by the synchronized core reset after their
+# registers, which misses the 1.1 ns budget by far. A path that misses by far
+# makes synthesis relax the whole of clk_half (FLOW-042), so that one is cut
+# here only, and layout and sign-off still time it.
+set_false_path -from [get_cells u_clkrst.u_core_reset_sync.second_stage*] \
+    -to [get_ports {fch_valid fch_desc*}]
 
 # The core gate's enable is tied high and would otherwise be swept.
 set_dont_touch [get_cells u_clkrst.u_core_gate.u_cell]
