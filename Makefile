@@ -99,9 +99,9 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.sha
 
 FINAL_DIR  := $(BUILD)/final
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
-CELL_LEFS  := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM)/lef/$(macro).lef)
-CELL_GDS   := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 final: $(FINAL_DIR)/kajaani_txp.gds
 
