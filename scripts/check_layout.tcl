@@ -456,10 +456,15 @@ foreach inst [$block getInsts] {
         continue
     }
     set root $net
-    for {set depth 0} {$depth < 12} {incr depth} {
+    set inversions 0
+    for {set depth 0} {$depth < 40} {incr depth} {
         set driver [net_driver $root]
         if {$driver eq "NULL"} break
-        foreach iterm [[$driver getInst] getITerms] {
+        set inst_driver [$driver getInst]
+        if {[string match INV* [[$inst_driver getMaster] getName]]} {
+            incr inversions
+        }
+        foreach iterm [$inst_driver getITerms] {
             if {[$iterm isInputSignal]} {
                 set root [$iterm getNet]
             }
@@ -467,6 +472,8 @@ foreach inst [$block getInsts] {
     }
     if {[lsearch -exact [lmap bterm [$root getBTerms] { $bterm getName }] scan_en] < 0} {
         lappend problems "[$inst getName] takes SE from elsewhere than scan_en"
+    } elseif {$inversions % 2} {
+        lappend problems "[$inst getName] takes scan_en inverted"
     }
     incr enable_loads
 }
