@@ -94,8 +94,12 @@ place_macro -macro_name u_ring_size.u_macro -location [list $size_x $south_y] -o
 # The schedule pair stands east of u_fetched_hi with its pins facing east. The
 # poll scheduler sits below it in the band between the tiers and beside the
 # notch.
+# A gap of two rows between the pair leaves room to reach the pins at their
+# shared edge, where the router left a spacing fault when they abutted.
 set sched_height [macro_height u_sched0]
-place_macro -macro_name u_sched0.u_macro -location [list $sched_x $north_y] -orientation MY
+set sched_gap    0.54
+place_macro -macro_name u_sched0.u_macro \
+    -location [list $sched_x [expr {$north_y - $sched_gap}]] -orientation MY
 place_macro -macro_name u_sched1.u_macro \
     -location [list $sched_x [expr {$north_y + $sched_height}]] -orientation MY
 
