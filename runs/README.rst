@@ -1,0 +1,33 @@
+=====================
+Kajaani-TXP run table
+=====================
+
+1. Runs
+=======
+
+Every run is of the full RTL at LANES = 16, with the flow of its commit, on
+8 threads. Slacks are at SS with 5% OCV and 35 ps setup uncertainty (hold at
+SS and FF, 8 ps), from the flow's own constraints, so they are the layout
+tool's figures and not sign-off's. WNS and TNS count all endpoints, the fetch
+outputs included. Overflow is the global route's, DRC the router's own count.
+Area is the standard-cell and macro area of the stage. Figures that rest on
+the fakerams' typical-only views are estimates.
+
+The following table lists the runs, with the record that explains each.
+
+=====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
+Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Overflow  DRC    Area um2    Record
+=====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
+1      first synthesis            synthesis     -171     -28.1      \-       \-        \-     12,120      ``synthesis_first.rst``
+2      run 1 placed               placement     -125     -31.0      8.8      \-        \-     12,967      ``synthesis_first.rst``
+3      reset-gated outputs cut    placement     -89      -16.8      -8.4     \-        \-     13,009      ``synthesis_first.rst``
+       in synthesis
+4      lane region (seed 2)       placement     -104     -16.4      1.1      \-        \-     \-          ``placement_slvt.rst``
+5      SLVT in layout repair      placement     -32      -1.4       3.9      \-        \-     13,020      ``placement_slvt.rst``
+6      run 5 to route             route         -53      -2.3       5.2      \-        1      13,209      ``clock_and_route.rst``
+7      schedule gap, larger       route         -70      -3.2       5.2      0         0      13,201      ``clock_and_route.rst``
+       clock clusters
+=====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
+
+At every stage from run 5 on, all failing endpoints are fch_valid and
+fch_desc, whose paths start at the core reset synchronizer.
