@@ -131,8 +131,9 @@ PICTURE ?= doc/images/placed.png
 
 picture: $(LAYOUT_DIR)/2_place.odb
 	@mkdir -p $(dir $(PICTURE))
-	STAGE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
+	STAGE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE=$(LAYOUT_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	convert $(LAYOUT_DIR)/placed.png -colors 32 PNG8:$(PICTURE)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist
