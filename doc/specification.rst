@@ -225,6 +225,22 @@ cycle without an incoming frame. A frame for this engine that meets a busy
 handshake or a core domain in reset passes with its acknowledge bit clear,
 and the ring master retries.
 
+2.11 Driver rules
+-----------------
+
+The protocol holds only if the driver keeps the following rules, which the
+block cannot check. The protocol models (Kajaani-TXP protocol model checking,
+section 4) needed each of them.
+
+* The producer index is written into host memory before ACTIVATE with the
+  same index is sent.
+* RING_SIZE shrinks a ring only to a size that still holds every posted
+  entry that has not been fetched.
+* RELEASE is sent only after the host has reported the line's read as
+  failed, and the host never returns a read that it reported as failed.
+* TICK is set so that a read times out before any queue of its line can
+  move on by 49,152 indices (section 2.8).
+
 3. Clocks, resets and modes
 ===========================
 
