@@ -42,14 +42,43 @@ module txp_fetch_arb #(
   // ===========================================================================
 
   logic [255:0] summary;
+  logic         summary_write;
+  logic [7:0]   summary_line;
+  logic         summary_bit;
+  logic [255:0] summary_view;
 
   // Every slot rewrites its line's bit with the OR of the line's new pending
-  // bits, so the summary follows u_pend_act exactly.
+  // bits, so the summary follows u_pend_act exactly. The bit is captured at
+  // S+2 into one register and moved into the array one edge later, which
+  // keeps the 256-way fan-out off the slot's critical path. The search reads
+  // the array with that write laid over it.
+  always_ff @(posedge clk_half) begin
+    if (!reset_n) begin
+      summary_write <= 1'b0;
+    end else begin
+      summary_write <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (write_valid) begin
+      summary_line <= slot_line;
+      summary_bit  <= line_pending;
+    end
+  end
+
   always_ff @(posedge clk_half) begin
     if (!reset_n) begin
       summary <= '0;
-    end else if (write_valid) begin
-      summary[slot_line] <= line_pending;
+    end else if (summary_write) begin
+      summary[summary_line] <= summary_bit;
+    end
+  end
+
+  always_comb begin
+    summary_view = summary;
+    if (summary_write) begin
+      summary_view[summary_line] = summary_bit;
     end
   end
 
@@ -57,21 +86,13 @@ module txp_fetch_arb #(
   // Round-robin search
   // ===========================================================================
 
-  // First pending line after start, in line order and wrapping round, so
-  // that start itself comes last. The first level of the tree is the 128-bit
-  // word summary, and inside a word the lower line wins.
-  function automatic logic [8:0] find_after(input logic [255:0] lines, input logic [7:0] start);
-    logic [255:0]      later;
-    logic [255:0]      pick;
+  // Lowest set line. The first level of the tree is the 128-bit word
+  // summary, and inside a word the lower line wins.
+  function automatic logic [8:0] find_first(input logic [255:0] lines);
     logic [255:0]      found;
     logic [255:0][7:0] index;
 
-    for (int line = 0; line < 256; line++) begin
-      later[line] = lines[line] & (8'(line) > start);
-    end
-    pick = (|later) ? later : lines;
-
-    found = pick;
+    found = lines;
     index = '0;
     for (int level = 0; level < 8; level++) begin
       for (int node = 0; node < (128 >> level); node++) begin
@@ -80,6 +101,20 @@ module txp_fetch_arb #(
       end
     end
     return {found[0], index[0]};
+  endfunction
+
+  // First pending line after start, in line order and wrapping round, so
+  // that start itself comes last. Both trees run side by side and only their
+  // results are chosen, to keep the wide select off the search.
+  function automatic logic [8:0] find_after(input logic [255:0] lines, input logic [7:0] start);
+    logic [255:0] later;
+    logic [8:0]   later_first;
+
+    for (int line = 0; line < 256; line++) begin
+      later[line] = lines[line] & (8'(line) > start);
+    end
+    later_first = find_first(later);
+    return later_first[8] ? later_first : find_first(lines);
   endfunction
 
   logic       candidate_valid;
@@ -104,7 +139,7 @@ module txp_fetch_arb #(
   // Two searches run side by side. The one from the candidate serves the
   // slot edge that grants the candidate, so a revisit can follow in the next
   // slot without naming the line that is still being revisited.
-  assign eligible         = summary & ~busy_mask;
+  assign eligible         = summary_view & ~busy_mask;
   assign search_pointer   = find_after(eligible, pointer);
   assign search_candidate = find_after(eligible & ~candidate_mask, candidate_line);
 
