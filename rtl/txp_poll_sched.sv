@@ -278,8 +278,9 @@ module txp_poll_sched (
   assign check_lost      = lost[check_line];
   assign check_keep_now  = check_valid & check_in_flight & ~check_stale & ~check_lost;
 
-  // A line both stale and lost counts as stale. The counters follow the
-  // verdict one cycle later to keep the table look-up off the adders.
+  // A line both stale and lost counts as late, so the completion clears both
+  // bits. The counters follow the verdict one cycle later to keep the table
+  // look-up off the adders.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       check_keep         <= 1'b0;
@@ -291,8 +292,8 @@ module txp_poll_sched (
       check_keep         <= check_keep_now;
       check_drop         <= check_valid & ~check_keep_now;
       dropped_unexpected <= check_valid & ~check_in_flight;
-      dropped_stale      <= check_valid & check_in_flight & check_stale;
-      dropped_late       <= check_valid & check_in_flight & ~check_stale & check_lost;
+      dropped_stale      <= check_valid & check_in_flight & check_stale & ~check_lost;
+      dropped_late       <= check_valid & check_in_flight & check_lost;
     end
   end
 
