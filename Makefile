@@ -197,11 +197,14 @@ check_cases: $(LAYOUT_DIR)/2_place.odb
 # The bench, mutants and lock run under sign-off's own command.
 CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
 
+# Every step runs even after one fails, so that one failure hides no other.
+CI_STEPS := place equiv early check_layout slvt check_cases
+
 ci:
-	$(CI_SIGNOFF)
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check_layout
-	$(MAKE) slvt
-	$(MAKE) check_cases
+	@failed=""; \
+	$(CI_SIGNOFF) || failed="signoff"; \
+	for step in $(CI_STEPS); do \
+		$(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed"
