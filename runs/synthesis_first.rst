@@ -27,10 +27,8 @@ completion capture take rows elsewhere.
 2. A relaxed clock
 ==================
 
-Synthesis reported clk_half missed by 300 ps on one path::
-
-    Note: [FLOW-046] the latest path runs from
-    u_clkrst.u_core_reset_sync.second_stage$_DFF_PN0_/QN to fch_valid
+Synthesis reported clk_half missed by 300 ps, on the path from
+u_clkrst.u_core_reset_sync.second_stage to fch_valid.
 
 fch_valid and fch_desc are ANDed with the synchronized core reset after
 their registers (txp_fetch_arb.sv, lines 283 and 284). The path from the
