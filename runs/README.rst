@@ -31,3 +31,13 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 
 At every stage from run 5 on, all failing endpoints are fch_valid and
 fch_desc, whose paths start at the core reset synchronizer.
+
+2. Checks seen to fail
+======================
+
+Each of the project's own checks has been seen to fail on a bad input. The
+layout check rejects the four damaged layouts and the SLVT check the netlist
+in ``tests/cases/flow`` at every ci run. The clock report failed on the
+first tree of the full RTL (clk_core at 383 ps, run 6). The equivalence job
+returned NOT-EQUIVALENT (exit 1) on a copy of the placed netlist in which one
+AND2 cell had been turned into an OR2.
