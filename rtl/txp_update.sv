@@ -94,11 +94,19 @@ module txp_update #(
   assign index_write   = write_valid;
   assign index_address = slot_line;
 
-  assign last_lo_enable    = (slot_read | write_valid) & low_used;
-  assign last_hi_enable    = (slot_read | write_valid) & high_used;
-  assign fetched_lo_enable = (slot_read | write_valid) & low_used;
-  assign fetched_hi_enable = (slot_read | write_valid) & high_used;
-  assign ring_size_enable  = slot_read | write_valid;
+  // Every slot reads all tables, and writes back only those that its kind
+  // can change.
+  logic last_access;
+  logic fetched_access;
+
+  assign last_access    = slot_read | (write_valid & (slot_merge | slot_activate));
+  assign fetched_access = slot_read | (write_valid & (slot_take | slot_activate));
+
+  assign last_lo_enable    = last_access & low_used;
+  assign last_hi_enable    = last_access & high_used;
+  assign fetched_lo_enable = fetched_access & low_used;
+  assign fetched_hi_enable = fetched_access & high_used;
+  assign ring_size_enable  = slot_read | (write_valid & (slot_activate | slot_resize));
 
   // The sweep owns u_pend_act until it ends. No slot runs then, because
   // hints, beats and commands all wait for the sweep.
