@@ -9,6 +9,7 @@ LANES   ?= 16
 THREADS ?= 8
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 export THREADS LANES
 
 include tools/tools.mk
