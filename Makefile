@@ -17,7 +17,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases clock_report slvt ci FORCE
+.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases clock_report slvt model ci FORCE
 
 all: synth
 
@@ -190,6 +190,14 @@ check_cases: $(LAYOUT_DIR)/2_place.odb
 		echo "not rejected: tests/cases/flow/slvt_heavy.v"; exit 1; \
 	fi
 	@echo "rejected as expected: tests/cases/flow/slvt_heavy.v"
+
+# ------------------------------------------------------------------------------
+# Protocol models
+# ------------------------------------------------------------------------------
+
+# Run outside ci.
+model:
+	$(MAKE) -C model
 
 # ------------------------------------------------------------------------------
 # Continuous integration
