@@ -49,8 +49,12 @@ set_false_path -hold -from $core_reset_out -to $core_state_first
 # Reset inputs
 # ------------------------------------------------------------------------------
 
-# Core reset, asserted straight into its synchronizer and released through it
-set core_reset_sync [matching cells u_clkrst.u_core_reset_sync.*_stage*]
+# Core reset, asserted straight into its synchronizers and released through them
+set core_reset_sync [matching cells {
+    u_clkrst.u_core_reset_sync.*_stage*
+    u_clkrst.u_host_port_reset_sync.*_stage*
+    u_clkrst.u_fetch_port_reset_sync.*_stage*
+}]
 set_max_delay $max_crossing -ignore_clock_latency -from [matching ports rst_core_n] -to $core_reset_sync
 set_false_path -hold -from [matching ports rst_core_n] -to $core_reset_sync
 

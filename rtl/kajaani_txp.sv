@@ -56,6 +56,8 @@ module kajaani_txp #(
   logic                    clk_half;
   logic                    clk_quarter;
   logic                    core_reset_n;
+  logic                    host_port_reset_n;
+  logic                    fetch_port_reset_n;
   logic                    ring_reset_n;
   logic [1:0]              phase;
   logic                    div_sync_mismatch;
@@ -201,20 +203,22 @@ module kajaani_txp #(
   // ===========================================================================
 
   txp_clkrst u_clkrst (
-    .clk_core          (clk_core),
-    .clk_ring          (clk_ring),
-    .rst_core_n        (rst_core_n),
-    .rst_ring_n        (rst_ring_n),
-    .test_mode         (test_mode),
-    .div_sync          (div_sync),
-    .mismatch_clear    (mismatch_clear),
-    .clk_core_gated    (clk_core_gated),
-    .clk_half          (clk_half),
-    .clk_quarter       (clk_quarter),
-    .core_reset_n      (core_reset_n),
-    .ring_reset_n      (ring_reset_n),
-    .phase             (phase),
-    .div_sync_mismatch (div_sync_mismatch)
+    .clk_core           (clk_core),
+    .clk_ring           (clk_ring),
+    .rst_core_n         (rst_core_n),
+    .rst_ring_n         (rst_ring_n),
+    .test_mode          (test_mode),
+    .div_sync           (div_sync),
+    .mismatch_clear     (mismatch_clear),
+    .clk_core_gated     (clk_core_gated),
+    .clk_half           (clk_half),
+    .clk_quarter        (clk_quarter),
+    .core_reset_n       (core_reset_n),
+    .host_port_reset_n  (host_port_reset_n),
+    .fetch_port_reset_n (fetch_port_reset_n),
+    .ring_reset_n       (ring_reset_n),
+    .phase              (phase),
+    .div_sync_mismatch  (div_sync_mismatch)
   );
 
   // ===========================================================================
@@ -226,6 +230,7 @@ module kajaani_txp #(
   ) u_host_if (
     .clk               (clk_core_gated),
     .reset_n           (core_reset_n),
+    .port_reset_n      (host_port_reset_n),
     .half_edge_next    (phase[0]),
     .sweep_busy        (sweep_busy),
     .host_req_valid    (host_req_valid),
@@ -491,6 +496,7 @@ module kajaani_txp #(
   ) u_fetch_arb (
     .clk_half        (clk_half),
     .reset_n         (core_reset_n),
+    .port_reset_n    (fetch_port_reset_n),
     .engine          (engine),
     .write_valid     (write_valid),
     .slot_line       (slot_line),

@@ -15,6 +15,8 @@ module txp_clkrst (
   output logic       clk_half,
   output logic       clk_quarter,
   output logic       core_reset_n,
+  output logic       host_port_reset_n,
+  output logic       fetch_port_reset_n,
   output logic       ring_reset_n,
   output logic [1:0] phase,
   output logic       div_sync_mismatch
@@ -66,6 +68,23 @@ module txp_clkrst (
     .clk        (clk_core_gated),
     .rst_n      (rst_core_n),
     .sync_rst_n (core_reset_n)
+  );
+
+  // The port gates take their own synchronizers, so the output paths start
+  // at a flop with a light load and not at the core's reset tree. The fetch
+  // port's synchronizer runs on clk_half to time its gate against that clock.
+  // Both release no earlier than the core reset, when every gated register
+  // is still zero.
+  txp_reset_sync u_host_port_reset_sync (
+    .clk        (clk_core_gated),
+    .rst_n      (rst_core_n),
+    .sync_rst_n (host_port_reset_n)
+  );
+
+  txp_reset_sync u_fetch_port_reset_sync (
+    .clk        (clk_half),
+    .rst_n      (rst_core_n),
+    .sync_rst_n (fetch_port_reset_n)
   );
 
   txp_reset_sync u_ring_reset_sync (

@@ -8,6 +8,7 @@ module txp_fetch_arb #(
 ) (
   input  logic                clk_half,
   input  logic                reset_n,
+  input  logic                port_reset_n,
   input  logic [1:0]          engine,
 
   // Slot write at S+2
@@ -351,8 +352,8 @@ module txp_fetch_arb #(
 
   // The port is gated by the synchronized reset, so it goes quiet as soon as
   // the reset is asserted and not only at the next clk_half edge.
-  assign fch_valid = port_valid & reset_n;
-  assign fch_desc  = port_desc & {46{reset_n}};
+  assign fch_valid = port_valid & port_reset_n;
+  assign fch_desc  = port_desc & {46{port_reset_n}};
 
   // ===========================================================================
   // Assertions

@@ -8,6 +8,7 @@ module txp_host_if #(
 ) (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         port_reset_n,
   input  logic         half_edge_next,
   input  logic         sweep_busy,
 
@@ -107,9 +108,9 @@ module txp_host_if #(
 
   // The port is gated by the synchronized reset, so it goes quiet as soon as
   // the reset is asserted and not only at the next clock edge.
-  assign host_req_valid = request_valid & reset_n;
-  assign host_req_tag   = request_tag & {8{reset_n}};
-  assign host_req_addr  = {request_line_address & {52{reset_n}}, 6'b0};
+  assign host_req_valid = request_valid & port_reset_n;
+  assign host_req_tag   = request_tag & {8{port_reset_n}};
+  assign host_req_addr  = {request_line_address & {52{port_reset_n}}, 6'b0};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -210,7 +211,7 @@ module txp_host_if #(
     end
   end
 
-  assign host_cpl_ready = completion_ready & reset_n;
+  assign host_cpl_ready = completion_ready & port_reset_n;
 
   // ---------------------------------------------------------------------------
   // Assertions
