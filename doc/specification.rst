@@ -18,8 +18,8 @@ MMIO are merged by the same rule, so a stale poll never rewinds a queue past a
 hint.
 
 The block is one flat hardened level, ``kajaani_txp``, in ASAP7 with a core
-clock of 800 MHz (1.25 ns). It holds about 50,000 standard cells and eight
-single-port SRAM macros. The register interface is a 32-bit register ring on
+clock of 800 MHz (1.25 ns). It holds eight single-port SRAM macros and about
+31,000 standard cells after synthesis (section 12). The register interface is a 32-bit register ring on
 its own asynchronous clock.
 
 The port list, frame formats and register map are given in the Kajaani-TXP
@@ -137,11 +137,13 @@ by a revisit in flight, and some line other than one being revisited is
 pending.
 
 The number of records follows from the revisit latency. A record freed at
-clk_half edge H is filled at H+2 at the earliest, and its first descriptor is
-accepted at H+3. With two records the port idles whenever the lines hold one
-pending queue each. Three records keep the port busy while every revisited
-line holds at least one queue, as long as revisits get their slots, and with
-two or more pending queues a line covers the refill of the next record.
+clk_half edge H is filled at H+2 at the earliest, loaded into the port
+register at H+3 and accepted at H+4, because the port loads from a record
+and never from the lanes, which keeps a 16-way select off the slot loop.
+Two records leave the port idle whenever the lines hold one or two pending
+queues each. With three records, lines of two or more pending queues keep
+the port busy as long as revisits get their slots. A backlog of single
+queues per line runs at about three fetches in four cycles.
 
 2.6 Doorbell hints
 ------------------
@@ -589,6 +591,9 @@ synchronizers stay out of the chains. scan_en is buffered as a tree.
 ==========
 
 Cells are counted at the first synthesis with LANES at 16 and at 8, and
-LANES takes the value nearest 50,000 cells. The sign-off cell ceiling is
-100,000, twice the estimate, because synthesis settings alone move the count
-by half.
+LANES takes the value nearest 50,000 cells. The first synthesis gave 30,900
+cells at LANES = 16 and 27,200 at LANES = 8. Both are far from the estimate,
+so LANES stays 16, and the planned size is corrected to about 31,000 cells
+after synthesis. Scan, clock trees and repair add to it in layout. The
+sign-off cell ceiling stays at 100,000, because synthesis settings alone move
+the count by half.
