@@ -46,6 +46,15 @@ module txp_hint_driver (
     return queue_of.size() == 0 && !driving;
   endfunction
 
+  function automatic bit holds(int queue);
+    if (driving && int'(driving_queue[11:0]) == queue)
+      return 1;
+    foreach (queue_of[position])
+      if (int'(queue_of[position][11:0]) == queue)
+        return 1;
+    return 0;
+  endfunction
+
   // ===========================================================================
   // Driver
   // ===========================================================================

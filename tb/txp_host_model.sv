@@ -35,6 +35,7 @@ module txp_host_model (
   bit  reorder       = 0;
   bit  sample_late   = 0;
   bit  logging       = 0;
+  int  trace_line    = -1;
 
   // ===========================================================================
   // Host memory
@@ -63,6 +64,7 @@ module txp_host_model (
   bit          held          [LINES];
   bit          withhold      [LINES];
   bit          lost          [LINES];
+  bit          release_sent  [LINES];
   bit          stale_sure    [LINES];
   bit          stale_maybe   [LINES];
   bit          window_open   [LINES];
@@ -114,6 +116,7 @@ module txp_host_model (
       held[line]          = 0;
       withhold[line]      = 0;
       lost[line]          = 0;
+      release_sent[line]  = 0;
       stale_sure[line]    = 0;
       stale_maybe[line]   = 0;
       window_open[line]   = 0;
@@ -230,6 +233,8 @@ module txp_host_model (
     string reason;
     int    line;
     line = int'(tag);
+    if (line == trace_line)
+      note($sformatf("request for line %0d, in flight %b, held %b, lost %b", line, in_flight[line], held[line], lost[line]));
     request_total++;
     request_count[line]++;
     last_request[line] = core_cycle;
@@ -242,6 +247,9 @@ module txp_host_model (
     last_request_cycle = core_cycle;
     if (sweep_running)
       fail($sformatf("request for line %0d during the initialization sweep", line));
+    // RELEASE can act before the bench sees its frame taken
+    if (release_sent[line] && lost[line])
+      line_released(line);
     if (in_flight[line])
       fail($sformatf("second request for line %0d while its read is in flight", line));
     if (address[5:0] != 6'd0)
@@ -268,6 +276,8 @@ module txp_host_model (
   task automatic finish_beat(bit [7:0] tag);
     int line;
     line = int'(tag);
+    if (line == trace_line)
+      note($sformatf("beat of line %0d accepted, in flight %b, lost %b", line, in_flight[line], lost[line]));
     beat_total++;
     if (!in_flight[line]) begin
       model.counted(COUNT_UNEXPECTED, 1);

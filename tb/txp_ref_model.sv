@@ -206,6 +206,7 @@ package txp_ref_pkg;
 
     longint core_reset_end;
     bit     core_in_reset;
+    int     trace_queue = -1;
 
     function new();
       reset_core();
@@ -279,6 +280,9 @@ package txp_ref_pkg;
       bit [15:0] ahead;
       bit [15:0] known;
       bit [15:0] top;
+      if (queue == trace_queue)
+        note($sformatf("queue %s presented %h, sure %b, state %0d, next first %h, target %h, highest %h",
+                       queue_name(queue), value, sure, state[queue], next_first[queue], target[queue], highest[queue]));
       if (state[queue] == QUEUE_IDLE)
         return;
       ahead = value - next_first[queue];
@@ -321,6 +325,8 @@ package txp_ref_pkg;
       first             = fields[29:14];
       count             = fields[45:30];
       last              = first + count;
+      if (queue == trace_queue)
+        note($sformatf("queue %s descriptor (%h, %0d), state %0d", queue_name(queue), first, count, state[queue]));
       descriptors++;
       descriptor_total_count += longint'(count);
       last_descriptor_cycle = core_cycle;
@@ -380,6 +386,8 @@ package txp_ref_pkg;
     // -------------------------------------------------------------------------
 
     function void activate(int queue, bit [15:0] index, bit [3:0] code);
+      if (queue == trace_queue)
+        note($sformatf("queue %s activated at %h, code %0d", queue_name(queue), index, code));
       if (code > MAX_CODE)
         return;
       old_valid[queue]      = state[queue] != QUEUE_IDLE;
@@ -421,9 +429,12 @@ package txp_ref_pkg;
           else
             activate(queue, index_register, size_register);
         end
-        CMD_DEACTIVATE:
+        CMD_DEACTIVATE: begin
+          if (queue == trace_queue)
+            note($sformatf("queue %s deactivated", queue_name(queue)));
           if (state[queue] != QUEUE_IDLE)
             state[queue] = QUEUE_CLOSING;
+        end
         CMD_RING_SIZE: begin
           if (size_register > MAX_CODE)
             rejected_unsure = 1;
@@ -447,6 +458,8 @@ package txp_ref_pkg;
 
     // Called once the ring has carried the next access, so the command has acted
     function void command_done(bit [2:0] command, int queue, bit [3:0] code);
+      if (queue == trace_queue)
+        note($sformatf("queue %s command %0d done", queue_name(queue), command));
       case (command)
         CMD_ACTIVATE: begin
           if (code > MAX_CODE) begin

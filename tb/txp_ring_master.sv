@@ -34,6 +34,7 @@ module txp_ring_master (
   longint taken_count;
   longint refused_count;
   longint reply_count;
+  longint reply_refused;
   longint probes;
 
   // ===========================================================================
@@ -54,6 +55,7 @@ module txp_ring_master (
   int          open_queue;
   bit [3:0]    open_size;
   int unsigned open_low [4];
+  int unsigned sent_low [4];
   longint      last_taken = -100;
 
   bit        reply_waiting;
@@ -86,6 +88,7 @@ module txp_ring_master (
     taken_count     = 0;
     refused_count   = 0;
     reply_count     = 0;
+    reply_refused   = 0;
     probes          = 0;
   end
 
@@ -123,7 +126,7 @@ module txp_ring_master (
     open_queue      = int'(model.queue_register);
     open_size       = model.size_register;
     for (int counter = 0; counter < 4; counter++)
-      open_low[counter] = model.count_low[counter];
+      open_low[counter] = sent_low[counter];
     // A write taken in the first clk_ring cycles of a core reset is lost with
     // the rest of the core state.
     if (open_read) begin
@@ -156,6 +159,7 @@ module txp_ring_master (
     end else begin
       if (!open_core_reset)
         fail($sformatf("read of %h refused in its reply without a core reset", open_address));
+      reply_refused++;
       reply_result = 2;
     end
     reply_waiting = 0;
@@ -168,7 +172,6 @@ module txp_ring_master (
       model.check_read(address, value);
       return;
     end
-    // A counter may move between the read and its reply
     for (int counter = 0; counter < 4; counter++) begin
       saved[counter] = model.count_low[counter];
       model.count_low[counter] = open_low[counter];
@@ -268,10 +271,13 @@ module txp_ring_master (
     own_now   = own_pending && !ring_reset_next;
     probe_now = !own_now && checking && !ring_reset_next && rng.chance(probe_percent) &&
                 (reply_waiting || (open_valid && ring_cycle - last_taken < 3));
+    // Counters may move between the send and the read in the core
     if (own_now) begin
       ring_in_valid = 1;
       ring_in_data  = own_frame;
       own_pending   = 0;
+      for (int counter = 0; counter < 4; counter++)
+        sent_low[counter] = model.count_low[counter];
     end else if (probe_now) begin
       probes++;
       ring_in_valid = 1;

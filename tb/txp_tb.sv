@@ -405,7 +405,17 @@ module txp_tb;
     return model.highest[queue] + 16'(rng.range(1, int'(room)));
   endfunction
 
+  // The driver leaves a queue alone while a command for it is on its way
+  bit queue_busy [QUEUES];
+
+  task automatic hold_queue(int queue);
+    queue_busy[queue] = 1;
+    while (u_hint.holds(queue))
+      @(negedge clk_core);
+  endtask
+
   task automatic activate(int queue, bit [15:0] index, bit [3:0] code);
+    hold_queue(queue);
     write_memory(queue, index);
     set_register(REG_QUEUE, 16'(queue));
     set_register(REG_INDEX, index);
@@ -414,14 +424,23 @@ module txp_tb;
     write_register(REG_COMMAND, 16'(CMD_ACTIVATE));
     fence();
     u_host.stale_window(queue >> 4, 0);
+    queue_busy[queue] = 0;
+  endtask
+
+  // Reactivation at the last published index, read once the queue is held
+  task automatic activate_again(int queue, bit [3:0] code);
+    hold_queue(queue);
+    activate(queue, model.highest[queue], code);
   endtask
 
   task automatic deactivate(int queue);
+    hold_queue(queue);
     set_register(REG_QUEUE, 16'(queue));
     u_host.stale_window(queue >> 4, 1);
     write_register(REG_COMMAND, 16'(CMD_DEACTIVATE));
     fence();
     u_host.stale_window(queue >> 4, 0);
+    queue_busy[queue] = 0;
   endtask
 
   task automatic wait_quiet(int limit, string where);
@@ -493,6 +512,7 @@ module txp_tb;
     load_schedule(0, LINES - 1, 4'd0);
 
     // Sixteen dense lines with every queue active, and one queue on each line from 64 up
+    step("Sixteen dense lines with every queue active, and one queue on each line from 64 up");
     dense_lines  = 16;
     sparse_first = 64;
     for (int line = 0; line < dense_lines; line++)
@@ -503,6 +523,7 @@ module txp_tb;
     note($sformatf("workload: %0d queues active", dense_lines * LANES + LINES - sparse_first));
 
     // Polling with no fetch demand, over four whole walks
+    step("Polling with no fetch demand, over four whole walks");
     u_host.latency_low  = 10;
     u_host.latency_high = 10;
     u_host.gap_percent  = 0;
@@ -519,6 +540,7 @@ module txp_tb;
     measure_polling(4);
 
     // Dense backlog, built with the fetch port stopped
+    step("Dense backlog, built with the fetch port stopped");
     u_fetch.hold_low = 1;
     total = 0;
     for (int line = 0; line < dense_lines; line++)
@@ -539,6 +561,7 @@ module txp_tb;
     $display("FIGURE half_cycles_per_fetch %.3f", real'(last_half - first_half) / real'(total - 1));
 
     // Sparse backlog, one queue on each line
+    step("Sparse backlog, one queue on each line");
     u_fetch.hold_low = 1;
     total = 0;
     for (int line = sparse_first; line < LINES; line++) begin
@@ -558,6 +581,7 @@ module txp_tb;
     $display("FIGURE half_cycles_per_fetch_sparse %.3f", real'(last_half - first_half) / real'(total - 1));
 
     // Mixed load with hints, for activity
+    step("Mixed load with hints, for activity");
     for (int round = 0; round < 400; round++) begin
       if (rng.chance(50)) begin
         queue = rng.range(0, dense_lines * LANES - 1);
@@ -576,6 +600,11 @@ module txp_tb;
   // ===========================================================================
   // Shared steps of the directed tests
   // ===========================================================================
+
+  function automatic void step(string what);
+    if (verbose)
+      note(what);
+  endfunction
 
   task automatic wait_fetched(int queue, bit [15:0] index, int limit, string what);
     int waited;
@@ -635,9 +664,11 @@ module txp_tb;
     bit was_lost;
     set_register(REG_QUEUE, 16'(line * LANES));
     was_lost = u_host.lost[line];
+    u_host.release_sent[line] = 1;
     write_register(REG_COMMAND, 16'(CMD_RELEASE));
-    if (was_lost)
+    if (was_lost && u_host.lost[line])
       u_host.line_released(line);
+    u_host.release_sent[line] = 0;
     fence();
   endtask
 
@@ -664,6 +695,8 @@ module txp_tb;
         check_register(address);
       end else if (choice < 40) begin
         write_register(rng.chance(50) ? REG_INDEX : REG_SIZE, 16'(rng.next()));
+      end else if (queue_busy[queue]) begin
+        core_cycles(1);
       end else if (choice < 55) begin
         if (model.state[queue] == QUEUE_OPEN)
           deactivate(queue);
@@ -672,18 +705,28 @@ module txp_tb;
           activate(queue, 16'(rng.next()), 4'(rng.range(0, MAX_CODE)));
       end else if (choice < 82) begin
         if (model.state[queue] == QUEUE_OPEN)
-          activate(queue, model.highest[queue], 4'(rng.range(0, MAX_CODE)));
+          activate_again(queue, 4'(rng.range(0, MAX_CODE)));
       end else if (choice < 92) begin
-        if (model.state[queue] == QUEUE_OPEN && model.code_sure[queue] < MAX_CODE) begin
+        if (model.state[queue] == QUEUE_OPEN && !queue_busy[queue] && model.code_sure[queue] < MAX_CODE) begin
+          hold_queue(queue);
           set_register(REG_QUEUE, 16'(queue));
           set_register(REG_SIZE, 16'(model.code_sure[queue] + 1));
           write_register(REG_COMMAND, 16'(CMD_RING_SIZE));
           fence();
+          queue_busy[queue] = 0;
         end
       end else begin
-        u_host.send_extra(255, '0);
+        send_unexpected();
       end
     end
+  endtask
+
+  // A beat for a line that neither schedule enables
+  task automatic send_unexpected();
+    int line;
+    line = rng.range(0, LINES - 1);
+    if (!model.schedule[0][line][56] && !model.schedule[1][line][56])
+      u_host.send_extra(line, 256'(rng.next()));
   endtask
 
   task automatic traffic_driver();
@@ -692,7 +735,7 @@ module txp_tb;
     int        choice;
     while (traffic_running) begin
       queue = traffic_queues[rng.below(traffic_queues.size())];
-      if (model.state[queue] != QUEUE_OPEN) begin
+      if (model.state[queue] != QUEUE_OPEN || queue_busy[queue]) begin
         core_cycles(1);
         continue;
       end
@@ -700,10 +743,14 @@ module txp_tb;
       if (choice < 5) begin
         // An index past the ring stays in memory only briefly, so that the
         // queue cannot catch up with it
+        queue_busy[queue] = 1;
         index = model.garbage_index(queue, rng.range(0, 2000));
         post(queue, index, line_polled(queue >> 4), 1);
         core_cycles(rng.range(0, 40));
         write_memory(queue, model.highest[queue]);
+        while (u_hint.holds(queue))
+          @(negedge clk_core);
+        queue_busy[queue] = 0;
       end else if (choice < 10) begin
         u_hint.send({model.engine + 2'(rng.range(1, 3)), 12'(queue)}, next_index(queue, 1));
       end else begin
@@ -805,24 +852,28 @@ module txp_tb;
     load_schedule(0, 15, 4'd0);
 
     // Full ring at the largest size, and the index one past it
+    step("Full ring at the largest size, and the index one past it");
     queue = 3 * LANES + 5;
     activate(queue, 16'h1000, 4'd14);
     post(queue, 16'h5001, 0, 1);
     wait_hints();
     core_cycles(200);
-    post(queue, 16'h5000, 0, 1);
+    post(queue, 16'h5000, 1, 1);
     wait_fetched(queue, 16'h5000, 400, "full ring of 16384");
 
     // A poll from before a hint-driven take must not rewind the queue
+    step("A poll from before a hint-driven take must not rewind the queue");
     u_host.hold_next(3);
     wait_held(3, 2000);
     post(queue, 16'h9000, 0, 1);
     wait_fetched(queue, 16'h9000, 400, "second full ring");
     u_host.release_read(3, 0, '0);
     core_cycles(400);
+    post(queue, 16'h9000, 1, 0);
     wait_quiet(2000, "stale poll after a take");
 
     // Codes above 14 are rejected
+    step("Codes above 14 are rejected");
     rejected_queue = 4 * LANES + 2;
     write_memory(rejected_queue, 16'h0200);
     set_register(REG_QUEUE, 16'(rejected_queue));
@@ -840,10 +891,11 @@ module txp_tb;
     fence();
     check_register(REG_STATUS);
     clear_rejected();
-    post(queue, 16'hD000, 0, 1);
+    post(queue, 16'hD000, 1, 1);
     wait_fetched(queue, 16'hD000, 400, "full ring after a rejected size");
 
     // A smaller ring takes effect at once
+    step("A smaller ring takes effect at once");
     set_register(REG_SIZE, 16'd2);
     write_register(REG_COMMAND, 16'(CMD_RING_SIZE));
     fence();
@@ -854,6 +906,7 @@ module txp_tb;
     wait_fetched(queue, 16'hD004, 1200, "full ring of 4");
 
     // Random jumps on every lane of two lines against the reference model
+    step("Random jumps on every lane of two lines against the reference model");
     for (int lane = 0; lane < 2 * LANES; lane++)
       activate(5 * LANES + lane, 16'(rng.next()), 4'(rng.range(0, MAX_CODE)));
     for (int round = 0; round < 24; round++) begin
@@ -893,6 +946,7 @@ module txp_tb;
         activate(line * LANES + lane * 3, 16'(rng.next()), 4'd8);
 
     // Reactivation against a read in flight: the old beat is stale
+    step("Reactivation against a read in flight: the old beat is stale");
     queue = 5 * LANES + 3;
     activate(queue, 16'h0000, 4'd8);
     post(queue, 16'h0040, 1, 0);
@@ -909,6 +963,7 @@ module txp_tb;
     wait_fetched(queue, 16'h0010, 2000, "queue 5.3 after its reactivation");
 
     // Swap against a read in flight: line 6 moves to a new address
+    step("Swap against a read in flight: line 6 moves to a new address");
     old_address = model.schedule[model.active_schedule][6][51:0];
     new_address = old_address ^ 52'h8_0000_0000_0000;
     for (int line = 0; line < 32; line++)
@@ -926,11 +981,13 @@ module txp_tb;
     check_register(REG_STALE);
 
     // A beat with no read in flight
+    step("A beat with no read in flight");
     u_host.send_extra(200, '1);
     core_cycles(100);
     check_register(REG_UNEXPECTED);
 
     // A slow read inside three age periods is applied
+    step("A slow read inside three age periods is applied");
     write_register(REG_TICK, 16'd300);
     queue = 12 * LANES;
     u_host.hold_next(12);
@@ -942,6 +999,7 @@ module txp_tb;
     check_register(REG_TIMEOUT);
 
     // Time-out, then the late completion is dropped and the line is polled again
+    step("Time-out, then the late completion is dropped and the line is polled again");
     u_host.hold_next(12);
     wait_held(12, 2000);
     core_cycles(4 * 300 + 100);
@@ -957,6 +1015,7 @@ module txp_tb;
     wait_quiet(3000, "after a late completion");
 
     // Time-out, then RELEASE lets the line be polled again
+    step("Time-out, then RELEASE lets the line be polled again");
     u_host.hold_next(12);
     wait_held(12, 2000);
     core_cycles(4 * 300 + 100);
@@ -967,6 +1026,7 @@ module txp_tb;
     wait_quiet(3000, "after RELEASE");
 
     // RELEASE of a line that is not lost is rejected
+    step("RELEASE of a line that is not lost is rejected");
     release_line(13);
     check_register(REG_STATUS);
     clear_rejected();
@@ -1029,6 +1089,7 @@ module txp_tb;
     load_schedule(0, LINES - 2, 4'd0);
 
     // Eight lines bring sixteen indices each while polling runs at full rate
+    step("Eight lines bring sixteen indices each while polling runs at full rate");
     for (int line = 40; line < 48; line++)
       for (int lane = 0; lane < LANES; lane++)
         activate(line * LANES + lane, 16'(rng.next()), 4'd5);
@@ -1044,6 +1105,7 @@ module txp_tb;
       fail($sformatf("eight busy lines took %0d clk_half cycles to fetch", u_fetch.last_accept_half - start));
 
     // One queue in two records leaves the port in fill order
+    step("One queue in two records leaves the port in fill order");
     for (int lane = 0; lane < LANES; lane++)
       activate(9 * LANES + lane, 16'(rng.next()), 4'd7);
     u_fetch.hold_low = 1;
@@ -1057,6 +1119,7 @@ module txp_tb;
     wait_quiet(2000, "one queue in two records");
 
     // More pending lines than records, two of them in one summary word
+    step("More pending lines than records, two of them in one summary word");
     u_fetch.hold_low = 1;
     total = u_fetch.accepted;
     for (int line = 40; line < 48; line++)
@@ -1068,6 +1131,7 @@ module txp_tb;
       fail($sformatf("eight pending lines gave %0d descriptors", u_fetch.accepted - total));
 
     // Deactivation while the port offers a descriptor of the queue
+    step("Deactivation while the port offers a descriptor of the queue");
     first_queue  = 20 * LANES + 4;
     second_queue = 20 * LANES + 9;
     activate(first_queue, 16'h0100, 4'd6);
@@ -1101,6 +1165,7 @@ module txp_tb;
       fail($sformatf("queue %s fetched up to %h after its deactivation, expected 0108", queue_name(first_queue), model.next_first[first_queue]));
 
     // Reactivation and activation of an active queue start at the new index
+    step("Reactivation and activation of an active queue start at the new index");
     activate(first_queue, 16'h0500, 4'd6);
     post(first_queue, 16'h0502, 1, 0);
     wait_fetched(first_queue, 16'h0502, 2000, "reactivated queue");
@@ -1122,6 +1187,7 @@ module txp_tb;
     wait_fetched(second_queue, 16'h0903, 2000, "queue activated while active");
 
     // Fairness under full completion load, with a hinted queue on a disabled line
+    step("Fairness under full completion load, with a hinted queue on a disabled line");
     for (int line = 64; line < 128; line++) begin
       fair_lines.push_back(line);
       activate(line * LANES + (line % LANES), 16'(rng.next()), 4'd12);
@@ -1192,7 +1258,7 @@ module txp_tb;
     stop = core_cycle + longint'(cycles);
     while (core_cycle < stop) begin
       queue = reset_queues[rng.below(reset_queues.size())];
-      if (model.state[queue] == QUEUE_OPEN) begin
+      if (model.state[queue] == QUEUE_OPEN && !queue_busy[queue]) begin
         if (line_polled(queue >> 4))
           post(queue, next_index(queue, rng.chance(10)), 1, rng.chance(30));
         else
@@ -1342,7 +1408,7 @@ module txp_tb;
         begin
           core_cycles(rng.range(200, 1500));
           ring_reset_in_traffic(round % 2 == 1);
-          activate(reset_queues[round], model.next_first[reset_queues[round]], model.code_sure[reset_queues[round]]);
+          activate_again(reset_queues[round], model.code_sure[reset_queues[round]]);
         end
       join
     end
@@ -1468,6 +1534,7 @@ module txp_tb;
     start_up(0);
 
     // Reset values and unlisted addresses
+    step("Reset values and unlisted addresses");
     for (int index = 0; index < 24; index++)
       check_register(8'(index));
     check_register(8'h3F);
@@ -1475,6 +1542,7 @@ module txp_tb;
     check_register(8'hFF);
 
     // Read and write every register
+    step("Read and write every register");
     for (int round = 0; round < 3; round++) begin
       for (int index = 0; index < 24; index++) begin
         address = 8'(index);
@@ -1490,6 +1558,7 @@ module txp_tb;
     check_register(REG_STATUS);
 
     // div_sync at a wrong edge sets a sticky bit and leaves the phase
+    step("div_sync at a wrong edge sets a sticky bit and leaves the phase");
     mismatch_request = 1;
     core_cycles(32);
     check_register(REG_STATUS);
@@ -1497,6 +1566,7 @@ module txp_tb;
     check_register(REG_STATUS);
 
     // Poll dividers, reserved entry bits and full line addresses
+    step("Poll dividers, reserved entry bits and full line addresses");
     dividers = '{0, 1, 2, 3, 0, 1, 2, 4};
     for (int line = 0; line < 8; line++)
       write_schedule(line, schedule_entry({16'(rng.next()), 36'(rng.next())}, 4'(dividers[line]), 1'b1));
@@ -1528,10 +1598,12 @@ module txp_tb;
         fail($sformatf("line %0d never polled", line));
 
     // A shadow write leaves the active schedule alone
+    step("A shadow write leaves the active schedule alone");
     write_schedule(0, 64'd0);
     wait_request(0, 2 * LINES * 2, "line 0 after a shadow write");
 
     // ENGINE selects the hints and names the descriptors
+    step("ENGINE selects the hints and names the descriptors");
     for (int engine = 0; engine < 4; engine++) begin
       write_register(REG_ENGINE, 16'(engine));
       queue = 1 * LANES + engine * 4;
@@ -1545,11 +1617,13 @@ module txp_tb;
     end
 
     // A second swap returns to the first schedule
+    step("A second swap returns to the first schedule");
     write_schedule(0, schedule_entry(line_base, 4'd0, 1'b1));
     swap_schedules();
     wait_request(0, 2 * LINES * 2, "line 0 after the second swap");
 
     // No time-out while TICK is 0, and short ticks act as 256 or more
+    step("No time-out while TICK is 0, and short ticks act as 256 or more");
     u_host.hold_next(0);
     wait_held(0, 2000);
     core_cycles(3000);
@@ -1582,8 +1656,10 @@ module txp_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("trace_line=%d", u_host.trace_line));
     rng   = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     model = new();
+    void'($value$plusargs("trace_queue=%d", model.trace_queue));
     model.core_in_reset  = 1;
     model.core_reset_end = 0;
     note($sformatf("test %s, seed %0d, clk_core %.3f ns", test_name, seed, core_period));
@@ -1600,6 +1676,9 @@ module txp_tb;
       "registers":      run_registers();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
+    note($sformatf("%0d descriptors, %0d requests, %0d beats, %0d hints, %0d frames forwarded, %0d accesses taken, %0d refused, %0d replies refused",
+                   model.descriptors, u_host.request_total, u_host.beat_total, u_hint.sent, u_ring.forwarded,
+                   u_ring.taken_count, u_ring.refused_count, u_ring.reply_refused));
     if (error_count == 0)
       $display("BENCH PASS");
     else
