@@ -61,7 +61,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/txp_ref_model.sv",
-  "macros": [],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": null},
   "goal": {"figure": "bench_core_cycles_per_line", "claimed": null},

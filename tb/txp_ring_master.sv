@@ -36,6 +36,7 @@ module txp_ring_master (
   longint reply_count;
   longint reply_refused;
   longint probes;
+  longint own_sent;
 
   // ===========================================================================
   // State
@@ -90,6 +91,7 @@ module txp_ring_master (
     reply_count     = 0;
     reply_refused   = 0;
     probes          = 0;
+    own_sent        = 0;
   end
 
   // ===========================================================================
@@ -276,6 +278,7 @@ module txp_ring_master (
       ring_in_valid = 1;
       ring_in_data  = own_frame;
       own_pending   = 0;
+      own_sent++;
       for (int counter = 0; counter < 4; counter++)
         sent_low[counter] = model.count_low[counter];
     end else if (probe_now) begin

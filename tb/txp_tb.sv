@@ -1476,15 +1476,15 @@ module txp_tb;
     bit [15:0] value;
     bit [15:0] old_index;
     bit [15:0] new_index;
-    longint    taken;
+    longint    sent;
     watchdog_cycles = 400000;
     start_up(0);
     for (int offset = 0; offset < 96; offset++) begin
-      taken = u_ring.taken_count;
+      sent = u_ring.own_sent;
       fork
         read_register(REG_ID, value);
         begin
-          while (u_ring.taken_count == taken)
+          while (u_ring.own_sent == sent)
             @(negedge clk_core);
           core_cycles(offset);
           core_reset_pulse(80.0);
@@ -1496,20 +1496,27 @@ module txp_tb;
     for (int offset = 0; offset < 96; offset++) begin
       old_index = model.index_register;
       new_index = old_index ^ 16'(rng.range(1, 65535));
-      write_register(REG_INDEX, new_index);
-      core_cycles(offset);
-      ring_reset_pulse(80.0);
+      sent      = u_ring.own_sent;
+      fork
+        write_register(REG_INDEX, new_index);
+        begin
+          while (u_ring.own_sent == sent)
+            @(negedge clk_core);
+          core_cycles(offset);
+          ring_reset_pulse(80.0);
+        end
+      join
       u_ring.check_replies = 0;
       read_register(REG_INDEX, value);
       u_ring.check_replies = 1;
       if (value != old_index && value != new_index)
         fail($sformatf("INDEX reads %h after a ring reset %0d cycles into its write, expected %h or %h", value, offset, old_index, new_index));
       model.index_register = value;
-      taken = u_ring.taken_count;
+      sent = u_ring.own_sent;
       fork
         read_register(REG_ID, value);
         begin
-          while (u_ring.taken_count == taken)
+          while (u_ring.own_sent == sent)
             @(negedge clk_core);
           core_cycles(offset);
           ring_reset_pulse(80.0);
