@@ -56,7 +56,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=reset_transfer"
+      "+test=reset_transfer",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/specification.rst",
