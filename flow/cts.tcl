@@ -39,6 +39,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+buffer_bare_inputs
 
 detailed_placement
 check_placement -verbose

@@ -16,7 +16,6 @@ set block [ord::get_db_block]
 set place_density 0.60
 
 buffer_ports -inputs -outputs
-global_placement -density $place_density -timing_driven -routability_driven
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -35,6 +34,7 @@ global_placement -density $place_density -incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+buffer_bare_inputs
 
 detailed_placement
 optimize_mirroring

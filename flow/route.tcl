@@ -22,6 +22,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
+buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 

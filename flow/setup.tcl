@@ -64,6 +64,24 @@ proc load_wire_models {} {
 
 # After the clock tree the constraints count port budgets from the tree's
 # mean arrival and propagate the clocks.
+# Repair can take the port buffer off an input, which sign-off then finds
+# meeting logic directly (rst_core_n in one netlist, host_req_ready in
+# another). Any input but the two clocks that meets logic gets one back.
+proc buffer_bare_inputs {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || $name in {clk_core clk_ring}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+        if {[llength [lsearch -all -inline -not -regexp $masters {^BUF}]]} {
+            insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name ${name}_buffer -net_name ${name}_buffered
+            puts "buffered input $name"
+        }
+    }
+}
+
 proc read_stage {name {tree_built 0}} {
     set ::clock_tree_built $tree_built
     read_db $::layout_dir/$name.odb
