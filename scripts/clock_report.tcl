@@ -116,7 +116,7 @@ foreach clock {clk_core clk_half clk_quarter clk_ring} {
 # Skew on crossing paths
 # ------------------------------------------------------------------------------
 
-# For the worst paths into each endpoint between clk_core and a divided
+# For the 16 worst paths into each endpoint between clk_core and a divided
 # clock, the capture latency less the launch latency.
 proc register_of {pin} {
     regsub {/[^/]+$} [get_full_name $pin] ""
@@ -125,7 +125,7 @@ proc register_of {pin} {
 puts ""
 puts [format "%-26s %6s %8s %8s  %s" crossing paths min_ps max_ps verdict]
 foreach {from to} {clk_core clk_half clk_half clk_core clk_core clk_quarter clk_quarter clk_core} {
-    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 4 \
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 16 \
         -to [get_clocks $to]]
     set skews {}
     foreach end $ends {
