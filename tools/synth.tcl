@@ -59,13 +59,6 @@ set_layout_estimate -figures {derate 0.05}
 
 read_sdc -read_dir /opt/signoff constraints/flow.sdc
 
-# The fetch outputs are gated by the synchronized core reset after their
-# registers, which misses the 1.1 ns budget by far. A path that misses by far
-# makes synthesis relax the whole of clk_half (FLOW-042), so that one is cut
-# here only, and layout and sign-off still time it.
-set_false_path -from [get_cells u_clkrst.u_core_reset_sync.second_stage*] \
-    -to [get_ports {fch_valid fch_desc*}]
-
 # The core gate's enable is tied high and would otherwise be swept.
 set_dont_touch [get_cells u_clkrst.u_core_gate.u_cell]
 
