@@ -5,8 +5,8 @@ Kajaani-TXP run table
 1. Runs
 =======
 
-Every run is of the full RTL at LANES = 16, with the flow of its commit, on
-8 threads. Slacks are at SS with 5% OCV and 35 ps setup uncertainty (hold at
+Every run is of the full RTL at LANES = 16, with the flow and RTL of its
+commit, on 8 threads. Slacks are at SS with 5% OCV and 35 ps setup uncertainty (hold at
 SS and FF, 8 ps), from the flow's own constraints, so they are the layout
 tool's figures and not sign-off's. WNS and TNS count all endpoints, the fetch
 outputs included. Overflow is the global route's, DRC the router's own count.
@@ -27,10 +27,17 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 6      run 5 to route             route         -53      -2.3       5.2      \-        1      13,209      ``clock_and_route.rst``
 7      schedule gap, larger       route         -70      -3.2       5.2      0         0      13,201      ``clock_and_route.rst``
        clock clusters
+8      RTL with port reset        route         50       0          6.8      0         0      13,395      ``port_resets.rst``
+       synchronizers
+9      macros kept on the clock   route         92       0          5.3      0         0      13,410      ``port_resets.rst``
+       net in the tree
+10     inputs rebuffered after    route         71       0          6.9      0         0      13,345      ``port_resets.rst``
+       repair
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
-At every stage from run 5 on, all failing endpoints are fch_valid and
-fch_desc, whose paths start at the core reset synchronizer.
+In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
+start at the core reset synchronizer. From run 8 on, with the RTL that gates
+each port from a synchronizer of its own, no endpoint fails.
 
 2. Checks seen to fail
 ======================
@@ -38,6 +45,6 @@ fch_desc, whose paths start at the core reset synchronizer.
 Each of the project's own checks has been seen to fail on a bad input. The
 layout check rejects the four damaged layouts and the SLVT check the netlist
 in ``tests/cases/flow`` at every ci run. The clock report failed on the
-first tree of the full RTL (clk_core at 383 ps, run 6). The equivalence job
+first tree of the full RTL (clk_core at 383 ps, run 6) and on run 8 (367 ps). The equivalence job
 returned NOT-EQUIVALENT (exit 1) on a copy of the placed netlist in which one
 AND2 cell had been turned into an OR2.
