@@ -19,7 +19,7 @@ hint.
 
 The block is one flat hardened level, ``kajaani_txp``, in ASAP7 with a core
 clock of 800 MHz (1.25 ns). It holds eight single-port SRAM macros and about
-31,000 standard cells after synthesis (section 12). The register interface is a 32-bit register ring on
+26,000 standard cells after synthesis (section 12). The register interface is a 32-bit register ring on
 its own asynchronous clock.
 
 The port list, frame formats and register map are given in the Kajaani-TXP
@@ -591,9 +591,11 @@ synchronizers stay out of the chains. scan_en is buffered as a tree.
 ==========
 
 Cells are counted at the first synthesis with LANES at 16 and at 8, and
-LANES takes the value nearest 50,000 cells. The first synthesis gave 30,900
-cells at LANES = 16 and 27,200 at LANES = 8. Both are far from the estimate,
-so LANES stays 16, and the planned size is corrected to about 31,000 cells
-after synthesis. Scan, clock trees and repair add to it in layout. The
-sign-off cell ceiling stays at 100,000, because synthesis settings alone move
-the count by half.
+LANES takes the value nearest 50,000 cells. The first synthesis of the full
+RTL gave 25,542 cells at LANES = 16 and 24,881 at LANES = 8 (run 1 of the
+run table). Both are about half the estimate, and eight lanes save only 2.6%,
+because the lanes are small next to the tables, the records and the per-line
+state. LANES therefore stays 16, and the planned size is corrected to about
+26,000 cells after synthesis. Scan, clock trees and repair add to it in
+layout. The sign-off cell ceiling stays at 100,000, because synthesis
+settings alone move the count by half.
