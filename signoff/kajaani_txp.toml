@@ -6,10 +6,14 @@
 include = "signoff/kajaani_txp.limits.toml"
 design  = "design.json"
 
+[vars]
+synth_dir = "build/synth"
+final_dir = "build/final"
+
 [files]
-synth = "build/synth/kajaani_txp.v"
-def   = "build/final/kajaani_txp.def"
-gds   = "build/final/kajaani_txp.gds"
+synth = "$synth_dir/kajaani_txp.v"
+def   = "$final_dir/kajaani_txp.def"
+gds   = "$final_dir/kajaani_txp.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
