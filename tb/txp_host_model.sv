@@ -34,6 +34,7 @@ module txp_host_model (
   int  gap_percent   = 0;
   bit  reorder       = 0;
   bit  sample_late   = 0;
+  int  one_shot_percent = 0;
   bit  logging       = 0;
   int  trace_line    = -1;
 
@@ -64,6 +65,7 @@ module txp_host_model (
   bit          held          [LINES];
   bit          withhold      [LINES];
   bit          lost          [LINES];
+  bit          maybe_lost    [LINES];
   bit          release_sent  [LINES];
   bit          stale_sure    [LINES];
   bit          stale_maybe   [LINES];
@@ -73,6 +75,8 @@ module txp_host_model (
   bit [255:0]  snapshot      [LINES];
   bit          replace_valid [LINES];
   bit [255:0]  replace_data  [LINES];
+  int          one_shot_lane [LINES];
+  bit [15:0]   one_shot_index [LINES];
   longint      issue_cycle   [LINES];
   longint      due_cycle     [LINES];
   longint      last_request  [LINES];
@@ -116,11 +120,13 @@ module txp_host_model (
       held[line]          = 0;
       withhold[line]      = 0;
       lost[line]          = 0;
+      maybe_lost[line]    = 0;
       release_sent[line]  = 0;
       stale_sure[line]    = 0;
       stale_maybe[line]   = 0;
       window_open[line]   = 0;
       replace_valid[line] = 0;
+      one_shot_lane[line] = -1;
       request_count[line] = 0;
       last_request[line]  = -1;
       last_accept[line]   = -1;
@@ -157,6 +163,7 @@ module txp_host_model (
     in_flight[line]   = 0;
     held[line]        = 0;
     lost[line]        = 0;
+    maybe_lost[line]  = 0;
     stale_sure[line]  = 0;
     stale_maybe[line] = 0;
     model.line_lost[line] = 0;
@@ -210,6 +217,25 @@ module txp_host_model (
     for (int word = 0; word < 8; word++)
       data[64 * word +: 64] = rng.next();
     return data;
+  endfunction
+
+  // A beat may carry an index one past what memory holds, so that only this
+  // completion can advance the queue: every applied beat must then count.
+  function automatic void one_shot(bit [7:0] tag);
+    int        queue;
+    bit [15:0] index;
+    one_shot_lane[tag] = -1;
+    if (!rng.chance(one_shot_percent) || replace_valid[tag])
+      return;
+    queue = int'(tag) * LANES + rng.range(0, LANES - 1);
+    if (model.state[queue] != QUEUE_OPEN || model.queue_busy[queue] || window_open[tag] || stale_maybe[tag])
+      return;
+    index = model.highest[queue] + 16'd1;
+    if (model.publish_limit(queue) - index > 16'h8000)
+      return;
+    one_shot_lane[tag]  = queue % LANES;
+    one_shot_index[tag] = index;
+    host_cpl_data[32 * (queue % LANES) +: 16] = index;
   endfunction
 
   function automatic int pick_waiting();
@@ -285,6 +311,10 @@ module txp_host_model (
     end
     if (lost[line]) begin
       model.counted(COUNT_LATE, 1);
+    end else if (maybe_lost[line]) begin
+      model.counted(COUNT_LATE, 0);
+      if (stale_sure[line] || stale_maybe[line])
+        model.counted(COUNT_STALE, 0);
     end else if (stale_sure[line]) begin
       model.counted(COUNT_STALE, 1);
     end else if (stale_maybe[line]) begin
@@ -293,8 +323,13 @@ module txp_host_model (
       last_accept[line]    = core_cycle;
       accepted_issue[line] = issue_cycle[line];
     end
+    if (one_shot_lane[line] >= 0)
+      model.present(line * LANES + one_shot_lane[line], one_shot_index[line],
+                    !lost[line] && !maybe_lost[line] && !stale_sure[line] && !stale_maybe[line]);
+    one_shot_lane[line] = -1;
     in_flight[line]   = 0;
     lost[line]        = 0;
+    maybe_lost[line]  = 0;
     stale_sure[line]  = 0;
     stale_maybe[line] = 0;
     model.line_lost[line] = 0;
@@ -306,9 +341,11 @@ module txp_host_model (
       held[line]        = 0;
       withhold[line]    = 0;
       lost[line]        = 0;
+      maybe_lost[line]  = 0;
       stale_sure[line]  = 0;
       stale_maybe[line] = 0;
       window_open[line] = 0;
+      one_shot_lane[line] = -1;
     end
     waiting.delete();
     if (!presenting_extra)
@@ -326,19 +363,33 @@ module txp_host_model (
     return period;
   endfunction
 
-  // A held read that has outlived four age visits has surely timed out
-  task automatic age_held_reads();
-    longint limit;
-    if (model.tick == 0)
+  // A read older than three age periods may have timed out, and one older
+  // than four surely has. Reads are aged every 16 cycles, inside the margins.
+  task automatic age_reads();
+    longint period;
+    longint age;
+    if (model.tick == 0 || core_cycle % 16 != 0)
       return;
-    limit = 4 * age_period() + 16;
+    period = age_period();
     for (int line = 0; line < LINES; line++) begin
-      if (!held[line] || lost[line] || core_cycle - issue_cycle[line] <= limit)
+      if (!in_flight[line] || lost[line])
         continue;
-      lost[line] = 1;
-      model.line_lost[line] = 1;
-      model.counted(COUNT_TIMEOUT, 1);
-      model.lost_line = 8'(line);
+      age = core_cycle - issue_cycle[line];
+      if (age > 4 * period + 32) begin
+        lost[line] = 1;
+        model.line_lost[line] = 1;
+        if (maybe_lost[line])
+          model.count_low[COUNT_TIMEOUT]++;
+        else
+          model.counted(COUNT_TIMEOUT, 1);
+        maybe_lost[line] = 0;
+        model.lost_line = 8'(line);
+        if (!held[line])
+          model.lost_line_unsure = 1;
+      end else if (age > 3 * period - 32 && !maybe_lost[line]) begin
+        maybe_lost[line] = 1;
+        model.counted(COUNT_TIMEOUT, 0);
+      end
     end
   endtask
 
@@ -393,7 +444,7 @@ module txp_host_model (
     end else if (checking && host_cpl_ready && ready_after_reset < 0) begin
       ready_after_reset = core_cycle;
     end
-    age_held_reads();
+    age_reads();
 
     if (!presenting && !rng.chance(gap_percent)) begin
       if (extra_tag.size() > 0 && !core_reset_edge) begin
@@ -415,6 +466,7 @@ module txp_host_model (
             host_cpl_data = beat_data(memory.exists(read_address[tag]) ? memory[read_address[tag]] : '0);
           else
             host_cpl_data = beat_data(snapshot[tag]);
+          one_shot(tag);
         end
       end
     end

@@ -167,11 +167,13 @@ package txp_ref_pkg;
     bit           loose       [QUEUES];
     int unsigned  generation  [QUEUES];
     int unsigned  fetch_count [QUEUES];
+    int unsigned  old_accepted [QUEUES];
     bit           presented   [longint];
     bit           old_valid   [QUEUES];
     bit [15:0]    old_first   [QUEUES];
     int unsigned  old_generation [QUEUES];
     bit           line_lost   [LINES];
+    bit           queue_busy  [QUEUES];
     bit           release_rejected;
 
     longint descriptors;
@@ -210,9 +212,12 @@ package txp_ref_pkg;
 
     function new();
       reset_core();
+      for (int queue = 0; queue < QUEUES; queue++)
+        queue_busy[queue] = 0;
       for (int queue = 0; queue < QUEUES; queue++) begin
-        generation[queue]  = 0;
-        fetch_count[queue] = 0;
+        generation[queue]   = 0;
+        fetch_count[queue]  = 0;
+        old_accepted[queue] = 0;
       end
       descriptors = 0;
       descriptor_total_count = 0;
@@ -340,6 +345,7 @@ package txp_ref_pkg;
       if (old_valid[queue] && first == old_first[queue] &&
           presented.exists(generation_key(queue, old_generation[queue], last))) begin
         old_valid[queue] = 0;
+        old_accepted[queue]++;
         return;
       end
       if (first != next_first[queue])

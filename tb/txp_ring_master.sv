@@ -12,6 +12,8 @@ module txp_ring_master (
   input  logic        ring_reset_next,
   input  logic        core_reset_held,
   input  logic        core_reset_now,
+  input  realtime     core_reset_fall,
+  input  real         core_period,
   output logic        ring_in_valid,
   output logic [31:0] ring_in_data,
   input  logic        ring_out_valid,
@@ -51,6 +53,8 @@ module txp_ring_master (
   bit [7:0]    open_address;
   bit [15:0]   open_data;
   bit          open_core_reset;
+  realtime     open_edge;
+  realtime     last_edge;
   bit          open_command;
   bit [2:0]    open_code;
   int          open_queue;
@@ -123,6 +127,7 @@ module txp_ring_master (
     open_address    = frame[23:16];
     open_data       = frame[15:0];
     open_core_reset = 0;
+    open_edge       = last_edge;
     open_command    = !open_read && frame[23:16] == REG_COMMAND;
     open_code       = frame[2:0];
     open_queue      = int'(model.queue_register);
@@ -153,7 +158,12 @@ module txp_ring_master (
     end
     if (frame[23:16] != open_address)
       fail($sformatf("reply for address %h, read was for %h", frame[23:16], open_address));
+    // A core reset that starts before the request can reach the core, or in
+    // the three clk_ring cycles before the take, abandons the read.
     if (frame[27]) begin
+      if (core_reset_fall >= open_edge - 30.0 && core_reset_fall <= open_edge + 2.0 * core_period)
+        fail($sformatf("read of %h answered with data although a core reset began %.2f ns after it was taken",
+                       open_address, core_reset_fall - open_edge));
       if (check_replies)
         check_reply(open_address, frame[15:0]);
       reply_value  = frame[15:0];
@@ -212,6 +222,9 @@ module txp_ring_master (
   // ===========================================================================
   // Monitor and driver
   // ===========================================================================
+
+  always @(posedge clk_ring)
+    last_edge = $realtime;
 
   always @(negedge clk_ring) begin
     bit [31:0] expected;

@@ -148,6 +148,11 @@ module txp_tb;
     quarter_edge = phase == 2'd0;
   end
 
+  realtime core_reset_fall = -1000.0;
+
+  always @(negedge rst_core_n)
+    core_reset_fall = $realtime;
+
   always @(posedge clk_ring) begin
     ring_cycle++;
     ring_reset_edge   = !rst_ring_n || !ring_second_stage;
@@ -227,6 +232,8 @@ module txp_tb;
     .ring_reset_next (ring_reset_next),
     .core_reset_held (&core_seen_by_ring),
     .core_reset_now  (core_reset_now),
+    .core_reset_fall (core_reset_fall),
+    .core_period     (core_period),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -405,11 +412,8 @@ module txp_tb;
     return model.highest[queue] + 16'(rng.range(1, int'(room)));
   endfunction
 
-  // The driver leaves a queue alone while a command for it is on its way
-  bit queue_busy [QUEUES];
-
   task automatic hold_queue(int queue);
-    queue_busy[queue] = 1;
+    model.queue_busy[queue] = 1;
     while (u_hint.holds(queue))
       @(negedge clk_core);
   endtask
@@ -424,7 +428,7 @@ module txp_tb;
     write_register(REG_COMMAND, 16'(CMD_ACTIVATE));
     fence();
     u_host.stale_window(queue >> 4, 0);
-    queue_busy[queue] = 0;
+    model.queue_busy[queue] = 0;
   endtask
 
   // Reactivation at the last published index, read once the queue is held
@@ -440,7 +444,7 @@ module txp_tb;
     write_register(REG_COMMAND, 16'(CMD_DEACTIVATE));
     fence();
     u_host.stale_window(queue >> 4, 0);
-    queue_busy[queue] = 0;
+    model.queue_busy[queue] = 0;
   endtask
 
   task automatic wait_quiet(int limit, string where);
@@ -661,6 +665,11 @@ module txp_tb;
 
   // The line may be polled again as soon as the command acts, before the fence returns
   task automatic release_line(int line);
+    release_line_only(line);
+    fence();
+  endtask
+
+  task automatic release_line_only(int line);
     bit was_lost;
     set_register(REG_QUEUE, 16'(line * LANES));
     was_lost = u_host.lost[line];
@@ -669,7 +678,6 @@ module txp_tb;
     if (was_lost && u_host.lost[line])
       u_host.line_released(line);
     u_host.release_sent[line] = 0;
-    fence();
   endtask
 
   // ===========================================================================
@@ -695,7 +703,7 @@ module txp_tb;
         check_register(address);
       end else if (choice < 40) begin
         write_register(rng.chance(50) ? REG_INDEX : REG_SIZE, 16'(rng.next()));
-      end else if (queue_busy[queue]) begin
+      end else if (model.queue_busy[queue]) begin
         core_cycles(1);
       end else if (choice < 55) begin
         if (model.state[queue] == QUEUE_OPEN)
@@ -707,13 +715,13 @@ module txp_tb;
         if (model.state[queue] == QUEUE_OPEN)
           activate_again(queue, 4'(rng.range(0, MAX_CODE)));
       end else if (choice < 92) begin
-        if (model.state[queue] == QUEUE_OPEN && !queue_busy[queue] && model.code_sure[queue] < MAX_CODE) begin
+        if (model.state[queue] == QUEUE_OPEN && !model.queue_busy[queue] && model.code_sure[queue] < MAX_CODE) begin
           hold_queue(queue);
           set_register(REG_QUEUE, 16'(queue));
           set_register(REG_SIZE, 16'(model.code_sure[queue] + 1));
           write_register(REG_COMMAND, 16'(CMD_RING_SIZE));
           fence();
-          queue_busy[queue] = 0;
+          model.queue_busy[queue] = 0;
         end
       end else begin
         send_unexpected();
@@ -735,7 +743,7 @@ module txp_tb;
     int        choice;
     while (traffic_running) begin
       queue = traffic_queues[rng.below(traffic_queues.size())];
-      if (model.state[queue] != QUEUE_OPEN || queue_busy[queue]) begin
+      if (model.state[queue] != QUEUE_OPEN || model.queue_busy[queue]) begin
         core_cycles(1);
         continue;
       end
@@ -743,14 +751,14 @@ module txp_tb;
       if (choice < 5) begin
         // An index past the ring stays in memory only briefly, so that the
         // queue cannot catch up with it
-        queue_busy[queue] = 1;
+        model.queue_busy[queue] = 1;
         index = model.garbage_index(queue, rng.range(0, 2000));
         post(queue, index, line_polled(queue >> 4), 1);
         core_cycles(rng.range(0, 40));
         write_memory(queue, model.highest[queue]);
         while (u_hint.holds(queue))
           @(negedge clk_core);
-        queue_busy[queue] = 0;
+        model.queue_busy[queue] = 0;
       end else if (choice < 10) begin
         u_hint.send({model.engine + 2'(rng.range(1, 3)), 12'(queue)}, next_index(queue, 1));
       end else begin
@@ -775,6 +783,7 @@ module txp_tb;
       u_host.gap_percent     = rng.chance(50) ? 0 : rng.range(1, 40);
       u_host.ready_percent   = rng.chance(50) ? 100 : rng.range(30, 99);
       u_host.sample_late     = rng.chance(30);
+      u_host.one_shot_percent = rng.chance(50) ? 0 : rng.range(5, 40);
       u_fetch.ready_percent  = rng.chance(40) ? 100 : rng.range(10, 99);
       u_fetch.hold_low       = rng.chance(10);
       u_ring.background_percent = rng.range(0, 70);
@@ -1192,7 +1201,8 @@ module txp_tb;
       fair_lines.push_back(line);
       activate(line * LANES + (line % LANES), 16'(rng.next()), 4'd12);
     end
-    u_fetch.logging = 1;
+    u_fetch.logging       = 1;
+    u_fetch.ready_percent = 35;
     for (int line = 0; line < LINES; line++) begin
       post_cycle[line]  = -1;
       fetch_cycle[line] = -1;
@@ -1214,7 +1224,8 @@ module txp_tb;
         end
       end
     join
-    u_fetch.logging = 0;
+    u_fetch.logging       = 0;
+    u_fetch.ready_percent = 100;
     wait_hints();
     wait_quiet(4000, "fairness");
     check_counters();
@@ -1258,7 +1269,7 @@ module txp_tb;
     stop = core_cycle + longint'(cycles);
     while (core_cycle < stop) begin
       queue = reset_queues[rng.below(reset_queues.size())];
-      if (model.state[queue] == QUEUE_OPEN && !queue_busy[queue]) begin
+      if (model.state[queue] == QUEUE_OPEN && !model.queue_busy[queue]) begin
         if (line_polled(queue >> 4))
           post(queue, next_index(queue, rng.chance(10)), 1, rng.chance(30));
         else
@@ -1650,6 +1661,280 @@ module txp_tb;
   endtask
 
   // ===========================================================================
+  // Model counterexamples
+  // ===========================================================================
+
+  // Hints at every clk_quarter edge for the queues of a list
+  task automatic hint_flood(int queues [$], longint stop_cycle);
+    int queue;
+    while (core_cycle < stop_cycle) begin
+      queue = queues[rng.below(queues.size())];
+      if (u_hint.queue_of.size() < 2 && model.state[queue] == QUEUE_OPEN && !model.queue_busy[queue])
+        u_hint.send({model.engine, 12'(queue)}, next_index(queue, 0));
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic timed_out(int line);
+    u_host.hold_next(line);
+    wait_held(line, 3000);
+    while (!u_host.lost[line])
+      @(negedge clk_core);
+    core_cycles(16);
+  endtask
+
+  task automatic run_counterexamples();
+    int        queue;
+    int        neighbour;
+    int        flood [$];
+    longint    taken;
+    longint    stop;
+    longint    requests;
+    int unsigned polled [LINES];
+    bit [15:0] index;
+    bit [255:0] indices;
+    watchdog_cycles = 400000;
+    start_up(2);
+    load_schedule(0, 15, 4'd0);
+    write_register(REG_TICK, 16'd300);
+    queue     = 5 * LANES + 3;
+    neighbour = 5 * LANES + 4;
+
+    // 1 (a): a read reported failed is never returned, and RELEASE lets the line be polled
+    step("1 (a): a read reported failed is never returned, and RELEASE lets the line be polled");
+    activate(queue, 16'h0100, 4'd10);
+    timed_out(5);
+    check_register(REG_TIMEOUT);
+    check_register(REG_LOST_LINE);
+    deactivate(queue);
+    activate(queue, 16'h0000, 4'd10);
+    release_line(5);
+    wait_request(5, 2000, "line 5 after RELEASE");
+    post(queue, 16'h0004, 1, 0);
+    wait_fetched(queue, 16'h0004, 2000, "queue 5.3 after RELEASE");
+
+    // 1 (b): the late completion after RELEASE and before the reissue is unexpected
+    step("1 (b): the late completion after RELEASE and before the reissue is unexpected");
+    write_schedule(5, schedule_entry(line_base + 52'd5, 4'd4, 1'b1));
+    for (int line = 0; line < 16; line++)
+      if (line != 5)
+        write_schedule(line, model.schedule[model.active_schedule][line]);
+    swap_schedules();
+    timed_out(5);
+    indices = line_indices(5);
+    indices[16 * 3 +: 16] = model.next_first[queue] + 16'h0100;
+    release_line(5);
+    if (u_host.in_flight[5]) begin
+      note("line 5 was polled again before the late completion could be sent");
+    end else begin
+      u_host.send_extra(5, indices);
+      core_cycles(400);
+    end
+    check_register(REG_UNEXPECTED);
+    load_schedule(0, 15, 4'd0);
+
+    // 2: a completion of a line both stale and lost counts as late only
+    step("2: a completion of a line both stale and lost counts as late only");
+    for (int variant = 0; variant < 2; variant++) begin
+      u_host.hold_next(5);
+      wait_held(5, 3000);
+      if (variant == 0)
+        load_schedule(0, 15, 4'd0);
+      else
+        activate(neighbour, 16'h0700, 4'd6);
+      while (!u_host.lost[5])
+        @(negedge clk_core);
+      core_cycles(16);
+      u_host.release_read(5, 0, '0);
+      wait_request(5, 2000, "line 5 after a stale and lost completion");
+      check_register(REG_LATE);
+      check_register(REG_STALE);
+    end
+
+    // 3: a poll older than the wrap horizon is dropped as late after its time-out
+    step("3: a poll older than the wrap horizon is dropped as late after its time-out");
+    deactivate(queue);
+    activate(queue, 16'h0000, 4'd14);
+    u_host.hold_next(5);
+    wait_held(5, 3000);
+    for (index = 16'h4000; index != 16'h0000; index += 16'h4000) begin
+      post(queue, index, 1, 1);
+      wait_fetched(queue, index, 3000, "full ring before the old poll returns");
+    end
+    while (!u_host.lost[5])
+      @(negedge clk_core);
+    core_cycles(16);
+    u_host.release_read(5, 0, '0);
+    wait_request(5, 2000, "line 5 after the old poll");
+    wait_quiet(2000, "old poll past the wrap horizon");
+    check_register(REG_LATE);
+
+    // 4: activation of an active queue removes its work from the records
+    step("4: activation of an active queue removes its work from the records");
+    deactivate(queue);
+    activate(queue, 16'h0010, 4'd4);
+    activate(5 * LANES + 1, 16'h0400, 4'd4);
+    u_fetch.hold_low = 1;
+    post(5 * LANES + 1, 16'h0401, 0, 1);
+    post(queue, 16'h0011, 0, 1);
+    wait_hints();
+    core_cycles(300);
+    if (!fch_valid || fch_desc[11:0] != 12'(5 * LANES + 1))
+      fail($sformatf("port offers %h, expected the descriptor of queue 5.1", fch_desc));
+    taken = model.fetch_count[queue];
+    fork
+      activate(queue, 16'h0010, 4'd4);
+      begin
+        core_cycles(600);
+        u_fetch.hold_low = 0;
+      end
+    join
+    wait_quiet(1000, "activation of an active queue");
+    if (model.fetch_count[queue] != taken || model.old_accepted[queue] != 0)
+      fail("queue 5.3 issued its old taken work after it was activated again");
+    post(queue, 16'h0012, 0, 1);
+    wait_fetched(queue, 16'h0012, 1000, "queue 5.3 after it was activated again");
+
+    // 5: deactivation against a take loaded into the port at the same edge
+    step("5: deactivation against a take loaded into the port at the same edge");
+    for (int offset = 0; offset < 32; offset++) begin
+      activate(queue, 16'h2000 + 16'(offset * 64), 4'd4);
+      u_fetch.hold_low = 1;
+      post(queue, model.next_first[queue] + 16'd3, 0, 1);
+      while (u_hint.holds(queue))
+        @(negedge clk_core);
+      core_cycles(offset);
+      fork
+        deactivate(queue);
+        begin
+          core_cycles(700);
+          u_fetch.hold_low = 0;
+        end
+      join
+      wait_quiet(500, "deactivation against a take");
+    end
+
+    // 6: more takes than records, with the port stopped at different points
+    step("6: more takes than records, with the port stopped at different points");
+    for (int line = 6; line < 14; line++)
+      activate(line * LANES + 2, 16'(rng.next()), 4'd8);
+    for (int round = 0; round < 12; round++) begin
+      u_fetch.hold_low = 1;
+      for (int line = 6; line < 14; line++) begin
+        post(line * LANES + 2, next_index(line * LANES + 2, 0), 0, 1);
+        core_cycles(rng.range(0, 8));
+      end
+      wait_hints();
+      core_cycles(rng.range(0, 60));
+      u_fetch.hold_low = 0;
+      core_cycles(rng.range(1, 6));
+      u_fetch.hold_low = 1;
+      core_cycles(rng.range(10, 200));
+      u_fetch.hold_low = 0;
+      wait_quiet(1000, "more takes than records");
+    end
+
+    // 7 to 10: commands and revisits under hints at every clk_quarter edge and completions at every edge
+    step("7 to 10: commands and revisits under hints at every clk_quarter edge and completions at every edge");
+    load_schedule(0, LINES - 1, 4'd0);
+    u_host.latency_low  = 1;
+    u_host.latency_high = 2;
+    u_host.gap_percent  = 0;
+    for (int line = 0; line < 16; line++)
+      if (model.state[line * LANES + 9] == QUEUE_IDLE)
+        activate(line * LANES + 9, 16'(rng.next()), 4'd6);
+    flood.delete();
+    for (int line = 0; line < 16; line++)
+      flood.push_back(line * LANES + 9);
+    stop = core_cycle + 12000;
+    fork
+      hint_flood(flood, stop);
+      begin
+        while (core_cycle < stop) begin
+          taken = core_cycle;
+          deactivate(neighbour);
+          activate(neighbour, 16'(rng.next()), 4'd6);
+          if (core_cycle - taken > 600)
+            fail($sformatf("two commands under full load took %0d cycles", core_cycle - taken));
+          post(neighbour, next_index(neighbour, 0), 1, 0);
+        end
+      end
+    join
+    u_host.latency_high = 10;
+    wait_hints();
+    wait_quiet(4000, "commands under full load");
+
+    // Hints at every clk_quarter edge leave completions at least every second slot
+    step("Hints at every clk_quarter edge leave completions at least every second slot");
+    flood.delete();
+    for (int line = 0; line < LINES; line++)
+      if (model.state[line * LANES + 14] == QUEUE_IDLE)
+        flood.push_back(line * LANES + 14);
+    requests = u_host.request_total;
+    stop     = core_cycle + 4000;
+    while (core_cycle < stop) begin
+      if (u_hint.queue_of.size() < 2)
+        u_hint.send({model.engine, 12'(flood[rng.below(flood.size())])}, 16'(rng.next()));
+      @(negedge clk_core);
+    end
+    wait_hints();
+    step($sformatf("%0d polls in 4000 cycles of hints at every clk_quarter edge", u_host.request_total - requests));
+    if (u_host.request_total - requests < 4000 / 4 - 16)
+      fail($sformatf("%0d polls in 4000 cycles of hints at every clk_quarter edge", u_host.request_total - requests));
+
+    // Every line times out once; half are released by command, half by their late completion
+    step("Every line times out once; half are released by command, half by their late completion");
+    check_counters();
+    for (int round = 0; round < 2; round++) begin
+      for (int line = 0; line < LINES; line++)
+        u_host.hold_next(line);
+      for (int line = 0; line < LINES; line++)
+        wait_held(line, 2000);
+      for (int line = 0; line < LINES; line++)
+        while (!u_host.lost[line])
+          @(negedge clk_core);
+      core_cycles(16);
+      step("every line lost");
+      model.lost_line_unsure = 1;
+      check_register(REG_TIMEOUT);
+      check_register(REG_LOST_LINE);
+      for (int line = 0; line < LINES; line++)
+        polled[line] = u_host.request_count[line];
+      for (int line = 0; line < LINES; line++)
+        if ((line + round) % 2 == 1)
+          u_host.release_read(line, 0, '0);
+      for (int line = 0; line < LINES; line++)
+        if ((line + round) % 2 == 0)
+          release_line_only(line);
+      fence();
+      step("half of the lines released");
+      stop = core_cycle + 3 * 2 * LINES;
+      for (int line = 0; line < LINES; line++)
+        while (u_host.request_count[line] == polled[line] && core_cycle < stop)
+          @(negedge clk_core);
+      for (int line = 0; line < LINES; line++)
+        if (u_host.request_count[line] == polled[line])
+          fail($sformatf("line %0d not polled again after its time-out", line));
+      check_register(REG_LATE);
+      check_register(REG_STATUS);
+    end
+
+    // A swap with every line in flight makes every completion stale
+    step("A swap with every line in flight makes every completion stale");
+    for (int line = 0; line < LINES; line++)
+      u_host.hold_next(line);
+    for (int line = 0; line < LINES; line++)
+      wait_held(line, 2000);
+    swap_schedules();
+    for (int line = 0; line < LINES; line++)
+      u_host.release_read(line, 0, '0);
+    core_cycles(2 * LINES + 64);
+    check_register(REG_STALE);
+    wait_quiet(4000, "after the swap");
+    check_counters();
+  endtask
+
+  // ===========================================================================
   // Test selection
   // ===========================================================================
 
@@ -1681,6 +1966,7 @@ module txp_tb;
       "reset_both":     run_reset_both();
       "reset_transfer": run_reset_transfer();
       "registers":      run_registers();
+      "counterexamples": run_counterexamples();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("%0d descriptors, %0d requests, %0d beats, %0d hints, %0d frames forwarded, %0d accesses taken, %0d refused, %0d replies refused",
