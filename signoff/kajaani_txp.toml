@@ -129,3 +129,62 @@ reason = "reserved doorbell bits"
 what   = "constant_output"
 names  = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "host_req_addr[5]"]
 reason = "requests read whole 64-byte lines, so the low address bits are zero"
+
+# ------------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------------------
+
+# Scan ports are timed against the clock of their chain in both modes, with
+# the host port's budgets, since they stand on the same tester interface.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# In shift the functional ports keep their functional budgets against the
+# 10 ns clocks, so that no port is left without a delay.
+[[timing.port]]
+name      = "div_sync"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "host_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "fch_ready"
+modes     = ["shift"]
+input_ns  = [0.0, 1.25]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "fch_*"
+modes     = ["shift"]
+output_ns = [0.0, 1.1]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "hint_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
