@@ -36,7 +36,24 @@ repair_design
 repair_timing -setup -skip_pin_swap
 buffer_bare_inputs
 
+# The three clock gates go side by side above the clk_core pin, under the
+# spine, so that the root reaches them alike. The legalizer then puts them on
+# the nearest free sites, and they stay fixed from there on.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set gate_x  [expr {[$pin_box xMin] - [ord::microns_to_dbu 3.0]}]
+set gate_y  [[$block getCoreArea] yMin]
+set gates {}
+foreach gate {u_core_gate u_half_gate u_quarter_gate} {
+    set inst [$block findInst u_clkrst.$gate.u_cell]
+    $inst setLocation $gate_x $gate_y
+    lappend gates $inst
+    incr gate_x [ord::microns_to_dbu 2.0]
+}
+
 detailed_placement
+foreach inst $gates {
+    $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 
 # ------------------------------------------------------------------------------
