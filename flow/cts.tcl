@@ -38,7 +38,7 @@ read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 buffer_bare_inputs
 
 detailed_placement

@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
