@@ -148,12 +148,26 @@ proc output_net {flop} {
 }
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set delay_master  [$db findMaster HB4xp67_ASAP7_75t_R]
 set chain_file [open $layout_dir/scan_chains.txt w]
 
 set index 0
 foreach entry $chains {
     lassign $entry branch chain
-    [[lindex $chain 0] findITerm SI] connect [$block findNet "scan_in\[$index\]"]
+
+    # Each scan input reaches its chain through a fixed delay cell. Sign-off
+    # times scan_in from the mean clk_core arrival, and a chain head on a
+    # later branch missed hold by up to 27 ps, which the flow's own repair,
+    # with both corners loaded, did not see.
+    set first [lindex $chain 0]
+    set delay [odb::dbInst_create $block $delay_master "scan_in_delay_$index"]
+    set delayed [odb::dbNet_create $block "scan_in_delayed_$index"]
+    [$delay findITerm A] connect [$block findNet "scan_in\[$index\]"]
+    [$delay findITerm Y] connect $delayed
+    [$first findITerm SI] connect $delayed
+    $delay setLocation {*}[location $first]
+    $delay setPlacementStatus PLACED
+    $delay setDoNotTouch 1
     foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
         [$to findITerm SI] connect [output_net $from]
     }
