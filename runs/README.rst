@@ -33,6 +33,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        net in the tree
 10     inputs rebuffered after    route         71       0          6.9      0         0      13,345      ``port_resets.rst``
        repair
+11     hold margin 40 ps          route         85       0          40.0     0         0      13,802      ``scan_hold.rst``
+12     scan input delay cells,    route         62       0          20.0     0         0      13,324      ``scan_hold.rst``
+       hold margin 20 ps
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
