@@ -39,7 +39,7 @@ designs.
 Run                    Setup ps   Hold ps    Failing ends  Hold buffers
 =====================  =========  =========  ============  ============
 10, margin 5 ps        124        -19.6      1 to 3        1,291
-11, margin 40 ps       \\-         -7.4       1 to 3        6,699
+11, margin 40 ps       \-          -7.4       1 to 3        6,699
 12, delay cells        110.6      12.1       0             1,180
 =====================  =========  =========  ============  ============
 
