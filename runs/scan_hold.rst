@@ -20,7 +20,7 @@ fast-corner delays of the port buffers were about twice sign-off's.
 2. Attempts
 ===========
 
-A hold margin of 20 ps at the tree and the route left -27 ps. A margin of
+A hold margin of 20 ps at the tree and the route left -20 to -27 ps. A margin of
 40 ps at the route left -7 ps and added 5,500 hold buffers over the whole
 design (run 11), so it was dropped.
 
@@ -32,16 +32,17 @@ and about 600 ps in the flow's own constraints.
 3. Results
 ==========
 
-The following table gives sign-off's slack group on the three routed
-designs.
+The following table gives sign-off's slack group on the routed designs.
 
-=====================  =========  =========  ============  ============
-Run                    Setup ps   Hold ps    Failing ends  Hold buffers
-=====================  =========  =========  ============  ============
-10, margin 5 ps        124        -19.6      1 to 3        1,291
-11, margin 40 ps       \-          -7.4       1 to 3        6,699
-12, delay cells        110.6      12.1       0             1,180
-=====================  =========  =========  ============  ============
+==========================  =========  =========  ============  ============
+Run                         Setup ps   Hold ps    Failing ends  Hold buffers
+==========================  =========  =========  ============  ============
+10, margin 5 ps             123.2      -19.1      1 to 3        1,291
+margin 20 ps, two builds    122 to     -19.6 to   1 to 3        \-
+                            155        -26.6
+11, margin 40 ps at route   154.7      -7.4       1 to 3        6,699
+12, delay cells             110.6      12.1       0             1,180
+==========================  =========  =========  ============  ============
 
 On run 12 sign-off's slack, clocks and electrical groups pass every item in
 the func and shift modes at SS, TT and FF. The clock report passes at both
