@@ -51,3 +51,11 @@ in ``tests/cases/flow`` at every ci run. The clock report failed on the
 first tree of the full RTL (clk_core at 383 ps, run 6) and on run 8 (367 ps). The equivalence job
 returned NOT-EQUIVALENT (exit 1) on a copy of the placed netlist in which one
 AND2 cell had been turned into an OR2.
+
+3. Early sign-off
+=================
+
+Up to run 11 the early sign-off on the placed DEF failed its sdc check only,
+because the limits gave no budget to the scan ports or to any port in the
+shift mode. With those budgets in the limits, the early run on the placed
+DEF of run 12 passes lock, placement, exceptions, constrained and sdc.
