@@ -550,12 +550,25 @@ meet their lane. The fetch arbiter's issue logic and the fetch port take the
 south edge of the southeast quarter, the ring node the east edge, and the
 hint port the north edge of the west half.
 
+The placed block departs from this plan in three points (run 12 of the run
+table). The host strip at the west edge is 8.5 um wide, too narrow for rows,
+so it carries the host wires and the request queue and completion capture
+take rows east of the macros. u_pend_act stands in the band between the
+tiers at the spine, because the spine between the columns is 14 um wide. The
+placer puts most of the poll scheduler's per-line state in the southeast
+quarter, next to the fetch arbiter, rather than beside the schedule pair,
+because its paths to the host port and the update unit outweigh those to
+the schedules.
+
 9. Clock tree
 =============
 
 clk_core enters at the south edge under the spine. The root drives the three
-matched gates, and the macro clock pins hang on the register tree, not on a
-separate macro tree. clk_ring has its own small tree at the east edge.
+matched gates. The macro clock pins stay on the clk_core net while the tree
+is built, so each macro gets a leaf buffer of the register tree and no
+separate macro tree is built. Hanging the macros on a register's leaf after
+the tree was tried and gave 77 ps of skew and 367 ps of insertion delay
+(run 8 of the run table). clk_ring has its own small tree at the east edge.
 
 The following table gives the clock targets.
 
@@ -596,6 +609,7 @@ RTL gave 25,542 cells at LANES = 16 and 24,881 at LANES = 8 (run 1 of the
 run table). Both are about half the estimate, and eight lanes save only 2.6%,
 because the lanes are small next to the tables, the records and the per-line
 state. LANES therefore stays 16, and the planned size is corrected to about
-26,000 cells after synthesis. Scan, clock trees and repair add to it in
-layout. The sign-off cell ceiling stays at 100,000, because synthesis
+26,000 cells after synthesis. The current synthesis gives 28,974 cells
+(run 12), and scan, clock trees and repair bring the routed block to about
+32,000. The sign-off cell ceiling stays at 100,000, because synthesis
 settings alone move the count by half.
