@@ -555,10 +555,9 @@ table). The host strip at the west edge is 8.5 um wide, too narrow for rows,
 so it carries the host wires and the request queue and completion capture
 take rows east of the macros. u_pend_act stands in the band between the
 tiers at the spine, because the spine between the columns is 14 um wide. The
-placer puts most of the poll scheduler's per-line state in the southeast
-quarter, next to the fetch arbiter, rather than beside the schedule pair,
-because its paths to the host port and the update unit outweigh those to
-the schedules.
+placer put most of the poll scheduler's per-line state in the southeast
+quarter rather than beside the schedule pair. No region holds it there, and
+timing met without one.
 
 9. Clock tree
 =============
