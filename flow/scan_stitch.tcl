@@ -147,7 +147,7 @@ proc output_net {flop} {
     return $net
 }
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
 set delay_master  [$db findMaster HB4xp67_ASAP7_75t_R]
 set chain_file [open $layout_dir/scan_chains.txt w]
 
@@ -172,8 +172,10 @@ foreach entry $chains {
         [$to findITerm SI] connect [output_net $from]
     }
 
-    # The tied driver of the scan output gives way to a buffer on the last
-    # flip-flop, placed beside it for the legalizer.
+    # The scan output is the last flip-flop ANDed with scan_en, so that it
+    # stays low in functional mode as the interface requires. The gate takes
+    # scan_en from the net of the flip-flop's own SE pin and is placed beside
+    # it for the legalizer.
     set port_net [$block findNet "scan_out\[$index\]"]
     set tied [net_driver $port_net]
     if {$tied ne "NULL"} {
@@ -184,11 +186,12 @@ foreach entry $chains {
         }
     }
     set last [lindex $chain end]
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-    [$buffer findITerm A] connect [output_net $last]
-    [$buffer findITerm Y] connect $port_net
-    $buffer setLocation {*}[location $last]
-    $buffer setPlacementStatus PLACED
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    [$gate findITerm A] connect [output_net $last]
+    [$gate findITerm B] connect [[$last findITerm SE] getNet]
+    [$gate findITerm Y] connect $port_net
+    $gate setLocation {*}[location $last]
+    $gate setPlacementStatus PLACED
 
     puts $chain_file "chain $index $branch [llength $chain] [lmap flop $chain { $flop getName }]"
     puts [format "scan chain %2d: %-7s %5d flip-flops" $index $branch [llength $chain]]

@@ -361,6 +361,33 @@ proc scan_loads {net {inverted 0}} {
     return $loads
 }
 
+# The net at the root of a buffer tree, and the inversions on the way.
+proc tree_root {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
+        if {[string match INV* [[$inst getMaster] getName]]} {
+            incr inversions
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+    }
+    return [list $net $inversions]
+}
+
+proc from_scan_enable {net} {
+    lassign [tree_root $net] root inversions
+    expr {[lsearch -exact [lmap bterm [$root getBTerms] { $bterm getName }] scan_en] >= 0 && $inversions % 2 == 0}
+}
+
+# A scan output may pass buffers, inverters and an AND2 whose other input is
+# scan_en, which holds the port low in functional mode.
 proc reaches_port {net port {depth 0}} {
     if {$depth > 8} {
         return 0
@@ -373,7 +400,14 @@ proc reaches_port {net port {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set passes [regexp {^(BUF|INV)} $master]
+        if {[string match AND2* $master]} {
+            set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+            set other_net [[$inst findITerm $other] getNet]
+            set passes [expr {$other_net ne "NULL" && [from_scan_enable $other_net]}]
+        }
+        if {$passes} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL" &&
                     [reaches_port [$out getNet] $port [expr {$depth + 1}]]} {
