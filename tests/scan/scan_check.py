@@ -69,6 +69,8 @@ def read_cell_models():
             kind = None
             if len(inputs) == 1 and len(outputs) == 1 and gates in (["buf"], ["not"]):
                 kind = "buffer" if gates == ["buf"] else "inverter"
+            elif len(inputs) == 2 and len(outputs) == 1 and gates == ["and"]:
+                kind = "and"
             models[cell] = {"inputs": inputs, "outputs": outputs, "kind": kind}
     return models
 
@@ -161,6 +163,15 @@ class Tracer:
                 if net is not None:
                     self.drivers[net] = (name, pin)
 
+    # An AND with scan_en passes its other input in shift, where scan_en is 1.
+    def enabled_input(self, instance, model):
+        nets = [instance["pins"].get(pin) for pin in model["inputs"]]
+        for position, net in enumerate(nets):
+            source, inversions = self.source(net)
+            if source == ("port", "scan_en") and inversions % 2 == 0:
+                return nets[1 - position]
+        return None
+
     def source(self, net, through_gates=False):
         inversions = 0
         visited = set()
@@ -176,6 +187,11 @@ class Tracer:
             name, pin = self.drivers[net]
             instance = self.instances[name]
             model = model_of(instance["cell"], self.models)
+            if model["kind"] == "and":
+                net = self.enabled_input(instance, model)
+                if net is not None:
+                    continue
+                return (name, pin), inversions
             if model["kind"] is not None:
                 inversions += model["kind"] == "inverter"
                 net = instance["pins"].get(model["inputs"][0])

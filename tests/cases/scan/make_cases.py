@@ -123,6 +123,14 @@ def main():
     # No netlist at all
     manifest += write_case(out, "netlist_missing", "fail", "netlist file absent", chains=chain_list)
 
+    # Scan output gate enabled by a tie instead of scan_en
+    index = indices[5]
+    gate = f"scan_out_gate_{index}"
+    gated = add_wires(set_pin(text, gate, "B", "scan_case_gate_low"), ["scan_case_gate_low"])
+    gated = add_cells(gated, ["TIELOx1_ASAP7_75t_R scan_case_gate_tie (.L(scan_case_gate_low));"])
+    manifest += write_case(out, "output_gate_tied", "fail", f"{gate} enabled by a tie low instead of scan_en",
+                           netlist_text=gated, chains=chain_list)
+
     # An inverter added in a link must pass, because the check follows the
     # inversions that the netlist holds.
     flops = chains[indices[4]]["flops"]
