@@ -17,7 +17,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final picture equiv early check_layout check_cases clock_report slvt model ci FORCE
+.PHONY: all synth floorplan place cts route final ir_sources picture equiv early check_layout check_cases clock_report slvt model ci FORCE
 
 all: synth
 
@@ -123,6 +123,15 @@ $(FINAL_DIR)/kajaani_txp.gds: $(FINAL_DIR)/kajaani_txp.def
 		-rd in_def=$(FINAL_DIR)/kajaani_txp.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py >> $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# IR feed points
+# ------------------------------------------------------------------------------
+
+IR_SOURCES := signoff/power_sources.toml
+
+ir_sources: $(FINAL_DIR)/kajaani_txp.def
+	python3 scripts/ir_sources.py $< $(IR_SOURCES)
 
 # ------------------------------------------------------------------------------
 # Picture

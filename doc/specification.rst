@@ -588,7 +588,9 @@ block's supply pins, which the chip grid joins from above. Macro grids join
 the macros' M4 rails to the M5 straps. Static IR drop is at most 3% on each
 rail, with 2.5 mW for each 256x128 macro and 1.5 mW for each other macro. The
 analysis feeds each rail only at the chip grid's via sites on the M7 straps,
-not along whole straps. The block is one level, so the whole 3% is its own.
+not along whole straps. The chip grid's horizontal M8 straps repeat every
+20 um for each rail, at 5 um (VDD) and 15 um (VSS) above the die's lower edge.
+The block is one level, so the whole 3% is its own.
 
 11. Scan
 ========

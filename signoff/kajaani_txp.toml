@@ -3,7 +3,7 @@
 # Sign-off configuration of the kajaani_txp level
 # ------------------------------------------------------------------------------
 
-include = "signoff/kajaani_txp.limits.toml"
+include = ["signoff/kajaani_txp.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 [vars]
