@@ -17,7 +17,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final ir_sources picture equiv early check_layout check_cases clock_report slvt model ci FORCE
+.PHONY: all synth floorplan place cts route final ir_sources picture routed_picture equiv early check_layout check_cases clock_report slvt model ci FORCE
 
 all: synth
 
@@ -144,6 +144,14 @@ picture: $(LAYOUT_DIR)/2_place.odb
 	STAGE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE=$(LAYOUT_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	convert $(LAYOUT_DIR)/placed.png -colors 32 PNG8:$(PICTURE)
+
+ROUTED_PICTURE ?= doc/images/routed.png
+
+routed_picture: $(LAYOUT_DIR)/5_route.odb
+	@mkdir -p $(dir $(ROUTED_PICTURE))
+	STAGE_DEF=$(LAYOUT_DIR)/5_route.def PICTURE=$(LAYOUT_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
+	convert $(LAYOUT_DIR)/routed.png -colors 32 PNG8:$(ROUTED_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed netlist

@@ -1,6 +1,6 @@
 # ==============================================================================
 # picture.tcl
-# Picture of a placed stage from its DEF
+# Picture of a layout stage from its DEF
 # ==============================================================================
 
 # Run by openroad, which cannot read the router's database, with the stage's
