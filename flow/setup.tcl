@@ -67,6 +67,8 @@ proc load_wire_models {} {
 # Repair can take the port buffer off an input, which sign-off then finds
 # meeting logic directly (rst_core_n in one netlist, host_req_ready in
 # another). Any input but the two clocks that meets logic gets one back.
+# Bus brackets are kept out of the new names, because sign-off's parasitics
+# reader lost the nets of a buffer named scan_in[0]_buffer.
 proc buffer_bare_inputs {} {
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [$bterm getName]
@@ -75,8 +77,9 @@ proc buffer_bare_inputs {} {
         if {$net eq "NULL"} continue
         set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
         if {[llength [lsearch -all -inline -not -regexp $masters {^BUF}]]} {
+            set base [string map {[ _ ] _} $name]
             insert_buffer -net [get_nets $name] -buffer_cell BUFx2_ASAP7_75t_R \
-                -buffer_name ${name}_buffer -net_name ${name}_buffered
+                -buffer_name ${base}_buffer -net_name ${base}_buffered
             puts "buffered input $name"
         }
     }
