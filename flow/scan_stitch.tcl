@@ -148,6 +148,7 @@ proc output_net {flop} {
 }
 
 set gate_master   [$db findMaster AND2x2_ASAP7_75t_R]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set delay_master  [$db findMaster HB4xp67_ASAP7_75t_R]
 set chain_file [open $layout_dir/scan_chains.txt w]
 
@@ -174,8 +175,8 @@ foreach entry $chains {
 
     # The scan output is the last flip-flop ANDed with scan_en, so that it
     # stays low in functional mode as the interface requires. The gate takes
-    # scan_en from the net of the flip-flop's own SE pin and is placed beside
-    # it for the legalizer.
+    # scan_en from the net of the flip-flop's own SE pin, and a port buffer
+    # follows it. Both are placed beside the flip-flop for the legalizer.
     set port_net [$block findNet "scan_out\[$index\]"]
     set tied [net_driver $port_net]
     if {$tied ne "NULL"} {
@@ -189,9 +190,15 @@ foreach entry $chains {
     set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
     [$gate findITerm A] connect [output_net $last]
     [$gate findITerm B] connect [[$last findITerm SE] getNet]
-    [$gate findITerm Y] connect $port_net
-    $gate setLocation {*}[location $last]
-    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $gated
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $port_net
+    foreach inst [list $gate $buffer] {
+        $inst setLocation {*}[location $last]
+        $inst setPlacementStatus PLACED
+    }
 
     puts $chain_file "chain $index $branch [llength $chain] [lmap flop $chain { $flop getName }]"
     puts [format "scan chain %2d: %-7s %5d flip-flops" $index $branch [llength $chain]]
