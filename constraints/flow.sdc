@@ -15,3 +15,13 @@ source [file join $here clocks.sdc]
 source [file join $here boundary.sdc]
 source [file join $here ports.sdc]
 source [file join $here crossings.sdc]
+
+# ------------------------------------------------------------------------------
+# Scan output gates
+# ------------------------------------------------------------------------------
+
+# scan_en reaches every scan output through its AND gate. It settles long
+# before the tester strobes scan_out at the shift period, and both sign-off
+# modes hold it constant, so this path is cut here rather than squeezed into
+# one clk_core period between the port budgets.
+set_false_path -from [matching ports scan_en] -to [matching ports scan_out*]
