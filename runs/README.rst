@@ -36,11 +36,17 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 11     hold margin 40 ps          route         85       0          40.0     0         0      13,802      ``scan_hold.rst``
 12     scan input delay cells,    route         62       0          20.0     0         0      13,324      ``scan_hold.rst``
        hold margin 20 ps
+13     scan outputs gated by      route         -221     -0.2       11.2     0         0      13,335      ``scan_out_gate.rst``
+       scan_en
+14     port buffers after the     route         28       0          20.0     0         0      13,408      ``scan_out_gate.rst``
+       gates, scan_en to
+       scan_out cut in layout
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
 start at the core reset synchronizer. From run 8 on, with the RTL that gates
-each port from a synchronizer of its own, no endpoint fails.
+each port from a synchronizer of its own, no functional endpoint fails. The
+misses of run 13 are the scan outputs alone, reached from scan_en.
 
 2. Checks seen to fail
 ======================
@@ -50,7 +56,9 @@ layout check rejects the four damaged layouts and the SLVT check the netlist
 in ``tests/cases/flow`` at every ci run. The clock report failed on the
 first tree of the full RTL (clk_core at 383 ps, run 6) and on run 8 (367 ps). The equivalence job
 returned NOT-EQUIVALENT (exit 1) on a copy of the placed netlist in which one
-AND2 cell had been turned into an OR2.
+AND2 cell had been turned into an OR2. The scan check rejects the eight
+damaged cases of ``tests/cases/scan`` on run 14, a scan output gate enabled
+by a tie cell among them.
 
 3. Early sign-off
 =================
@@ -59,3 +67,10 @@ Up to run 11 the early sign-off on the placed DEF failed its sdc check only,
 because the limits gave no budget to the scan ports or to any port in the
 shift mode. With those budgets in the limits, the early run on the placed
 DEF of run 12 passes lock, placement, exceptions, constrained and sdc.
+
+4. Whole sign-off
+=================
+
+The whole sign-off of run 14 fails gatesim and mutants only, both on one
+bench run that comes from uncommitted testbench changes. Its figures are
+recorded in ``signoff.csv``.
