@@ -25,6 +25,7 @@ module txp_fetch_sink (
   int  ready_percent = 100;
   bit  hold_low      = 0;
   bit  logging       = 0;
+  bit  trace         = 0;
 
   longint half_cycles;
   longint accepted;
@@ -70,6 +71,8 @@ module txp_fetch_sink (
           log_desc.push_back(previous_desc);
           log_half.push_back(half_cycles);
         end
+        if (trace)
+          note($sformatf("descriptor %h of queue %s", previous_desc, queue_name(int'(previous_desc[11:0]))));
         model.descriptor(previous_desc);
       end else if (previous_valid && !core_reset_now && (!fch_valid || fch_desc != previous_desc)) begin
         fail($sformatf("descriptor %h withdrawn or changed before it was accepted", previous_desc));

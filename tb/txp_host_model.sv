@@ -77,6 +77,8 @@ module txp_host_model (
   bit [255:0]  replace_data  [LINES];
   int          one_shot_lane [LINES];
   bit [15:0]   one_shot_index [LINES];
+  int          locked_queue [$];
+  bit [15:0]   locked_index [$];
   longint      issue_cycle   [LINES];
   longint      due_cycle     [LINES];
   longint      last_request  [LINES];
@@ -227,8 +229,15 @@ module txp_host_model (
     one_shot_lane[tag] = -1;
     if (!rng.chance(one_shot_percent) || replace_valid[tag])
       return;
+    if (window_open[tag] || stale_maybe[tag] || maybe_lost[tag])
+      return;
     queue = int'(tag) * LANES + rng.range(0, LANES - 1);
-    if (model.state[queue] != QUEUE_OPEN || model.queue_busy[queue] || window_open[tag] || stale_maybe[tag])
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (model.state[queue] == QUEUE_OPEN && !model.queue_busy[queue])
+        break;
+      queue = int'(tag) * LANES + (queue + 1) % LANES;
+    end
+    if (model.state[queue] != QUEUE_OPEN || model.queue_busy[queue])
       return;
     index = model.highest[queue] + 16'd1;
     if (model.publish_limit(queue) - index > 16'h8000)
@@ -236,6 +245,32 @@ module txp_host_model (
     one_shot_lane[tag]  = queue % LANES;
     one_shot_index[tag] = index;
     host_cpl_data[32 * (queue % LANES) +: 16] = index;
+    model.queue_busy[queue] = 1;
+    locked_queue.push_back(queue);
+    locked_index.push_back(index);
+  endfunction
+
+  // The queue stays held until the one-shot index is fetched, so that no later
+  // post can cover a completion that was taken but not applied.
+  function automatic void unlock_fetched();
+    for (int position = locked_queue.size() - 1; position >= 0; position--) begin
+      if (16'(model.next_first[locked_queue[position]] - locked_index[position]) > 16'h8000 &&
+          model.state[locked_queue[position]] == QUEUE_OPEN)
+        continue;
+      model.queue_busy[locked_queue[position]] = 0;
+      locked_queue.delete(position);
+      locked_index.delete(position);
+    end
+  endfunction
+
+  function automatic void unlock(int queue);
+    for (int position = locked_queue.size() - 1; position >= 0; position--) begin
+      if (locked_queue[position] != queue)
+        continue;
+      model.queue_busy[queue] = 0;
+      locked_queue.delete(position);
+      locked_index.delete(position);
+    end
   endfunction
 
   function automatic int pick_waiting();
@@ -323,9 +358,12 @@ module txp_host_model (
       last_accept[line]    = core_cycle;
       accepted_issue[line] = issue_cycle[line];
     end
-    if (one_shot_lane[line] >= 0)
+    if (one_shot_lane[line] >= 0) begin
       model.present(line * LANES + one_shot_lane[line], one_shot_index[line],
                     !lost[line] && !maybe_lost[line] && !stale_sure[line] && !stale_maybe[line]);
+      if (lost[line] || maybe_lost[line] || stale_sure[line] || stale_maybe[line])
+        unlock(line * LANES + one_shot_lane[line]);
+    end
     one_shot_lane[line] = -1;
     in_flight[line]   = 0;
     lost[line]        = 0;
@@ -345,9 +383,13 @@ module txp_host_model (
       stale_sure[line]  = 0;
       stale_maybe[line] = 0;
       window_open[line] = 0;
+      if (one_shot_lane[line] >= 0)
+        unlock(line * LANES + one_shot_lane[line]);
       one_shot_lane[line] = -1;
     end
     waiting.delete();
+    while (locked_queue.size() > 0)
+      unlock(locked_queue[0]);
     if (!presenting_extra)
       presenting = 0;
   endtask
@@ -445,6 +487,8 @@ module txp_host_model (
       ready_after_reset = core_cycle;
     end
     age_reads();
+    if (locked_queue.size() > 0)
+      unlock_fetched();
 
     if (!presenting && !rng.chance(gap_percent)) begin
       if (extra_tag.size() > 0 && !core_reset_edge) begin

@@ -447,8 +447,31 @@ module txp_tb;
     model.queue_busy[queue] = 0;
   endtask
 
+  // Activates many queues at one index and size, with one fence at the end
+  task automatic activate_bulk(int queues [$], bit [15:0] index, bit [3:0] code);
+    foreach (queues[position]) begin
+      hold_queue(queues[position]);
+      write_memory(queues[position], index);
+      u_host.stale_window(queues[position] >> 4, 1);
+    end
+    set_register(REG_INDEX, index);
+    set_register(REG_SIZE, 16'(code));
+    foreach (queues[position]) begin
+      set_register(REG_QUEUE, 16'(queues[position]));
+      write_register(REG_COMMAND, 16'(CMD_ACTIVATE));
+    end
+    fence();
+    foreach (queues[position]) begin
+      u_host.stale_window(queues[position] >> 4, 0);
+      model.queue_busy[queues[position]] = 0;
+    end
+  endtask
+
+  // Beats with one-shot indices stop first, and those already on their way land
   task automatic wait_quiet(int limit, string where);
     int waited;
+    u_host.one_shot_percent = 0;
+    core_cycles(400);
     waited = 0;
     while (model.pending_queues() != 0 && waited < limit) begin
       core_cycles(64);
@@ -1049,13 +1072,30 @@ module txp_tb;
   longint post_cycle  [LINES];
   longint fetch_cycle [LINES];
 
-  // Round-robin revisits may pass no line that was surely pending
+  // Round-robin revisits may pass no line that was surely pending. A line is
+  // surely pending once its beat was applied after the post and five
+  // descriptors have left since, which clears the three records and the port
+  // of revisits chosen before it.
+  function automatic bit surely_pending(int line, longint seen_cycle [$]);
+    int later;
+    if (post_cycle[line] <= fetch_cycle[line] || u_host.accepted_issue[line] <= post_cycle[line])
+      return 0;
+    later = 0;
+    for (int position = seen_cycle.size() - 1; position >= 0 && later < 5; position--) begin
+      if (seen_cycle[position] <= u_host.last_accept[line] + 10)
+        break;
+      later++;
+    end
+    return later >= 5;
+  endfunction
+
   task automatic watch_fairness(longint stop_cycle);
     int     seen;
     int     previous;
     int     current;
     int     line;
     int     skipped;
+    longint seen_cycle [$];
     seen     = u_fetch.log_desc.size();
     previous = -1;
     skipped  = 0;
@@ -1067,20 +1107,80 @@ module txp_tb;
         if (previous >= 0 && current != previous) begin
           line = (previous + 1) % LINES;
           while (line != current) begin
-            if (post_cycle[line] > fetch_cycle[line] && u_host.accepted_issue[line] > post_cycle[line] &&
-                u_host.last_accept[line] + 48 < core_cycle) begin
+            if (surely_pending(line, seen_cycle)) begin
               skipped++;
               if (skipped <= 3)
-                fail($sformatf("revisit passed pending line %0d (pending since cycle %0d) going from line %0d to %0d",
+                fail($sformatf("revisit passed pending line %0d (applied at cycle %0d) going from line %0d to %0d",
                                line, u_host.last_accept[line], previous, current));
             end
             line = (line + 1) % LINES;
           end
         end
+        seen_cycle.push_back(core_cycle);
         fetch_cycle[current] = core_cycle;
         previous = current;
       end
     end
+  endtask
+
+  // Three records are filled from lines with sixteen queues while the port is
+  // stopped, so no revisit can run while the other lines become pending. Once
+  // the port starts, those lines must leave in line order after the last
+  // filled line, wrapping round.
+  task automatic round_robin_order(int fair_lines [$]);
+    int     fillers [$];
+    int     chosen [$];
+    int     expected [$];
+    int     served [$];
+    int     line;
+    int     pointer;
+    int     start;
+    if (rng.chance(50))
+      fillers = '{40 + rng.range(0, 2), 43 + rng.range(0, 1), 45 + rng.range(0, 2)};
+    else
+      fillers = '{248, 249 + rng.range(0, 1), 251 + rng.range(0, 1)};
+    chosen.delete();
+    for (int count = rng.range(3, 48); count > 0; count--) begin
+      line = fair_lines[rng.below(fair_lines.size())];
+      if (!(line inside {chosen}))
+        chosen.push_back(line);
+    end
+    u_fetch.hold_low = 1;
+    foreach (fillers[position])
+      for (int lane = 0; lane < LANES; lane++)
+        post(fillers[position] * LANES + lane, next_index(fillers[position] * LANES + lane, 0), 1, 0);
+    core_cycles(2 * 2 * LINES);
+    foreach (chosen[position])
+      post(chosen[position] * LANES + chosen[position] % LANES,
+           next_index(chosen[position] * LANES + chosen[position] % LANES, 0), 1, 0);
+    core_cycles(2 * 2 * LINES + 64);
+    start = u_fetch.log_desc.size();
+    u_fetch.logging       = 1;
+    u_fetch.ready_percent = rng.chance(50) ? 100 : 30;
+    u_fetch.hold_low      = 0;
+    wait_quiet(3000, "round-robin order");
+    u_fetch.logging       = 0;
+    u_fetch.ready_percent = 100;
+    pointer = -1;
+    served.delete();
+    for (int position = start; position < u_fetch.log_desc.size(); position++) begin
+      line = int'(u_fetch.log_desc[position][11:4]);
+      if (line inside {fillers})
+        pointer = line;
+      else
+        served.push_back(line);
+    end
+    chosen.sort();
+    expected.delete();
+    foreach (chosen[position])
+      if (chosen[position] > pointer)
+        expected.push_back(chosen[position]);
+    foreach (chosen[position])
+      if (chosen[position] <= pointer)
+        expected.push_back(chosen[position]);
+    step($sformatf("after line %0d the lines left as %p", pointer, served));
+    if (served != expected)
+      fail($sformatf("after line %0d the lines left as %p, expected %p", pointer, served, expected));
   endtask
 
   task automatic run_fetch();
@@ -1093,6 +1193,7 @@ module txp_tb;
     int     total;
     bit [15:0] index;
     int     fair_lines [$];
+    int     bulk [$];
     watchdog_cycles = 320000;
     start_up(2);
     load_schedule(0, LINES - 2, 4'd0);
@@ -1197,10 +1298,20 @@ module txp_tb;
 
     // Fairness under full completion load, with a hinted queue on a disabled line
     step("Fairness under full completion load, with a hinted queue on a disabled line");
-    for (int line = 64; line < 128; line++) begin
-      fair_lines.push_back(line);
-      activate(line * LANES + (line % LANES), 16'(rng.next()), 4'd12);
+    bulk.delete();
+    for (int line = 248; line < 253; line++)
+      for (int lane = 0; lane < LANES; lane++)
+        bulk.push_back(line * LANES + lane);
+    activate_bulk(bulk, 16'(rng.next()), 4'd5);
+    bulk.delete();
+    for (int line = 0; line < LINES - 1; line++) begin
+      queue = line * LANES + (line % LANES);
+      if (line != 9 && line != 20 && model.state[queue] == QUEUE_IDLE) begin
+        fair_lines.push_back(line);
+        bulk.push_back(queue);
+      end
     end
+    activate_bulk(bulk, 16'(rng.next()), 4'd12);
     u_fetch.logging       = 1;
     u_fetch.ready_percent = 35;
     for (int line = 0; line < LINES; line++) begin
@@ -1208,9 +1319,9 @@ module txp_tb;
       fetch_cycle[line] = -1;
     end
     fork
-      watch_fairness(core_cycle + 20000);
+      watch_fairness(core_cycle + 24000);
       begin
-        for (int round = 0; round < 2000; round++) begin
+        for (int round = 0; round < 3000; round++) begin
           queue = fair_lines[rng.below(fair_lines.size())];
           queue = queue * LANES + (queue % LANES);
           index = next_index(queue, 0);
@@ -1220,7 +1331,7 @@ module txp_tb;
           end
           if (round % 50 == 0)
             post(255 * LANES + 7, next_index(255 * LANES + 7, 0), 0, 1);
-          core_cycles(rng.range(2, 14));
+          core_cycles(rng.range(2, 12));
         end
       end
     join
@@ -1228,6 +1339,11 @@ module txp_tb;
     u_fetch.ready_percent = 100;
     wait_hints();
     wait_quiet(4000, "fairness");
+
+    // Exact round-robin order behind three full records
+    step("Exact round-robin order behind three full records");
+    for (int round = 0; round < 24; round++)
+      round_robin_order(fair_lines);
     check_counters();
   endtask
 
@@ -1283,6 +1399,7 @@ module txp_tb;
   endtask
 
   task automatic background_patterns();
+    u_host.one_shot_percent = rng.range(0, 30);
     u_host.latency_low   = rng.range(2, 10);
     u_host.latency_high  = u_host.latency_low + rng.range(0, 80);
     u_host.reorder       = rng.chance(50);
@@ -1690,6 +1807,7 @@ module txp_tb;
     longint    taken;
     longint    stop;
     longint    requests;
+    longint    oldest;
     int unsigned polled [LINES];
     bit [15:0] index;
     bit [255:0] indices;
@@ -1846,6 +1964,7 @@ module txp_tb;
     flood.delete();
     for (int line = 0; line < 16; line++)
       flood.push_back(line * LANES + 9);
+    u_host.one_shot_percent = 60;
     stop = core_cycle + 12000;
     fork
       hint_flood(flood, stop);
@@ -1863,6 +1982,7 @@ module txp_tb;
     u_host.latency_high = 10;
     wait_hints();
     wait_quiet(4000, "commands under full load");
+    u_host.one_shot_percent = 0;
 
     // Hints at every clk_quarter edge leave completions at least every second slot
     step("Hints at every clk_quarter edge leave completions at least every second slot");
@@ -1872,12 +1992,14 @@ module txp_tb;
         flood.push_back(line * LANES + 14);
     requests = u_host.request_total;
     stop     = core_cycle + 4000;
+    u_host.one_shot_percent = 60;
     while (core_cycle < stop) begin
       if (u_hint.queue_of.size() < 2)
         u_hint.send({model.engine, 12'(flood[rng.below(flood.size())])}, 16'(rng.next()));
       @(negedge clk_core);
     end
     wait_hints();
+    wait_quiet(4000, "one-shot indices under hints");
     step($sformatf("%0d polls in 4000 cycles of hints at every clk_quarter edge", u_host.request_total - requests));
     if (u_host.request_total - requests < 4000 / 4 - 16)
       fail($sformatf("%0d polls in 4000 cycles of hints at every clk_quarter edge", u_host.request_total - requests));
@@ -1890,6 +2012,13 @@ module txp_tb;
         u_host.hold_next(line);
       for (int line = 0; line < LINES; line++)
         wait_held(line, 2000);
+      oldest = core_cycle;
+      for (int line = 0; line < LINES; line++)
+        if (u_host.issue_cycle[line] < oldest)
+          oldest = u_host.issue_cycle[line];
+      while (core_cycle < oldest + 3 * 300 - 120)
+        @(negedge clk_core);
+      check_register(REG_TIMEOUT);
       for (int line = 0; line < LINES; line++)
         while (!u_host.lost[line])
           @(negedge clk_core);
@@ -1952,6 +2081,7 @@ module txp_tb;
     rng   = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     model = new();
     void'($value$plusargs("trace_queue=%d", model.trace_queue));
+    u_fetch.trace = $test$plusargs("trace_descriptors");
     model.core_in_reset  = 1;
     model.core_reset_end = 0;
     note($sformatf("test %s, seed %0d, clk_core %.3f ns", test_name, seed, core_period));
