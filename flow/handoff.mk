@@ -1,0 +1,95 @@
+# ==============================================================================
+# handoff.mk
+# Abstract, timing views and constraints for chip integration
+# ==============================================================================
+
+# Keep the including file's default goal.
+handoff_default_goal := $(.DEFAULT_GOAL)
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_FROM    := $(BUILD)/final
+HANDOFF_LAYOUT  := $(BUILD)/layout/5_route.odb
+HANDOFF_SPEF    := $(HANDOFF_FROM)/kajaani_txp.spef
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/kajaani_txp.,gds v spef)
+HANDOFF_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kajaani_txp_$(corner).lib)
+HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kajaani_txp_$(mode).sdc)
+HANDOFF_FILES  := $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+
+.PHONY: handoff handoff_cases
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+handoff: $(HANDOFF_FILES)
+	HANDOFF_VIEWS=$(HANDOFF_DIR) FINAL_DEF=$(HANDOFF_FROM)/kajaani_txp.def \
+		openroad -no_splash -exit flow/check_handoff.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
+		|| { grep '^handoff check\|^HANDOFF\|^Error' $(HANDOFF_DIR)/check.log; exit 1; }
+	@grep '^HANDOFF' $(HANDOFF_DIR)/check.log
+
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/kajaani_txp.%: $(HANDOFF_FROM)/kajaani_txp.gds
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM)/$(@F) $@
+
+$(HANDOFF_DIR)/kajaani_txp.lef: $(HANDOFF_FROM)/kajaani_txp.gds flow/abstract.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(HANDOFF_LAYOUT) HANDOFF_LEF=$@ \
+		$(call lay_out,flow/abstract.tcl,$(HANDOFF_DIR)/abstract.log)
+
+# The mode files source their parts and sign-off's port budget helper. A
+# session with the routed block resolves them into one flat file a mode. The
+# writer names the slow library in every set_driving_cell, and that name is
+# taken out so that the file reads the same at every corner.
+$(HANDOFF_DIR)/kajaani_txp_%.sdc: $(HANDOFF_FROM)/kajaani_txp.gds $(wildcard constraints/*.sdc) flow/handoff_sdc.tcl
+	@mkdir -p $(@D)
+	HANDOFF_MODE=$* LAYOUT_DB=$(HANDOFF_LAYOUT) LAYOUT_SPEF=$(HANDOFF_SPEF) HANDOFF_SDC=$@.written \
+		$(call lay_out,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$*.log)
+	sed -e '/^set_driving_cell/s/ -library [^ ]*//' $@.written > $@
+	rm $@.written
+
+# The timing views are written from the functional mode without its
+# set_driving_cell commands, including their continued lines.
+$(HANDOFF_DIR)/views_func.sdc: $(HANDOFF_DIR)/kajaani_txp_func.sdc
+	awk '/^set_driving_cell/ { skip = 1 } !skip { print } !/\\$$/ { skip = 0 }' $< > $@
+	! grep -q set_driving_cell $@
+
+$(HANDOFF_DIR)/kajaani_txp_%.lib: $(HANDOFF_DIR)/views_func.sdc flow/timing_model.tcl
+	CORNER=$* LAYOUT_DB=$(HANDOFF_LAYOUT) LAYOUT_SPEF=$(HANDOFF_SPEF) VIEW_SDC=$< HANDOFF_LIB=$@ \
+		$(call lay_out,flow/timing_model.tcl,$(HANDOFF_DIR)/timing_model_$*.log)
+
+# ------------------------------------------------------------------------------
+# Damaged views
+# ------------------------------------------------------------------------------
+
+# Each case holds the good views with one of them damaged, and the check
+# must reject every case.
+HANDOFF_CASES := $(HANDOFF_DIR)/cases
+
+handoff_cases: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_CASES)
+	@for case in lef_pin lef_notch lib_pin lib_cut; do \
+		mkdir -p $(HANDOFF_CASES)/$$case; \
+		cp $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_LIBS) $(HANDOFF_CASES)/$$case; \
+	done
+	awk '/^  PIN scan_out\[3\]$$/ { skip = 1 } !skip { print } /^  END scan_out\[3\]$$/ { skip = 0 }' \
+		$(HANDOFF_DIR)/kajaani_txp.lef > $(HANDOFF_CASES)/lef_pin/kajaani_txp.lef
+	awk '/^    LAYER/ { layer = $$2 } inside && layer == "M4" && /RECT/ { $$0 = "     RECT  0 0 1 1 ;" } \
+		/^  OBS/ { inside = 1 } { print }' \
+		$(HANDOFF_DIR)/kajaani_txp.lef > $(HANDOFF_CASES)/lef_notch/kajaani_txp.lef
+	sed -e 's/pin("fch_ready")/pin("fch_ready_renamed")/' \
+		$(HANDOFF_DIR)/kajaani_txp_FF.lib > $(HANDOFF_CASES)/lib_pin/kajaani_txp_FF.lib
+	head -c 200000 $(HANDOFF_DIR)/kajaani_txp_TT.lib > $(HANDOFF_CASES)/lib_cut/kajaani_txp_TT.lib
+	@for case in lef_pin lef_notch lib_pin lib_cut; do \
+		HANDOFF_VIEWS=$(HANDOFF_CASES)/$$case FINAL_DEF=$(HANDOFF_FROM)/kajaani_txp.def \
+			openroad -no_splash -exit flow/check_handoff.tcl > $(HANDOFF_CASES)/$$case.log 2>&1; \
+		if grep -q '^HANDOFF CHECK FAIL' $(HANDOFF_CASES)/$$case.log; then \
+			echo "rejected as expected: $$case"; \
+		else \
+			echo "not rejected: $$case"; exit 1; \
+		fi; \
+	done
+
+.DEFAULT_GOAL := $(handoff_default_goal)
