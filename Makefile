@@ -17,7 +17,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final ir_sources picture routed_picture equiv early check_layout check_cases clock_report slvt model ci FORCE
+.PHONY: all synth floorplan place cts route final ir_sources picture routed_picture equiv early check_layout check_cases clock_report slvt model ci scan scan_cases four_state signoff FORCE
 
 all: synth
 
@@ -220,17 +220,55 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The bench, mutants and lock run under sign-off's own command.
-CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+# Lock, design, bench, coverage and mutants run under sign-off's own command.
+CI_JOBS    ?= 8
+CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+              -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 
 # Every step runs even after one fails, so that one failure hides no other.
-CI_STEPS := place equiv early check_layout slvt check_cases
+CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state
 
 ci:
-	@failed=""; \
-	$(CI_SIGNOFF) || failed="signoff"; \
+	@failed=""; passed=0; \
+	if $(CI_SIGNOFF); then passed=1; else failed="signoff"; fi; \
 	for step in $(CI_STEPS); do \
-		$(MAKE) $$step || failed="$$failed $$step"; \
+		if $(MAKE) $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
-	echo "ci passed"
+	count=$$(echo $$failed | wc -w); \
+	echo "ci: $$passed passed, $$count failed"; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Own checks of the scan chains and the reset state
+# ------------------------------------------------------------------------------
+
+# Every chain of the placed netlist flushed in simulation, and the damaged
+# inputs that the scan check must reject.
+scan: $(LAYOUT_DIR)/2_place.odb
+	python3 tests/scan/scan_check.py $(LAYOUT_DIR)/2_place.v $(LAYOUT_DIR)/scan_chains.txt --work $(BUILD)/scan
+
+scan_cases: $(LAYOUT_DIR)/2_place.odb
+	tests/cases/scan/run.sh $(LAYOUT_DIR)/2_place.v $(LAYOUT_DIR)/scan_chains.txt
+
+# No control output unknown after reset, in four states, and a design with
+# an undriven output that the check must reject.
+four_state:
+	tests/four_state/run.sh
+	@if tests/four_state/run.sh --top-file tests/cases/four_state/undriven_top.sv > $(BUILD)/four_state_case.log 2>&1; then \
+		echo "not rejected: tests/cases/four_state/undriven_top.sv"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/four_state/undriven_top.sv"
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Every stage from the RTL to the hand-off views, then the sign-off command
+# and the project's own checks. Run outside ci.
+SIGNOFF_JOBS ?= 8
+
+signoff: final handoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+	$(MAKE) clock_report slvt check_layout scan four_state
+
+include flow/handoff.mk
