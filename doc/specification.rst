@@ -559,6 +559,26 @@ placer put most of the poll scheduler's per-line state in the southeast
 quarter rather than beside the schedule pair. No region holds it there, and
 timing met without one.
 
+8.1 Outline at RTL freeze
+-------------------------
+
+The RTL was frozen at commit 97d56c0, and the outline with it. The
+synthesized netlist of that RTL holds 3,791.0 um2 of standard cells, so the
+L is (3,791.0 + 8,788.0) / 0.53 = 23,734 um2 and the bounding box 31,645
+um2. Rounded to whole row pairs and site pairs, the outline is as follows.
+
+================================  ==================================
+Item                              Value
+================================  ==================================
+die (bounding box)                158.004 x 200.340 um, 31,655 um2
+notch (MSI-X table)               (79.002, 100.170) to (158.004,
+                                  200.340), 79.002 x 100.170 um
+L area                            23,741 um2
+================================  ==================================
+
+The floorplan takes these figures as fixed from now on. Later changes that
+need a new outline go through the same review as the plan.
+
 9. Clock tree
 =============
 
