@@ -72,5 +72,6 @@ DEF of run 12 passes lock, placement, exceptions, constrained and sdc.
 =================
 
 The whole sign-off of run 14 fails gatesim and mutants only, both on one
-bench run that comes from uncommitted testbench changes. Its figures are
-recorded in ``signoff.csv``.
+bench run (test=traffic,seed=2) that fails on the RTL as Yosys reads it, and
+that passed before the testbench change that holds queues behind one-shot
+indices. Its figures are recorded in ``signoff.csv``.

@@ -69,7 +69,10 @@ run (test=traffic,seed=2) that also fails on the RTL as Yosys reads it::
 
     BENCH FAIL core cycle 68514, ring cycle 8555: queue 121.3 descriptor (63d6, 15592) ends at a0be, which was never posted or hinted
 
-That run comes from uncommitted testbench changes. With the committed
-testbench, gatesim passes all 24 items on the same netlists. The scan check
+That run came with the testbench change that holds queues behind one-shot
+indices. With the testbench before it, gatesim passes all 24 items and
+mutants passes on the same netlists. A whole run of the project with that
+change committed, on the same netlists, fails the same two checks and passes
+the other 27, record included. The scan check
 passes all 16 chains (4,638 flip-flops) and the nine scan cases end as
 expected.
