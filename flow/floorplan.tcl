@@ -15,8 +15,17 @@ set tech  [ord::get_db_tech]
 # Outline
 # ------------------------------------------------------------------------------
 
-# The L holds the cells and macros at 53% utilization, and the MSI-X notch
-# takes the northeast quarter of the bounding box, which is 4/3 of the L.
+# The outline was frozen with the RTL. It came from the synthesized netlist:
+# the L held the cells and macros at 53% utilization, the MSI-X notch took
+# the northeast quarter of the bounding box (4/3 of the L), two tiers of
+# 84 um macros with u_pend_act between them set the height, and the width
+# followed, rounded to row and site pairs. The same sum is kept here as a
+# report, so that a netlist that has outgrown the frozen outline shows.
+set die_width   158.004
+set die_height  200.340
+set core_margin 2.16
+set tier_height 84.0
+
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,22 +37,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area [expr {($cell_area + $macro_area) / 0.53}]
-set box_area [expr {$l_area * 4.0 / 3.0}]
+set l_area [expr {$die_width * $die_height * 3.0 / 4.0}]
 
-# Two tiers of 84 um macros with u_pend_act and its channels between them
-# set the height, and the width follows.
-set core_margin 2.16
-set tier_height 84.0
-set middle_gap  28.0
-set row_height  0.27
-set site_width  0.054
-set die_height [expr {2 * $tier_height + $middle_gap + 2 * $core_margin}]
-set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
-set die_width  [expr {ceil($box_area / $die_height / (2 * $site_width)) * 2 * $site_width}]
-
-puts [format "outline: cells %.1f um2, macros %.1f um2, L %.1f um2, box %.2f x %.2f um" \
-    $cell_area $macro_area $l_area $die_width $die_height]
+puts [format "outline: cells %.1f um2, macros %.1f um2, %.1f%% of the frozen L of %.1f um2, box %.3f x %.3f um" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}] $l_area $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $die_width $die_height] \
