@@ -8,8 +8,8 @@ Kajaani-TXP design review
 The plan was read against the requirements by reviewers who had no part in
 it, and each finding below was shown with a failing case. A second reading
 added findings 13 to 18 after the plan was fixed. The following table gives
-each finding, its fix and the test or run that covers it. The test plan lists the
-testbench runs named here.
+each finding, its fix and the test or run that covers it. Section 4 of the test
+plan names the testbench run that covers each finding.
 
 .. list-table::
    :header-rows: 1
