@@ -39,7 +39,7 @@ $(HANDOFF_DIR)/kajaani_txp.lef: $(HANDOFF_FROM)/kajaani_txp.gds flow/abstract.tc
 	LAYOUT_DB=$(HANDOFF_LAYOUT) HANDOFF_LEF=$@ \
 		$(call lay_out,flow/abstract.tcl,$(HANDOFF_DIR)/abstract.log)
 
-# The mode files source their parts and sign-off's port budget helper. A
+# The mode files source their parts and sign-off's port budget procedure. A
 # session with the routed block resolves them into one flat file a mode. The
 # writer names the slow library in every set_driving_cell, and that name is
 # taken out so that the file reads the same at every corner.
