@@ -33,8 +33,16 @@ module txp_tb;
   // Ports
   // ===========================================================================
 
-  logic         rst_core_n = 0;
-  logic         rst_ring_n = 0;
+  logic         rst_core_n = 1;
+  logic         rst_ring_n = 1;
+
+  // Both resets fall just after time zero, so that the synchronizers see an
+  // edge before the first clock edge, whatever state the registers start in.
+  initial begin
+    #0.1;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+  end
   logic         div_sync   = 0;
   logic         test_mode  = 0;
   logic         scan_en    = 0;
@@ -760,10 +768,14 @@ module txp_tb;
       u_host.send_extra(line, 256'(rng.next()));
   endtask
 
+  // An index past the ring stays in memory only briefly, and the queue is held
+  // until every read that may have seen it has returned, so that the queue
+  // cannot catch up with it.
   task automatic traffic_driver();
     int        queue;
     bit [15:0] index;
     int        choice;
+    longint    restored;
     while (traffic_running) begin
       queue = traffic_queues[rng.below(traffic_queues.size())];
       if (model.state[queue] != QUEUE_OPEN || model.queue_busy[queue]) begin
@@ -772,14 +784,13 @@ module txp_tb;
       end
       choice = rng.range(0, 99);
       if (choice < 5) begin
-        // An index past the ring stays in memory only briefly, so that the
-        // queue cannot catch up with it
         model.queue_busy[queue] = 1;
         index = model.garbage_index(queue, rng.range(0, 2000));
         post(queue, index, line_polled(queue >> 4), 1);
         core_cycles(rng.range(0, 40));
         write_memory(queue, model.highest[queue]);
-        while (u_hint.holds(queue))
+        restored = core_cycle;
+        while (u_hint.holds(queue) || (u_host.in_flight[queue >> 4] && u_host.issue_cycle[queue >> 4] <= restored))
           @(negedge clk_core);
         model.queue_busy[queue] = 0;
       end else if (choice < 10) begin
@@ -877,6 +888,7 @@ module txp_tb;
     int        queue;
     int        rejected_queue;
     int        category;
+    bit [15:0] jumps [2 * LANES];
     bit [15:0] index;
     bit [3:0]  code;
     watchdog_cycles = 200000;
@@ -941,6 +953,8 @@ module txp_tb;
     step("Random jumps on every lane of two lines against the reference model");
     for (int lane = 0; lane < 2 * LANES; lane++)
       activate(5 * LANES + lane, 16'(rng.next()), 4'(rng.range(0, MAX_CODE)));
+    // Memory changes first, and hints follow once every read that saw the old
+    // indices has returned.
     for (int round = 0; round < 24; round++) begin
       for (int lane = 0; lane < 2 * LANES; lane++) begin
         queue    = 5 * LANES + lane;
@@ -953,8 +967,13 @@ module txp_tb;
           3:       index = model.next_first[queue] + 16'(ring_size(code)) + 16'(rng.range(1, 30000));
           default: index = model.next_first[queue] + 16'(rng.range(1, ring_size(code)));
         endcase
-        post(queue, index, 1, rng.chance(40));
+        jumps[lane] = index;
+        post(queue, index, 1, 0);
       end
+      core_cycles(64);
+      for (int lane = 0; lane < 2 * LANES; lane++)
+        if (rng.chance(40))
+          post(5 * LANES + lane, jumps[lane], 0, 1);
       wait_hints();
       wait_quiet(3000, $sformatf("lane round %0d", round));
     end

@@ -8,11 +8,12 @@ set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 cd "$root"
 
-# The simulator hook takes a file list and a top module, simulates in four
-# states from unknown registers, and exits non-zero on an error.
-hook="${FOUR_STATE_SIM:-}"
-if [ -z "$hook" ]; then
-  echo "FOUR-STATE FAIL: FOUR_STATE_SIM names no simulator hook"
+# The simulator hook in tools/ takes a file list, a top module and a seed,
+# simulates in four states from unknown registers, and exits non-zero on an
+# error. FOUR_STATE_SIM may name another hook with the same arguments.
+hook="${FOUR_STATE_SIM:-tools/scan_sim.sh}"
+if [ ! -x "$hook" ]; then
+  echo "FOUR-STATE FAIL: no simulator hook at $hook"
   exit 2
 fi
 
@@ -43,7 +44,7 @@ print("tests/four_state/four_state_tb.sv")
 PYTHON
 
 status=0
-timeout 600 "$hook" "$work/files.f" four_state_tb > "$work/sim.log" 2>&1 || status=$?
+timeout 600 "$hook" "$work/files.f" four_state_tb 1 > "$work/sim.log" 2>&1 || status=$?
 
 if [ "$status" -eq 0 ] && grep -q "^FOUR-STATE PASS" "$work/sim.log"; then
   echo "FOUR-STATE PASS"

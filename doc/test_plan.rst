@@ -1,0 +1,231 @@
+=====================
+Kajaani-TXP test plan
+=====================
+
+1. Testbench
+============
+
+The top-level testbench (``txp_tb``) holds ``kajaani_txp`` once, as ``dut``,
+and drives every port from bus models written from the specification and the
+interface sheet. It reads no internal signal and overrides no parameter. A
+reference model keeps, for every queue, its state (idle, opening, open,
+closing), the first index of its next descriptor, its ring-size code and the
+producer indices that the driver has posted to host memory or sent as hints
+since the queue was activated. Every descriptor that leaves the fetch port is
+checked against it.
+
+The bench follows the design's clocks from outside. It generates clk_core
+(from ``+period_ns``) and clk_ring (10.01 ns, so that the ring phase slides
+against clk_core), pulses div_sync at every fourth clk_core edge, and keeps
+its own copy of both reset synchronizers and of the divider phase. Inputs are
+driven and outputs sampled on falling clock edges.
+
+The following table lists the bus models.
+
+===================  ==========================================================
+Model                Function
+===================  ==========================================================
+host model           host memory of 256 lines of 16 producer indices at the
+                     schedule's line addresses; read port with configurable
+                     latency, reordering between lines, gaps, backpressure,
+                     held, dropped, late and unexpected beats
+fetch sink           ready patterns (always, random, held low); junk on
+                     fch_ready in the first clk_core cycle of each clk_half
+                     cycle, which the 1.25 ns budget allows
+hint driver          one hint per clk_quarter cycle, junk on the port in the
+                     first two clk_core cycles of each clk_quarter cycle
+ring master          register writes and reads with retry on a clear
+                     acknowledge, background frames, busy probes
+===================  ==========================================================
+
+Unread input bits (the upper half of every completion slot, hint_data[63:30],
+scan_in, read frame data) and every data input while its valid is low carry
+random values.
+
+2. Checks
+=========
+
+Every check prints a line starting with ``BENCH FAIL`` and the run ends with
+``BENCH PASS`` only when none fired. The following table gives the checks and
+where they apply.
+
+==========================================  =====================================================
+Check                                       Applied
+==========================================  =====================================================
+descriptor engine equals ENGINE             every accepted descriptor
+descriptor of an active queue               every accepted descriptor; none after the
+                                            acknowledge of a deactivation
+contiguity                                  first equals the previous first plus count, mod 2^16,
+                                            from the activation index
+count within 1 to the ring size             every accepted descriptor
+end index was posted or hinted              every accepted descriptor, against the indices
+                                            published since the activation
+every posted index fetched                  at the end of each run and after each directed step
+fch stable until accepted                   every clk_half edge
+fch changes only at clk_half edges          every clk_core edge
+fch_desc zero while fch_valid low           every clk_core cycle
+request address and tag                     every request: the line is enabled in the active
+                                            schedule and the address is its entry's
+one read in flight per line                 every request; none for a lost line
+request rate                                requests at least two cycles apart, exactly two at
+                                            full rate across the walk wrap (workload)
+request stable until accepted, zero when    every clk_core cycle
+idle
+host_cpl_ready only before slot edges       every cycle that does not end at a clk_half edge
+outputs low in reset                        host_req_valid, host_cpl_ready and fch_valid while
+                                            the core reset is asserted, ring_out_valid while the
+                                            ring reset is asserted
+sweep                                       no request and no host_cpl_ready for 252 cycles after
+                                            a core reset, host_cpl_ready high by 280
+ring forwarding                             every frame one clk_ring cycle later with hop count
+                                            minus one; no frame forwarded in ring reset
+ring acknowledge                            no access taken while a read waits for its reply,
+                                            within four cycles of the previous access, or
+                                            while the core reset has been asserted for three
+                                            clk_ring edges
+ring replies                                operation 2, hop 0, the read's address, inserted only
+                                            into empty cycles; a clear acknowledge only after a
+                                            core reset
+register values                             every read against the register model; counters
+                                            within the range the bench can prove
+poll dividers                               a line with divider d is polled every 2^d walks
+every applied completion counts             beats may carry an index one past host memory, which
+                                            only that beat can deliver
+ring reply after an early core reset        a read taken within three clk_ring cycles after a core
+                                            reset begins, or before the core can see it, is
+                                            answered with a retry
+hint slots                                  under hints at every clk_quarter edge and completions
+                                            at every edge, at least one poll per four cycles
+time-outs                                   a read older than four age periods has timed out, one
+                                            younger than three has not; TIMEOUT, LATE and
+                                            LOST_LINE follow
+scan_out low                                every clk_core cycle
+==========================================  =====================================================
+
+3. Runs
+=======
+
+The bench has twelve runs. Each has a watchdog on the core cycle count. The
+following table gives each run and what it covers.
+
+================================  ==============================================================
+Run                               Content
+================================  ==============================================================
+``+test=workload``                all 256 lines enabled, completions at full rate; polling
+                                  over four walks with no fetch demand; dense backlog (16
+                                  lines of 16 queues) and sparse backlog (one queue on each of
+                                  192 lines) built with fch_ready low and measured with it
+                                  high; mixed posts and hints for power activity
+``+test=traffic +seed=1``, ``2``  random posts, hints, wrong-engine hints, indices past the
+                                  ring, activations, reactivations, deactivations, ring-size
+                                  changes, register reads, unexpected beats, host latency up
+                                  to 200 cycles with reordering, fetch and host backpressure,
+                                  background ring frames and busy probes
+``+test=lanes``                   full ring at 2^14 and one past it; a held poll returned after
+                                  a hint-driven take; code 15 rejected for ACTIVATE and
+                                  RING_SIZE; a smaller ring; random jumps on 32 queues
+``+test=reads``                   reactivation and swap against a read in flight (STALE);
+                                  an unexpected beat; a slow read inside three age periods;
+                                  time-out with a late completion and with RELEASE; RELEASE of
+                                  a line that is not lost
+``+test=fetch``                   eight lines of sixteen new indices at full poll rate; one
+                                  queue in two records; more pending lines than records;
+                                  deactivation and activation while the port offers a
+                                  descriptor of the queue; round-robin fairness under full
+                                  completion load with a hinted queue on a disabled line
+``+test=registers``               reset values, every register read and written, unlisted
+                                  addresses, div_sync mismatch, poll dividers 0 to 4, shadow
+                                  writes, swaps, ENGINE 0 to 3, TICK 0 and TICK below 256
+``+test=reset_core``              four core resets in mid-traffic (80 ns, 80 ns with a new
+                                  div_sync phase, 300 ns), a hint, a completion and a ring read
+                                  in the first cycle after each, hints for queues active before
+                                  the reset throughout the sweep
+``+test=reset_ring``              six ring resets in mid-traffic during a read or a write, with
+                                  background frames, and the access in the first cycle after
+``+test=reset_both``              start from random register and memory contents; both resets
+                                  at 80 ns together and 30 ns apart either way
+``+test=reset_transfer``          core reset started in each of 96 clk_core cycles after a
+                                  read frame is sent; ring reset in each of 96 cycles of a
+                                  write and of a read
+``+test=counterexamples``         each counterexample of the protocol models (section 5); every
+                                  line timed out once, then released by command or by its late
+                                  completion; one swap with every line in flight; polls under
+                                  hints at every clk_quarter edge
+================================  ==============================================================
+
+4. Review findings and cases
+============================
+
+The following table gives the run that covers each finding of the design
+review and each case of the second review.
+
+=====================================================  ===============================
+Finding or case                                        Run
+=====================================================  ===============================
+1, 13, case 1: revisits starve, fairness               fetch, workload
+2: six-cycle completion write                          traffic, fetch, workload (RTL
+                                                       assertion)
+3: completion from before an activation or swap        reads, reset_core
+4: one queue in two records                            fetch, every run (contiguity)
+5, 17, case 5: records and refill                      fetch, workload
+6: core reset during a ring read                       reset_transfer
+7, 15, case 3: lost reads                              reads, registers
+8, 14, case 2: full ring, stale poll, code 15          lanes
+16, case 4: deactivation with fch_ready low            fetch
+18, case 6: hints during the sweep                     reset_core, reset_both
+=====================================================  ===============================
+
+5. Model counterexamples
+=======================
+
+The following table gives the step of the counterexamples run for each case
+of Kajaani-TXP model counterexamples.
+
+====  ==================================================  =====================================
+Case  Failing order                                       Step and expected outcome
+====  ==================================================  =====================================
+1     RELEASE of a line whose read is only late           (a) the failed read is never returned,
+                                                          the line is polled after RELEASE;
+                                                          (b) with poll divider 4, the late beat
+                                                          after RELEASE is UNEXPECTED
+2     completion of a line both stale and lost            held read made stale by a swap and by
+                                                          an activation, then timed out: LATE
+                                                          only, line polled again
+3     poll older than the wrap horizon                    three full rings at 2^14 behind a held
+                                                          poll of 0x0000: dropped as LATE
+4     activation of a queue that is still active          the take of 5.3 behind an offered 5.1
+                                                          is removed: no descriptor before a
+                                                          new post
+5     deactivation acknowledged at its own write edge     32 offsets between a hint and the
+                                                          DEACTIVATE, fetch port stopped
+6     revisit against a record still being filled         eight lines pending, port stopped and
+                                                          started at random points
+7-10  slots starved or delayed under full load            hints at every clk_quarter edge,
+                                                          completions at every edge, commands
+                                                          back to back within 600 cycles a pair
+====  ==================================================  =====================================
+
+6. Figures
+==========
+
+The workload prints the following figures.
+
+==================================  ======  ===================================
+Figure                              Goal    Measured over
+==================================  ======  ===================================
+core_cycles_per_line                2.0     four whole walks, no fetch demand
+half_cycles_per_fetch               1.0     dense backlog, fch_ready high
+half_cycles_per_fetch_sparse        none    sparse backlog, fch_ready high
+==================================  ======  ===================================
+
+7. Four-state check
+===================
+
+``tests/four_state/run.sh`` simulates the RTL in four states from unknown
+registers and memories, with both resets asserted from the start, released,
+and asserted again at 80 ns. It fails if host_req_valid, host_cpl_ready,
+fch_valid, ring_out_valid or scan_out is unknown in any clk_core cycle. The
+simulator command comes from the hook that ``FOUR_STATE_SIM`` names (see
+tools/). ``tests/cases/four_state/undriven_top.sv``, a top with
+host_cpl_ready left undriven, is the input on which the check was seen to
+fail.
