@@ -64,7 +64,7 @@
   "model": "tb/txp_ref_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": null},
+  "flow": {"config": null, "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "bench_core_cycles_per_line", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
