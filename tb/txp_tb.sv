@@ -1146,24 +1146,12 @@ module txp_tb;
   // stopped, so no revisit can run while the other lines become pending. Once
   // the port starts, those lines must leave in line order after the last
   // filled line, wrapping round.
-  task automatic round_robin_order(int fair_lines [$]);
-    int     fillers [$];
-    int     chosen [$];
+  task automatic round_robin_order(int fillers [$], int chosen [$]);
     int     expected [$];
     int     served [$];
     int     line;
     int     pointer;
     int     start;
-    if (rng.chance(50))
-      fillers = '{40 + rng.range(0, 2), 43 + rng.range(0, 1), 45 + rng.range(0, 2)};
-    else
-      fillers = '{248, 249 + rng.range(0, 1), 251 + rng.range(0, 1)};
-    chosen.delete();
-    for (int count = rng.range(3, 48); count > 0; count--) begin
-      line = fair_lines[rng.below(fair_lines.size())];
-      if (!(line inside {chosen}))
-        chosen.push_back(line);
-    end
     u_fetch.hold_low = 1;
     foreach (fillers[position])
       for (int lane = 0; lane < LANES; lane++)
@@ -1202,6 +1190,101 @@ module txp_tb;
       fail($sformatf("after line %0d the lines left as %p, expected %p", pointer, served, expected));
   endtask
 
+  task automatic round_robin_random(int fair_lines [$]);
+    int fillers [$];
+    int chosen [$];
+    int line;
+    if (rng.chance(50))
+      fillers = '{40 + rng.range(0, 2), 43 + rng.range(0, 1), 45 + rng.range(0, 2)};
+    else
+      fillers = '{248, 249 + rng.range(0, 1), 251 + rng.range(0, 1)};
+    for (int count = rng.range(3, 48); count > 0; count--) begin
+      line = fair_lines[rng.below(fair_lines.size())];
+      if (!(line inside {chosen}))
+        chosen.push_back(line);
+    end
+    round_robin_order(fillers, chosen);
+  endtask
+
+  // Slot edges at which host_cpl_ready was low
+  bit count_closed = 0;
+  int closed_edges = 0;
+
+  always @(negedge clk_core)
+    if (count_closed && !half_edge && !core_reset_now && !host_cpl_ready)
+      closed_edges++;
+
+  // The next read of every polled line waits until it is released, so that no
+  // beat reaches the port meanwhile.
+  task automatic hold_all_reads();
+    int waited;
+    bit all_held;
+    for (int line = 0; line < LINES; line++)
+      if (line_polled(line))
+        u_host.hold_next(line);
+    waited = 0;
+    do begin
+      core_cycles(4);
+      waited += 4;
+      all_held = 1;
+      for (int line = 0; line < LINES; line++)
+        if (line_polled(line) && !u_host.held[line])
+          all_held = 0;
+    end while (!all_held && waited < 4 * LINES);
+    if (!all_held)
+      fail($sformatf("reads of the polled lines not all held after %0d cycles", waited));
+  endtask
+
+  task automatic release_all_reads();
+    for (int line = 0; line < LINES; line++)
+      if (u_host.held[line])
+        u_host.release_read(line, 0, '0);
+  endtask
+
+  // One hinted queue of the line, fetched before returning
+  task automatic revisit_once(int line);
+    int        queue;
+    bit [15:0] index;
+    queue = line * LANES + line % LANES;
+    index = next_index(queue, 0);
+    post(queue, index, 0, 1);
+    wait_fetched(queue, index, 600, $sformatf("single revisit of line %0d", line));
+    core_cycles(8);
+  endtask
+
+  // The next read of every polled line completes once it has been in flight
+  // for the given number of core cycles.
+  task automatic hold_every_read(int cycles);
+    int remaining;
+    int waited;
+    for (int line = 0; line < LINES; line++)
+      if (line_polled(line))
+        u_host.hold_next(line);
+    remaining = LINES;
+    waited    = 0;
+    while (remaining > 0) begin
+      core_cycles(4);
+      waited += 4;
+      remaining = 0;
+      for (int line = 0; line < LINES; line++) begin
+        if (u_host.held[line] && core_cycle - u_host.issue_cycle[line] >= longint'(cycles))
+          u_host.release_read(line, 0, '0);
+        remaining += int'(u_host.withhold[line] || u_host.held[line]);
+      end
+      if (waited > cycles + 4 * LINES) begin
+        fail($sformatf("%0d lines still held %0d cycles after the first hold", remaining, waited));
+        return;
+      end
+    end
+  endtask
+
+  // Each lowest line is a right child at some level of the search tree, with
+  // its left sibling empty, so a wrap must climb past an empty subtree.
+  int wrap_lines [11][3] = '{
+    '{  1,  64, 130}, '{  2,  17, 200}, '{  6,  33, 129}, '{ 13,  14, 190},
+    '{ 27,  95, 161}, '{ 55,  56, 222}, '{102, 110, 240}, '{142, 147, 210},
+    '{143, 144, 176}, '{128, 129, 201}, '{191, 193, 254}};
+
   task automatic run_fetch();
     int     queue;
     int     first_queue;
@@ -1213,7 +1296,7 @@ module txp_tb;
     bit [15:0] index;
     int     fair_lines [$];
     int     bulk [$];
-    watchdog_cycles = 320000;
+    watchdog_cycles = 360000;
     start_up(2);
     load_schedule(0, LINES - 2, 4'd0);
 
@@ -1362,7 +1445,59 @@ module txp_tb;
     // Exact round-robin order behind three full records
     step("Exact round-robin order behind three full records");
     for (int round = 0; round < 24; round++)
-      round_robin_order(fair_lines);
+      round_robin_random(fair_lines);
+
+    // Wrap to a lowest line that is a right child in the search tree
+    step("Wrap to a lowest line that is a right child in the search tree");
+    foreach (wrap_lines[position]) begin
+      bulk.delete();
+      for (int offset = 0; offset < 3; offset++)
+        if (wrap_lines[position][offset] inside {fair_lines})
+          bulk.push_back(wrap_lines[position][offset]);
+      round_robin_order('{248, 250, 252}, bulk);
+    end
+
+    // host_cpl_ready stays high beside hints when no beat or slot is due
+    step("host_cpl_ready stays high beside hints when no beat or slot is due");
+    hold_all_reads();
+    closed_edges = 0;
+    count_closed = 1;
+    total = 0;
+    for (int line = 0; line < LINES - 1 && total < 32; line++) begin
+      queue = line * LANES + (line + 5) % LANES;
+      if (model.state[queue] == QUEUE_IDLE) begin
+        post(queue, 16'(rng.next()), 0, 1);
+        total++;
+      end
+    end
+    wait_hints();
+    count_closed = 0;
+    if (closed_edges != 0)
+      fail($sformatf("host_cpl_ready low at %0d slot edges beside %0d hints to idle queues", closed_edges, total));
+
+    // A revisit costs one slot, also where the search wraps
+    step("A revisit costs one slot, also where the search wraps");
+    foreach (wrap_lines[position]) begin
+      if (!(wrap_lines[position][0] inside {fair_lines}))
+        continue;
+      revisit_once(254);
+      closed_edges = 0;
+      count_closed = 1;
+      revisit_once(wrap_lines[position][0]);
+      count_closed = 0;
+      if (closed_edges != 1)
+        fail($sformatf("revisit of line %0d after line 254 closed host_cpl_ready at %0d slot edges", wrap_lines[position][0], closed_edges));
+    end
+    release_all_reads();
+    wait_quiet(2000, "after the slot count");
+
+    // Reads of every line held for two and a half age periods are applied
+    step("Reads of every line held for two and a half age periods are applied");
+    // The first tick at the new period can come up to one old period later
+    write_register(REG_TICK, 16'd300);
+    core_cycles(4200);
+    hold_every_read(750);
+    wait_quiet(2000, "reads held inside the time-out");
     check_counters();
   endtask
 
