@@ -72,6 +72,15 @@ request rate                                requests at least two cycles apart, 
 request stable until accepted, zero when    every clk_core cycle
 idle
 host_cpl_ready only before slot edges       every cycle that does not end at a clk_half edge
+host_cpl_ready open                         high at every slot edge while no beat is held and no
+                                            configuration or revisit slot is due (fetch, reads
+                                            held, 32 hints to idle queues)
+one slot per revisit                        a lone pending line closes host_cpl_ready at exactly
+                                            one slot edge, also where the search wraps (fetch)
+round-robin order                           lines made pending behind three full records leave
+                                            in line order after the last filled line, wrapping;
+                                            also wraps to a lowest line that is a right child of
+                                            the search tree (fetch)
 outputs low in reset                        host_req_valid, host_cpl_ready and fch_valid while
                                             the core reset is asserted, ring_out_valid while the
                                             ring reset is asserted
@@ -98,7 +107,8 @@ hint slots                                  under hints at every clk_quarter edg
                                             at every edge, at least one poll per four cycles
 time-outs                                   a read older than four age periods has timed out, one
                                             younger than three has not; TIMEOUT, LATE and
-                                            LOST_LINE follow
+                                            LOST_LINE follow; reads of every polled line held
+                                            for 2.5 age periods are applied (fetch)
 scan_out low                                every clk_core cycle
 ==========================================  =====================================================
 
@@ -132,7 +142,11 @@ Run                               Content
                                   queue in two records; more pending lines than records;
                                   deactivation and activation while the port offers a
                                   descriptor of the queue; round-robin fairness under full
-                                  completion load with a hinted queue on a disabled line
+                                  completion load with a hinted queue on a disabled line;
+                                  exact round-robin order in 24 random and 11 fixed cases;
+                                  host_cpl_ready and slot count beside hints and single
+                                  revisits with every read held; every read held 750 cycles
+                                  at TICK 300
 ``+test=registers``               reset values, every register read and written, unlisted
                                   addresses, div_sync mismatch, poll dividers 0 to 4, shadow
                                   writes, swaps, ENGINE 0 to 3, TICK 0 and TICK below 256
@@ -229,3 +243,17 @@ simulator command comes from the hook that ``FOUR_STATE_SIM`` names (see
 tools/). ``tests/cases/four_state/undriven_top.sv``, a top with
 host_cpl_ready left undriven, is the input on which the check was seen to
 fail.
+
+8. Mutant without a port effect
+===============================
+
+One mutant of the sign-off's mutant check cannot be caught at the ports. It
+loads the slot's size payload (slot_size in u_slot_arb) in every cycle
+without a grant, instead of at the grant. The payload is used only between
+S+1 and S+2 of an activation or ring-size slot, and the mutant loads it at
+S+1 from the SIZE register, which holds the same value as at S. SIZE cannot
+change while a command is in flight, because the held access stays stable
+until the command is acknowledged after its slot has been written
+(Kajaani-TXP transmit queue poller, sections 2.7 and 2.10). Only a check of
+the internal register or a proof under that invariant can tell the two
+apart.
