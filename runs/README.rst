@@ -41,6 +41,8 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 14     port buffers after the     route         28       0          20.0     0         0      13,408      ``scan_out_gate.rst``
        gates, scan_en to
        scan_out cut in layout
+15     whole sign-off from a      sign-off      131      0          18.8     0         0      13,408      ``signoff_pass.rst``
+       clone of 95acdfe
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
