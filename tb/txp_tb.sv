@@ -1290,6 +1290,8 @@ module txp_tb;
     int     first_queue;
     int     second_queue;
     longint start;
+    longint first_half;
+    longint applied;
     longint released;
     longint acknowledged;
     int     total;
@@ -1306,15 +1308,31 @@ module txp_tb;
       for (int lane = 0; lane < LANES; lane++)
         activate(line * LANES + lane, 16'(rng.next()), 4'd5);
     activate(255 * LANES + 7, 16'h7000, 4'd5);
+    // The first descriptor follows the first beat that saw the posts within
+    // a few slots, and the 128 queues then leave at one a clk_half cycle.
     core_cycles(1200);
-    start = u_fetch.half_cycles;
+    start = core_cycle;
+    total = u_fetch.accepted;
     for (int line = 40; line < 48; line++)
       for (int lane = 0; lane < LANES; lane++)
         post(line * LANES + lane, next_index(line * LANES + lane, 0), 1, 0);
-    post(255 * LANES + 7, 16'h7011, 0, 1);
+    applied = -1;
+    while (u_fetch.accepted == total) begin
+      @(negedge clk_core);
+      for (int line = 40; line < 48; line++)
+        if (applied < 0 && u_host.accepted_issue[line] > start)
+          applied = u_host.last_accept[line];
+    end
+    first_half = u_fetch.last_accept_half;
+    if (applied < 0 || core_cycle - applied > 64)
+      fail($sformatf("first of eight busy lines fetched %0d cycles after its beat", core_cycle - applied));
     wait_quiet(3000, "eight busy lines");
-    if (u_fetch.last_accept_half - start > 500)
-      fail($sformatf("eight busy lines took %0d clk_half cycles to fetch", u_fetch.last_accept_half - start));
+    if (u_fetch.last_accept_half - first_half > 128 + 24)
+      fail($sformatf("128 queues of eight busy lines took %0d clk_half cycles", u_fetch.last_accept_half - first_half));
+    if (u_fetch.accepted - total != 128)
+      fail($sformatf("eight busy lines gave %0d descriptors, expected 128", u_fetch.accepted - total));
+    post(255 * LANES + 7, 16'h7011, 0, 1);
+    wait_fetched(255 * LANES + 7, 16'h7011, 1000, "hinted queue on a disabled line");
 
     // One queue in two records leaves the port in fill order
     step("One queue in two records leaves the port in fill order");
