@@ -53,9 +53,13 @@ report at SS and FF, the SLVT share and the floorplan and scan check.
 
 Open items and known weaknesses:
 
-* Five mutants survived in run 15 while the mutant check passed its bar
-  (see `runs/signoff_pass.rst`). Stronger tests for them are being added to
-  the bench, and any that still survives is listed here.
+* One mutant survives: 108, which loads the slot-size register of
+  txp_slot_arb in every cycle instead of at the grant. The register is used
+  only inside a configuration slot, and the SIZE register that feeds it
+  cannot change while a command is in flight, so no port shows the
+  difference, and the sign-off command's own bounded proof was undecided
+  (test plan, section 8). Four more that survived run 15 (9, 17, 18 and 30)
+  are caught by checks added to the fetch run since.
 * The hand-off timing views (`make handoff`) use the one set of extraction
   rules that the kit has at every corner, and leave out the crossing
   exceptions with -through or -to, which the view writer drops. The abstract
