@@ -190,7 +190,7 @@ Finding or case                                        Run
 =====================================================  ===============================
 
 5. Model counterexamples
-=======================
+========================
 
 The following table gives the step of the counterexamples run for each case
 of Kajaani-TXP model counterexamples.
@@ -238,13 +238,46 @@ half_cycles_per_fetch_sparse        none    sparse backlog, fch_ready high
 ``tests/four_state/run.sh`` simulates the RTL in four states from unknown
 registers and memories, with both resets asserted from the start, released,
 and asserted again at 80 ns. It fails if host_req_valid, host_cpl_ready,
-fch_valid, ring_out_valid or scan_out is unknown in any clk_core cycle. The
-simulator command comes from the hook that ``FOUR_STATE_SIM`` names (see
-tools/). ``tests/cases/four_state/undriven_top.sv``, a top with
+fch_valid, ring_out_valid or scan_out is unknown in any clk_core cycle, or
+if fewer than two frames leave the ring port. The simulator is called through
+the hook in tools/, or another that ``FOUR_STATE_SIM`` names. ``tests/cases/four_state/undriven_top.sv``, a top with
 host_cpl_ready left undriven, is the input on which the check was seen to
 fail.
 
-8. Mutant without a port effect
+8. Results
+==========
+
+All twelve runs pass on the RTL under the sign-off's bench check, with 9.1 s
+of simulation in all. The following table gives each run's simulation time
+and the descriptors it checked.
+
+================================  ========  ===========
+Run                               CPU s     Descriptors
+================================  ========  ===========
+workload                          1.14      779
+traffic, seed 1                   0.74      5,099
+traffic, seed 2                   0.84      6,066
+lanes                             0.29      560
+reads                             0.33      5
+fetch                             1.84      4,950
+registers                         0.16      4
+reset_core                        0.89      1,593
+reset_ring                        0.33      2,140
+reset_both                        0.72      1,107
+reset_transfer                    0.45      0
+counterexamples                   1.35      2,840
+================================  ========  ===========
+
+The workload prints 2.000 core cycles per line, 1.000 clk_half cycles per
+fetch and 1.005 for the sparse backlog. The sign-off's mutant check catches
+30 of 30 mutants drawn over all modules and 19 of 20 in control logic. The
+survivor is the subject of section 9. The four-state check passes on the RTL
+and fails on the stand-in top with host_cpl_ready undriven.
+
+Further seeds of the traffic run (3 to 8) and every run from a random start
+with other simulator seeds also pass. These are not part of design.json.
+
+9. Mutant without a port effect
 ===============================
 
 One mutant of the sign-off's mutant check cannot be caught at the ports. It
@@ -257,3 +290,15 @@ until the command is acknowledged after its slot has been written
 (Kajaani-TXP transmit queue poller, sections 2.7 and 2.10). Only a check of
 the internal register or a proof under that invariant can tell the two
 apart.
+
+10. Not covered
+===============
+
+The bench runs the design at LANES = 16 only, because it overrides no
+parameter. Scan shift (test_mode and scan_en high) is left to the scan check.
+The exact cycle in which host_cpl_ready rises is not predicted, only the rules
+that bound it. In the random runs the STALE counter and some time-out counts
+are checked against a range, because the bench cannot see the slot in which
+an activation or a swap meets a read in flight. The six-cycle completion write
+and the hint buffer bound are checked by the RTL's own assertions, which the
+bench only exercises.

@@ -91,6 +91,11 @@ module four_state_tb;
   // The outputs are gated by the synchronized resets, which assert at once,
   // so they must be known from the first cycle on.
   int unknown_cycles = 0;
+  int ring_frames    = 0;
+
+  always @(negedge clk_ring)
+    if (ring_out_valid === 1'b1)
+      ring_frames++;
 
   always @(negedge clk_core) begin
     if (core_cycle > 2 && $isunknown({host_req_valid, host_cpl_ready, fch_valid, ring_out_valid, scan_out})) begin
@@ -140,10 +145,13 @@ module four_state_tb;
     repeat (400)
       @(negedge clk_core);
 
-    if (unknown_cycles == 0)
+    // The forwarded frame and the reply show that the design ran at all
+    if (ring_frames < 2)
+      $error("only %0d frames left the ring port", ring_frames);
+    if (unknown_cycles == 0 && ring_frames >= 2)
       $display("FOUR-STATE PASS");
     else
-      $display("FOUR-STATE FAIL: %0d cycles with an unknown control output", unknown_cycles);
+      $display("FOUR-STATE FAIL: %0d cycles with an unknown control output, %0d ring frames", unknown_cycles, ring_frames);
     $finish;
   end
 
