@@ -182,7 +182,8 @@ whose acknowledge bit is set, are only forwarded.
 5.2 Registers
 -------------
 
-Registers hold 16 bits. Unlisted addresses read as 0 and ignore writes. The
+Registers hold 16 bits. Unlisted addresses and COMMAND read as 0, and
+unlisted addresses ignore writes. The
 following table gives the register map.
 
 =======  ==========  ====  ======================================================
