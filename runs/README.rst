@@ -43,6 +43,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        scan_out cut in layout
 15     whole sign-off from a      sign-off      131      0          18.8     0         0      13,408      ``signoff_pass.rst``
        clone of 95acdfe
+16     ``make signoff`` at        sign-off      131      0          18.8     0         0      13,408      ``signoff_pass.rst``
+       8f45904, bench with
+       the new fetch checks
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

@@ -63,3 +63,21 @@ passed its bar: 9 (txp_host_if beat_present stuck at 1), 17 and 18 (the
 round-robin search tree of txp_fetch_arb), 30 (the age of line 52 stuck at
 1) and 108 (the slot size condition of txp_slot_arb). Each is answered by a
 stronger test in the bench, or stays listed in the README.
+
+4. Run 16
+=========
+
+Run 16 was ``make signoff`` in the same clone, pulled to commit 8f45904. The
+layout stages found their inputs unchanged and were not rerun. The bench now
+holds the fetch-run checks that catch mutants 9, 17, 18 and 30.
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 530 s
+   PASS  mutants      2 of 2 items passed, 748 s
+           note: survivor 108 (control): rtl/txp_slot_arb.sv:205: u_slot_arb.any_grant inverted ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS kajaani_txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The clock report, SLVT share, layout check, scan shift simulation and
+four-state check passed after it, all from the same target.

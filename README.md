@@ -12,11 +12,12 @@ the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
 ## Status
 
-The block is signed off. The whole sign-off of run 15 of the run table, a
-rebuild from a fresh clone of commit 95acdfe, gave SIGNOFF PASS with 28
-checks passed, and the project's own checks passed on the same build. The
-figures below come from that run. Its routed layout is identical to that of
-run 14 (layout commit e307b2a).
+The block is signed off. `make signoff` in a fresh clone, run 16 of the run
+table at commit 8f45904, gave SIGNOFF PASS with 29 checks passed, and the
+project's own checks passed in the same target. The figures below come from
+run 15, the first passing run on the same layout (commit 95acdfe), and run 16
+repeated them. The routed layout is identical, byte for byte, to that of run
+14 (layout commit e307b2a).
 
 The RTL is frozen at commit 97d56c0, with the outline of 158.004 x 200.340 um
 (31,655 um2) and the MSI-X notch over its northeast quarter (79.002 x 100.170
