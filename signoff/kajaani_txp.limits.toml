@@ -141,3 +141,12 @@ max    = 2.0
 [[goal]]
 figure = "bench_half_cycles_per_fetch"
 max    = 1.0
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Bounding box of the L: 158.004 x 200.340 um, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 31655
