@@ -179,14 +179,6 @@ check_layout: $(LAYOUT_DIR)/2_place.odb
 		> $(LAYOUT_DIR)/check_layout.log 2>&1 || { grep -v '^\[INFO' $(LAYOUT_DIR)/check_layout.log; exit 1; }
 	@grep -v '^\[INFO' $(LAYOUT_DIR)/check_layout.log
 
-# Insertion delay and skew of the routed clocks, one corner a session.
-clock_report: $(LAYOUT_DIR)/5_route.odb
-	@status=0; for corner in SS FF; do \
-		( CORNER=$$corner LAYOUT_DB=$(LAYOUT_DIR)/5_route.odb LAYOUT_SPEF=$(LAYOUT_DIR)/5_route.spef \
-			$(call lay_out,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_$$corner.log) ) > /dev/null || status=1; \
-		grep -A13 '^clock report' $(LAYOUT_DIR)/clock_$$corner.log; \
-	done; exit $$status
-
 # SLVT at most 25% of the cells of the latest layout netlist.
 slvt: $(LAYOUT_DIR)/2_place.odb
 	python3 scripts/slvt_share.py $(lastword $(sort $(wildcard $(LAYOUT_DIR)/[0-9]_*.v)))
@@ -272,3 +264,4 @@ signoff: final handoff
 	$(MAKE) clock_report slvt check_layout scan four_state
 
 include flow/handoff.mk
+include flow/crossing.mk
