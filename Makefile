@@ -17,7 +17,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final ir_sources picture routed_picture equiv early check_layout check_cases clock_report slvt model ci scan scan_cases four_state signoff FORCE
+.PHONY: all synth floorplan place cts route final ir_sources ir_sources_check ir_sources_cases picture routed_picture equiv early check_layout check_cases clock_report slvt model ci scan scan_cases four_state signoff FORCE
 
 all: synth
 
@@ -132,6 +132,28 @@ IR_SOURCES := signoff/power_sources.toml
 
 ir_sources: $(FINAL_DIR)/kajaani_txp.def
 	python3 scripts/ir_sources.py $< $(IR_SOURCES)
+
+# The committed feed points must be those of the routed grid, so that a
+# changed grid is never analysed with old ones. The sign-off stops here until
+# they are generated again and committed.
+IR_SOURCES_COMMITTED ?= $(IR_SOURCES)
+
+ir_sources_check: $(FINAL_DIR)/kajaani_txp.def
+	@python3 scripts/ir_sources.py $< $(BUILD)/power_sources.toml
+	@if ! cmp -s $(BUILD)/power_sources.toml $(IR_SOURCES_COMMITTED); then \
+		diff $(IR_SOURCES_COMMITTED) $(BUILD)/power_sources.toml | head -12; \
+		echo "IR SOURCES FAIL: $(IR_SOURCES_COMMITTED) differs from the routed grid (make ir_sources)"; \
+		exit 1; \
+	fi
+	@echo "IR SOURCES PASS: $(IR_SOURCES_COMMITTED) matches the routed grid"
+
+# A copy with one feed point moved by 1 um must be rejected.
+ir_sources_cases: $(FINAL_DIR)/kajaani_txp.def
+	@if $(MAKE) --no-print-directory ir_sources_check \
+		IR_SOURCES_COMMITTED=tests/cases/flow/power_sources_moved.toml > $(BUILD)/ir_case.log 2>&1; then \
+		echo "not rejected: tests/cases/flow/power_sources_moved.toml"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/power_sources_moved.toml"
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -259,7 +281,7 @@ four_state:
 # and the project's own checks. Run outside ci.
 SIGNOFF_JOBS ?= 8
 
-signoff: final handoff
+signoff: final handoff ir_sources_check ir_sources_cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
 	$(MAKE) clock_report slvt check_layout scan four_state
 
