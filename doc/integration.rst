@@ -1,0 +1,553 @@
+=============================
+Kajaani-TXP integration notes
+=============================
+
+1. Block
+========
+
+``kajaani_txp`` is one flat hardened block in ASAP7 with a core clock of
+800 MHz. It holds eight SRAM macros, runs on four clocks and has an L-shaped
+outline around the NIC's MSI-X table. It is signed off in the functional
+(func) and scan shift (shift) modes. The sign-off of run 15 of the run table
+passed, and run 16 repeated it on the same layout. Figures given with commit
+59119ad were measured on the routed block of that commit, whose layout inputs
+are those of run 15. The function is given in the specification and the port
+list in the Kajaani-TXP interface sheet.
+
+1.1 Hand-off files
+------------------
+
+``make handoff`` writes the hand-off files to ``build/handoff`` and runs the
+flow from the RTL as far as it needs to. ``make final handoff`` rebuilds all
+of them in a few minutes. Layout results repeat exactly only at
+``THREADS=8``, the thread count of the recorded runs.
+
+The following table lists the hand-off files and the make target that builds
+each.
+
+==================================  ===========================================  =========================
+File                                Content                                      Target
+==================================  ===========================================  =========================
+kajaani_txp.gds                     merged layout, SRAM cells empty              ``make final``
+kajaani_txp.def                     routed layout with pins and supply straps    ``make handoff``
+kajaani_txp.lef                     abstract                                     ``make handoff``
+kajaani_txp.v                       routed netlist with scan and clock trees     ``make route``
+kajaani_txp.spef                    parasitics of the route                      ``make route``
+kajaani_txp_SS.lib                  timing view at 0.63 V, 100 C                 ``make handoff``
+kajaani_txp_TT.lib                  timing view at 0.70 V, 25 C                  ``make handoff``
+kajaani_txp_FF.lib                  timing view at 0.77 V, 0 C                   ``make handoff``
+kajaani_txp_func.sdc                flat constraints of the functional mode      ``make handoff``
+kajaani_txp_shift.sdc               flat constraints of the shift mode           ``make handoff``
+kajaani_txp_crossings_SS.rpt        crossing-path timing and skew at SS          ``make handoff``
+kajaani_txp_crossings_FF.rpt        crossing-path timing and skew at FF          ``make handoff``
+==================================  ===========================================  =========================
+
+The GDS, netlist and SPEF are copied unchanged from the layout stages, and
+the timing views are in ps and fF. The SRAM macros (fakeram_256x128, fakeram_256x64 and fakeram7_128x64) come
+without layout, and their cells stay empty in the GDS until the chip merge
+fills them.
+
+``make handoff`` ends with a check that the abstract has the size of the die
+and that the abstract and each timing view carry all ports of the routed DEF
+with their directions. On the views at commit 59119ad it passed with 808 signal
+pins in each view and 810 ports with the supplies.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline was frozen with the RTL. The MSI-X table takes the northeast
+quarter of the bounding box, and the block occupies the L around it.
+
+The following table gives the outline in block coordinates.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+die (bounding box)              (0, 0) to (158.004, 200.340) um, 31,655 um2
+notch (MSI-X table)             (79.002, 100.170) to (158.004, 200.340) um
+L vertices                      (0, 0), (158.004, 0), (158.004, 100.170),
+                                (79.002, 100.170), (79.002, 200.340),
+                                (0, 200.340)
+L area                          23,741 um2
+core margin                     2.16 um from the die edge and from the notch
+signal and supply layers        M1 to M7
+==============================  ==============================================
+
+The notch holds no cell, wire or supply strap of the block on any layer. It
+is a routing blockage on M1 to M7 in the routed DEF.
+
+2.2 Abstract
+------------
+
+The SIZE of the abstract is the bounding box, 158.004 by 200.340 um. The L
+cannot be drawn as the outline of the macro because the technology LEF of the
+kit has its overlap layer commented out. The obstructions cover the L on M1
+to M7, and nothing lies in the notch. M8 and above are free over the whole
+box.
+
+The chip floorplan must allow the MSI-X table to overlap the bounding box of
+the block in the notch, and must allow no other overlap of the box.
+
+2.3 Pins
+--------
+
+Signal pins lie on the die edge, on M4 on the west and east edges and on M5
+on the south and north edges. No pin lies on an edge of the notch. On the
+west edge, completion slot k of host_cpl_data meets lane k of the index
+tables, so the chip must keep the slot order given below.
+
+The following table gives the pin groups by interface.
+
+==========================================  =====  =====  ============================
+Pins                                        Side   Layer  Span along the edge (um)
+==========================================  =====  =====  ============================
+host_cpl_data, slots 0 to 7                 west   M4     y = 2.316 to 85.980
+host_cpl_valid, host_cpl_ready,             west   M4     y = 86.316 to 114.012
+host_req_valid, host_req_ready, div_sync,
+host_cpl_tag, host_req_tag, host_req_addr
+host_cpl_data, slots 15 down to 8           west   M4     y = 114.348 to 198.012
+(slot 15 lowest)
+fch_valid, fch_ready, fch_desc              south  M5     x = 79.788 to 105.324
+clk_core                                    south  M5     x = 34.380
+scan_en, scan_in                            south  M5     x = 2.220 to 3.756
+scan_out                                    south  M5     x = 58.284 to 62.316
+test_mode, rst_core_n                       south  M5     x = 76.716 and 76.812
+hint_valid, hint_data                       north  M5     x = 2.220 to 76.812
+ring_in_valid, ring_in_data,                east   M4     y = 86.700 to 95.340
+ring_out_valid, ring_out_data,
+clk_ring, rst_ring_n
+VDD, VSS                                    top    M7     straps, section 3.1
+==========================================  =====  =====  ============================
+
+3. Power
+========
+
+3.1 Supply pins
+---------------
+
+The supply pins of the block are its vertical M7 straps, which the chip grid
+joins from above. Below them, M5 and M6 form the mesh and M1 and M2 follow the
+rows. The macros bring their supplies on M4 rails, which the M5 straps pick
+up. The straps are 0.544 um wide, and each rail repeats every 10.8 um.
+
+The following table gives the straps of each rail.
+
+====  ======  ==============================  =====================================
+Rail  Straps  Centre x (um)                   Extent in y (um)
+====  ======  ==============================  =====================================
+VDD   14      5.216 + 10.8 k, k = 0 to 13     2.151 to 198.189 for x <= 70.016,
+                                              2.151 to 100.098 for x >= 80.816
+VSS   15      4.160 + 10.8 k, k = 0 to 14     2.151 to 198.189 for x <= 68.960,
+                                              2.151 to 100.098 for x >= 79.760
+====  ======  ==============================  =====================================
+
+The straps east of x = 79.002 stop below the notch.
+
+3.2 Feed points
+---------------
+
+The IR drop analysis feeds each rail only at the via sites where the chip
+grid crosses the M7 straps of the block, not along whole straps. The chip grid is
+taken to have horizontal M8 straps every 20 um for each rail, VDD at
+y = 5 + 20 n um and VSS at y = 15 + 20 n um from the lower edge of the block,
+with the block placed in orientation N. This gives 105 feed points for VDD and 110
+for VSS, none over the notch. ``make ir_sources`` writes them from the routed
+DEF into the power sources of the sign-off.
+
+The chip grid must place a via stack at each of these sites. A chip
+grid with another pitch or offset moves the feed points, and the drop must
+then be analysed again with the new points.
+
+3.3 IR drop and its share
+-------------------------
+
+The static drop in the block was measured at the workload power of 43.5 mW,
+with the macro powers fixed at 2.5 mW for each 256x128 macro and 1.5 mW for
+each other macro. The drop is counted from the feed points to the cells.
+
+The specification limits static IR drop to 3% per rail. In the chip this
+limit is shared between the levels, because the drop in the chip grid down
+to the feed points adds to the drop in the block. The block uses less than a
+third of the budget on each rail, and the chip grid must keep its drop down
+to the feed points within the rest.
+
+The following table gives the share of each rail (run 15, repeated by run
+16).
+
+====  ===========  ==============  ===============================
+Rail  Block drop   Share of 3%     Left for the chip grid
+====  ===========  ==============  ===============================
+VDD   0.93%        31%             2.07%
+VSS   0.82%        27%             2.18%
+====  ===========  ==============  ===============================
+
+4. Clocks
+=========
+
+4.1 Entry points and insertion delay
+------------------------------------
+
+clk_core enters on M5 at x = 34.380 um on the south edge, under the lane
+spine, and drives three matched clock gates. One heads the clk_core branch
+with its enable tied high, and the other two make clk_half and clk_quarter.
+The eight macros are sinks of the clk_core tree. clk_ring enters on M4 at
+y = 91.116 um on the east edge, has a small tree of its own and is
+asynchronous to clk_core.
+
+The following table gives the insertion delay in ps from each clock pin to
+the register and macro clock pins, from the clock report on the routed block
+at commit 59119ad (``make clock_report THREADS=8``). The figures are those of
+run 15, and the skew of each clock is its maximum less its minimum.
+
+===========  =====  ======  =======  ======  ======  =======  ======
+Clock        Sinks  SS min  SS mean  SS max  FF min  FF mean  FF max
+===========  =====  ======  =======  ======  ======  =======  ======
+clk_core     2,585  280.3   300.0    312.5   160.3   168.0    181.5
+clk_half     1,955  296.4   302.0    306.8   162.2   166.7    171.3
+clk_quarter  31     315.6   316.3    316.6   176.4   177.2    177.5
+clk_ring     83     75.1    75.5     76.1    39.9    40.5     41.1
+===========  =====  ======  =======  ======  ======  =======  ======
+
+The chip must balance the sinks that exchange data with the block against
+the mean delay of the matching branch in the block (300.0 ps at SS and
+168.0 ps at FF for clk_core), because the flat constraints count each port
+budget from the register nearest that mean. The timing views carry the
+same delay as clock tree path tables against the transition at the pin.
+
+4.2 Divider phase
+-----------------
+
+The block makes clk_half and clk_quarter in its gates, which a two-bit phase
+counter on clk_core enables. Each divided clock rises with a clk_core
+edge and is high for half a clk_core period. clk_quarter rises where the
+phase becomes 0, and clk_half where it becomes 0 or 2. In shift, test_mode
+opens both gates and the divided branches see each clk_core edge.
+
+The counter takes its phase from div_sync. A div_sync sampled high at
+clk_core edge E marks E as a clk_quarter edge. While the core domain is in
+reset, that sample sets the counter, and the next clk_quarter edge of the
+block falls at E+4 and its clk_half edges at E+2 and E+4. The counter has no
+other reset, and the block is in phase within four clk_core cycles of any
+core reset. Out of reset the block keeps its phase. A high sample at any other
+edge sets the sticky STATUS bit 1 and changes nothing, because a re-phase
+would shorten a divided clock cycle.
+
+The fetch engine (fetch port, clk_half) and the PCIe target (hint port,
+clk_quarter) stay in phase with the block when the chip keeps these rules:
+
+* The divider of the chip launches div_sync from clk_core at the edge before
+  each of its clk_quarter edges. div_sync is then high for one clk_core cycle
+  and is sampled at the clk_quarter edge.
+* div_sync keeps running whenever clk_core runs, including through
+  rst_core_n.
+* clk_half of the chip rises at each clk_quarter edge and two clk_core cycles
+  later. div_sync carries only the clk_quarter phase, and a clk_half of the
+  other phase would put the fetch port one clk_core cycle out of step
+  without any status.
+* The fetch engine and the PCIe target are clocked from the same divider and
+  time their side against generated clocks with edges 1, 2 and 5 (clk_half)
+  and 1, 2 and 9 (clk_quarter) of clk_core, as the block does.
+* The divider phase is changed only while rst_core_n is asserted. Software
+  can read STATUS bit 1 to find a mismatch.
+
+4.3 Crossings inside the block
+------------------------------
+
+The skew between clk_core and the divided clocks on crossing paths lies
+between -20.4 and +18.9 ps at SS and between -11.0 and +11.3 ps at FF,
+against a limit of 80 ps (clock report at commit 59119ad). The crossing
+reports of the hand-off give the timing of these paths at each corner.
+
+The following table gives the worst slack on the crossing paths.
+
+======  ==============================  ==============================
+Corner  Worst setup slack               Worst hold slack
+======  ==============================  ==============================
+SS      (figure from the release run)   (figure from the release run)
+FF      (figure from the release run)   (figure from the release run)
+======  ==============================  ==============================
+
+5. Resets
+=========
+
+5.1 Reset inputs
+----------------
+
+Both resets are active low and asynchronous. Each is asserted at once into
+two-stage synchronizers and released through them. The other registers are
+reset synchronously, and the clock of a domain must run throughout its
+reset.
+
+The following table gives the reset inputs.
+
+==========  =======  ========================  =============================================
+Reset       Minimum  Domains                   Synchronizers
+==========  =======  ========================  =============================================
+rst_core_n  80 ns    clk_core, clk_half,       u_core_reset_sync and u_host_port_reset_sync
+                     clk_quarter               on clk_core, u_fetch_port_reset_sync on
+                                               clk_half
+rst_ring_n  80 ns    clk_ring                  u_ring_reset_sync on clk_ring
+==========  =======  ========================  =============================================
+
+The minimum of rst_core_n covers its synchronizer, one clk_quarter edge for
+the divided domains and the ring side dropping its request before the core
+side leaves reset. The minimum of rst_ring_n covers its synchronizer and the
+core side seeing the request fall.
+
+host_req_valid, host_cpl_ready and fch_valid are gated by the synchronized
+core reset after their registers, and ring_out_valid by the synchronized
+ring reset. Each falls as soon as its reset is asserted, and no port
+completes a transfer while the logic behind it is in reset.
+
+5.2 Each reset alone
+--------------------
+
+The following table gives the effect of each reset when the other is not
+asserted.
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+rst_core_n  Core and divided registers return to their reset values. Records,
+            the pending summary, reads in flight and the hint buffer are
+            emptied, and ENGINE returns to 0. The SRAM contents are kept.
+            Hints are dropped. The ring keeps forwarding, frames for this
+            engine pass with the acknowledge bit clear, and a register
+            access in the handshake is abandoned (a read gets a reply with
+            the acknowledge clear, which the master retries).
+rst_ring_n  Ring node registers return to their reset values, and frames that
+            arrive in reset are not forwarded. The core side abandons an
+            access that it has not acknowledged. An access already performed
+            stays performed, and a read's reply is lost.
+==========  ==================================================================
+
+5.3 Sequencing
+--------------
+
+The two resets need no order between them. rst_core_n must be asserted only
+together with a reset of the host read path, so that no completion of a read
+issued before the reset arrives after it. The block cannot check this.
+
+After rst_core_n is released, an initialization sweep takes 256 clk_core
+cycles. Until it ends, host_cpl_ready is low, no request is issued, hints are
+dropped and register accesses wait in the handshake.
+
+6. Port budgets
+===============
+
+A port budget is an external delay from the clock edge at the register
+nearest the mean insertion delay of the branch (section 4.1). The inputs are
+driven by a BUFx2, the outputs load 4 fF, and the minimum external delay is
+0 on all ports. rst_core_n and rst_ring_n have no budget and are bounded as given
+in section 8.2.
+
+The following table gives the functional budgets and the slack that the
+routed block has on them. Slack was timed on the flat routed block at commit
+59119ad with its SPEF, in the functional mode, one corner a session. Setup is
+worst at SS and hold at FF in each group.
+
+================================  ===========  ========  =====  ======  =========  ========
+Ports                             Clock        External  Share  Inside  Setup, SS  Hold, FF
+================================  ===========  ========  =====  ======  =========  ========
+host_req_ready, host_cpl_valid,   clk_core     550       44%    700     224.1      18.9
+host_cpl_tag, host_cpl_data
+host_req_valid, host_req_addr,    clk_core     500       40%    750     247.5      73.3
+host_req_tag, host_cpl_ready
+div_sync                          clk_core     500       40%    750     457.6      38.6
+fch_ready                         clk_half     1,250     50%    1,250   514.5      46.8
+fch_valid, fch_desc               clk_half     1,100     44%    1,400   894.9      73.8
+hint_valid, hint_data             clk_quarter  2,500     50%    2,500   2,000.5    50.0
+ring_in_valid, ring_in_data       clk_ring     4,000     40%    6,000   5,509.3    18.5
+ring_out_valid, ring_out_data     clk_ring     4,000     40%    6,000   5,563.0    51.4
+================================  ===========  ========  =====  ======  =========  ========
+
+All times are in ps. Share is the external delay as a part of the clock
+period. The slack comes from the timer of the router, not from sign-off.
+Sign-off of run 15 found 18.8 ps of hold slack at FF over all endpoints,
+which agrees with the smallest port figures.
+
+7. Scan
+=======
+
+Flip-flops are stitched by location into 16 chains after placement. No chain
+links flip-flops of two clock branches, and the reset synchronizers are in no
+chain. Chains 0 to 14 shift on clk_core through its three gates, which
+test_mode opens. Chain 15 holds the clk_ring flip-flops and shifts on
+clk_ring, and scan_in[15] and scan_out[15] are timed against clk_ring.
+
+The following table gives the chains of the routed block at commit 59119ad
+(4,638 flip-flops, as in run 15).
+
+=======  ===========  ============================
+Chains   Branch       Flip-flops in each chain
+=======  ===========  ============================
+0 to 6   clk_core     322
+7        clk_core     319
+8 to 12  clk_half     326
+13       clk_half     323
+14       clk_quarter  31
+15       clk_ring     81
+=======  ===========  ============================
+
+The longest chain has 326 flip-flops, and one load takes 326 shift cycles.
+
+In shift, test_mode and scan_en are high, and clk_core and clk_ring run at
+10 ns. Each scan input reaches its chain through one delay cell beside the
+chain head, added for hold. Each scan output is the last flip-flop of its
+chain ANDed with scan_en and then buffered. scan_out is therefore low while
+scan_en is low, in function as in capture. The tester must raise
+scan_en before it strobes scan_out. The path from scan_en to scan_out is not
+timed, because both modes hold scan_en constant.
+
+The following table gives the scan port budgets in ps, the same in both
+modes, and the slack in shift at commit 59119ad.
+
+========  ==================  ========  =========  ========
+Ports     Clock               External  Setup, SS  Hold, FF
+========  ==================  ========  =========  ========
+scan_in   clock of the chain  550       9,018.6    39.0
+scan_out  clock of the chain  500       9,041.9    69.1
+========  ==================  ========  =========  ========
+
+test_mode and scan_en are static, and both modes hold them constant. Only
+shift is signed off. Capture (test_mode high, scan_en low) is not a sign-off
+mode, so its timing is not checked.
+
+8. Constraints by mode
+======================
+
+8.1 Modes
+---------
+
+Both flat constraint files are built from the same clock, boundary, port and
+crossing constraints. They differ only in the clock periods, the divided
+clock definitions and the case analysis.
+
+The following table gives what each mode holds.
+
+=============================  ==================================  ==================================
+Item                           func                                shift
+=============================  ==================================  ==================================
+clk_core                       1.25 ns                             10 ns
+clk_half, clk_quarter          generated on the gate outputs,      generated on the gate outputs,
+                               edges 1, 2, 5 and 1, 2, 9           divide by 1
+clk_ring                       10 ns                               10 ns
+case analysis                  test_mode 0, scan_en 0              test_mode 1, scan_en 1
+port budgets                   section 6 and section 7             the same delays against the 10 ns
+                                                                   clocks
+uncertainty                    35 ps setup, 8 ps hold              35 ps setup, 8 ps hold
+derate                         5% early and late on cells and      5% early and late on cells and
+                               nets, 10% on SRAM cell delays       nets, 10% on SRAM cell delays
+clocks                         propagated                          propagated
+exceptions                     section 8.2                         section 8.2
+=============================  ==================================  ==================================
+
+The 10% derate on the SRAMs stands for their missing corner views (section
+9.1). The constraints of the layout flow, which leave test_mode and scan_en
+free and cut scan_en to scan_out, are not handed off.
+
+8.2 Exceptions
+--------------
+
+Each exception bounds an asynchronous crossing to one clk_core period
+(1.25 ns) with the clock latency ignored, and cuts its hold check. A value
+held across the crossing then settles long before the synchronized control
+that qualifies it. Hold is not checked because the two clocks have no fixed
+phase.
+
+The following table lists the exceptions. They are the same in both modes.
+
+====================================  ==========================================  ==================================
+From                                  To                                          Reason
+====================================  ==========================================  ==================================
+u_ring_node.request                   first stage of u_cfg.u_request_sync         request into its synchronizer
+u_ring_node.access_hold               clk_core                                    access held from request until
+                                                                                  acknowledge
+u_cfg.acknowledge                     first stage of u_ring_node.                 acknowledge into its synchronizer
+                                      u_acknowledge_sync
+u_cfg.read_hold                       clk_ring                                    read data loaded only with the
+                                                                                  acknowledge
+second stage of                       first stage of u_ring_node.                 core reset state into the ring
+u_clkrst.u_core_reset_sync            u_core_state_sync                           side
+port rst_core_n                       core, host port and fetch port reset        asynchronous reset assertion
+                                      synchronizers
+port rst_ring_n                       ring reset synchronizer                     asynchronous reset assertion
+====================================  ==========================================  ==================================
+
+On the routed block at SS, the two reset bounds leave 1,179.4 ps (rst_core_n)
+and 1,244.1 ps (rst_ring_n) of slack.
+
+9. What the views leave out
+===========================
+
+9.1 SRAM views
+--------------
+
+The kit has only a typical timing view of each SRAM macro, which stands at
+SS, TT and FF alike with the 10% derate of section 8.1. The figures that
+rest on the macros are estimates. These include the setup slack of 131.1
+ps at SS (run 15), whose worst paths run from a macro read to a macro write,
+the power of 43.5 mW (35.7 mW of it in the macros) and the IR drop of
+section 3.3.
+
+9.2 Parasitics
+--------------
+
+The extraction rules of the kit hold one RC model, and the one SPEF of the
+route serves all corners. The timing views, the flat timing of section 6 and
+sign-off all use it at SS, TT and FF, and wire delays do not follow the
+corner.
+
+9.3 Dropped exceptions
+----------------------
+
+The writer of the timing views leaves out every exception with -through or
+-to, and all exceptions of section 8.2 have -to. Five of them lie between
+registers inside the block and give no arc of the views. Dropping them
+changes nothing at the chip. The two reset bounds start at ports and change
+the reset pins of the views.
+
+The following table gives the effect of each dropped exception on the views.
+
+==========================  ===================================================================
+Exception                   Effect on the timing views
+==========================  ===================================================================
+request, access_hold,       none, because the paths lie inside the block
+acknowledge, read_hold,
+core reset state
+rst_core_n bound            the release of rst_core_n becomes a synchronous input with setup
+                            and hold checks against clk_core, with a hold time of 224 to 348 ps
+                            at SS and 129 to 189 ps at FF
+rst_ring_n bound            the release of rst_ring_n gets setup and hold checks against
+                            clk_ring, with a hold time of 21 to 143 ps at SS and 19 to 78 ps
+                            at FF
+==========================  ===================================================================
+
+The hold times depend on the transitions at the reset and clock pins. Both
+resets are released through synchronizers, and these checks are not needed.
+The chip must treat rst_core_n and rst_ring_n as asynchronous inputs and cut
+the setup and hold checks of the views on them. The views also hold no arc from a
+reset pin to the valid outputs that it gates (section 5.1).
+
+Only the functional mode has timing views. Shift must be timed at the chip
+with the netlist, the SPEF and the shift constraints. The constraints of the
+views carry no driving cell, because a driver on the clock pin would be
+counted into each arc, and the chip adds its own.
+
+9.4 Views against the flat block
+--------------------------------
+
+No sign-off run has read the hand-off views. The following table gives the
+largest difference in port slack between each timing view and the flat
+routed block at the same corner.
+
+======  ==============================
+Corner  Largest difference
+======  ==============================
+SS      (figure from the release run)
+TT      (figure from the release run)
+FF      (figure from the release run)
+======  ==============================
