@@ -610,7 +610,9 @@ rail, with 2.5 mW for each 256x128 macro and 1.5 mW for each other macro. The
 analysis feeds each rail only at the chip grid's via sites on the M7 straps,
 not along whole straps. The chip grid's horizontal M8 straps repeat every
 20 um for each rail, at 5 um (VDD) and 15 um (VSS) above the die's lower edge.
-The block is one level, so the whole 3% is its own.
+The 3% holds for the block's own drop from those via sites. The chip
+grid's drop above them adds to it, so the chip's budget for a rail is shared
+between its grid and the block (integration notes, section 3.3).
 
 11. Scan
 ========
