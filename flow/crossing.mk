@@ -1,14 +1,51 @@
 # ==============================================================================
 # crossing.mk
-# Clock insertion, skew and crossing-path report
+# Crossing-path timing and skew report at SS and FF
 # ==============================================================================
 
-.PHONY: clock_report
+CROSSING_CORNERS := SS FF
+CROSSING_REPORTS := $(foreach corner,$(CROSSING_CORNERS),$(HANDOFF_DIR)/kajaani_txp_crossings_$(corner).rpt)
+CROSSING_SCRIPT  := scripts/crossing_report.tcl
+CROSSING_CASES   := $(BUILD)/crossing_cases
 
-# Insertion delay and skew of the routed clocks, one corner a session.
-clock_report: $(LAYOUT_DIR)/5_route.odb
-	@status=0; for corner in SS FF; do \
-		( CORNER=$$corner LAYOUT_DB=$(LAYOUT_DIR)/5_route.odb LAYOUT_SPEF=$(LAYOUT_DIR)/5_route.spef \
-			$(call lay_out,scripts/clock_report.tcl,$(LAYOUT_DIR)/clock_$$corner.log) ) > /dev/null || status=1; \
-		grep -A13 '^clock report' $(LAYOUT_DIR)/clock_$$corner.log; \
-	done; exit $$status
+.PHONY: crossing_report clock_report crossing_cases
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+crossing_report: $(CROSSING_REPORTS)
+	@for report in $(CROSSING_REPORTS); do \
+		sed -n -e '/^direction/,/^$$/p' -e '/^CROSSING REPORT/p' $$report; \
+	done
+
+clock_report: crossing_report
+
+# One corner a session. The SPEF is copied with the final views, so the
+# merged GDS stands for it among the prerequisites.
+$(HANDOFF_DIR)/kajaani_txp_crossings_%.rpt: $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/kajaani_txp.gds \
+		$(CROSSING_SCRIPT) $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	CORNER=$* LAYOUT_DB=$(HANDOFF_LAYOUT) LAYOUT_SPEF=$(HANDOFF_SPEF) CROSSING_REPORT=$@.new \
+		$(call lay_out,$(CROSSING_SCRIPT),$(HANDOFF_DIR)/crossings_$*.log)
+	mv $@.new $@
+
+# ------------------------------------------------------------------------------
+# Damaged cases
+# ------------------------------------------------------------------------------
+
+# Each case damages the timing at SS, and the report must fail on it.
+crossing_cases: $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/kajaani_txp.gds
+	@rm -rf $(CROSSING_CASES)
+	@mkdir -p $(CROSSING_CASES)
+	@for case in tests/cases/crossing/*.tcl; do \
+		name=$$(basename $$case .tcl); \
+		( CORNER=SS LAYOUT_DB=$(HANDOFF_LAYOUT) LAYOUT_SPEF=$(HANDOFF_SPEF) CROSSING_CASE=$$case \
+			CROSSING_REPORT=$(CROSSING_CASES)/$$name.rpt \
+			$(call lay_out,$(CROSSING_SCRIPT),$(CROSSING_CASES)/$$name.log) ) > /dev/null; \
+		if [ $$? -ne 0 ] && grep -q '^CROSSING REPORT FAIL' $(CROSSING_CASES)/$$name.rpt; then \
+			echo "rejected as expected: $$case ($$(grep -m1 '^FAIL' $(CROSSING_CASES)/$$name.rpt))"; \
+		else \
+			echo "not rejected: $$case"; exit 1; \
+		fi; \
+	done
