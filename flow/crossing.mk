@@ -10,6 +10,10 @@ CROSSING_CASES   := $(BUILD)/crossing_cases
 
 .PHONY: crossing_report clock_report crossing_cases
 
+# Only crossing_cases names a damaged case, on its own command line, so that
+# one left in the environment never reaches the hand-off reports.
+unexport CROSSING_CASE
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -22,10 +26,12 @@ crossing_report: $(CROSSING_REPORTS)
 clock_report: crossing_report
 
 # One corner a session. The SPEF is copied with the final views, so the
-# merged GDS stands for it among the prerequisites.
+# merged GDS stands for it among the prerequisites. The old report is removed
+# first, so that a failing run leaves no passing report behind.
 $(HANDOFF_DIR)/kajaani_txp_crossings_%.rpt: $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/kajaani_txp.gds \
 		$(CROSSING_SCRIPT) $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
+	rm -f $@ $@.new
 	CORNER=$* LAYOUT_DB=$(HANDOFF_LAYOUT) LAYOUT_SPEF=$(HANDOFF_SPEF) CROSSING_REPORT=$@.new \
 		$(call lay_out,$(CROSSING_SCRIPT),$(HANDOFF_DIR)/crossings_$*.log)
 	mv $@.new $@
