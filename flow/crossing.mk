@@ -55,3 +55,6 @@ crossing_cases: $(HANDOFF_LAYOUT) $(HANDOFF_FROM)/kajaani_txp.gds
 			echo "not rejected: $$case"; exit 1; \
 		fi; \
 	done
+
+# The reports are hand-off files.
+handoff: crossing_report
