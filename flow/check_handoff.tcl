@@ -1,6 +1,6 @@
 # ==============================================================================
 # check_handoff.tcl
-# Ports and outline of the hand-off views
+# Ports, outline and notch of the hand-off views
 # ==============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -24,12 +24,84 @@ foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
 if {[catch {read_lef -library $views/kajaani_txp.lef} message]} {
     problem "abstract not read: $message"
 }
-read_def $::env(FINAL_DEF)
+read_def $views/kajaani_txp.def
 
 set block [ord::get_db_block]
 set ports {}
 foreach bterm [$block getBTerms] {
     dict set ports [$bterm getName] [$bterm getIoType]
+}
+
+# ------------------------------------------------------------------------------
+# Notch and outline of the hand-off DEF
+# ------------------------------------------------------------------------------
+
+# The routing blockages of the routed block mark the notch. The DEF's die
+# area must be the box less that corner, as read back here.
+set die [$block getDieArea]
+set blockages {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne "NULL"} {
+        lappend blockages $box
+    }
+}
+if {[llength $blockages] == 0} {
+    problem "the routed block has no routing blockage for the notch"
+    set notch_x [$die xMax]
+    set notch_y [$die yMax]
+} else {
+    set notch_x [tcl::mathfunc::min {*}[lmap box $blockages { $box xMin }]]
+    set notch_y [tcl::mathfunc::min {*}[lmap box $blockages { $box yMin }]]
+}
+
+set outline [lmap point [[$block getDieAreaPolygon] getPoints] { join $point { } }]
+if {[lindex $outline 0] eq [lindex $outline end]} {
+    set outline [lrange $outline 0 end-1]
+}
+set l_corners [list "[$die xMin] [$die yMin]" "[$die xMax] [$die yMin]" "[$die xMax] $notch_y" \
+                    "$notch_x $notch_y" "$notch_x [$die yMax]" "[$die xMin] [$die yMax]"]
+if {[lsort $outline] ne [lsort $l_corners]} {
+    problem "hand-off DEF die area is {$outline}, not the L {$l_corners}"
+}
+puts "die area: [join $outline {, }]"
+
+proc overlaps_notch {shape} {
+    expr {[$shape xMax] > $::notch_x && [$shape yMax] > $::notch_y &&
+          [$shape xMin] < [$::die xMax] && [$shape yMin] < [$::die yMax]}
+}
+
+# Whether the boxes together cover the area, cell by cell of the grid that
+# their edges cut.
+proc covers {boxes area} {
+    lassign $area x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        foreach x [list $bx0 $bx1] { if {$x > $x0 && $x < $x1} { lappend xs $x } }
+        foreach y [list $by0 $by1] { if {$y > $y0 && $y < $y1} { lappend ys $y } }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set cx [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set cy [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            set inside 0
+            foreach box $boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$cx > $bx0 && $cx < $bx1 && $cy > $by0 && $cy < $by1} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
 }
 
 # ------------------------------------------------------------------------------
@@ -40,7 +112,6 @@ set master [[ord::get_db] findMaster kajaani_txp]
 if {$master eq "NULL"} {
     problem "the abstract has no macro kajaani_txp"
 } else {
-    set die [$block getDieArea]
     if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
         problem "abstract size differs from the die"
     }
@@ -66,30 +137,64 @@ if {$master eq "NULL"} {
         }
     }
 
-    # Each routing blockage of the notch must lie inside one obstruction of
-    # the abstract on its layer.
-    set notch_layers 0
-    foreach blockage [$block getObstructions] {
-        set box [$blockage getBBox]
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL"} continue
-        incr notch_layers
-        set covered 0
-        foreach shape [$master getObstructions] {
-            if {[$shape getTechLayer] ne $layer} continue
-            if {[$shape xMin] <= [$box xMin] && [$shape yMin] <= [$box yMin] &&
-                [$shape xMax] >= [$box xMax] && [$shape yMax] >= [$box yMax]} {
-                set covered 1
-                break
+    # Every shape of the abstract must stay out of the notch, and each layer
+    # that the block blocked there must be closed over the rest of the L.
+    foreach shape [$master getObstructions] {
+        if {[overlaps_notch $shape]} {
+            problem "abstract obstruction on [[$shape getTechLayer] getName] reaches into the notch"
+        }
+    }
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[overlaps_notch $shape]} {
+                    problem "abstract pin [$mterm getName] reaches into the notch"
+                }
             }
         }
-        if {!$covered} {
-            problem "abstract leaves the notch open on [$layer getName]"
+    }
+
+    # The router closes the area outside a polygon die on every layer, so
+    # the layers to close are found from the supply straps instead: each
+    # routing layer up to the highest strap, and any layer that the abstract
+    # obstructs at all.
+    set top_level 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                set layer [$shape getTechLayer]
+                if {![$shape isVia] && [$layer getType] eq "ROUTING"} {
+                    set top_level [expr {max($top_level, [$layer getRoutingLevel])}]
+                }
+            }
         }
     }
-    if {$notch_layers == 0} {
-        problem "the routed block has no routing blockage for the notch"
+    set closed_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+            lappend closed_layers $layer
+        }
     }
+    foreach shape [$master getObstructions] {
+        if {[$shape getTechLayer] ni $closed_layers} {
+            lappend closed_layers [$shape getTechLayer]
+        }
+    }
+
+    set south [list [$die xMin] [$die yMin] [$die xMax] $notch_y]
+    set west  [list [$die xMin] $notch_y $notch_x [$die yMax]]
+    foreach layer $closed_layers {
+        set boxes {}
+        foreach shape [$master getObstructions] {
+            if {[$shape getTechLayer] eq $layer} {
+                lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        if {![covers $boxes $south] || ![covers $boxes $west]} {
+            problem "abstract leaves part of the L open on [$layer getName]"
+        }
+    }
+    puts "closed over the L: [join [lmap layer $closed_layers { $layer getName }] { }]"
 }
 
 # ------------------------------------------------------------------------------

@@ -16,7 +16,8 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/kajaani_txp.,gds v spef)
 HANDOFF_LIBS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kajaani_txp_$(corner).lib)
 HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kajaani_txp_$(mode).sdc)
-HANDOFF_FILES  := $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+HANDOFF_FILES  := $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_DIR)/kajaani_txp.def $(HANDOFF_LIBS) \
+                  $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 
 .PHONY: handoff handoff_cases
 
@@ -24,11 +25,14 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 # Views
 # ------------------------------------------------------------------------------
 
+# The router reads the views and the hand-off DEF back in the check, and
+# KLayout reads the DEF's outline once more.
 handoff: $(HANDOFF_FILES)
-	HANDOFF_VIEWS=$(HANDOFF_DIR) FINAL_DEF=$(HANDOFF_FROM)/kajaani_txp.def \
-		openroad -no_splash -exit flow/check_handoff.tcl > $(HANDOFF_DIR)/check.log 2>&1 \
-		|| { grep '^handoff check\|^HANDOFF\|^Error' $(HANDOFF_DIR)/check.log; exit 1; }
+	HANDOFF_VIEWS=$(HANDOFF_DIR) $(call lay_out,flow/check_handoff.tcl,$(HANDOFF_DIR)/check.log)
 	@grep '^HANDOFF' $(HANDOFF_DIR)/check.log
+	$(PYTHON_EXE) scripts/def_outline.py $(HANDOFF_DIR)/kajaani_txp.def > $(HANDOFF_DIR)/outline.log 2>&1 \
+		|| { grep '^def outline' $(HANDOFF_DIR)/outline.log; exit 1; }
+	@grep '^def outline' $(HANDOFF_DIR)/outline.log
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/kajaani_txp.%: $(HANDOFF_FROM)/kajaani_txp.gds
 	@mkdir -p $(@D)
@@ -38,6 +42,12 @@ $(HANDOFF_DIR)/kajaani_txp.lef: $(HANDOFF_FROM)/kajaani_txp.gds flow/abstract.tc
 	@mkdir -p $(@D)
 	LAYOUT_DB=$(HANDOFF_LAYOUT) HANDOFF_LEF=$@ \
 		$(call lay_out,flow/abstract.tcl,$(HANDOFF_DIR)/abstract.log)
+
+$(HANDOFF_DIR)/kajaani_txp.def: $(HANDOFF_FROM)/kajaani_txp.gds flow/handoff_def.tcl
+	@mkdir -p $(@D)
+	LAYOUT_DB=$(HANDOFF_LAYOUT) HANDOFF_DEF=$@.written \
+		$(call lay_out,flow/handoff_def.tcl,$(HANDOFF_DIR)/def.log)
+	mv $@.written $@
 
 # The mode files source their parts and sign-off's port budget procedure. A
 # session with the routed block resolves them into one flat file a mode. The
@@ -65,31 +75,41 @@ $(HANDOFF_DIR)/kajaani_txp_%.lib: $(HANDOFF_DIR)/views_func.sdc flow/timing_mode
 # ------------------------------------------------------------------------------
 
 # Each case holds the good views with one of them damaged, and the check
-# must reject every case.
-HANDOFF_CASES := $(HANDOFF_DIR)/cases
+# must reject every case. lef_notch puts one M4 obstruction into the notch,
+# def_box gives the DEF its bounding box as die area.
+HANDOFF_CASES      := $(HANDOFF_DIR)/cases
+HANDOFF_CASE_NAMES := lef_pin lef_notch lib_pin lib_cut def_box
 
 handoff_cases: $(HANDOFF_FILES)
 	@rm -rf $(HANDOFF_CASES)
-	@for case in lef_pin lef_notch lib_pin lib_cut; do \
+	@for case in $(HANDOFF_CASE_NAMES); do \
 		mkdir -p $(HANDOFF_CASES)/$$case; \
 		cp $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_LIBS) $(HANDOFF_CASES)/$$case; \
+		ln -s $(abspath $(HANDOFF_DIR))/kajaani_txp.def $(HANDOFF_CASES)/$$case/kajaani_txp.def; \
 	done
 	awk '/^  PIN scan_out\[3\]$$/ { skip = 1 } !skip { print } /^  END scan_out\[3\]$$/ { skip = 0 }' \
 		$(HANDOFF_DIR)/kajaani_txp.lef > $(HANDOFF_CASES)/lef_pin/kajaani_txp.lef
-	awk '/^    LAYER/ { layer = $$2 } inside && layer == "M4" && /RECT/ { $$0 = "     RECT  0 0 1 1 ;" } \
-		/^  OBS/ { inside = 1 } { print }' \
+	awk '/^  OBS/ { inside = 1 } { print } inside && /^    LAYER M4 ;/ { print "     RECT  100 120 101 121 ;" }' \
 		$(HANDOFF_DIR)/kajaani_txp.lef > $(HANDOFF_CASES)/lef_notch/kajaani_txp.lef
 	sed -e 's/pin("fch_ready")/pin("fch_ready_renamed")/' \
 		$(HANDOFF_DIR)/kajaani_txp_FF.lib > $(HANDOFF_CASES)/lib_pin/kajaani_txp_FF.lib
 	head -c 200000 $(HANDOFF_DIR)/kajaani_txp_TT.lib > $(HANDOFF_CASES)/lib_cut/kajaani_txp_TT.lib
-	@for case in lef_pin lef_notch lib_pin lib_cut; do \
-		HANDOFF_VIEWS=$(HANDOFF_CASES)/$$case FINAL_DEF=$(HANDOFF_FROM)/kajaani_txp.def \
-			openroad -no_splash -exit flow/check_handoff.tcl > $(HANDOFF_CASES)/$$case.log 2>&1; \
+	rm $(HANDOFF_CASES)/def_box/kajaani_txp.def
+	sed -e '/^DIEAREA/s/.*/DIEAREA ( 0 0 ) ( 158004 200340 ) ;/' \
+		$(HANDOFF_DIR)/kajaani_txp.def > $(HANDOFF_CASES)/def_box/kajaani_txp.def
+	@for case in $(HANDOFF_CASE_NAMES); do \
+		( HANDOFF_VIEWS=$(HANDOFF_CASES)/$$case \
+			$(call lay_out,flow/check_handoff.tcl,$(HANDOFF_CASES)/$$case.log) ) > /dev/null; \
 		if grep -q '^HANDOFF CHECK FAIL' $(HANDOFF_CASES)/$$case.log; then \
 			echo "rejected as expected: $$case"; \
 		else \
 			echo "not rejected: $$case"; exit 1; \
 		fi; \
 	done
+	@if $(PYTHON_EXE) scripts/def_outline.py $(HANDOFF_CASES)/def_box/kajaani_txp.def \
+			> $(HANDOFF_CASES)/def_box_outline.log 2>&1; then \
+		echo "not rejected by the outline reader: def_box"; exit 1; \
+	fi
+	@echo "rejected as expected by the outline reader: def_box"
 
 .DEFAULT_GOAL := $(handoff_default_goal)
