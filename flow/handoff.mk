@@ -19,7 +19,7 @@ HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kajaani_txp_$(m
 HANDOFF_FILES  := $(HANDOFF_DIR)/kajaani_txp.lef $(HANDOFF_DIR)/kajaani_txp.def $(HANDOFF_LIBS) \
                   $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 
-.PHONY: handoff handoff_cases
+.PHONY: handoff handoff_cases check_views check_views_cases
 
 # ------------------------------------------------------------------------------
 # Views
@@ -111,5 +111,60 @@ handoff_cases: $(HANDOFF_FILES)
 		echo "not rejected by the outline reader: def_box"; exit 1; \
 	fi
 	@echo "rejected as expected by the outline reader: def_box"
+
+# ------------------------------------------------------------------------------
+# Timing views against the routed block
+# ------------------------------------------------------------------------------
+
+# Each corner is timed twice on one set of port budgets: flat on the routed
+# block, then as its view in a wrapper. The 2 ps tolerance is twice the
+# largest difference that the view's table interpolation gave (0.95 ps). A
+# driving cell on the clock port, which adds about 25 ps to every arc, fails
+# it.
+VIEW_DIR       := $(HANDOFF_DIR)/views
+VIEW_TOLERANCE := 2
+
+# $(call time_views,CORNER,LIB,DIR): both sessions of one corner
+define time_views
+CORNER=$(1) VIEW_SIDE=flat CHECK_DIR=$(3) LAYOUT_DB=$(HANDOFF_LAYOUT) LAYOUT_SPEF=$(HANDOFF_SPEF) \
+	VIEW_SDC=$(HANDOFF_DIR)/views_func.sdc $(call lay_out,flow/check_views.tcl,$(3)/flat_$(1).log) \
+	&& CORNER=$(1) VIEW_SIDE=view CHECK_DIR=$(3) VIEW_LIB=$(2) VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+	$(call lay_out,flow/check_views.tcl,$(3)/view_$(1).log)
+endef
+
+check_views: $(HANDOFF_LIBS) $(HANDOFF_DIR)/views_func.sdc
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR)
+	@failed=""; \
+	for corner in $(HANDOFF_CORNERS); do \
+		( $(call time_views,$$corner,$(HANDOFF_DIR)/kajaani_txp_$$corner.lib,$(VIEW_DIR)) ) > /dev/null \
+			|| failed="$$failed $$corner"; \
+		echo "$$corner:"; \
+		sed -n '/^interface /,/^VIEW CHECK/p' $(VIEW_DIR)/view_$$corner.log; \
+		grep '^check_views\|^Error' $(VIEW_DIR)/flat_$$corner.log $(VIEW_DIR)/view_$$corner.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_views failed at:$$failed"; exit 1; fi
+
+# The late clock-to-output table of host_req_valid in the TT view, its
+# second cell_rise, is scaled by 1.5, and the comparison must reject it.
+VIEW_CASE := $(VIEW_DIR)_case
+
+check_views_cases: $(HANDOFF_LIBS) $(HANDOFF_DIR)/views_func.sdc
+	@rm -rf $(VIEW_CASE) && mkdir -p $(VIEW_CASE)
+	awk 'pin && /cell_rise\(/ && ++count == 2 { table = 1; print; next } \
+		table && /}/ { table = 0; pin = 0 } \
+		table { out = ""; rest = $$0; \
+			while (match(rest, /[0-9]+(\.[0-9]+)?/)) { \
+				out = out substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) * 1.5); \
+				rest = substr(rest, RSTART + RLENGTH) } \
+			$$0 = out rest } \
+		/pin\("host_req_valid"\)/ { pin = 1 } { print }' \
+		$(HANDOFF_DIR)/kajaani_txp_TT.lib > $(VIEW_CASE)/kajaani_txp_TT.lib
+	! cmp -s $(HANDOFF_DIR)/kajaani_txp_TT.lib $(VIEW_CASE)/kajaani_txp_TT.lib
+	@if ( $(call time_views,TT,$(VIEW_CASE)/kajaani_txp_TT.lib,$(VIEW_CASE)) ) > /dev/null; then \
+		echo "not rejected: scaled host_req_valid arc"; exit 1; \
+	fi
+	@grep '^check_views\|^VIEW CHECK' $(VIEW_CASE)/view_TT.log
+	@grep -q '^VIEW CHECK FAIL' $(VIEW_CASE)/view_TT.log
+	@echo "rejected as expected: scaled host_req_valid arc"
 
 .DEFAULT_GOAL := $(handoff_default_goal)
