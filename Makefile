@@ -283,7 +283,7 @@ SIGNOFF_JOBS ?= 8
 
 signoff: final handoff ir_sources_check ir_sources_cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
-	$(MAKE) crossing_cases slvt check_layout scan four_state
+	$(MAKE) crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
 
 include flow/handoff.mk
 include flow/crossing.mk
