@@ -279,10 +279,12 @@ four_state:
 
 # Every stage from the RTL to the hand-off views, then the sign-off command
 # and the project's own checks. Run outside ci.
-SIGNOFF_JOBS ?= 8
+# SIGNOFF_FLAGS can add --record (figures to runs/signoff.csv) or --release.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff: final handoff ir_sources_check ir_sources_cases
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
 
 include flow/handoff.mk
