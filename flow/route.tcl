@@ -31,15 +31,7 @@ global_route -end_incremental
 # ------------------------------------------------------------------------------
 
 # Decaps and fillers go in before the detailed route, so that the router
-# sees them and no wire ends up too close to one. Each threshold has its own
-# implant, so each gets fill of its own flavor.
-set fill_cells {}
-foreach vt {R L SL} {
-    foreach size {10 6 4 2 1} {
-        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
-    }
-    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
+# sees them and no wire ends up too close to one.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -52,6 +52,19 @@ foreach macro $macro_names {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* ICG*_ASAP7* DFFHQx4_ASAP7*}
 
 # ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Each threshold has its own implant, so each gets fill of its own flavor.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ------------------------------------------------------------------------------
 # Procedures shared by the stages
 # ------------------------------------------------------------------------------
 
