@@ -17,7 +17,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route final ir_sources picture routed_picture equiv early check_layout check_cases clock_report slvt model ci scan scan_cases four_state signoff FORCE
+.PHONY: all synth floorplan place cts route eco final ir_sources picture routed_picture equiv early check_layout check_cases eco_cases clock_report slvt model ci scan scan_cases four_state signoff FORCE
 
 all: synth
 
@@ -94,6 +94,19 @@ $(LAYOUT_DIR)/route.sha: FORCE | $(LAYOUT_DIR)/3_cts.odb
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/route.sha
 	$(call lay_out,flow/route.tcl,$(LAYOUT_DIR)/5_route.log)
 
+ECO_SCRIPTS := flow/setup.tcl flow/eco.tcl
+
+eco: $(LAYOUT_DIR)/6_eco.odb
+
+$(LAYOUT_DIR)/eco.sha: FORCE | $(LAYOUT_DIR)/5_route.odb
+	$(call stamp,eco,$(ECO_SCRIPTS) $(SDC) $(LAYOUT_DIR)/5_route.odb)
+
+# Earlier outputs are removed first, because a repair that leaves a
+# violation writes its report but no database.
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_DIR)/eco.sha
+	rm -f $(addprefix $(LAYOUT_DIR)/6_eco.,odb def v spef rpt)
+	$(call lay_out,flow/eco.tcl,$(LAYOUT_DIR)/6_eco.log)
+
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
@@ -106,11 +119,11 @@ CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.g
 
 final: $(FINAL_DIR)/kajaani_txp.gds
 
-$(FINAL_DIR)/kajaani_txp.def: $(LAYOUT_DIR)/5_route.odb
+$(FINAL_DIR)/kajaani_txp.def: $(LAYOUT_DIR)/6_eco.odb
 	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/5_route.def $@
-	cp $(LAYOUT_DIR)/5_route.v $(FINAL_DIR)/kajaani_txp.v
-	cp $(LAYOUT_DIR)/5_route.spef $(FINAL_DIR)/kajaani_txp.spef
+	cp $(LAYOUT_DIR)/6_eco.def $@
+	cp $(LAYOUT_DIR)/6_eco.v $(FINAL_DIR)/kajaani_txp.v
+	cp $(LAYOUT_DIR)/6_eco.spef $(FINAL_DIR)/kajaani_txp.spef
 
 # The fakerams have no layout of their own, so their cells stay empty in the
 # merged GDS.
@@ -199,6 +212,25 @@ check_cases: $(LAYOUT_DIR)/2_place.odb
 		echo "not rejected: tests/cases/flow/slvt_heavy.v"; exit 1; \
 	fi
 	@echo "rejected as expected: tests/cases/flow/slvt_heavy.v"
+
+# Every damaged case must stop the ECO stage with a violation left. Each runs
+# in a folder of its own beside links to the routed database and SPEF.
+ECO_CASE_DIR := $(BUILD)/eco_cases
+
+eco_cases: $(LAYOUT_DIR)/5_route.odb
+	@for case in tests/cases/eco/*.tcl; do \
+		work=$(ECO_CASE_DIR)/$$(basename $$case .tcl); \
+		mkdir -p $$work; \
+		rm -f $$work/6_eco*; \
+		ln -sf ../../layout/5_route.odb ../../layout/5_route.spef $$work/; \
+		if (LAYOUT_DIR=$$work ECO_CASE=$$case $(call lay_out,flow/eco.tcl,$$work/6_eco.log)) > /dev/null; then \
+			echo "not rejected: $$case"; exit 1; \
+		fi; \
+		if ! grep '^ECO FAIL' $$work/6_eco.log; then \
+			echo "stopped without a verdict: $$case"; tail -20 $$work/6_eco.log; exit 1; \
+		fi; \
+		echo "rejected as expected: $$case"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Protocol models

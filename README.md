@@ -110,7 +110,8 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | netlist in `build/synth` (`LANES=8` for the sizing count) |
-| `make floorplan place cts route final` | layout stages in `build/layout`, hand-off GDS, DEF, netlist and SPEF in `build/final` |
+| `make floorplan place cts route eco final` | layout stages in `build/layout`, hand-off GDS, DEF, netlist and SPEF in `build/final` |
+| `make eco_cases` | damaged cases on which the ECO stage must stop |
 | `make clock_report` | insertion delay and skew at SS and FF, the crossing-path timing and skew report |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the project's own checks |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
