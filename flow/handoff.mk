@@ -8,7 +8,7 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_FROM    := $(BUILD)/final
-HANDOFF_LAYOUT  := $(BUILD)/layout/5_route.odb
+HANDOFF_LAYOUT  := $(BUILD)/layout/6_eco.odb
 HANDOFF_SPEF    := $(HANDOFF_FROM)/kajaani_txp.spef
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := SS TT FF
