@@ -182,9 +182,9 @@ picture: $(LAYOUT_DIR)/2_place.odb
 
 ROUTED_PICTURE ?= doc/images/routed.png
 
-routed_picture: $(LAYOUT_DIR)/5_route.odb
+routed_picture: $(LAYOUT_DIR)/6_eco.odb
 	@mkdir -p $(dir $(ROUTED_PICTURE))
-	STAGE_DEF=$(LAYOUT_DIR)/5_route.def PICTURE=$(LAYOUT_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
+	STAGE_DEF=$(LAYOUT_DIR)/6_eco.def PICTURE=$(LAYOUT_DIR)/routed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 	convert $(LAYOUT_DIR)/routed.png -colors 32 PNG8:$(ROUTED_PICTURE)
 
