@@ -530,6 +530,78 @@ module txp_tb;
              real'(u_host.log_cycle[last] - u_host.log_cycle[first]) / real'(last - first));
   endtask
 
+  // Steps of one leave room in every ring, so a poll never finds a dense
+  // queue full while its last take still waits in the records.
+  task automatic refill_dense(int dense_lines);
+    bit [15:0] room;
+    for (int queue = 0; queue < dense_lines * LANES; queue++) begin
+      room = model.publish_limit(queue) - model.highest[queue];
+      if (room != 0 && room <= 16'h8000)
+        post(queue, model.highest[queue] + 16'd1, 1, 0);
+    end
+  endtask
+
+  task automatic feed_until(longint target, int dense_lines);
+    while (u_fetch.accepted < target) begin
+      if (core_cycle % 32 == 0)
+        refill_dense(dense_lines);
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Polling and fetching at once over a dense backlog
+  task automatic measure_combined(int dense_lines);
+    int     lead;
+    int     window;
+    longint start_accepted;
+    longint first_half;
+    longint first_cycle;
+    longint first_beats;
+    longint first_requests;
+    longint slots;
+    longint cycles;
+    longint beats;
+    longint requests;
+
+    // Backlog built with the fetch port stopped
+    u_fetch.hold_low = 1;
+    refill_dense(dense_lines);
+    core_cycles(3 * LINES * 2);
+
+    // Revisits come every sixteen descriptors once the first record filled
+    // while the port was stopped has left. The window starts and ends halfway
+    // between two revisits and closes before the backlog runs out.
+    lead             = LANES + LANES / 2;
+    window           = (dense_lines - 4) * LANES;
+    start_accepted   = u_fetch.accepted;
+    u_fetch.hold_low = 0;
+    feed_until(start_accepted + longint'(lead), dense_lines);
+    first_half     = u_fetch.last_accept_half;
+    first_cycle    = core_cycle;
+    first_beats    = u_host.beat_total;
+    first_requests = u_host.request_total;
+    feed_until(start_accepted + longint'(lead + window), dense_lines);
+    slots    = u_fetch.last_accept_half - first_half;
+    cycles   = core_cycle - first_cycle;
+    beats    = u_host.beat_total - first_beats;
+    requests = u_host.request_total - first_requests;
+    note($sformatf("combined load: %0d descriptors, %0d beats and %0d requests in %0d slots",
+                   window, beats, requests, slots));
+
+    // Figures
+    $display("FIGURE combined_core_cycles_per_line %.3f", real'(cycles) / real'(beats));
+    $display("FIGURE combined_polls_per_16_slots %.3f", 16.0 * real'(beats) / real'(slots));
+    $display("FIGURE combined_half_cycles_per_fetch %.3f", real'(slots) / real'(window));
+
+    // Checks
+    if (slots != longint'(window))
+      fail($sformatf("combined load: %0d descriptors took %0d clk_half cycles", window, slots));
+    // A revisit near either end of the window may fall inside or outside it,
+    // so one beat either way is allowed.
+    if (16 * beats < 15 * slots - 16 || 16 * beats > 15 * slots + 16)
+      fail($sformatf("combined load: %0d beats in %0d slots, expected 15 of 16", beats, slots));
+  endtask
+
   task automatic run_workload();
     int        dense_lines;
     int        sparse_first;
@@ -629,6 +701,12 @@ module txp_tb;
       core_cycles(rng.range(0, 6));
     end
     wait_quiet(20000, "workload");
+    check_counters();
+
+    // Dense backlog while polling refills it
+    step("Dense backlog while polling refills it");
+    measure_combined(dense_lines);
+    wait_quiet(20000, "combined load");
     check_counters();
   endtask
 
