@@ -103,6 +103,8 @@ every applied completion counts             beats may carry an index one past ho
 ring reply after an early core reset        a read taken within three clk_ring cycles after a core
                                             reset begins, or before the core can see it, is
                                             answered with a retry
+combined load                               one descriptor per clk_half cycle and completions in 15
+                                            of 16 slots while a dense backlog drains (workload)
 hint slots                                  under hints at every clk_quarter edge and completions
                                             at every edge, at least one poll per four cycles
 time-outs                                   a read older than four age periods has timed out, one
@@ -125,7 +127,8 @@ Run                               Content
                                   over four walks with no fetch demand; dense backlog (16
                                   lines of 16 queues) and sparse backlog (one queue on each of
                                   192 lines) built with fch_ready low and measured with it
-                                  high; mixed posts and hints for power activity
+                                  high; mixed posts and hints for power activity; dense
+                                  backlog drained while the driver keeps posting to it
 ``+test=traffic +seed=1``, ``2``  random posts, hints, wrong-engine hints, indices past the
                                   ring, activations, reactivations, deactivations, ring-size
                                   changes, register reads, unexpected beats, host latency up
@@ -222,7 +225,12 @@ Case  Failing order                                       Step and expected outc
 6. Figures
 ==========
 
-The workload prints the following figures.
+The workload prints the following figures. The three combined figures come
+from one window of 192 descriptors, in which the port drains the backlog of
+the sixteen dense lines while the driver keeps posting to them. A poll is
+counted there when its completion beat is accepted. The run checks the
+combined fetch figure and the share of slots against Kajaani-TXP transmit
+queue poller, section 6.2, and neither is a sign-off goal.
 
 ==================================  ======  ===================================
 Figure                              Goal    Measured over
@@ -230,6 +238,9 @@ Figure                              Goal    Measured over
 core_cycles_per_line                2.0     four whole walks, no fetch demand
 half_cycles_per_fetch               1.0     dense backlog, fch_ready high
 half_cycles_per_fetch_sparse        none    sparse backlog, fch_ready high
+combined_core_cycles_per_line       2.133   dense backlog while polling goes on
+combined_polls_per_16_slots         15.0    the same window
+combined_half_cycles_per_fetch      1.0     the same window
 ==================================  ======  ===================================
 
 7. Four-state check
@@ -247,9 +258,10 @@ fail.
 8. Results
 ==========
 
-All twelve runs pass on the RTL under the sign-off's bench check, with 9.1 s
-of simulation in all. The following table gives each run's simulation time
-and the descriptors it checked.
+Before the combined phase was added to the workload, all twelve runs passed
+on the RTL under the sign-off's bench check, with 9.1 s of simulation in all.
+The following table gives each run's simulation time and the descriptors it
+checked at that point.
 
 ================================  ========  ===========
 Run                               CPU s     Descriptors
@@ -269,10 +281,21 @@ counterexamples                   1.35      2,840
 ================================  ========  ===========
 
 The workload prints 2.000 core cycles per line, 1.000 clk_half cycles per
-fetch and 1.005 for the sparse backlog. The sign-off's mutant check catches
+fetch and 1.005 for the sparse backlog. The sign-off's mutant check caught
 30 of 30 mutants drawn over all modules and 19 of 20 in control logic. The
 survivor is the subject of section 9. The four-state check passes on the RTL
 and fails on the stand-in top with host_cpl_ready undriven.
+
+Over the combined window the workload prints 1.000 clk_half cycles per fetch,
+14.000 polls per 16 slots and 2.286 core cycles per line. The port keeps its
+rate, but polling keeps 14 of 16 slots and not the 15 of 16 that the
+specification states, so the workload run fails its share check. Under full
+completion load host_cpl_ready is low at two slot edges for every revisit.
+The revisit waits one slot behind the beat accepted before it fell due, and
+host_cpl_ready is also low at the edge that grants it, so the slot after the
+revisit is empty. The other eleven runs still pass. The sign-off's coverage,
+mutant and power checks need every run to pass and stop at the workload run
+until the difference is settled.
 
 Further seeds of the traffic run (3 to 8) and every run from a random start
 with other simulator seeds also pass. These are not part of design.json.
