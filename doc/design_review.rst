@@ -314,3 +314,32 @@ following table gives its findings.
      - minor
      - Stated as the condition of the poll goal.
      - workload host model latency
+
+3. Found by measurement
+=======================
+
+The combined-load phase of the workload showed one statement of the
+specification that its own rules do not give. The following table gives the
+finding in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - A dense backlog drains while completions wait at every slot edge.
+       The throughput section claimed 15 of 16 slots for polling, but
+       host_cpl_ready is low at the edge that grants a revisit, so each
+       revisit costs two slots and polling keeps 14 of 16 (168 beats in
+       192 slots).
+     - minor
+     - The throughput statement is corrected to 14 of 16 (2.286 core
+       cycles per line). The RTL is frozen and keeps the ready rule of
+       section 2.2. Both locked rate goals are measured alone and still
+       met.
+     - workload run, combined-load phase

@@ -469,10 +469,13 @@ lines with two or more pending queues (section 2.5). The workload measures it
 over a backlog with fch_ready high.
 
 The two rates share the slots, so each holds on its own path. A revisit of
-a line with n pending queues feeds n fetch cycles and costs one slot, and
-each hint costs one slot. With a dense backlog of sixteen queues a line,
-polling keeps 15 of 16 slots while the port runs at one fetch a cycle.
-Hints at the port's full rate take every second slot.
+a line with n pending queues feeds n fetch cycles, and each hint costs one
+slot. With completions waiting at every slot edge a revisit costs two slots,
+because host_cpl_ready is low at the edge that grants it (section 2.2) and
+the slot after the revisit stays empty. With a dense backlog of sixteen
+queues a line, polling therefore keeps 14 of 16 slots (2.286 core cycles per
+line) while the port runs at one fetch a cycle. Hints at the port's full
+rate take every second slot.
 
 The following table gives the goals that the workload prints.
 
@@ -482,6 +485,10 @@ Figure                          Goal    Measured over
 core_cycles_per_line            2.0     whole walks, no fetch demand
 half_cycles_per_fetch           1.0     a dense backlog with fch_ready high
 ==============================  ======  ============================================
+
+The workload also prints the rates under combined load (polls per 16 slots
+and fetch cycles while a dense backlog drains). They state what the design
+does and are not goals.
 
 At LANES = 8 a line takes two slots and the poll goal becomes 4.0, the
 requirement's own figure for eight lanes.

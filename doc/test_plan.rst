@@ -103,7 +103,7 @@ every applied completion counts             beats may carry an index one past ho
 ring reply after an early core reset        a read taken within three clk_ring cycles after a core
                                             reset begins, or before the core can see it, is
                                             answered with a retry
-combined load                               one descriptor per clk_half cycle and completions in 15
+combined load                               one descriptor per clk_half cycle and completions in 14
                                             of 16 slots while a dense backlog drains (workload)
 hint slots                                  under hints at every clk_quarter edge and completions
                                             at every edge, at least one poll per four cycles
@@ -238,8 +238,8 @@ Figure                              Goal    Measured over
 core_cycles_per_line                2.0     four whole walks, no fetch demand
 half_cycles_per_fetch               1.0     dense backlog, fch_ready high
 half_cycles_per_fetch_sparse        none    sparse backlog, fch_ready high
-combined_core_cycles_per_line       2.133   dense backlog while polling goes on
-combined_polls_per_16_slots         15.0    the same window
+combined_core_cycles_per_line       2.286   dense backlog while polling goes on
+combined_polls_per_16_slots         14.0    the same window
 combined_half_cycles_per_fetch      1.0     the same window
 ==================================  ======  ===================================
 
@@ -288,14 +288,16 @@ and fails on the stand-in top with host_cpl_ready undriven.
 
 Over the combined window the workload prints 1.000 clk_half cycles per fetch,
 14.000 polls per 16 slots and 2.286 core cycles per line. The port keeps its
-rate, but polling keeps 14 of 16 slots and not the 15 of 16 that the
-specification states, so the workload run fails its share check. Under full
+rate, but polling keeps 14 of 16 slots. The first run of the phase checked
+the 15 of 16 that the specification then stated, and failed. Under full
 completion load host_cpl_ready is low at two slot edges for every revisit.
 The revisit waits one slot behind the beat accepted before it fell due, and
 host_cpl_ready is also low at the edge that grants it, so the slot after the
-revisit is empty. The other eleven runs still pass. The sign-off's coverage,
-mutant and power checks need every run to pass and stop at the workload run
-until the difference is settled.
+revisit is empty. This follows from the ready rule of the specification's
+section 2.2, so the throughput statement of section 6.2 was corrected to 14
+of 16 and the check now holds that figure (design review, finding 36). The
+RTL was not changed after its freeze. Keeping 15 of 16 would need a beat to
+be accepted at the edge that grants a revisit.
 
 Further seeds of the traffic run (3 to 8) and every run from a random start
 with other simulator seeds also pass. These are not part of design.json.

@@ -598,8 +598,8 @@ module txp_tb;
       fail($sformatf("combined load: %0d descriptors took %0d clk_half cycles", window, slots));
     // A revisit near either end of the window may fall inside or outside it,
     // so one beat either way is allowed.
-    if (16 * beats < 15 * slots - 16 || 16 * beats > 15 * slots + 16)
-      fail($sformatf("combined load: %0d beats in %0d slots, expected 15 of 16", beats, slots));
+    if (16 * beats < 14 * slots - 16 || 16 * beats > 14 * slots + 16)
+      fail($sformatf("combined load: %0d beats in %0d slots, expected 14 of 16", beats, slots));
   endtask
 
   task automatic run_workload();
