@@ -8,10 +8,10 @@ Kajaani-TXP integration notes
 ``kajaani_txp`` is one flat hardened block in ASAP7 with a core clock of
 800 MHz. It holds eight SRAM macros, runs on four clocks and has an L-shaped
 outline around the NIC's MSI-X table. It is signed off in the functional
-(func) and scan shift (shift) modes. The sign-off of run 15 of the run table
-passed, and run 16 repeated it on the same layout. Figures given with commit
-59119ad were measured on the routed block of that commit, whose layout inputs
-are those of run 15. The function is given in the specification and the port
+(func) and scan shift (shift) modes. The figures in these notes come from
+run 17 of the run table (``make signoff`` in a fresh clone of commit
+04e5ca9), whose layout is that of the post-route ECO stage (``6_eco``), and
+each table names its source. The function is given in the specification and the port
 list in the Kajaani-TXP interface sheet.
 
 1.1 Hand-off files
@@ -29,10 +29,10 @@ each.
 File                                Content                                      Target
 ==================================  ===========================================  =========================
 kajaani_txp.gds                     merged layout, SRAM cells empty              ``make final``
-kajaani_txp.def                     routed layout with pins and supply straps    ``make handoff``
+kajaani_txp.def                     routed layout, die area drawn as the L       ``make handoff``
 kajaani_txp.lef                     abstract                                     ``make handoff``
-kajaani_txp.v                       routed netlist with scan and clock trees     ``make route``
-kajaani_txp.spef                    parasitics of the route                      ``make route``
+kajaani_txp.v                       routed netlist with scan and clock trees     ``make final``
+kajaani_txp.spef                    parasitics of the routed block               ``make final``
 kajaani_txp_SS.lib                  timing view at 0.63 V, 100 C                 ``make handoff``
 kajaani_txp_TT.lib                  timing view at 0.70 V, 25 C                  ``make handoff``
 kajaani_txp_FF.lib                  timing view at 0.77 V, 0 C                   ``make handoff``
@@ -42,15 +42,18 @@ kajaani_txp_crossings_SS.rpt        crossing-path timing and skew at SS         
 kajaani_txp_crossings_FF.rpt        crossing-path timing and skew at FF          ``make handoff``
 ==================================  ===========================================  =========================
 
-The GDS, netlist and SPEF are copied unchanged from the layout stages, and
-the timing views are in ps and fF. The SRAM macros (fakeram_256x128, fakeram_256x64 and fakeram7_128x64) come
-without layout, and their cells stay empty in the GDS until the chip merge
+The GDS, netlist and SPEF are copied unchanged from the ECO stage, and the
+timing views are in ps and fF. The SRAM macros (fakeram_256x128,
+fakeram_256x64 and fakeram7_128x64) come without layout, and their cells stay empty in the GDS until the chip merge
 fills them.
 
-``make handoff`` ends with a check that the abstract has the size of the die
-and that the abstract and each timing view carry all ports of the routed DEF
-with their directions. On the views at commit 59119ad it passed with 808 signal
-pins in each view and 810 ports with the supplies.
+``make handoff`` ends with a check that the abstract has the size of the die,
+that its obstructions close the L on every layer up to M7 and that no
+obstruction or pin shape lies in the notch, that the DEF gives the L as its
+die area, and that the abstract and each timing view carry all ports of the
+routed DEF with their directions. In run 17 it passed with 808 signal pins in
+each view and 810 ports with the supplies. ``make check_views`` compares each
+timing view with the flat routed block (section 9.4).
 
 2. Outline and pins
 ===================
@@ -164,7 +167,7 @@ then be analysed again with the new points.
 3.3 IR drop and its share
 -------------------------
 
-The static drop in the block was measured at the workload power of 43.5 mW,
+The static drop in the block was measured at the workload power of 43.6 mW,
 with the macro powers fixed at 2.5 mW for each 256x128 macro and 1.5 mW for
 each other macro. The drop is counted from the feed points to the cells.
 
@@ -174,8 +177,7 @@ to the feed points adds to the drop in the block. The block uses less than a
 third of the budget on each rail, and the chip grid must keep its drop down
 to the feed points within the rest.
 
-The following table gives the share of each rail (run 15, repeated by run
-16).
+The following table gives the share of each rail (run 17).
 
 ====  ===========  ==============  ===============================
 Rail  Block drop   Share of 3%     Left for the chip grid
@@ -198,21 +200,21 @@ y = 91.116 um on the east edge, has a small tree of its own and is
 asynchronous to clk_core.
 
 The following table gives the insertion delay in ps from each clock pin to
-the register and macro clock pins, from the clock report on the routed block
-at commit 59119ad (``make clock_report THREADS=8``). The figures are those of
-run 15, and the skew of each clock is its maximum less its minimum.
+the register and macro clock pins, from the crossing reports of run 17
+(``make crossing_report``). Each figure is the mean of the early and late
+arrival, and the skew of each clock is its maximum less its minimum.
 
 ===========  =====  ======  =======  ======  ======  =======  ======
 Clock        Sinks  SS min  SS mean  SS max  FF min  FF mean  FF max
 ===========  =====  ======  =======  ======  ======  =======  ======
-clk_core     2,585  280.3   300.0    312.5   160.3   168.0    181.5
+clk_core     2,585  280.3   300.1    312.5   160.3   168.0    181.5
 clk_half     1,955  296.4   302.0    306.8   162.2   166.7    171.3
 clk_quarter  31     315.6   316.3    316.6   176.4   177.2    177.5
-clk_ring     83     75.1    75.5     76.1    39.9    40.5     41.1
+clk_ring     83     75.1    75.5     76.1    40.0    40.5     41.2
 ===========  =====  ======  =======  ======  ======  =======  ======
 
 The chip must balance the sinks that exchange data with the block against
-the mean delay of the matching branch in the block (300.0 ps at SS and
+the mean delay of the matching branch in the block (300.1 ps at SS and
 168.0 ps at FF for clk_core), because the flat constraints count each port
 budget from the register nearest that mean. The timing views carry the
 same delay as clock tree path tables against the transition at the pin.
@@ -256,19 +258,27 @@ clk_quarter) stay in phase with the block when the chip keeps these rules:
 4.3 Crossings inside the block
 ------------------------------
 
-The skew between clk_core and the divided clocks on crossing paths lies
-between -20.4 and +18.9 ps at SS and between -11.0 and +11.3 ps at FF,
-against a limit of 80 ps (clock report at commit 59119ad). The crossing
-reports of the hand-off give the timing of these paths at each corner.
+The crossing reports of the hand-off give, for each direction between
+clk_core and a divided clock, the register pairs joined by a timed path, the
+worst setup and hold slack into the capturing registers, and the capture
+less launch clock arrival over every pair. The skew limit is 80 ps either
+way. The slacks are given for the chip's own analysis and are judged by
+sign-off, which passed on them.
 
-The following table gives the worst slack on the crossing paths.
+The following table gives the crossings of run 17, with slack and skew in ps.
 
-======  ==============================  ==============================
-Corner  Worst setup slack               Worst hold slack
-======  ==============================  ==============================
-SS      (figure from the release run)   (figure from the release run)
-FF      (figure from the release run)   (figure from the release run)
-======  ==============================  ==============================
+=======================  =====  =========  ========  ==============  =========  ========  ==============
+Direction                Pairs  Setup, SS  Hold, SS  Skew, SS        Setup, FF  Hold, FF  Skew, FF
+=======================  =====  =========  ========  ==============  =========  ========  ==============
+clk_core to clk_half     7,156  136.2      130.8     -12.8 to 9.3    507.5      55.0      -16.5 to 2.9
+clk_half to clk_core     1,232  317.5      166.5     -4.0 to 12.8    763.0      65.7      -2.0 to 17.2
+clk_core to clk_quarter  1      750.4      249.2     18.9            988.9      114.1     11.3
+clk_quarter to clk_core  466    448.8      161.0     -20.4 to -3.4   850.1      67.5      -10.4 to 2.7
+=======================  =====  =========  ========  ==============  =========  ========  ==============
+
+The reports also list each bounded crossing of clk_ring beside its bound of
+1,250 ps. The largest delay is 390.3 ps at SS, from the core reset state to
+the ring side's synchronizer (section 8.2).
 
 5. Resets
 =========
@@ -345,29 +355,33 @@ driven by a BUFx2, the outputs load 4 fF, and the minimum external delay is
 in section 8.2.
 
 The following table gives the functional budgets and the slack that the
-routed block has on them. Slack was timed on the flat routed block at commit
-59119ad with its SPEF, in the functional mode, one corner a session. Setup is
-worst at SS and hold at FF in each group.
+routed block has on them. The slack is the flat side of the view comparison
+of run 17 (``make check_views``), which times the routed block with its
+SPEF, one corner a session, against the same budgets counted from the clock
+port. Setup is worst at SS and hold at FF in each group.
 
 ================================  ===========  ========  =====  ======  =========  ========
 Ports                             Clock        External  Share  Inside  Setup, SS  Hold, FF
 ================================  ===========  ========  =====  ======  =========  ========
-host_req_ready, host_cpl_valid,   clk_core     550       44%    700     224.1      18.9
+host_req_ready, host_cpl_valid,   clk_core     550       44%    700     242.4      23.0
 host_cpl_tag, host_cpl_data
-host_req_valid, host_req_addr,    clk_core     500       40%    750     247.5      73.3
+host_req_valid, host_req_addr,    clk_core     500       40%    750     229.5      63.0
 host_req_tag, host_cpl_ready
-div_sync                          clk_core     500       40%    750     457.6      38.6
-fch_ready                         clk_half     1,250     50%    1,250   514.5      46.8
-fch_valid, fch_desc               clk_half     1,100     44%    1,400   894.9      73.8
-hint_valid, hint_data             clk_quarter  2,500     50%    2,500   2,000.5    50.0
-ring_in_valid, ring_in_data       clk_ring     4,000     40%    6,000   5,509.3    18.5
-ring_out_valid, ring_out_data     clk_ring     4,000     40%    6,000   5,563.0    51.4
+div_sync                          clk_core     500       40%    750     475.1      37.4
+fch_ready                         clk_half     1,250     50%    1,250   529.3      45.0
+fch_valid, fch_desc               clk_half     1,100     44%    1,400   860.5      59.9
+hint_valid, hint_data             clk_quarter  2,500     50%    2,500   2,058.6    38.4
+ring_in_valid, ring_in_data       clk_ring     4,000     40%    6,000   5,496.4    24.2
+ring_out_valid, ring_out_data     clk_ring     4,000     40%    6,000   5,558.3    49.4
 ================================  ===========  ========  =====  ======  =========  ========
 
 All times are in ps. Share is the external delay as a part of the clock
 period. The slack comes from the timer of the router, not from sign-off.
-Sign-off of run 15 found 18.8 ps of hold slack at FF over all endpoints,
-which agrees with the smallest port figures.
+Counted from the clock port, the output budgets lose the clock reconvergence
+credit of the path, so their slacks read lower than sign-off's (by about
+18 ps on the host outputs and 33 ps on the fetch outputs at SS). Sign-off of
+run 17 passed every port budget, with 21.2 ps of hold slack at FF as the
+worst over all endpoints.
 
 7. Scan
 =======
@@ -378,8 +392,7 @@ chain. Chains 0 to 14 shift on clk_core through its three gates, which
 test_mode opens. Chain 15 holds the clk_ring flip-flops and shifts on
 clk_ring, and scan_in[15] and scan_out[15] are timed against clk_ring.
 
-The following table gives the chains of the routed block at commit 59119ad
-(4,638 flip-flops, as in run 15).
+The following table gives the chains of run 17 (4,638 flip-flops).
 
 =======  ===========  ============================
 Chains   Branch       Flip-flops in each chain
@@ -403,14 +416,16 @@ scan_en before it strobes scan_out. The path from scan_en to scan_out is not
 timed, because both modes hold scan_en constant.
 
 The following table gives the scan port budgets in ps, the same in both
-modes, and the slack in shift at commit 59119ad.
+modes. Sign-off of run 17 timed the shift mode with 813.9 ps of setup slack
+at SS and 21.2 ps of hold slack at FF, over all endpoints with the scan ports
+among them.
 
-========  ==================  ========  =========  ========
-Ports     Clock               External  Setup, SS  Hold, FF
-========  ==================  ========  =========  ========
-scan_in   clock of the chain  550       9,018.6    39.0
-scan_out  clock of the chain  500       9,041.9    69.1
-========  ==================  ========  =========  ========
+========  ==================  ========
+Ports     Clock               External
+========  ==================  ========
+scan_in   clock of the chain  550
+scan_out  clock of the chain  500
+========  ==================  ========
 
 test_mode and scan_en are static, and both modes hold them constant. Only
 shift is signed off. Capture (test_mode high, scan_en low) is not a sign-off
@@ -477,7 +492,7 @@ port rst_core_n                       core, host port and fetch port reset      
 port rst_ring_n                       ring reset synchronizer                     asynchronous reset assertion
 ====================================  ==========================================  ==================================
 
-On the routed block at SS, the two reset bounds leave 1,179.4 ps (rst_core_n)
+In the crossing report of run 17 at SS, the two reset bounds leave 1,179.4 ps (rst_core_n)
 and 1,244.1 ps (rst_ring_n) of slack.
 
 9. What the views leave out
@@ -488,9 +503,9 @@ and 1,244.1 ps (rst_ring_n) of slack.
 
 The kit has only a typical timing view of each SRAM macro, which stands at
 SS, TT and FF alike with the 10% derate of section 8.1. The figures that
-rest on the macros are estimates. These include the setup slack of 131.1
-ps at SS (run 15), whose worst paths run from a macro read to a macro write,
-the power of 43.5 mW (35.7 mW of it in the macros) and the IR drop of
+rest on the macros are estimates. These include the setup slack of 131.7
+ps at SS (run 17), whose worst paths run from a macro read to a macro write,
+the power of 43.6 mW (35.7 mW of it in the macros) and the IR drop of
 section 3.3.
 
 9.2 Parasitics
@@ -529,8 +544,9 @@ rst_ring_n bound            the release of rst_ring_n gets setup and hold checks
 The hold times depend on the transitions at the reset and clock pins. Both
 resets are released through synchronizers, and these checks are not needed.
 The chip must treat rst_core_n and rst_ring_n as asynchronous inputs and cut
-the setup and hold checks of the views on them. The views also hold no arc from a
-reset pin to the valid outputs that it gates (section 5.1).
+the setup and hold checks of the views on them, and bound each reset net up
+to the block's pin itself. The views also hold no arc from a reset pin to
+the valid outputs that it gates (section 5.1).
 
 Only the functional mode has timing views. Shift must be timed at the chip
 with the netlist, the SPEF and the shift constraints. The constraints of the
@@ -540,14 +556,38 @@ counted into each arc, and the chip adds its own.
 9.4 Views against the flat block
 --------------------------------
 
-No sign-off run has read the hand-off views. The following table gives the
-largest difference in port slack between each timing view and the flat
-routed block at the same corner.
+No sign-off run has read the hand-off views. ``make check_views`` times each
+view in a wrapper that wires every port straight through, and the flat
+routed block in a session of its own, against the same port budgets moved
+onto the clock ports, and compares the worst setup and hold slack of each
+interface and direction. A difference of more than 2 ps fails it. The
+differences come from the interpolation of the view's tables at the 4 fF
+load, and a driving cell on the clock port (about 25 ps in every arc) would
+exceed the tolerance.
 
-======  ==============================
-Corner  Largest difference
-======  ==============================
-SS      (figure from the release run)
-TT      (figure from the release run)
-FF      (figure from the release run)
-======  ==============================
+The following table gives the largest difference at each corner in run 17.
+Every one of the 18 rows of interface, direction and check was within the
+tolerance at each corner.
+
+======  ==================  ===================================
+Corner  Largest difference  Where
+======  ==================  ===================================
+SS      0.60 ps             host outputs, setup
+TT      0.95 ps             host outputs, setup
+FF      0.39 ps             host outputs, setup
+======  ==================  ===================================
+
+The clock-to-output arcs of the views carry no derate, so the chip must
+apply its own 5% derate to them. Their setup and hold constraints already
+hold it. A chip that counts the budgets from the block's clock pins must add
+the block's clock latency at the reference register of each branch, which
+the following table gives in ps as late and early arrival (run 17, from the
+clock pins clk_core and clk_ring).
+
+======  ===============  ===============  ===============  ===============
+Corner  clk_core         clk_half         clk_quarter      clk_ring
+======  ===============  ===============  ===============  ===============
+SS      305.7 / 261.7    307.9 / 263.3    320.4 / 279.4    61.1 / 51.4
+TT      221.1 / 189.4    220.5 / 188.9    232.4 / 203.2    44.1 / 37.2
+FF      172.9 / 148.4    171.1 / 147.0    180.8 / 158.4    34.6 / 29.3
+======  ===============  ===============  ===============  ===============

@@ -186,30 +186,30 @@ Registers hold 16 bits. Unlisted addresses and COMMAND read as 0, and
 unlisted addresses ignore writes. The
 following table gives the register map.
 
-=======  ==========  ====  ======================================================
-Address  Name        Type  Content
-=======  ==========  ====  ======================================================
-0x00     ID          RO    0x7A01
-0x01     ENGINE      RW    [1:0] engine number of hints and descriptors
-0x02     QUEUE       RW    [11:0] queue of the next command, line [11:4], lane [3:0]
-0x03     INDEX       RW    [15:0] index of the next activation
-0x04     SIZE        RW    [3:0] ring-size code of the next command
-0x05     COMMAND     WO    [2:0] command, see below
-0x06     STATUS      RO    [1] div_sync mismatch, [2] active schedule,
-                           [4] command rejected
-0x07     SCHED_LINE  RW    [7:0] line of the next schedule write
-0x08     SCHED_DATA0 RW    entry bits [15:0]
-0x09     SCHED_DATA1 RW    entry bits [31:16]
-0x0A     SCHED_DATA2 RW    entry bits [47:32]
-0x0B     SCHED_DATA3 RW    entry bits [63:48]
-0x0C     TICK        RW    [15:0] time-out tick in core cycles, 0 disables,
-                           reset value 0x1000
-0x10     UNEXPECTED  RO    completions dropped for no read in flight
-0x11     STALE       RO    completions dropped as stale
-0x12     TIMEOUT     RO    reads timed out
-0x13     LATE        RO    late completions of lost lines
-0x14     LOST_LINE   RO    [7:0] line of the last time-out
-=======  ==========  ====  ======================================================
+=======  ===========  ====  ======================================================
+Address  Name         Type  Content
+=======  ===========  ====  ======================================================
+0x00     ID           RO    0x7A01
+0x01     ENGINE       RW    [1:0] engine number of hints and descriptors
+0x02     QUEUE        RW    [11:0] queue of the next command, line [11:4], lane [3:0]
+0x03     INDEX        RW    [15:0] index of the next activation
+0x04     SIZE         RW    [3:0] ring-size code of the next command
+0x05     COMMAND      WO    [2:0] command, see below
+0x06     STATUS       RO    [1] div_sync mismatch, [2] active schedule,
+                            [4] command rejected
+0x07     SCHED_LINE   RW    [7:0] line of the next schedule write
+0x08     SCHED_DATA0  RW    entry bits [15:0]
+0x09     SCHED_DATA1  RW    entry bits [31:16]
+0x0A     SCHED_DATA2  RW    entry bits [47:32]
+0x0B     SCHED_DATA3  RW    entry bits [63:48]
+0x0C     TICK         RW    [15:0] time-out tick in core cycles, 0 disables,
+                            reset value 0x1000
+0x10     UNEXPECTED   RO    completions dropped for no read in flight
+0x11     STALE        RO    completions dropped as stale
+0x12     TIMEOUT      RO    reads timed out
+0x13     LATE         RO    late completions of lost lines
+0x14     LOST_LINE    RO    [7:0] line of the last time-out
+=======  ===========  ====  ======================================================
 
 The counters wrap at 2^16. STATUS bits 1 and 4 are sticky and are cleared by
 writing STATUS with the bit set. A set and a clear on one edge leave the bit

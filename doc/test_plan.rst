@@ -190,6 +190,7 @@ Finding or case                                        Run
 8, 14, case 2: full ring, stale poll, code 15          lanes
 16, case 4: deactivation with fch_ready low            fetch
 18, case 6: hints during the sweep                     reset_core, reset_both
+36: polling share under combined load                  workload
 =====================================================  ===============================
 
 5. Model counterexamples
@@ -297,7 +298,10 @@ revisit is empty. This follows from the ready rule of the specification's
 section 2.2, so the throughput statement of section 6.2 was corrected to 14
 of 16 and the check now holds that figure (design review, finding 36). The
 RTL was not changed after its freeze. Keeping 15 of 16 would need a beat to
-be accepted at the edge that grants a revisit.
+be accepted at the edge that grants a revisit. With that check, all twelve
+runs passed under the sign-off's bench check in run 17, and its coverage and
+mutant figures were unchanged (99.7% of lines, 98.5% of branches, 30 of 30
+and 19 of 20 mutants).
 
 Further seeds of the traffic run (3 to 8) and every run from a random start
 with other simulator seeds also pass. These are not part of design.json.

@@ -46,6 +46,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 16     ``make signoff`` at        sign-off      131      0          18.8     0         0      13,408      ``signoff_pass.rst``
        8f45904, bench with
        the new fetch checks
+17     ECO stage, ``make          sign-off      132      0          21.2     0         0      13,484      ``signoff_eco.rst``,
+       signoff`` at 04e5ca9                                                                               ``eco.rst``
+       with the outline goal
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -63,7 +66,13 @@ first tree of the full RTL (clk_core at 383 ps, run 6) and on run 8 (367 ps). Th
 returned NOT-EQUIVALENT (exit 1) on a copy of the placed netlist in which one
 AND2 cell had been turned into an OR2. The scan check rejects the eight
 damaged cases of ``tests/cases/scan`` on run 14, a scan output gate enabled
-by a tie cell among them.
+by a tie cell among them. Run 17 ran every further damaged case in ``make
+signoff`` and each was rejected: a moved IR feed point, the two ECO cases of
+``tests/cases/eco``, the three crossing cases of ``tests/cases/crossing``, the
+six damaged hand-off views (an obstruction in the notch and the DEF with a
+box outline among them) and a timing view with one arc scaled. Their
+development is recorded in ``eco.rst``, ``crossing_report.rst`` and
+``handoff_views.rst``.
 
 3. Early sign-off
 =================

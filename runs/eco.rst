@@ -136,12 +136,8 @@ None of the known ECO traps appeared on this block. The router reported no
 pin without an access point, repair gave no warning about missing
 parasitic estimates, and hold repair left no endpoint below its margin.
 
-The hand-off views are still written from the ``5_route`` database, while
-their GDS, netlist and SPEF copies now come from ``6_eco``, until the
-hand-off's layout variable is switched. ``make handoff`` was not run on
-this build. The clock report also still reads ``5_route``. No clock net
-changed, but its crossing paths were not timed again on ``6_eco``. The scan
-shift simulation reads the placed netlist and was not run on the ECO
+The hand-off views and the crossing report were written from ``5_route``
+in this run. They read ``6_eco`` from run 17 on (``signoff_eco.rst``). The
+scan shift simulation reads the placed netlist and was not run on the ECO
 netlist, although the sign-off's gate-level simulation and equivalence
-passed on it. The README's status and targets still give the figures of
-run 15.
+passed on it.

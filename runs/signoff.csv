@@ -1,17 +1,20 @@
 name,figure,value
+kajaani_txp,bench_combined_core_cycles_per_line,2.286
+kajaani_txp,bench_combined_half_cycles_per_fetch,1
+kajaani_txp,bench_combined_polls_per_16_slots,14
 kajaani_txp,bench_core_cycles_per_line,2
 kajaani_txp,bench_half_cycles_per_fetch,1
 kajaani_txp,bench_half_cycles_per_fetch_sparse,1.005
-kajaani_txp,cell_area_um2,4537.91
+kajaani_txp,cell_area_um2,4613.56
 kajaani_txp,core_area_um2,28452.7
 kajaani_txp,die_area_um2,31654.5
 kajaani_txp,excepted_endpoints,208
 kajaani_txp,exceptions,18
-kajaani_txp,hold_slack_ns,0.018751
+kajaani_txp,hold_slack_ns,0.021189
 kajaani_txp,max_delays_ns,1.25
 kajaani_txp,period_ns,1.25
-kajaani_txp,power_mw,43.546
-kajaani_txp,setup_slack_ns,0.131096
+kajaani_txp,power_mw,43.5991
+kajaani_txp,setup_slack_ns,0.131714
 kajaani_txp,synth_cells,28966
 kajaani_txp,timed_endpoints,20574
-kajaani_txp,wire_length_um,326271
+kajaani_txp,wire_length_um,326946
