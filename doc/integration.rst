@@ -11,7 +11,9 @@ outline around the NIC's MSI-X table. It is signed off in the functional
 (func) and scan shift (shift) modes. The figures in these notes come from
 run 17 of the run table (``make signoff`` in a fresh clone of commit
 04e5ca9), whose layout is that of the post-route ECO stage (``6_eco``), and
-each table names its source. The function is given in the specification and the port
+each table names its source. Release 1.0 (commit 93e308d) was signed off by
+run 18, which repeated every figure of run 17 on an identical layout. The
+function is given in the specification and the port
 list in the Kajaani-TXP interface sheet.
 
 1.1 Hand-off files

@@ -49,6 +49,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 17     ECO stage, ``make          sign-off      132      0          21.2     0         0      13,484      ``signoff_eco.rst``,
        signoff`` at 04e5ca9                                                                               ``eco.rst``
        with the outline goal
+18     release 1.0, ``make        sign-off      132      0          21.2     0         0      13,484      ``release_1_0.rst``
+       signoff`` with
+       ``--release`` at 93e308d
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -69,7 +72,7 @@ damaged cases of ``tests/cases/scan`` on run 14, a scan output gate enabled
 by a tie cell among them. Run 17 ran every further damaged case in ``make
 signoff`` and each was rejected: a moved IR feed point, the two ECO cases of
 ``tests/cases/eco``, the three crossing cases of ``tests/cases/crossing``, the
-six damaged hand-off views (an obstruction in the notch and the DEF with a
+five damaged hand-off views (an obstruction in the notch and the DEF with a
 box outline among them) and a timing view with one arc scaled. Their
 development is recorded in ``eco.rst``, ``crossing_report.rst`` and
 ``handoff_views.rst``.
@@ -88,4 +91,6 @@ DEF of run 12 passes lock, placement, exceptions, constrained and sdc.
 The whole sign-off of run 14 fails gatesim and mutants only, both on one
 bench run (test=traffic,seed=2) that fails on the RTL as Yosys reads it, and
 that passed before the testbench change that holds queues behind one-shot
-indices. Its figures are recorded in ``signoff.csv``.
+indices. Runs 15 to 18 pass the whole sign-off. ``signoff.csv`` holds the
+figures of run 17, and run 18, the release run, passed the record check
+against them.

@@ -121,7 +121,7 @@ within 2 ps, the largest 0.95 ps at TT), the SLVT share (0.2% of 34,086
 cells), the floorplan and scan check, the scan shift simulation of 16 chains
 and 4,638 flip-flops, and the four-state reset check. Every damaged case was
 rejected: the moved feed point, the two ECO cases, the three crossing cases,
-the six hand-off cases and the scaled timing arc.
+the five hand-off cases and the scaled timing arc.
 
 6. Not checked
 ==============

@@ -10,6 +10,15 @@ the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
 ![Routed kajaani_txp](doc/images/routed.png)
 
+## Release
+
+Release 1.0 is commit 93e308d. The following table gives the release and
+the run that signed it off.
+
+| Version | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
+
 ## Status
 
 The block is signed off in both modes. Run 17 of the run table,
@@ -17,8 +26,10 @@ The block is signed off in both modes. Run 17 of the run table,
 gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels,
 faults and record not applicable), and every check of the project passed in
 the same target. It was the first run with the post-route ECO stage, the
-crossing-path report at both corners and the locked outline goal. The
-figures below come from run 17.
+crossing-path report at both corners and the locked outline goal. Run 18,
+the release run at commit 93e308d, repeated every figure, with the record
+check passed and the routed layout identical byte for byte. The figures
+below come from run 17 and hold for release 1.0.
 
 The RTL is frozen at commit 97d56c0, with the outline of 158.004 x 200.340 um
 (31,655 um2) and the MSI-X notch over its northeast quarter (79.002 x 100.170
