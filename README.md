@@ -137,6 +137,7 @@ with the flat routed block (every difference within 2 ps in run 17).
 | `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
 | `doc/model_checking.rst` | the two protocol models and what they found |
 | `doc/test_plan.rst` | testbench runs and checks |
+| `doc/integration.rst` | integration notes: hand-off files, outline and pins, supplies, clocks, resets, port budgets, scan, constraints, what the views leave out |
 | `runs/README.rst` | run table and the records of the runs that decided something |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
@@ -160,6 +161,8 @@ unconnected supply), the equivalence proof of the placed netlist against the
 RTL, the early sign-off on the placed DEF, the floorplan and scan check with
 its damaged inputs, the SLVT share, the scan shift simulation and the
 four-state reset check.
+In a fresh clone of 93e308d with an empty HOME it passed 10 of 10 steps in
+5 min 27 s.
 
 Other targets:
 
