@@ -73,13 +73,53 @@ four-state case. The crossing reports of
 the release hold the same figures as those of run 17 (``signoff_eco.rst``,
 section 4).
 
-4. Layout picture
+4. Timing views against the flat block
+======================================
+
+``make check_views`` timed each hand-off view in a wrapper and the flat
+routed block, one corner a session, against the same port budgets counted
+from the clock ports. The following table gives the worst slack of the view
+in ps and the view's slack less the flat block's, for each interface,
+direction and check. The check holds 2 ps. The differences come from
+interpolating the view's tables at the 4 fF load, and a driving cell left on
+the clock port (about 25 ps in every arc) would exceed it.
+
+=========  =========  =====  ==============  ==============  ==============
+Interface  Direction  Check  SS view / diff  TT view / diff  FF view / diff
+=========  =========  =====  ==============  ==============  ==============
+div        input      hold   84.7 / +0.00    55.3 / -0.01    37.4 / -0.00
+div        input      setup  475.1 / -0.01   551.9 / +0.01   590.7 / -0.00
+fch        input      hold   92.1 / +0.01    62.7 / -0.00    45.0 / -0.00
+fch        input      setup  529.3 / -0.00   749.7 / -0.00   866.7 / -0.01
+fch        output     hold   139.4 / -0.12   88.8 / -0.15    59.9 / -0.02
+fch        output     setup  860.2 / -0.36   1036.8 / -0.24  1126.3 / -0.27
+hint       input      hold   81.0 / -0.00    55.5 / +0.00    38.4 / -0.00
+hint       input      setup  2058.6 / +0.00  2198.8 / +0.01  2274.8 / +0.00
+host       input      hold   56.8 / +0.00    34.5 / -0.01    23.0 / +0.01
+host       input      setup  242.4 / +0.00   372.2 / -0.00   442.4 / -0.00
+host       output     hold   147.5 / -0.22   94.7 / -0.07    62.9 / -0.08
+host       output     setup  228.9 / -0.60   369.6 / -0.95   451.8 / -0.39
+ring       input      hold   62.5 / +0.00    36.2 / +0.01    24.2 / -0.00
+ring       input      setup  5496.4 / +0.00  5649.6 / -0.00  5735.4 / +0.01
+ring       output     hold   117.2 / -0.08   73.8 / -0.01    49.3 / -0.01
+ring       output     setup  5557.8 / -0.51  5695.0 / -0.14  5772.0 / -0.28
+scan       input      hold   86.2 / +0.00    52.1 / -0.01    31.6 / -0.00
+scan       input      setup  298.3 / +0.00   398.0 / -0.00   454.8 / -0.00
+=========  =========  =====  ==============  ==============  ==============
+
+The writer of the views dropped the seven crossing bounds with -to and their
+hold cuts. Five lie between registers inside the block and give no arc. The
+bounds of rst_core_n and rst_ring_n start at ports, so the views time the
+release of each reset as a synchronous input (integration notes, section
+9.3).
+
+5. Layout picture
 =================
 
 ``doc/images/routed.png`` was drawn by ``make routed_picture`` from the
 release build.
 
-5. Not signed off
+6. Not signed off
 =================
 
 Nothing of the sign-off is open. The weaknesses that the README lists stand
