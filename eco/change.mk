@@ -1,0 +1,43 @@
+# ==============================================================================
+# change.mk
+# Change 1.1 of kajaani_txp: patched sources and their synthesis
+# ==============================================================================
+
+# The sources of release 1.0 stay as they are. The change is a patch that is
+# applied to a copy of them, and everything of 1.1 is built from that copy.
+
+CHANGE_SRC     := $(BUILD)/eco/src
+CHANGE_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+CHANGE_RTL      = $(addprefix $(CHANGE_SRC)/,$(RTL))
+
+.PHONY: change_sources change_synth
+
+change_sources: $(CHANGE_SRC)/applied
+
+$(CHANGE_SRC)/inputs.sha: FORCE
+	$(call stamp,change sources,$(RTL) $(wildcard tb/*) $(CHANGE_PATCHES))
+
+$(CHANGE_SRC)/applied: $(CHANGE_SRC)/inputs.sha
+	rm -rf $(CHANGE_SRC)/rtl $(CHANGE_SRC)/tb
+	cp -r rtl tb $(CHANGE_SRC)/
+	for patch in $(CHANGE_PATCHES); do \
+		patch -p1 -s -d $(CHANGE_SRC) < $$patch || exit 1; \
+	done
+	@find $(CHANGE_SRC) -name '*.orig' -delete
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+
+CHANGE_SYNTH_DIR := $(BUILD)/eco/synth
+CHANGE_NETLIST   := $(CHANGE_SYNTH_DIR)/kajaani_txp.v
+
+change_synth: $(CHANGE_NETLIST)
+
+$(CHANGE_SYNTH_DIR)/inputs.sha: FORCE | $(CHANGE_SRC)/applied
+	$(call stamp,LANES=$(LANES),$(CHANGE_RTL) $(SDC) tools/synth.tcl)
+
+$(CHANGE_NETLIST): $(CHANGE_SYNTH_DIR)/inputs.sha
+	rm -rf $(CHANGE_SYNTH_DIR)/stages
+	$(call synthesize,$(CHANGE_SYNTH_DIR),$(LANES),$(CHANGE_RTL))
