@@ -343,3 +343,71 @@ finding in the same form.
        section 2.2. Both locked rate goals are measured alone and still
        met.
      - workload run, combined-load phase
+
+4. Review of change 1.1
+=======================
+
+The plan of change 1.1 (section 13 of the specification) was read against
+the requirements, the specification, the interface sheet and the RTL of the
+slot arbiter and the host interface. The following table gives the four
+findings, their fixes and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - LANES = 16, completions at every edge, revisit_due high from edge
+       R. A beat accepted at R shows in beat_waiting only from R+1, so a
+       prediction from the slot arbiter's signals lifts the hold at every
+       edge, a beat wins every slot and the revisit is never granted. The
+       records drain and fch_valid falls while queues are pending. Hints at
+       every clk_quarter edge starve it in the same way through
+       hint_waiting.
+     - serious
+     - The grant is predicted in the host interface from
+       hint_waiting_next and beat_present, the look-ahead signals of
+       beat_blocks. RTL assertions bound the wait of a due revisit, of the
+       second half of one and of a valid configuration.
+     - COVERAGE_C1
+   * - C2
+     - The prediction is not exact. A beat that the tag check drops holds
+       the port through the slot that grants the revisit, so the bubble
+       stays for that revisit. A configuration raised in the second cycle of
+       a slot takes the edge that the revisit was predicted for, and the
+       revisit moves one slot later than in 1.0.
+     - minor
+     - The prediction is conservative and correctness is unchanged in both
+       cases. An exact prediction through the in-flight and stale lookups
+       is not made, because it would put a path from beat_tag onto the
+       completion_ready register. config_valid is still loaded in any cycle
+       in 1.1, so the second case remains, with its outcome stated in the
+       interface sheet (section 2.2).
+     - COVERAGE_C2
+   * - C3
+     - LANES = 8. A hold lifted at the edge that grants the low half lets a
+       beat in between the two halves. second_waiting then holds the port
+       for three edges, and a revisit still costs three slots with the
+       record filled four cycles later.
+     - minor
+     - With eight lanes the hold stays at the edge that grants the low
+       half, and at a configuration's edge while the high half waits, and is
+       lifted at the edge that grants the high half. The halves stay
+       adjacent and a revisit costs two slots.
+     - COVERAGE_C3
+   * - C4
+     - The 1.0 testbench cannot pass on the patched RTL. Its check that a
+       lone revisit closes the port for one edge and its combined-load
+       check at 14 of 16 both fail on the intended behaviour, and it
+       instantiates the design without a LANES override, so it never runs
+       at LANES = 8.
+     - minor
+     - The testbench patch changes both checks to the 1.1 figures with
+       their reason, and passes LANES through to the design with that
+       size's goals.
+     - COVERAGE_C4

@@ -106,6 +106,50 @@ in flight and lost (the late completion)      dropped, LATE + 1, lost cleared
 Acceptance clears the in-flight bit in every case where the line was in
 flight.
 
+host_cpl_ready comes from a register and can be high only in the clk_core
+cycle that ends at an update-slot edge, so at most one beat is accepted per
+slot of two clk_core cycles. The decision is made in the first cycle of the
+slot. The following table gives host_cpl_ready in the second cycle of a
+slot, in release 1.1 and in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - State in the first cycle of the slot
+     - Release 1.0
+     - Release 1.1
+   * - core reset or initialization sweep
+     - low
+     - low
+   * - an accepted beat will still wait after the edge
+     - low
+     - low
+   * - nothing is due
+     - high
+     - high
+   * - a configuration or revisit slot is due, no hint is buffered or
+       being captured, and no accepted beat is held
+     - low
+     - high: the edge grants the held slot, and the beat accepted there is
+       served at the next edge
+   * - a configuration or revisit slot is due, and a hint is buffered or
+       being captured, or a beat is held
+     - low
+     - low
+   * - LANES = 8, the edge grants the low half of a revisit, or a
+       configuration while the high half waits
+     - low
+     - low
+   * - LANES = 8, the edge grants the high half of a revisit, as above
+     - low
+     - high
+
+A beat accepted at the edge that grants a held slot is written four cycles
+after acceptance, as every beat is. A configuration that becomes valid in
+the second cycle of the slot takes that edge instead of the predicted
+revisit, and the accepted beat and the revisit follow in the next two slots.
+
 3. Fetch port
 =============
 

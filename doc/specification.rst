@@ -69,11 +69,32 @@ A slot is one of four kinds. They are granted in this order:
    change.
 4. Revisit slot, for the line that the fetch arbiter names.
 
-At most one accepted beat waits for a slot. host_cpl_ready is high only in a
-cycle that ends at a slot edge, when no beat will be waiting after that edge
-and no configuration or revisit slot is due. Beats are therefore accepted
-only at slot edges, one per slot at most, and a due configuration or revisit
-slot gets the next slot. A completion slot does not apply buffered
+At most one accepted beat waits for a slot. host_cpl_ready is decided in the
+first cycle of a slot and is high only in the cycle that ends at the slot
+edge, so beats are accepted only at slot edges, one per slot at most. It is
+low when a beat will still be waiting after that edge. A due configuration or
+revisit slot holds it low too, except in the slot whose edge grants that
+held slot. The grant is predicted in the host interface from
+hint_waiting_next and beat_present, which show in the first cycle whether a
+hint or a beat will be waiting at the edge. A beat accepted at the edge of
+the held grant waits one slot and is served at the next edge. With eight
+lanes the hold stays at the edge that grants the low half of a revisit and
+is lifted at the edge that grants the high half, so that no beat comes
+between the halves.
+
+The prediction never lets a beat in ahead of a held grant, but it can miss
+one. A beat that the tag check then drops keeps the port closed through the
+slot that grants the revisit. A configuration that becomes valid in the
+second cycle of a slot takes the edge that was predicted for the revisit,
+and the revisit moves one slot later. RTL assertions bound the wait of a
+held grant under any completion and hint traffic (section 6.2).
+
+Release 1.0 held host_cpl_ready low whenever a configuration or revisit
+slot was due, also in the slot whose edge granted it, so the slot after each
+such grant stayed empty while completions waited. Release 1.1 lifts that
+hold as described above (section 13).
+
+A completion slot does not apply buffered
 hints. Hints come first, and because the rule below keeps the largest valid
 distance, applying a hint and a poll in two slots gives the same last-seen
 index as merging them in one.
@@ -470,12 +491,21 @@ over a backlog with fch_ready high.
 
 The two rates share the slots, so each holds on its own path. A revisit of
 a line with n pending queues feeds n fetch cycles, and each hint costs one
-slot. With completions waiting at every slot edge a revisit costs two slots,
-because host_cpl_ready is low at the edge that grants it (section 2.2) and
-the slot after the revisit stays empty. With a dense backlog of sixteen
-queues a line, polling therefore keeps 14 of 16 slots (2.286 core cycles per
-line) while the port runs at one fetch a cycle. Hints at the port's full
-rate take every second slot.
+slot. With completions waiting at every slot edge a revisit costs one slot,
+because a beat is accepted at the edge that grants it (section 2.2). With a
+dense backlog of sixteen queues a line, polling keeps 15 of 16 slots
+(2.133 core cycles per line) while the port runs at one fetch a cycle. The
+macros are single-port, so a revisit cannot cost less. Release 1.0 kept
+14 of 16 slots (2.286 core cycles per line), because its ready rule left the
+slot after each revisit empty. Hints at the port's full rate take every
+second slot.
+
+A held grant waits only for hints, beats and one configuration. The hint
+buffer holds four, the port adds at most one hint every second edge, and the
+hold admits one beat accepted before it and one at a configuration's edge.
+In W waiting edges a revisit therefore meets W <= 4 + ceil(W/2) + 3, so it
+waits at most 15 edges. A configuration waits at most 11 and the second half
+of an eight-lane revisit at most 13. RTL assertions check the three bounds.
 
 The following table gives the goals that the workload prints.
 
@@ -484,11 +514,12 @@ Figure                          Goal    Measured over
 ==============================  ======  ============================================
 core_cycles_per_line            2.0     whole walks, no fetch demand
 half_cycles_per_fetch           1.0     a dense backlog with fch_ready high
+combined_polls_per_16_slots     15      a dense backlog drained with completions
+                                        waiting at every slot edge (from 1.1)
 ==============================  ======  ============================================
 
-The workload also prints the rates under combined load (polls per 16 slots
-and fetch cycles while a dense backlog drains). They state what the design
-does and are not goals.
+The workload also prints the fetch rate and the core cycles per line under
+combined load. They state what the design does and are not goals.
 
 At LANES = 8 a line takes two slots and the poll goal becomes 4.0, the
 requirement's own figure for eight lanes.

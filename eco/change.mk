@@ -41,3 +41,26 @@ $(CHANGE_SYNTH_DIR)/inputs.sha: FORCE | $(CHANGE_SRC)/applied
 $(CHANGE_NETLIST): $(CHANGE_SYNTH_DIR)/inputs.sha
 	rm -rf $(CHANGE_SYNTH_DIR)/stages
 	$(call synthesize,$(CHANGE_SYNTH_DIR),$(LANES),$(CHANGE_RTL))
+
+# ------------------------------------------------------------------------------
+# Release 1.0 rebuilt
+# ------------------------------------------------------------------------------
+
+# The change starts from the released database, so the final views of 1.0
+# must come out of the frozen sources exactly as the release run wrote them.
+RELEASE_1_0_HASHES ?= runs/release_1_0.sha256
+
+.PHONY: release_1_0_check release_1_0_cases
+
+release_1_0_check: $(FINAL_DIR)/kajaani_txp.gds
+	@grep -v '^#' $(RELEASE_1_0_HASHES) > $(BUILD)/release_1_0.sha256
+	@cd $(FINAL_DIR) && sha256sum --strict -c $(abspath $(BUILD))/release_1_0.sha256 \
+		|| { echo "RELEASE 1.0 FAIL: build/final differs from $(RELEASE_1_0_HASHES)"; exit 1; }
+	@echo "RELEASE 1.0 PASS: build/final equals $(RELEASE_1_0_HASHES)"
+
+release_1_0_cases: $(FINAL_DIR)/kajaani_txp.gds
+	@if $(MAKE) --no-print-directory release_1_0_check \
+		RELEASE_1_0_HASHES=tests/cases/flow/release_1_0_altered.sha256 > $(BUILD)/release_1_0_case.log 2>&1; then \
+		echo "not rejected: tests/cases/flow/release_1_0_altered.sha256"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/release_1_0_altered.sha256"
