@@ -35,6 +35,9 @@ lay_out = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
 # $(call prove_equal,WORK_DIR,NETLIST,STAGES_DIR,LANES,SOURCES)
 prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
+# $(call changed_registers,WORK_DIR,OLD_NETLIST,NEW_NETLIST,LIST)
+changed_registers = tools/registers.sh $(1) $(2) $(3) $(4)
+
 # ------------------------------------------------------------------------------
 # Versions for the run records
 # ------------------------------------------------------------------------------
