@@ -17,15 +17,25 @@ if [ ! -x "$hook" ]; then
   exit 2
 fi
 
+# --netlist runs a layout netlist in place of the RTL, with the kit's cell
+# models.
 top_file=""
+netlist=""
 if [ "${1:-}" = "--top-file" ]; then
   top_file="$2"
+elif [ "${1:-}" = "--netlist" ]; then
+  netlist="$2"
+  if [ ! -f "$netlist" ]; then
+    echo "FOUR-STATE FAIL: no netlist at $netlist"
+    exit 2
+  fi
 fi
 
-work="build/four_state${top_file:+_case}"
+work="build/four_state${top_file:+_case}${netlist:+_$(basename "$netlist" .v)}"
 mkdir -p "$work"
 
 # File list: macro and clock gate models, the design, the check
+if [ -z "$netlist" ]; then
 python3 - "$top_file" > "$work/files.f" <<'PYTHON'
 import json
 import sys
@@ -42,6 +52,36 @@ for path in design["files"]:
     print(path)
 print("tests/four_state/four_state_tb.sv")
 PYTHON
+else
+  # The kit models RVT cells only. LVT and SLVT cells get renamed copies,
+  # since their function is the same.
+  models="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+  mkdir -p "$work/models"
+  {
+    for vt in R L SL; do
+      for group in asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 \
+                   asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101 \
+                   asap7sc7p5t_SIMPLE_RVT_TT_201020 empty; do
+        model="$models/$group.v"
+        if [ ! -f "$model" ]; then
+          echo "FOUR-STATE FAIL: no cell model at $model" >&2
+          exit 2
+        fi
+        if [ "$vt" = R ]; then
+          echo "$model"
+        else
+          sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$model" > "$work/models/${group}_$vt.v"
+          echo "$work/models/${group}_$vt.v"
+        fi
+      done
+    done
+    echo "sim/fakeram_256x64.v"
+    echo "sim/fakeram_256x128.v"
+    echo "sim/fakeram7_128x64.v"
+    echo "$netlist"
+    echo "tests/four_state/four_state_tb.sv"
+  } > "$work/files.f"
+fi
 
 status=0
 timeout 600 "$hook" "$work/files.f" four_state_tb 1 > "$work/sim.log" 2>&1 || status=$?
