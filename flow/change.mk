@@ -106,18 +106,28 @@ abstract_1_1: $(BUILD)/handoff/kajaani_txp.lef
 # Equivalence, scan and reset state
 # ------------------------------------------------------------------------------
 
+# The released netlist must fail against the patched RTL.
 CHANGE_EQUIV_DIR := $(BUILD)/eco/equiv
+RELEASE_EQUIV    := $(BUILD)/eco/equiv_release
 
 change_equiv: $(CHANGE_LAYOUT)
-	@mkdir -p $(CHANGE_EQUIV_DIR)
+	@mkdir -p $(CHANGE_EQUIV_DIR) $(RELEASE_EQUIV)
 	LAYOUT_DIR=$(CHANGE_DIR) STAGE=7_change EQUIV_NETLIST=$(CHANGE_EQUIV_DIR)/changed.v \
 		$(call lay_out,flow/equiv_netlist.tcl,$(CHANGE_EQUIV_DIR)/netlist.log)
 	$(call prove_equal,$(CHANGE_EQUIV_DIR),$(CHANGE_EQUIV_DIR)/changed.v,$(CHANGE_SYNTH_DIR)/stages,$(LANES),$(CHANGE_RTL))
+	STAGE=6_eco EQUIV_NETLIST=$(RELEASE_EQUIV)/released.v \
+		$(call lay_out,flow/equiv_netlist.tcl,$(RELEASE_EQUIV)/netlist.log)
+	@if $(call prove_equal,$(RELEASE_EQUIV),$(RELEASE_EQUIV)/released.v,$(CHANGE_SYNTH_DIR)/stages,$(LANES),$(CHANGE_RTL)) \
+			> $(RELEASE_EQUIV)/prove.log 2>&1; then \
+		echo "not rejected: the netlist of 1.0 against the RTL of 1.1"; exit 1; \
+	fi
+	@echo "rejected as expected: the netlist of 1.0 against the RTL of 1.1"
 
 # The change adds no register, so the chains of the release must hold in the
-# netlist of 1.1.
+# netlist of 1.1, and the damaged copies of it must be told apart.
 change_scan: $(CHANGE_LAYOUT)
 	python3 tests/scan/scan_check.py $(CHANGE_DIR)/7_change.v $(LAYOUT_DIR)/scan_chains.txt --work $(BUILD)/scan_1_1
+	SCAN_CASES_DIR=$(BUILD)/scan_cases_1_1 tests/cases/scan/run.sh $(CHANGE_DIR)/7_change.v $(LAYOUT_DIR)/scan_chains.txt
 
 # The case cuts the output buffer of host_cpl_ready off its port.
 change_four_state: $(CHANGE_LAYOUT)
