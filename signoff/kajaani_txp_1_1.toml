@@ -23,7 +23,8 @@ gds   = "$final_dir/kajaani_txp.gds"
 [frozen]
 start  = "build/final/kajaani_txp.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "1.1 is a functional ECO of the routed database of release 1.0"
+except = ["_53969_", "_53970_", "_53971_", "rebuffer2830"]
+reason = "1.1 is a functional ECO of the routed database of release 1.0. The excepted gates fed only the old next state of u_host_if.completion_ready and were removed as dead logic when the new cone of that register replaced the old one."
 
 # ------------------------------------------------------------------------------
 # Goals of the change
