@@ -207,6 +207,30 @@ proc data_cone {register} {
     dict keys $cells
 }
 
+# The net that the released cone read a leaf's signal from: the leaf net or
+# one behind buffers of that cone. Repair split some leaf nets with buffers,
+# and a new cone that loads the leaf pin itself would slow every other path
+# from it (59 ps on a shift path from the core reset synchronizer).
+proc cone_copy {net cone} {
+    set found $net
+    set stack [list $net]
+    while {[llength $stack]} {
+        set current [lindex $stack 0]
+        set stack   [lrange $stack 1 end]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![dict exists $cone [$inst getName]]} continue
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend stack [[$inst findITerm Y] getNet]
+            } else {
+                set found $current
+            }
+        }
+    }
+    return $found
+}
+
 # Only plain logic may be swept. Registers, macros, taps, fill and the cells
 # of a clock net stay, even with their outputs unread.
 proc sweepable {inst} {
@@ -329,6 +353,12 @@ foreach name $cone_registers {
     }
     dict set old_cones $name [data_cone $register]
 }
+set released_cells {}
+foreach cells [dict values $old_cones] {
+    foreach cell $cells {
+        dict set released_cells $cell 1
+    }
+}
 
 remove_fillers
 global_route -start_incremental
@@ -339,6 +369,7 @@ set pins_before   [net_pins]
 # Leaves are joined by instance and pin. The scan swap kept every register's
 # name and its QN output, so a leaf of the new netlist reads the same pin here.
 set net_map {}
+set buffered_leaves 0
 dict for {net leaf} $cone_leaves {
     lassign $leaf kind owner pin
     if {$kind eq "port"} {
@@ -370,7 +401,10 @@ dict for {net leaf} $cone_leaves {
         set open_net [odb::dbNet_create $block $prefix$net]
         $iterm connect $open_net
     }
-    dict set net_map $net [$iterm getNet]
+    dict set net_map $net [cone_copy [$iterm getNet] $released_cells]
+    if {[dict get $net_map $net] ne [$iterm getNet]} {
+        incr buffered_leaves
+    }
 }
 
 # New cells and nets
@@ -501,6 +535,7 @@ foreach name $cone_registers {
 }
 lappend lines [format "%-40s %8d" "cells in the new cones" [dict size $cone_cells]]
 lappend lines [format "%-40s %8d" "leaves of the new cones" [dict size $cone_leaves]]
+lappend lines [format "%-40s %8d" "leaves joined behind a buffer" $buffered_leaves]
 lappend lines [format "%-40s %8d" "dead gates removed" [llength $removed]]
 
 lassign [change_counts $places_before] added_count removed_count resized_count moved_count
