@@ -52,6 +52,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 18     release 1.0, ``make        sign-off      132      0          21.2     0         0      13,484      ``release_1_0.rst``
        signoff`` with
        ``--release`` at 93e308d
+19     change 1.1 on the          change        132      0          21.2     0         0      13,486      ``change_eco.rst``
+       database of run 18,
+       sign-off in part
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
