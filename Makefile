@@ -322,4 +322,5 @@ signoff: final handoff ir_sources_check ir_sources_cases
 include flow/handoff.mk
 include flow/crossing.mk
 include eco/change.mk
+include flow/change.mk
 include flow/picture.mk
