@@ -664,6 +664,15 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      index = next_index(queue, 0);
      post(queue, index, 0, 1);
      wait_fetched(queue, index, 600, $sformatf("single revisit of line %0d", line));
+@@ -1349,7 +1557,7 @@
+           u_host.release_read(line, 0, '0);
+         remaining += int'(u_host.withhold[line] || u_host.held[line]);
+       end
+-      if (waited > cycles + 4 * LINES) begin
++      if (waited > cycles + 2 * WALK_CYCLES) begin
+         fail($sformatf("%0d lines still held %0d cycles after the first hold", remaining, waited));
+         return;
+       end
 @@ -1376,24 +1584,27 @@
      bit [15:0] index;
      int     fair_lines [$];
