@@ -16,19 +16,21 @@ default. ``eco/bench.mk`` builds it at eight lanes with the top parameter set.
 2. Runs
 =======
 
-The following table gives the commands that were run.
+The sign-off command was run on the patched copy at commit c1b5e85::
 
-=====================================================  =================================================
-Command                                                Content
-=====================================================  =================================================
-``signoff run signoff/kajaani_txp_1_1.toml --only      lock, design, bench, coverage and mutants of the
-lock,design,bench,coverage,mutants -j 4 --out          patched copy at commit c1b5e85, before the
-build/signoff_bench11``                                held-read bound of commit 0ce1259, which is the
-                                                       same at sixteen lanes
-``make change_bench_8``                                the twelve runs at LANES = 8, on 2 threads
-``make change_cases``                                  damaged copies that the bench must reject
-``make change_mutants``                                own mutants of the changed lines
-=====================================================  =================================================
+   signoff run signoff/kajaani_txp_1_1.toml --only lock,design,bench,coverage,mutants \
+       -j 4 --out build/signoff_bench11
+
+Commit 0ce1259 later changed only the held-read bound of the fetch run, which
+evaluates the same at sixteen lanes. The following table gives the make
+targets that were run.
+
+=========================  =================================================
+Target                     Content
+=========================  =================================================
+``change_bench_8``         the twelve runs at LANES = 8, on 2 threads
+``change_cases``           damaged copies that the bench must reject
+=========================  =================================================
 
 3. Results at sixteen lanes
 ===========================
