@@ -8,7 +8,7 @@
 BENCH_JOBS   ?= 4
 CHANGE_BENCH := $(CHANGE_SRC)/tb/run_bench.sh
 
-.PHONY: change_bench change_bench_8 change_cases change_mutants
+.PHONY: change_bench change_bench_8 change_bench_cases change_mutants
 
 # ------------------------------------------------------------------------------
 # Patched bench at both sizes
@@ -29,10 +29,10 @@ change_bench_8: $(CHANGE_SRC)/applied
 # Each case is a patch of the patched copy and the lane count it runs at. A
 # case is rejected when some run fails. A bench that does not build is an
 # error, not a rejection.
-CHANGE_CASES := lagging_prediction:16 split_revisit:8
+CHANGE_BENCH_CASES := lagging_prediction:16 split_revisit:8
 
-change_cases: $(CHANGE_SRC)/applied
-	@for entry in $(CHANGE_CASES); do \
+change_bench_cases: $(CHANGE_SRC)/applied
+	@for entry in $(CHANGE_BENCH_CASES); do \
 		name=$${entry%%:*}; lanes=$${entry##*:}; \
 		work=$(BUILD)/eco/cases/$$name; \
 		rm -rf $$work; mkdir -p $$work/src; \

@@ -1,4 +1,5 @@
-diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
+diff --git a/tb/run_bench.sh b/tb/run_bench.sh
+index 5f5d5cb..c8d9cb7 100755
 --- a/tb/run_bench.sh
 +++ b/tb/run_bench.sh
 @@ -5,27 +5,42 @@
@@ -16,11 +17,11 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 +mkdir -p "$work" "$logs"
 +
 +# A patched copy is described by its own design file. BENCH_LANES sets the
-+# top parameter of the bench, which sign-off itself never does.
++# size that the bench passes to the design, which sign-off itself never does.
 +export BENCH_DESIGN="${BENCH_DESIGN:-design.json}"
 +options=()
 +if [ -n "${BENCH_LANES:-}" ]; then
-+  options+=("-GLANES=$BENCH_LANES")
++  options+=("-DTXP_BENCH_LANES=$BENCH_LANES")
 +fi
 +if [ "${BENCH_ASSERT:-1}" = 0 ]; then
 +  options+=("--no-assert")
@@ -53,7 +54,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
  
  # Runs: all of design.json, or those whose plusargs contain an argument
  failed=0
-@@ -39,10 +54,10 @@
+@@ -39,10 +54,10 @@ while read -r plusargs; do
      [ "$wanted" -eq 1 ] || continue
    fi
    name="$(echo "$plusargs" | tr -d '+' | tr ' ' ',')"
@@ -66,7 +67,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
    milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
    seconds="$((milliseconds / 1000)).$(( (milliseconds % 1000) / 100 ))"
    if tail -n 20 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL" "$log"; then
-@@ -52,7 +67,7 @@
+@@ -52,7 +67,7 @@ while read -r plusargs; do
      failed=$((failed + 1))
      printf "FAIL  %-45s %6s s  %s\n" "$plusargs" "$seconds" "$(grep -m 1 "BENCH FAIL" "$log")"
    fi
@@ -75,10 +76,11 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
  
  echo "$passed passed, $failed failed"
  [ "$failed" -eq 0 ]
-diff -ruN a/tb/txp_fetch_sink.sv b/tb/txp_fetch_sink.sv
+diff --git a/tb/txp_fetch_sink.sv b/tb/txp_fetch_sink.sv
+index 85ccfc9..a7f283d 100644
 --- a/tb/txp_fetch_sink.sv
 +++ b/tb/txp_fetch_sink.sv
-@@ -30,6 +30,7 @@
+@@ -30,6 +30,7 @@ module txp_fetch_sink (
    longint half_cycles;
    longint accepted;
    longint last_accept_half;
@@ -86,7 +88,7 @@ diff -ruN a/tb/txp_fetch_sink.sv b/tb/txp_fetch_sink.sv
    bit [45:0] log_desc  [$];
    longint    log_half  [$];
  
-@@ -66,6 +67,7 @@
+@@ -66,6 +67,7 @@ module txp_fetch_sink (
            fail("fch_valid high at a clk_half edge in core reset");
        end else if (previous_valid && ready_for_edge) begin
          accepted++;
@@ -94,10 +96,11 @@ diff -ruN a/tb/txp_fetch_sink.sv b/tb/txp_fetch_sink.sv
          last_accept_half = half_cycles;
          if (logging) begin
            log_desc.push_back(previous_desc);
-diff -ruN a/tb/txp_host_model.sv b/tb/txp_host_model.sv
+diff --git a/tb/txp_host_model.sv b/tb/txp_host_model.sv
+index 51d1279..987a2b9 100644
 --- a/tb/txp_host_model.sv
 +++ b/tb/txp_host_model.sv
-@@ -205,7 +205,7 @@
+@@ -205,7 +205,7 @@ module txp_host_model (
    function automatic bit [511:0] beat_data(bit [255:0] indices);
      bit [511:0] data;
      bit [63:0]  junk;
@@ -106,7 +109,7 @@ diff -ruN a/tb/txp_host_model.sv b/tb/txp_host_model.sv
        if (lane % 4 == 0)
          junk = rng.next();
        data[32 * lane +: 16]      = indices[16 * lane +: 16];
-@@ -231,20 +231,20 @@
+@@ -231,20 +231,20 @@ module txp_host_model (
        return;
      if (window_open[tag] || stale_maybe[tag] || maybe_lost[tag])
        return;
@@ -132,7 +135,7 @@ diff -ruN a/tb/txp_host_model.sv b/tb/txp_host_model.sv
      model.queue_busy[queue] = 1;
      locked_queue.push_back(queue);
      locked_index.push_back(index);
-@@ -359,10 +359,10 @@
+@@ -359,10 +359,10 @@ module txp_host_model (
        accepted_issue[line] = issue_cycle[line];
      end
      if (one_shot_lane[line] >= 0) begin
@@ -145,7 +148,7 @@ diff -ruN a/tb/txp_host_model.sv b/tb/txp_host_model.sv
      end
      one_shot_lane[line] = -1;
      in_flight[line]   = 0;
-@@ -384,7 +384,7 @@
+@@ -384,7 +384,7 @@ module txp_host_model (
        stale_maybe[line] = 0;
        window_open[line] = 0;
        if (one_shot_lane[line] >= 0)
@@ -154,10 +157,11 @@ diff -ruN a/tb/txp_host_model.sv b/tb/txp_host_model.sv
        one_shot_lane[line] = -1;
      end
      waiting.delete();
-diff -ruN a/tb/txp_ref_model.sv b/tb/txp_ref_model.sv
+diff --git a/tb/txp_ref_model.sv b/tb/txp_ref_model.sv
+index c439a0b..8bea962 100644
 --- a/tb/txp_ref_model.sv
 +++ b/tb/txp_ref_model.sv
-@@ -11,9 +11,9 @@
+@@ -11,9 +11,9 @@ package txp_ref_pkg;
    // Sizes, registers and codes
    // ===========================================================================
  
@@ -170,16 +174,21 @@ diff -ruN a/tb/txp_ref_model.sv b/tb/txp_ref_model.sv
  
    localparam int SWEEP_CYCLES = 256;
    localparam int TICK_RESET   = 16'h1000;
-diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
+diff --git a/tb/txp_tb.sv b/tb/txp_tb.sv
+index 204521d..dabab00 100644
 --- a/tb/txp_tb.sv
 +++ b/tb/txp_tb.sv
-@@ -5,10 +5,17 @@
+@@ -5,10 +5,21 @@
  
  `timescale 1ns/1ps
  
 -module txp_tb;
 +module txp_tb #(
++`ifdef TXP_BENCH_LANES
++  parameter int LANES = `TXP_BENCH_LANES
++`else
 +  parameter int LANES = 16
++`endif
 +);
  
    import txp_ref_pkg::*;
@@ -192,18 +201,23 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
    // ===========================================================================
    // Clocks
    // ===========================================================================
-@@ -74,7 +81,9 @@
+@@ -74,7 +85,15 @@ module txp_tb;
    // Design
    // ===========================================================================
  
--  kajaani_txp dut (
++  // Sign-off runs the bench at the design's own default and refuses a
++  // parameter override there, so the size is passed only when a run sets it.
++`ifdef TXP_BENCH_LANES
 +  kajaani_txp #(
 +    .LANES (LANES)
 +  ) dut (
++`else
+   kajaani_txp dut (
++`endif
      .host_req_valid (host_req_valid),
      .host_req_addr  (host_req_addr),
      .host_req_tag   (host_req_tag),
-@@ -258,7 +267,8 @@
+@@ -258,7 +277,8 @@ module txp_tb;
      scan_in = 16'(rng.next());
      if (checking && scan_out != 0)
        fail($sformatf("scan_out %h not low in functional mode", scan_out));
@@ -213,7 +227,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        fail($sformatf("watchdog: test still running after %0d core cycles", watchdog_cycles));
        $finish;
      end
-@@ -499,7 +509,7 @@
+@@ -499,7 +519,7 @@ module txp_tb;
    // Workload
    // ===========================================================================
  
@@ -222,7 +236,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
    task automatic measure_polling(int walks);
      int first;
      int last;
-@@ -523,7 +533,7 @@
+@@ -523,7 +543,7 @@ module txp_tb;
        return;
      end
      for (int position = first + 1; position <= last; position++)
@@ -231,7 +245,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
          fail($sformatf("poll of line %0d came %0d cycles after the previous one at full rate",
                         u_host.log_tag[position], u_host.log_cycle[position] - u_host.log_cycle[position - 1]));
      $display("FIGURE core_cycles_per_line %.3f",
-@@ -534,7 +544,7 @@
+@@ -534,7 +554,7 @@ module txp_tb;
    // queue full while its last take still waits in the records.
    task automatic refill_dense(int dense_lines);
      bit [15:0] room;
@@ -240,7 +254,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        room = model.publish_limit(queue) - model.highest[queue];
        if (room != 0 && room <= 16'h8000)
          post(queue, model.highest[queue] + 16'd1, 1, 0);
-@@ -571,8 +581,8 @@
+@@ -571,8 +591,8 @@ module txp_tb;
      // Revisits come every sixteen descriptors once the first record filled
      // while the port was stopped has left. The window starts and ends halfway
      // between two revisits and closes before the backlog runs out.
@@ -251,7 +265,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      start_accepted   = u_fetch.accepted;
      u_fetch.hold_low = 0;
      feed_until(start_accepted + longint'(lead), dense_lines);
-@@ -596,10 +606,16 @@
+@@ -596,10 +616,16 @@ module txp_tb;
      // Checks
      if (slots != longint'(window))
        fail($sformatf("combined load: %0d descriptors took %0d clk_half cycles", window, slots));
@@ -272,7 +286,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
    endtask
  
    task automatic run_workload();
-@@ -623,11 +639,11 @@
+@@ -623,11 +649,11 @@ module txp_tb;
      dense_lines  = 16;
      sparse_first = 64;
      for (int line = 0; line < dense_lines; line++)
@@ -288,7 +302,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
  
      // Polling with no fetch demand, over four whole walks
      step("Polling with no fetch demand, over four whole walks");
-@@ -651,8 +667,8 @@
+@@ -651,8 +677,8 @@ module txp_tb;
      u_fetch.hold_low = 1;
      total = 0;
      for (int line = 0; line < dense_lines; line++)
@@ -299,7 +313,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
          post(queue, next_index(queue, 0), 1, 0);
          total++;
        end
-@@ -672,7 +688,7 @@
+@@ -672,7 +698,7 @@ module txp_tb;
      u_fetch.hold_low = 1;
      total = 0;
      for (int line = sparse_first; line < LINES; line++) begin
@@ -308,7 +322,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        post(queue, next_index(queue, 0), 1, 0);
        total++;
      end
-@@ -691,10 +707,10 @@
+@@ -691,10 +717,10 @@ module txp_tb;
      step("Mixed load with hints, for activity");
      for (int round = 0; round < 400; round++) begin
        if (rng.chance(50)) begin
@@ -321,7 +335,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        end
        index = next_index(queue, rng.chance(10));
        post(queue, index, 1, rng.chance(30));
-@@ -767,8 +783,8 @@
+@@ -767,8 +793,8 @@ module txp_tb;
  
    function automatic bit [255:0] line_indices(int line);
      bit [255:0] indices;
@@ -332,7 +346,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      return indices;
    endfunction
  
-@@ -780,7 +796,7 @@
+@@ -780,7 +806,7 @@ module txp_tb;
  
    task automatic release_line_only(int line);
      bit was_lost;
@@ -341,7 +355,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      was_lost = u_host.lost[line];
      u_host.release_sent[line] = 1;
      write_register(REG_COMMAND, 16'(CMD_RELEASE));
-@@ -928,7 +944,7 @@
+@@ -928,7 +954,7 @@ module txp_tb;
      traffic_queues.delete();
      for (int count = 0; count < 120; count++) begin
        line = rng.range(0, LINES - 2);
@@ -350,7 +364,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      end
      foreach (traffic_queues[position])
        if (model.state[traffic_queues[position]] == QUEUE_IDLE)
-@@ -966,7 +982,7 @@
+@@ -966,7 +992,7 @@ module txp_tb;
      int        queue;
      int        rejected_queue;
      int        category;
@@ -359,7 +373,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      bit [15:0] index;
      bit [3:0]  code;
      watchdog_cycles = 200000;
-@@ -975,7 +991,7 @@
+@@ -975,7 +1001,7 @@ module txp_tb;
  
      // Full ring at the largest size, and the index one past it
      step("Full ring at the largest size, and the index one past it");
@@ -368,7 +382,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      activate(queue, 16'h1000, 4'd14);
      post(queue, 16'h5001, 0, 1);
      wait_hints();
-@@ -996,7 +1012,7 @@
+@@ -996,7 +1022,7 @@ module txp_tb;
  
      // Codes above 14 are rejected
      step("Codes above 14 are rejected");
@@ -377,7 +391,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      write_memory(rejected_queue, 16'h0200);
      set_register(REG_QUEUE, 16'(rejected_queue));
      set_register(REG_INDEX, 16'h0200);
-@@ -1029,13 +1045,13 @@
+@@ -1029,13 +1055,13 @@ module txp_tb;
  
      // Random jumps on every lane of two lines against the reference model
      step("Random jumps on every lane of two lines against the reference model");
@@ -395,7 +409,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
          code     = model.code_sure[queue];
          category = rng.range(0, 9);
          case (category)
-@@ -1049,9 +1065,9 @@
+@@ -1049,9 +1075,9 @@ module txp_tb;
          post(queue, index, 1, 0);
        end
        core_cycles(64);
@@ -407,7 +421,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        wait_hints();
        wait_quiet(3000, $sformatf("lane round %0d", round));
      end
-@@ -1072,11 +1088,11 @@
+@@ -1072,11 +1098,11 @@ module txp_tb;
      load_schedule(0, 31, 4'd0);
      for (int line = 4; line < 16; line++)
        for (int lane = 0; lane < 4; lane++)
@@ -421,7 +435,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      activate(queue, 16'h0000, 4'd8);
      post(queue, 16'h0040, 1, 0);
      wait_fetched(queue, 16'h0040, 2000, "first ring of queue 5.3");
-@@ -1102,7 +1118,7 @@
+@@ -1102,7 +1128,7 @@ module txp_tb;
      wait_held(6, 2000);
      swap_schedules();
      indices = line_indices(6);
@@ -430,7 +444,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        indices[16 * lane +: 16] = indices[16 * lane +: 16] + 16'd3;
      u_host.release_read(6, 1, indices);
      core_cycles(600);
-@@ -1118,7 +1134,7 @@
+@@ -1118,7 +1144,7 @@ module txp_tb;
      // A slow read inside three age periods is applied
      step("A slow read inside three age periods is applied");
      write_register(REG_TICK, 16'd300);
@@ -439,7 +453,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      u_host.hold_next(12);
      wait_held(12, 2000);
      post(queue, next_index(queue, 0), 1, 0);
-@@ -1232,13 +1248,13 @@
+@@ -1232,13 +1258,13 @@ module txp_tb;
      int     start;
      u_fetch.hold_low = 1;
      foreach (fillers[position])
@@ -459,7 +473,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      start = u_fetch.log_desc.size();
      u_fetch.logging       = 1;
      u_fetch.ready_percent = rng.chance(50) ? 100 : 30;
-@@ -1319,11 +1335,203 @@
+@@ -1319,11 +1345,203 @@ module txp_tb;
          u_host.release_read(line, 0, '0);
    endtask
  
@@ -664,7 +678,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      index = next_index(queue, 0);
      post(queue, index, 0, 1);
      wait_fetched(queue, index, 600, $sformatf("single revisit of line %0d", line));
-@@ -1349,7 +1557,7 @@
+@@ -1349,7 +1567,7 @@ module txp_tb;
            u_host.release_read(line, 0, '0);
          remaining += int'(u_host.withhold[line] || u_host.held[line]);
        end
@@ -673,7 +687,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
          fail($sformatf("%0d lines still held %0d cycles after the first hold", remaining, waited));
          return;
        end
-@@ -1376,24 +1584,27 @@
+@@ -1376,24 +1594,27 @@ module txp_tb;
      bit [15:0] index;
      int     fair_lines [$];
      int     bulk [$];
@@ -708,7 +722,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      applied = -1;
      while (u_fetch.accepted == total) begin
        @(negedge clk_core);
-@@ -1409,18 +1620,18 @@
+@@ -1409,18 +1630,18 @@ module txp_tb;
        fail($sformatf("128 queues of eight busy lines took %0d clk_half cycles", u_fetch.last_accept_half - first_half));
      if (u_fetch.accepted - total != 128)
        fail($sformatf("eight busy lines gave %0d descriptors, expected 128", u_fetch.accepted - total));
@@ -734,7 +748,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      wait_hints();
      core_cycles(600);
      u_fetch.hold_low = 0;
-@@ -1431,7 +1642,7 @@
+@@ -1431,7 +1652,7 @@ module txp_tb;
      u_fetch.hold_low = 1;
      total = u_fetch.accepted;
      for (int line = 40; line < 48; line++)
@@ -743,7 +757,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      core_cycles(1200);
      u_fetch.hold_low = 0;
      wait_quiet(1000, "revisits of adjacent lines");
-@@ -1440,8 +1651,8 @@
+@@ -1440,8 +1661,8 @@ module txp_tb;
  
      // Deactivation while the port offers a descriptor of the queue
      step("Deactivation while the port offers a descriptor of the queue");
@@ -754,7 +768,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      activate(first_queue, 16'h0100, 4'd6);
      activate(second_queue, 16'h0200, 4'd6);
      core_cycles(1200);
-@@ -1498,12 +1709,12 @@
+@@ -1498,12 +1719,12 @@ module txp_tb;
      step("Fairness under full completion load, with a hinted queue on a disabled line");
      bulk.delete();
      for (int line = 248; line < 253; line++)
@@ -770,7 +784,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        if (line != 9 && line != 20 && model.state[queue] == QUEUE_IDLE) begin
          fair_lines.push_back(line);
          bulk.push_back(queue);
-@@ -1521,14 +1732,14 @@
+@@ -1521,14 +1742,14 @@ module txp_tb;
        begin
          for (int round = 0; round < 3000; round++) begin
            queue = fair_lines[rng.below(fair_lines.size())];
@@ -787,7 +801,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
            core_cycles(rng.range(2, 12));
          end
        end
-@@ -1560,7 +1771,7 @@
+@@ -1560,7 +1781,7 @@ module txp_tb;
      count_closed = 1;
      total = 0;
      for (int line = 0; line < LINES - 1 && total < 32; line++) begin
@@ -796,7 +810,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        if (model.state[queue] == QUEUE_IDLE) begin
          post(queue, 16'(rng.next()), 0, 1);
          total++;
-@@ -1571,8 +1782,8 @@
+@@ -1571,8 +1792,8 @@ module txp_tb;
      if (closed_edges != 0)
        fail($sformatf("host_cpl_ready low at %0d slot edges beside %0d hints to idle queues", closed_edges, total));
  
@@ -807,13 +821,12 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      foreach (wrap_lines[position]) begin
        if (!(wrap_lines[position][0] inside {fair_lines}))
          continue;
-@@ -1581,18 +1792,45 @@
+@@ -1581,18 +1802,45 @@ module txp_tb;
        count_closed = 1;
        revisit_once(wrap_lines[position][0]);
        count_closed = 0;
 -      if (closed_edges != 1)
 -        fail($sformatf("revisit of line %0d after line 254 closed host_cpl_ready at %0d slot edges", wrap_lines[position][0], closed_edges));
--    end
 +      // Release 1.0 closed host_cpl_ready at the edge that granted the
 +      // revisit. The port now stays open there when no hint or beat waits,
 +      // and with eight lanes it closes only at the edge of the low half, so
@@ -821,7 +834,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
 +      if (closed_edges != LINE_SLOTS - 1)
 +        fail($sformatf("revisit of line %0d after line 254 closed host_cpl_ready at %0d slot edges, expected %0d",
 +                       wrap_lines[position][0], closed_edges, LINE_SLOTS - 1));
-+    end
+     end
 +    // A lone configuration closes no slot edge
 +    step("A lone configuration closes no slot edge");
 +    queue = fair_lines[5] * LINE_QUEUES + fair_lines[5] % LINE_QUEUES;
@@ -844,20 +857,22 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      release_all_reads();
      wait_quiet(2000, "after the slot count");
  
-     // Reads of every line held for two and a half age periods are applied
-     step("Reads of every line held for two and a half age periods are applied");
+-    // Reads of every line held for two and a half age periods are applied
+-    step("Reads of every line held for two and a half age periods are applied");
++    // Reads of every line held for two age periods are applied
++    step("Reads of every line held for two age periods are applied");
      // The first tick at the new period can come up to one old period later
-+    // With eight lanes a beat takes two slots and the released beats queue
-+    // behind each other, so the hold is cut to two age periods to keep every
-+    // acceptance inside three.
++    // The hold is two age periods at both sizes. With the two and a half of
++    // release 1.0 the last acceptances came so close to the time-out that
++    // line 254 was lost or not depending on the start state.
      write_register(REG_TICK, 16'd300);
      core_cycles(4200);
 -    hold_every_read(750);
-+    hold_every_read(LANES == 16 ? 750 : 600);
++    hold_every_read(600);
      wait_quiet(2000, "reads held inside the time-out");
      check_counters();
    endtask
-@@ -1621,10 +1859,10 @@
+@@ -1621,10 +1869,10 @@ module txp_tb;
      load_lines(lines);
      reset_queues.delete();
      foreach (lines[position]) begin
@@ -871,7 +886,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      foreach (reset_queues[position])
        activate(reset_queues[position], 16'(rng.next()), 4'(rng.range(2, 12)));
    endtask
-@@ -1991,7 +2229,7 @@
+@@ -1991,7 +2239,7 @@ module txp_tb;
      step("ENGINE selects the hints and names the descriptors");
      for (int engine = 0; engine < 4; engine++) begin
        write_register(REG_ENGINE, 16'(engine));
@@ -880,7 +895,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        activate(queue, 16'(rng.next()), 4'd4);
        index = model.next_first[queue] + 16'd2;
        u_hint.send({2'(engine + 1), 12'(queue)}, index + 16'd1);
-@@ -2042,6 +2280,30 @@
+@@ -2042,6 +2290,30 @@ module txp_tb;
      end
    endtask
  
@@ -911,7 +926,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
    task automatic timed_out(int line);
      u_host.hold_next(line);
      wait_held(line, 3000);
-@@ -2065,8 +2327,8 @@
+@@ -2065,8 +2337,8 @@ module txp_tb;
      start_up(2);
      load_schedule(0, 15, 4'd0);
      write_register(REG_TICK, 16'd300);
@@ -922,7 +937,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
  
      // 1 (a): a read reported failed is never returned, and RELEASE lets the line be polled
      step("1 (a): a read reported failed is never returned, and RELEASE lets the line be polled");
-@@ -2141,13 +2403,13 @@
+@@ -2141,13 +2413,13 @@ module txp_tb;
      step("4: activation of an active queue removes its work from the records");
      deactivate(queue);
      activate(queue, 16'h0010, 4'd4);
@@ -939,7 +954,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        fail($sformatf("port offers %h, expected the descriptor of queue 5.1", fch_desc));
      taken = model.fetch_count[queue];
      fork
-@@ -2185,11 +2447,11 @@
+@@ -2185,11 +2457,11 @@ module txp_tb;
      // 6: more takes than records, with the port stopped at different points
      step("6: more takes than records, with the port stopped at different points");
      for (int line = 6; line < 14; line++)
@@ -953,7 +968,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
          core_cycles(rng.range(0, 8));
        end
        wait_hints();
-@@ -2209,15 +2471,16 @@
+@@ -2209,15 +2481,16 @@ module txp_tb;
      u_host.latency_high = 2;
      u_host.gap_percent  = 0;
      for (int line = 0; line < 16; line++)
@@ -973,7 +988,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
        begin
          while (core_cycle < stop) begin
            taken = core_cycle;
-@@ -2238,8 +2501,8 @@
+@@ -2238,8 +2511,8 @@ module txp_tb;
      step("Hints at every clk_quarter edge leave completions at least every second slot");
      flood.delete();
      for (int line = 0; line < LINES; line++)
@@ -984,7 +999,7 @@ diff -ruN a/tb/txp_tb.sv b/tb/txp_tb.sv
      requests = u_host.request_total;
      stop     = core_cycle + 4000;
      u_host.one_shot_percent = 60;
-@@ -2251,7 +2514,7 @@
+@@ -2251,7 +2524,7 @@ module txp_tb;
      wait_hints();
      wait_quiet(4000, "one-shot indices under hints");
      step($sformatf("%0d polls in 4000 cycles of hints at every clk_quarter edge", u_host.request_total - requests));
