@@ -204,7 +204,8 @@ equiv: $(LAYOUT_DIR)/2_place.odb
 # Checks
 # ------------------------------------------------------------------------------
 
-SIGNOFF_CONFIG := signoff/kajaani_txp.toml
+SIGNOFF_CONFIG     := signoff/kajaani_txp.toml
+SIGNOFF_CONFIG_1_1 := signoff/kajaani_txp_1_1.toml
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def --out $(BUILD)/signoff_early
@@ -272,7 +273,8 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
               -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 
 # Every step runs even after one fails, so that one failure hides no other.
-CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state
+# change_ci runs the lock, design and bench checks of change 1.1.
+CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci
 
 ci:
 	@failed=""; passed=0; \
@@ -315,12 +317,25 @@ four_state:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: final handoff ir_sources_check ir_sources_cases
+# Release 1.0 is rebuilt from its frozen sources and checked against the
+# release run, and change 1.1 is built on its routed database. Both
+# configurations are signed off, then the project's own checks of each run.
+SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
+                         final_1_1 handoff_1_1 ir_sources_check_1_1
+CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state \
+                         change_picture change_picture_cases
+CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
+
+signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
 	$(MAKE) eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
+	$(MAKE) $(CHANGE_CHECKS) CHANGE_PICTURE=$(BUILD)/release_1_1.png
+	$(MAKE) -j 4 $(CHANGE_BENCHES)
 
 include flow/handoff.mk
 include flow/crossing.mk
 include eco/change.mk
 include flow/change.mk
+include eco/bench.mk
 include flow/picture.mk

@@ -64,3 +64,22 @@ release_1_0_cases: $(FINAL_DIR)/kajaani_txp.gds
 		echo "not rejected: tests/cases/flow/release_1_0_altered.sha256"; exit 1; \
 	fi
 	@echo "rejected as expected: tests/cases/flow/release_1_0_altered.sha256"
+
+# ------------------------------------------------------------------------------
+# Checks of 1.1 in continuous integration
+# ------------------------------------------------------------------------------
+
+.PHONY: change_ci ir_sources_check_1_1
+
+change_ci: $(CHANGE_SRC)/applied
+	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff_ci_1_1
+
+# The change leaves the grid of 1.0, so the committed feed points hold.
+ir_sources_check_1_1: final_1_1
+	@python3 scripts/ir_sources.py $(BUILD)/final_1_1/kajaani_txp.def $(BUILD)/power_sources_1_1.toml
+	@if ! cmp -s $(BUILD)/power_sources_1_1.toml $(IR_SOURCES); then \
+		diff $(IR_SOURCES) $(BUILD)/power_sources_1_1.toml | head -12; \
+		echo "IR SOURCES FAIL: $(IR_SOURCES) differs from the routed grid of 1.1"; \
+		exit 1; \
+	fi
+	@echo "IR SOURCES PASS: $(IR_SOURCES) matches the routed grid of 1.1"

@@ -54,6 +54,16 @@ $(CHANGE_LAYOUT): $(CHANGE_DIR)/change.sha
 	CHANGE_DIR=$(CHANGE_DIR) CHANGE_CONES=$(CHANGE_CONES) \
 		$(call lay_out,flow/change.tcl,$(CHANGE_DIR)/7_change.log)
 
+# Cells that the change added, for the picture of 1.1
+CHANGE_NEW_CELLS := $(CHANGE_DIR)/new_cells.txt
+
+$(CHANGE_NEW_CELLS): $(CHANGE_LAYOUT)
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(CHANGE_DIR)/7_change.def \
+		| sed -n 's/^ *- \(change[^ ]*\) .*/\1/p' > $@
+	@test -s $@ || { echo "no cell of the change in $(CHANGE_DIR)/7_change.def"; exit 1; }
+
+change_picture change_picture_cases: $(CHANGE_NEW_CELLS) final_1_1
+
 # ------------------------------------------------------------------------------
 # Final views
 # ------------------------------------------------------------------------------
