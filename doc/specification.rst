@@ -674,3 +674,49 @@ state. LANES therefore stays 16, and the planned size is corrected to about
 (run 12), and scan, clock trees and repair bring the routed block to about
 32,000. The sign-off cell ceiling stays at 100,000, because synthesis
 settings alone move the count by half.
+
+13. Change 1.1
+==============
+
+Release 1.1 changes the ready rule of the completion port and nothing else
+(section 2.2). It is made as a functional ECO of the routed database of
+release 1.0, so the 1.0 sources, scripts and database stay as they were
+released and still build.
+
+The RTL and testbench changes are patches of the 1.0 sources, which make
+applies to a copy before anything of 1.1 is built. The patched RTL is
+synthesized with the settings of 1.0. The two netlists are compared register
+by register, and the fan-in cone of every register whose next state
+differs is copied from the new netlist into the routed database of 1.0.
+Gates that then drive nothing are removed. The new cells are placed with
+every other cell locked, only the changed nets are rerouted, and the block
+is extracted and timed at SS and FF. Repair runs only where a path fails.
+The change gives one register a new next state (completion_ready), and it
+adds no register, so the scan chains of 1.0 stay whole.
+
+The change has its own sign-off configuration. It includes the locked
+limits of the block unchanged, keeps the ports, pins, pin order, outline,
+clock tree and placement of release 1.0, and adds the goal of at least
+15 polls in 16 slots under combined load. The removed gates are listed as
+exceptions to the kept placement, with their reason.
+
+The following table gives the rates of 1.1 at both sizes, as the workload
+measures them.
+
+==============================  ==========  ==========  ===========
+Figure                          16 lanes    8 lanes     Goal at 16
+==============================  ==========  ==========  ===========
+core_cycles_per_line            2.000       4.000       2.0
+half_cycles_per_fetch           1.000       1.000       1.0
+combined_polls_per_16_slots     15.000      7.000       15
+combined_core_cycles_per_line   2.133       4.571       none
+combined_half_cycles_per_fetch  1.000       1.000       none
+half_cycles_per_fetch_sparse    1.984       3.948       none
+==============================  ==========  ==========  ===========
+
+At eight lanes a revisit costs two slots, the halves of one line. The sparse
+figure is measured with one pending queue on each line and polling at full
+rate, so every fetch needs a revisit. Release 1.0 gave every slot to those
+revisits while they were due and accepted no completion meanwhile (1.005).
+In 1.1 a beat is accepted at each revisit's edge, so beats and revisits
+alternate and the sparse fetch rate halves (1.984).
