@@ -68,7 +68,12 @@ for (path, index), arms in by_line.items():
     head, expression = match.groups()
     select = ""
     for identifier, original, mutated in arms:
-        arm = (expression + ";").replace(original, mutated).rstrip(";").strip()
+        changed = re.match(r"^(\s*assign\s+\w+\s*=\s*)(.*);\s*$", lines[index].replace(original, mutated))
+        if not changed or changed.group(1) != head:
+            sys.exit(f"mutant {identifier}: the mutated line is not an assignment to the same signal")
+        arm = changed.group(2).strip()
+        if arm == expression.strip():
+            sys.exit(f"mutant {identifier}: the mutated line equals the original")
         select += f"(txp_mutant::selected == {identifier}) ? ({arm}) : "
     lines[index] = f"{head}{select}({expression});"
     open(path, "w").write("\n".join(lines))
