@@ -171,24 +171,84 @@ of the RTL patch were not changed.
 8. Sign-off
 ===========
 
-The sign-off run ended::
+8.1 Random streams
+------------------
 
-   PASS  lock         1 of 1 items passed, 0 s
-   FAIL  design       13 of 14 items passed, 9 s
-           fail bench/parameters: 1 overrides of the design's parameters:
-           .../eco/src/tb/txp_tb.sv:84 kajaani_txp #
-   PASS  bench        16 of 16 items passed, 94 s
-   ERROR mutants      0 of 1 items passed, 94 s
-           error run: the bench does not build: %Error-PINNOTFOUND:
-           build/eco/src/tb/txp_tb.sv:85:6: Parameter not found: 'LANES'
-   PASS  coverage     3 of 3 items passed, 96 s
-   SIGNOFF FAIL kajaani_txp_1_1 (not signed off): 3 passed; failed: design, mutants
+The mutant check of the sign-off builds the bench against the RTL as Yosys
+reads it, and its run of the fetch test first failed there while the same run
+passed on the RTL. The bus models (host, fetch sink, hint driver, ring
+master) and the scan_in driver all drew from one generator, and all of them
+run at the falling clk_core edge. The language leaves their order open, and
+Verilator chooses it from the whole netlist. Built against the RTL, the fetch
+sink drew before the host model, and built against the Yosys reading, after
+it, so every model got other numbers from the first cycle on. The first
+difference at the ports was the junk half of the first completion beat at
+core cycle 60535 (tag 00, data bits 63:0 5eca0000_29500000 against
+28d10000_94780000).
 
-The design check refuses the LANES pass-through of the bench, and the mutant
-check builds the bench against a design without parameters, so it cannot
-run. The pass-through is kept. Coverage reached 99.692% of lines (647 of 649)
-and 98.502% of branches (263 of 267). The mutant figures of the sign-off were
-therefore not measured on the patched bench.
+Each model now draws from a stream of its own, seeded from the run's
+generator, and the test sequence keeps the shared one. With the streams
+separated, a trace of every request, completion, host_cpl_ready, descriptor,
+hint and ring frame of the fetch run (550,562 lines) was identical in both
+builds, so the two readings of the RTL behave the same.
+
+8.2 Time-outs in the slot counts
+--------------------------------
+
+The different stimulus exposed a gap of the reference model. The fetch run
+holds every read through the slot counts, which now also take the lone
+configuration and the beats beside a revisit and last about 34,000 cycles.
+That is more than four age periods at the reset TICK of 4096, so all 255
+reads time out. The model takes the last line to pass four age periods as the
+last lost line, but the design times out the lines of one age walk in line
+order. The following table gives the two runs of the first failure.
+
+===============  ===================================  ===========  ==========
+Build            Age walks with time-outs             Design last  Model last
+===============  ===================================  ===========  ==========
+RTL              286828 (7 to 254), 290924 (0 to 6)   6            6
+Yosys reading    290924 (0 to 254)                    254          8
+===============  ===================================  ===========  ==========
+
+The shorter hold of the final held-read phase (600 cycles, two age periods
+of 300, against 750 in release 1.0) does not touch this window, which is why
+it did not change the failure. A TICK of 0xFFFF through the slot counts, put
+back to the reset value afterwards, kept the reads from timing out there and
+made the sign-off pass (the first run of 8.3). At eight lanes it failed the
+fetch run (TIMEOUT reads 7, expected 90 to 91), because the model ages a read
+that is in flight across a TICK change by the new period alone, and it was
+taken out again.
+
+8.3 Runs
+--------
+
+The sign-off command was run twice, with ``--out build/signoff_dbg`` and
+``--out build/signoff_dbg2``::
+
+   signoff run signoff/kajaani_txp_1_1.toml --only lock,design,bench,coverage,mutants \
+       -j 6 --out build/signoff_dbg
+
+The following table gives both runs.
+
+===========  ==================================  ==================================
+Check        Separate streams and TICK 0xFFFF    Separate streams
+===========  ==================================  ==================================
+lock         pass                                pass
+design       pass, 14 of 14                      pass, 14 of 14
+bench        pass, 16 of 16                      fail, fetch (register 14 reads
+                                                 00fe, expected 00dc)
+coverage     pass, lines 99.692 % (647 of 649),  error, fetch does not pass
+             branches 98.502 % (263 of 267)
+mutants      pass, 29 of 30 (96.667 %), control  error, baseline fetch fails with
+             19 of 20 (95 %)                     the same values as the bench
+verdict      partial, 5 passed                   fail
+===========  ==================================  ==================================
+
+The survivors of the first run were mutant 18 (bit 1 of the search pointer
+stuck at 0, ``txp_fetch_arb.sv`` line 100) and control mutant 108
+(any_grant inverted in the slot size logic, ``txp_slot_arb.sv`` line 219).
+Mutants 15 and 23 were set aside by rule. With separate streams alone,
+``make change_bench_8`` passes all twelve runs.
 
 9. Own mutants
 ==============
@@ -228,9 +288,12 @@ split.
 11. Open items
 ==============
 
-* The sign-off's design check refuses the parameter pass-through and its
-  mutant check cannot build the bench (section 8), so change 1.1 is not signed
-  off by this bench.
+* The fetch run fails at sixteen lanes in both readings, because the
+  reference model orders time-outs of one age walk by age and not by line
+  (section 8.2). The model needs the walk order, and a read in flight across
+  a TICK change aged by both periods. Change 1.1 is not signed off by this
+  bench until then.
+* Mutant 18 and control mutant 108 survived and need a better test.
 * The sparse fetch rate under full completion load fell from 1.005 to 1.984
   clk_half cycles per fetch (section 5). It is not a goal, and the change plan
   does not state it.
@@ -240,6 +303,6 @@ split.
 * The exact write time of a beat is seen only through its descriptor. The
   six-cycle bound itself is held by the assertions a_beat_latency and
   a_beat_served.
-* The own mutants of section 9 and the sign-off's mutant draw were not run.
+* The own mutants of section 9 were not run.
 * Two make calls that both need the patched copy must not start at once,
   because they race on its content stamp.
