@@ -18,6 +18,7 @@ parser.add_argument("--source", default="build/eco/src")
 parser.add_argument("--design", default="eco/design.json")
 parser.add_argument("--list", default="tests/cases/change/mutants.tsv")
 parser.add_argument("--work", default="build/eco/own_mutants")
+parser.add_argument("--survivors", default="tests/cases/change/survivors.tsv")
 parser.add_argument("--lanes", type=int, required=True)
 parser.add_argument("--jobs", type=int, default=4)
 args = parser.parse_args()
@@ -126,17 +127,40 @@ if baseline[1] is None or baseline[1]:
     sys.exit(f"the bench fails with no mutant on: {baseline[1]}")
 print(f"no mutant: {baseline[2]} runs passed")
 
+# Survivors listed with their reason and the better test that was tried.
+# A listed mutant that is killed, or an unlisted one that survives, fails.
+listed = {}
+for number, row in enumerate(open(args.survivors), 1):
+    if row.startswith("#") or not row.strip():
+        continue
+    fields = row.rstrip("\n").split("\t")
+    if len(fields) != 3:
+        sys.exit(f"{args.survivors}:{number}: expected three fields, found {len(fields)}")
+    identifier, lanes, reason = fields
+    if str(args.lanes) in lanes.split():
+        listed[int(identifier)] = reason
+
 survivors = 0
+unexpected = 0
 with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
     results = sorted(pool.map(run, [identifier for identifier, _, _, _ in mutants]))
 for identifier, failed, detail in results:
     if failed is None:
         print(f"mutant {identifier:2d}  ERROR     {detail}")
         survivors += 1
+        unexpected += 1
     elif failed:
         print(f"mutant {identifier:2d}  killed    {' '.join(failed)}")
+        if identifier in listed:
+            print(f"mutant {identifier:2d}  is listed as a survivor but was killed")
+            unexpected += 1
     else:
-        print(f"mutant {identifier:2d}  SURVIVED")
         survivors += 1
-print(f"LANES = {args.lanes}: {len(results) - survivors} of {len(results)} mutants killed")
-sys.exit(1 if survivors else 0)
+        if identifier in listed:
+            print(f"mutant {identifier:2d}  SURVIVED  listed: {listed[identifier]}")
+        else:
+            print(f"mutant {identifier:2d}  SURVIVED  not listed")
+            unexpected += 1
+print(f"LANES = {args.lanes}: {len(results) - survivors} of {len(results)} mutants killed, "
+      f"{survivors - unexpected} listed survivors")
+sys.exit(1 if unexpected else 0)
