@@ -374,7 +374,11 @@ findings, their fixes and the test or run that covers each.
        hint_waiting_next and beat_present, the look-ahead signals of
        beat_blocks. RTL assertions bound the wait of a due revisit, of the
        second half of one and of a valid configuration.
-     - COVERAGE_C1
+     - counterexamples run (completions at every slot edge, hints at
+       every clk_quarter edge) under the three wait assertions, and the
+       bench's check that a descriptor leaves within 400 cycles while a
+       queue is pending; ``lagging_prediction.patch`` rejected by ten runs
+       (``make change_bench_cases``); own mutants 1 to 9
    * - C2
      - The prediction is not exact. A beat that the tag check drops holds
        the port through the slot that grants the revisit, so the bubble
@@ -388,7 +392,9 @@ findings, their fixes and the test or run that covers each.
        completion_ready register. config_valid is still loaded in any cycle
        in 1.1, so the second case remains, with its outcome stated in the
        interface sheet (section 2.2).
-     - COVERAGE_C2
+     - fetch run: a dropped beat before the grant closes the port at the
+       grant edge and leaves the revisit in place; 80 trials of an
+       activation beside the revisit, with the outcome of each checked
    * - C3
      - LANES = 8. A hold lifted at the edge that grants the low half lets a
        beat in between the two halves. second_waiting then holds the port
@@ -399,7 +405,10 @@ findings, their fixes and the test or run that covers each.
        half, and at a configuration's edge while the high half waits, and is
        lifted at the edge that grants the high half. The halves stay
        adjacent and a revisit costs two slots.
-     - COVERAGE_C3
+     - ``make change_bench_8``: a lone revisit closes exactly the edge of
+       the low half; ``split_revisit.patch`` rejected by the fetch and
+       counterexamples runs; own mutants 21 to 31 at eight lanes (25 is a
+       listed survivor)
    * - C4
      - The 1.0 testbench cannot pass on the patched RTL. Its check that a
        lone revisit closes the port for one edge and its combined-load
@@ -410,4 +419,5 @@ findings, their fixes and the test or run that covers each.
      - The testbench patch changes both checks to the 1.1 figures with
        their reason, and passes LANES through to the design with that
        size's goals.
-     - COVERAGE_C4
+     - the patched bench at sixteen lanes under sign-off and at eight
+       lanes by ``make change_bench_8``

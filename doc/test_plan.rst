@@ -323,11 +323,56 @@ apart.
 10. Not covered
 ===============
 
-The bench runs the design at LANES = 16 only, because it overrides no
-parameter. Scan shift (test_mode and scan_en high) is left to the scan check.
+The bench of 1.0 runs the design at LANES = 16 only, because it overrides
+no parameter. The bench of 1.1 also runs at LANES = 8 (section 11). Scan shift (test_mode and scan_en high) is left to the scan check.
 The exact cycle in which host_cpl_ready rises is not predicted, only the rules
 that bound it. In the random runs the STALE counter and some time-out counts
 are checked against a range, because the bench cannot see the slot in which
 an activation or a swap meets a read in flight. The six-cycle completion write
 and the hint buffer bound are checked by the RTL's own assertions, which the
 bench only exercises.
+
+11. Change 1.1
+==============
+
+The testbench of 1.1 is the testbench of 1.0 with the patch of the change
+(specification, section 13). It keeps the twelve runs and adds the following
+checks.
+
+=============================================  ===============================================
+Check                                          Run
+=============================================  ===============================================
+at least 15 polls in 16 slots under combined   workload (7 of 16 at LANES = 8)
+load, fetch rate 1.000
+a lone revisit closes no slot edge (the low    fetch
+half's edge at LANES = 8), a lone ring-size
+command closes none
+a beat offered in the slot of a revisit's      fetch
+grant is accepted there, and its descriptor
+follows as for a beat alone
+a beat dropped before the grant closes the     fetch
+port at the grant and leaves the revisit
+an activation beside the revisit, 80 trials,   fetch
+revisit at most two slots late, nothing lost
+a descriptor leaves within 400 cycles while    counterexamples, under completions at every
+a queue is pending                             slot edge and hints at every clk_quarter edge
+round-robin order over the upper pair of       fetch
+every group of four lines
+=============================================  ===============================================
+
+The bench gives LANES to the design only when a run sets the define
+TXP_BENCH_LANES, because the sign-off command runs its bench at the design's
+default and refuses a parameter override there. ``make change_bench_8`` runs
+all twelve runs at LANES = 8 with that size's goals. Each bus model draws
+from a random stream of its own, so that the stimulus does not depend on the
+order in which the simulator runs the models at one edge. The slot counts of
+the fetch run hold every read for longer than three age periods at the reset
+TICK, so TICK is raised to 0xFFFF over them and restored once every held beat
+has been sent. The reference model cannot predict which line is lost last
+when one age walk times out many lines, and it ages a read in flight across
+a TICK change by the new period alone.
+
+``make change_bench_cases`` runs two damaged copies of the change that the
+bench must reject, and ``make change_mutants`` runs mutants of every operator
+and operand of the changed lines at both sizes, with the survivors listed in
+``tests/cases/change/survivors.tsv``.
