@@ -49,6 +49,16 @@ timing views are in ps and fF. The SRAM macros (fakeram_256x128,
 fakeram_256x64 and fakeram7_128x64) come without layout, and their cells stay empty in the GDS until the chip merge
 fills them.
 
+Release 1.1 is handed off from its own build. ``make handoff_1_1`` writes
+the same files to ``build/handoff_1_1`` from the layout of the change
+(``build/change/7_change.odb``), with the crossing reports and the view check
+of 1.1, and stops unless its abstract equals the abstract of 1.0 byte for
+byte. Outline, pins, supplies, clock entry and scan are those of 1.0. The
+change moves only the rule of host_cpl_ready (interface sheet, section 2.2),
+which can now be high at the slot edge that grants a revisit or
+configuration. Under full completion load the port therefore refuses one
+slot edge fewer for each revisit.
+
 ``make handoff`` ends with a check that the abstract has the size of the die,
 that its obstructions close the L on every layer up to M7 and that no
 obstruction or pin shape lies in the notch, that the DEF gives the L as its
