@@ -69,17 +69,28 @@ release_1_0_cases: $(FINAL_DIR)/kajaani_txp.gds
 # Checks of 1.1 in continuous integration
 # ------------------------------------------------------------------------------
 
-.PHONY: change_ci ir_sources_check_1_1
+.PHONY: change_ci ir_sources_check_1_1 ir_sources_cases_1_1
 
 change_ci: $(CHANGE_SRC)/applied
 	signoff run $(SIGNOFF_CONFIG_1_1) --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/signoff_ci_1_1
 
-# The change leaves the grid of 1.0, so the committed feed points hold.
+# The change leaves the grid of 1.0, so the committed feed points hold. The
+# comment lines name the DEF that they were read from and are left out.
 ir_sources_check_1_1: final_1_1
 	@python3 scripts/ir_sources.py $(BUILD)/final_1_1/kajaani_txp.def $(BUILD)/power_sources_1_1.toml
-	@if ! cmp -s $(BUILD)/power_sources_1_1.toml $(IR_SOURCES); then \
-		diff $(IR_SOURCES) $(BUILD)/power_sources_1_1.toml | head -12; \
+	@grep -v '^#' $(IR_SOURCES) > $(BUILD)/power_sources_1_0.points
+	@grep -v '^#' $(BUILD)/power_sources_1_1.toml > $(BUILD)/power_sources_1_1.points
+	@if ! cmp -s $(BUILD)/power_sources_1_0.points $(BUILD)/power_sources_1_1.points; then \
+		diff $(BUILD)/power_sources_1_0.points $(BUILD)/power_sources_1_1.points | head -12; \
 		echo "IR SOURCES FAIL: $(IR_SOURCES) differs from the routed grid of 1.1"; \
 		exit 1; \
 	fi
 	@echo "IR SOURCES PASS: $(IR_SOURCES) matches the routed grid of 1.1"
+
+# The copy with one feed point moved by 1 um must be rejected here too.
+ir_sources_cases_1_1: final_1_1
+	@if $(MAKE) --no-print-directory ir_sources_check_1_1 \
+		IR_SOURCES=tests/cases/flow/power_sources_moved.toml > $(BUILD)/ir_case_1_1.log 2>&1; then \
+		echo "not rejected: tests/cases/flow/power_sources_moved.toml against 1.1"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/power_sources_moved.toml against 1.1"
