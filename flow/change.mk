@@ -172,3 +172,12 @@ change_cases: $(LAYOUT_DIR)/6_eco.odb $(CHANGE_CONES)
 		fi; \
 		echo "rejected as expected: $$case"; \
 	done
+
+# ------------------------------------------------------------------------------
+# SLVT share of 1.1
+# ------------------------------------------------------------------------------
+
+.PHONY: change_slvt
+
+change_slvt: $(CHANGE_LAYOUT)
+	python3 scripts/slvt_share.py $(CHANGE_DIR)/7_change.v
