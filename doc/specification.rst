@@ -711,7 +711,7 @@ half_cycles_per_fetch           1.000       1.000       1.0
 combined_polls_per_16_slots     15.000      7.000       15
 combined_core_cycles_per_line   2.133       4.571       none
 combined_half_cycles_per_fetch  1.000       1.000       none
-half_cycles_per_fetch_sparse    1.984       3.948       none
+half_cycles_per_fetch_sparse    1.984       3.953       none
 ==============================  ==========  ==========  ===========
 
 At eight lanes a revisit costs two slots, the halves of one line. The sparse

@@ -55,6 +55,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 19     change 1.1 on the          change        132      0          21.2     0         0      13,486      ``change_eco.rst``
        database of run 18,
        sign-off in part
+20     1.0 and 1.1, ``make        sign-off      132      0          21.2     0         0      13,486      ``release_1_1.rst``
+       signoff`` with
+       ``--record`` at 7e34f8f
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -94,6 +97,7 @@ DEF of run 12 passes lock, placement, exceptions, constrained and sdc.
 The whole sign-off of run 14 fails gatesim and mutants only, both on one
 bench run (test=traffic,seed=2) that fails on the RTL as Yosys reads it, and
 that passed before the testbench change that holds queues behind one-shot
-indices. Runs 15 to 18 pass the whole sign-off. ``signoff.csv`` holds the
-figures of run 17, and run 18, the release run, passed the record check
-against them.
+indices. Runs 15 to 18 pass the whole sign-off. Run 18, the release run of 1.0,
+passed the record check against the figures of run 17. Run 20 signed off
+both configurations, 1.0 and change 1.1, and ``signoff.csv`` holds the
+figures of both from that run (those of 1.0 unchanged).

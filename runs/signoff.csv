@@ -18,3 +18,22 @@ kajaani_txp,setup_slack_ns,0.131714
 kajaani_txp,synth_cells,28966
 kajaani_txp,timed_endpoints,20574
 kajaani_txp,wire_length_um,326946
+kajaani_txp_1_1,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_1,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_1,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_1,bench_core_cycles_per_line,2
+kajaani_txp_1_1,bench_half_cycles_per_fetch,1
+kajaani_txp_1_1,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_1,cell_area_um2,4615.08
+kajaani_txp_1_1,core_area_um2,28452.7
+kajaani_txp_1_1,die_area_um2,31654.5
+kajaani_txp_1_1,excepted_endpoints,208
+kajaani_txp_1_1,exceptions,18
+kajaani_txp_1_1,hold_slack_ns,0.021189
+kajaani_txp_1_1,max_delays_ns,1.25
+kajaani_txp_1_1,period_ns,1.25
+kajaani_txp_1_1,power_mw,43.6205
+kajaani_txp_1_1,setup_slack_ns,0.131724
+kajaani_txp_1_1,synth_cells,28947
+kajaani_txp_1_1,timed_endpoints,20574
+kajaani_txp_1_1,wire_length_um,327141

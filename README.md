@@ -8,81 +8,139 @@ The block is one flat hardened level, `kajaani_txp`, in ASAP7 at an 800 MHz
 core clock, with eight SRAM macros, four clocks and an L-shaped outline around
 the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
-![Routed kajaani_txp](doc/images/routed.png)
+Release 1.1 accepts a completion beat at the update-slot edge that grants a
+revisit or configuration, so that polling keeps 15 of 16 slots under combined
+load instead of 14. It is a functional ECO of the routed database of release
+1.0: 21 cells added and 4 removed, nothing else moved.
 
-## Release
+![Floorplan of kajaani_txp 1.1 with the cells of the change](doc/images/release_1_1.png)
 
-Release 1.0 is commit 93e308d. The following table gives the release and
-the run that signed it off.
+## Releases
+
+Release 1.1 is the commit tagged v1.1. Its record run is run 20, and its
+release run follows the tag. The following table gives each release and the
+run that signed it off.
 
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 
+Release 1.0 stays buildable from the same checkout: `make final` rebuilds its
+routed database from the frozen sources, and `make release_1_0_check`
+compares its routed DEF, netlist and SPEF with the hashes of run 18.
+
 ## Status
 
-The block is signed off in both modes. Run 17 of the run table,
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 04e5ca9,
-gave SIGNOFF PASS with 28 checks passed (frozen, antenna, rebuilt, levels,
-faults and record not applicable), and every check of the project passed in
-the same target. It was the first run with the post-route ECO stage, the
-crossing-path report at both corners and the locked outline goal. Run 18,
-the release run at commit 93e308d, repeated every figure, with the record
-check passed and the routed layout identical byte for byte. The figures
-below come from run 17 and hold for release 1.0.
+Both releases are signed off in both modes. Run 20 of the run table,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 7e34f8f,
+rebuilt 1.0 from its frozen sources with its routed DEF, netlist and SPEF
+equal to those of run 18, built change 1.1 on that database, and gave
+SIGNOFF PASS for both configurations: 28 checks passed for 1.0 and 29 for
+1.1, whose frozen check passed with ports, pins, pin order, outline, clock
+tree and placement kept. Every own check of the project passed in the same
+target except the last, the own mutants of the changed lines at eight lanes,
+where three survivors that are not listed stopped it. A better test of the
+lone configuration kills them (`runs/release_1_1.rst`, section 7), and the
+release run repeats every check. The figures below come from run 20.
 
-The RTL is frozen at commit 97d56c0, with the outline of 158.004 x 200.340 um
-(31,655 um2) and the MSI-X notch over its northeast quarter (79.002 x 100.170
-um), which leaves an L of 23,741 um2.
+The RTL of 1.0 is frozen at commit 97d56c0, with the outline of 158.004 x
+200.340 um (31,655 um2) and the MSI-X notch over its northeast quarter
+(79.002 x 100.170 um), which leaves an L of 23,741 um2. The RTL of 1.1 is
+that RTL with `eco/rtl.patch`.
 
-The following table gives the targets against the measured results.
+The following table gives the targets against the measured results of both
+releases.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | 1.1 | 1.0 |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 | +131.7 ps (shift +813.9 ps) | 17 |
-| Setup, TT and FF, func | >= 0 | +363.9 ps, +435.3 ps | 17 |
-| Hold at SS, TT, FF, both modes | >= 0 | +58.4, +36.2, +21.2 ps | 17 |
-| Setup and hold uncertainty | 35 ps, 8 ps | in the constraints of both modes | 17 |
-| Insertion delay, clk_core | <= 350 ps | 300.1 ps mean, 312.5 ps max (SS) | 17, crossing report |
-| Insertion delay, clk_half, clk_quarter | <= 420 ps | 306.8 ps, 316.6 ps max (SS) | 17, crossing report |
-| Skew within each clock | <= 80 ps | 32.2 ps (clk_core, SS), 10.4 ps (clk_half) | 17, crossing report |
-| Skew clk_core to divided clocks on crossing paths, every register pair | <= 80 ps | -20.4 to +18.9 ps (SS), -16.5 to +17.2 ps (FF) | 17, crossing report |
-| SLVT share | <= 25% of cells | 0.2% of 34,086 cells | 17, `make slvt` |
-| Static IR drop per rail | <= 3% | VDD 0.93%, VSS 0.82% | 17 |
-| Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2 (31,654.5) | 17 |
-| Starting utilization on the L | 53% | 53.0% at RTL freeze, 55.7% placed | floorplan, layout check |
-| Top routing layer | M7 | M7, no wire above | 17 |
-| Cells | <= 100,000 | 28,966 synthesized, 34,086 placed | 17 |
-| Poll rate, core cycles per line | <= 2.0 | 2.000 | 17, workload |
-| Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 (dense backlog), 1.005 (sparse) | 17, workload |
-| DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | 17 |
-| Power at the workload | none | 43.6 mW (macros 35.7 mW) | 17 |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 | +131.7 ps (shift +802.4 ps) | +131.7 ps (shift +813.9 ps) |
+| Setup, TT and FF, func | >= 0 | +362.8 ps, +434.3 ps | +363.9 ps, +435.3 ps |
+| Hold at SS, TT, FF, both modes | >= 0 | +60.3, +36.2, +21.2 ps | +58.4, +36.2, +21.2 ps |
+| Setup and hold uncertainty | 35 ps, 8 ps | in the constraints of both modes | same |
+| Insertion delay, clk_core | <= 350 ps | 300.1 ps mean, 312.5 ps max (SS) | same |
+| Insertion delay, clk_half, clk_quarter | <= 420 ps | 306.8 ps, 316.6 ps max (SS) | same |
+| Skew within each clock | <= 80 ps | 32.2 ps (clk_core, SS), 10.2 ps (clk_half) | 32.2 ps, 10.4 ps |
+| Skew clk_core to divided clocks on crossing paths, every register pair | <= 80 ps | -20.3 to +18.9 ps (SS), -16.4 to +17.2 ps (FF) | -20.4 to +18.9 ps, -16.5 to +17.2 ps |
+| SLVT share | <= 25% of cells | 0.2% of 34,103 cells (`make change_slvt`) | 0.2% of 34,086 cells |
+| Static IR drop, worst rail | <= 3% | 0.93% | 0.93% (VSS 0.82%) |
+| Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2 (31,654.5) | same |
+| Top routing layer | M7 | M7, no wire above | same |
+| Cells | <= 100,000 | 28,947 synthesized, 34,103 placed | 28,966, 34,086 |
+| Poll rate, core cycles per line | <= 2.0 | 2.000 | 2.000 |
+| Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 (dense backlog) | 1.000 |
+| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 | 14.000 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | same |
+| Power at the workload | none | 43.6 mW (macros 35.7 mW) | 43.6 mW |
 
-The workload also runs polling and fetching at once while a dense backlog
-drains. These figures are not goals and state what the design does (run 17):
+Under combined load (a dense backlog draining while completions wait at
+every slot edge) the workload gives the following figures (run 20).
 
-| Figure | Value |
-|---|---|
-| `combined_half_cycles_per_fetch` | 1.000 clk_half cycles per fetch |
-| `combined_polls_per_16_slots` | 14.000 polls in 16 slots |
-| `combined_core_cycles_per_line` | 2.286 core cycles per line |
+| Figure | 1.1 | 1.0 |
+|---|---|---|
+| `combined_polls_per_16_slots` | 15.000 | 14.000 |
+| `combined_core_cycles_per_line` | 2.133 | 2.286 |
+| `combined_half_cycles_per_fetch` | 1.000 | 1.000 |
+| `half_cycles_per_fetch_sparse` (one queue a line, not a goal) | 1.984 | 1.005 |
 
-The specification first stated 15 of 16 slots for polling under this load.
-Its own ready rule gives 14 of 16, because a revisit costs a second slot
-while completions wait, so the statement was corrected and the bench checks
-14 of 16 (design review, finding 36). The RTL was not changed after its
-freeze.
+At LANES = 8 the bench of 1.1 gives 4.000 core cycles per line, 1.000
+clk_half cycles per fetch, and 7 polls in 16 slots under combined load, with
+a revisit costing two slots (`make change_bench_8`, run 20).
 
 Figures of the SRAMs rest on their typical-only timing views and the
 locked macro powers, and are estimates. The block is one flat level, so no
 flat-timing script across a hierarchy is needed.
 
+## Change 1.1
+
+Release 1.0 held host_cpl_ready low whenever a revisit or configuration slot
+was due, also in the slot whose edge granted it, so the slot after each such
+grant stayed empty while completions waited. 1.1 lifts that hold in the slot
+whose edge grants the held slot. The grant is predicted in the host interface
+from hint_waiting_next and beat_present (specification, sections 2.2 and 13;
+interface sheet, section 2.2; design review, findings C1 to C4).
+
+The change is a patch of the RTL and of the testbench (`eco/rtl.patch`,
+`eco/tb.patch`), which make applies to a copy of the 1.0 sources in
+`build/eco/src`. The frozen files of 1.0 are not edited. The layout of 1.1 is
+the routed database of 1.0 with the fan-in cone of the one changed register
+replaced (`make change`, `flow/change.tcl`). The following table gives the
+figures of the change stage and of the sign-off's frozen check (run 20).
+
+| Figure | Value |
+|---|---|
+| registers with a new next state | 1 (`u_host_if.completion_ready`), of 10,400 compare points |
+| cells of the released cone, of the new cone | 26, 21 (19 leaves, all register outputs) |
+| cells added, removed, resized, moved | 21, 4, 0, 0 |
+| nets rerouted | 46 by the stage, 50 by the frozen check (the 4 deleted nets counted) |
+| router violations | 0 |
+| repair | none needed |
+| worst setup at SS, before and after (stage) | 136.23 ps, 136.42 ps |
+| worst hold at SS and FF, before and after (stage) | 56.65 and 21.86 ps, 56.91 and 21.86 ps |
+
+The change was checked on its own as follows (run 20, except where stated).
+
+| Check | Result |
+|---|---|
+| equivalence of the netlist of 1.1 with the patched RTL (`make change_equiv`) | EQUIVALENT; the netlist of 1.0 against the same RTL rejected |
+| scan shift on the netlist of 1.1 (`make change_scan`) | 16 chains, 4,638 flip-flops, every chain flushed; 9 damaged cases told apart |
+| four-state reset check on the netlist of 1.1 | PASS; a copy with host_cpl_ready cut off its port rejected |
+| change stage damaged cases (`make change_cases`) | a 10 ps bound, a 1,500 ps hold bound and a stripe on the changed register's pin each stop the stage |
+| hand-off of 1.1 | crossing reports pass at SS and FF, views within 2 ps of the flat block, abstract equal to 1.0's |
+| bench at 16 and 8 lanes, damaged copies, own mutants | 12 of 12 runs at each size, both damaged copies rejected; own mutants 19 of 19 at 16 lanes, and 29 of 30 at 8 lanes with the bench of the release, outside run 20 (25 listed as a survivor) |
+
+The review of the change (design review, section 4) gave one serious
+finding, a prediction from the slot arbiter's lagging signals that starves
+a revisit, and three minor ones, each with the test that covers it.
+
 ## Hand-off
 
-`make handoff` builds the files that chip integration receives in
-`build/handoff`, from the ECO stage's routed database, and checks them. The
-integration notes (`doc/integration.rst`) describe each file, the outline,
-pins, supplies, clocks, resets, port budgets, scan and constraints.
+`make handoff` builds the files of release 1.0 that chip integration
+receives in `build/handoff`, from the ECO stage's routed database, and checks
+them. `make handoff_1_1` builds the same files of release 1.1 in
+`build/handoff_1_1`, from the change stage's database, and also checks that
+its abstract equals that of 1.0. The integration notes (`doc/integration.rst`)
+describe each file, the outline, pins, supplies, clocks, resets, port
+budgets, scan and constraints.
 
 | File | Content |
 |---|---|
@@ -96,17 +154,41 @@ pins, supplies, clocks, resets, port budgets, scan and constraints.
 
 `make handoff_cases`, `make check_views` and `make check_views_cases` check
 the abstract and DEF against damaged copies and compare each timing view
-with the flat routed block (every difference within 2 ps in run 17).
+with the flat routed block. In run 20 every difference was within 2 ps at SS, TT and FF for both releases.
 
 ## Open items and known weaknesses
 
-* One mutant survives: 108, which loads the slot-size register of
-  txp_slot_arb in every cycle instead of at the grant. The register is used
-  only inside a configuration slot, and the SIZE register that feeds it
-  cannot change while a command is in flight, so no port shows the
-  difference, and the sign-off command's own bounded proof was undecided
-  (test plan, section 9).
-* Under combined load polling keeps 14 of 16 slots, not 15 (see above).
+* Mutant 108 of the sign-off's control draw survives in both releases. It
+  loads the slot-size register of txp_slot_arb in every cycle instead of at
+  the grant. The register is used only inside a configuration slot, and the
+  SIZE register that feeds it cannot change while a command is in flight, so
+  no port shows the difference, and the sign-off command's bounded proof was
+  undecided (test plan, section 9).
+* Mutant 18 of the 1.1 draw survives: one bit of the fetch arbiter's search
+  tree stuck at 0. The round-robin step over the upper pair of every group of
+  four lines was added as a better test and does not catch it.
+* Own mutant 25 of the changed lines survives at LANES = 8. It lets a beat in
+  at a configuration's edge while the high half of a revisit waits, which the
+  ports cannot tell from the design's late-configuration case
+  (`tests/cases/change/survivors.tsv`).
+* The review of 1.1 (finding C2) names loading config_valid only at slot
+  edges. 1.1 leaves the configuration unit as in 1.0, so a configuration that
+  becomes valid in the second cycle of a slot still moves a revisit one slot
+  later. The outcome is checked in the fetch run, but that the trials reach
+  the case was seen only with a probe outside the bench.
+* Under full completion load the sparse fetch rate of 1.1 is 1.984 clk_half
+  cycles per fetch, against 1.005 in 1.0, because beats and revisits now
+  alternate (specification, section 13). It is not a goal.
+* The reference model cannot predict which line is lost last when one age
+  walk times out many lines, and it ages a read in flight across a TICK
+  change by the new period alone. The fetch run of 1.1 keeps its held reads
+  clear of both.
+* The change copies its cone at synthesis sizes. The new inverter of the
+  core reset adds load to an existing slew buffer, and shift setup at SS
+  falls from 813.9 to 802.4 ps.
+* The gates that the change removes are listed by name under [frozen]
+  except, so a rebuild of 1.0 that renamed them would fail the frozen check
+  until the list is written again.
 * The timing views use the one set of extraction rules that the kit has at
   every corner, and leave out the exceptions with -through or -to, which the
   view writer drops. Two of them bound the reset inputs, whose release then
@@ -117,9 +199,9 @@ with the flat routed block (every difference within 2 ps in run 17).
 * The abstract and the L-shaped DEF have not been read into a chip floorplan.
   The kit's technology file has no overlap layer, so the abstract's SIZE is
   the bounding box.
-* The ECO stage lifted 27 endpoints over the hold margin with 997 buffers,
-  because hold repair also pads the paths just above the margin (+1.7% cell
-  area, no setup lost).
+* The ECO stage of 1.0 lifted 27 endpoints over the hold margin with 997
+  buffers, because hold repair also pads the paths just above the margin
+  (+1.7% cell area, no setup lost).
 * The crossing report is written at SS and FF, not at TT, and counts a pair
   from the structural fan-in of each timed endpoint.
 * The poll scheduler's state is placed in the southeast quarter, not beside
@@ -134,11 +216,12 @@ with the flat routed block (every difference within 2 ps in run 17).
 |---|---|
 | `doc/specification.rst` | function, slots, clocks, resets, floorplan, clock tree, power, scan, sizing |
 | `doc/interface.rst` | ports, formats, registers, and the outcome wherever requests meet |
-| `doc/design_review.rst` | review findings with their fixes and the tests that cover them |
+| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4 |
 | `doc/model_checking.rst` | the two protocol models and what they found |
 | `doc/test_plan.rst` | testbench runs and checks |
 | `doc/integration.rst` | integration notes: hand-off files, outline and pins, supplies, clocks, resets, port budgets, scan, constraints, what the views leave out |
 | `runs/README.rst` | run table and the records of the runs that decided something |
+| `runs/release_1_1.rst`, `runs/change_eco.rst`, `runs/change_bench.rst` | sign-off of 1.1, its layout stage and its testbench |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -147,8 +230,9 @@ The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only SIGNOFF PASS from it signs the block off. It also
 needs the synthesis, layout, simulation and equivalence tools and their
 versions listed in `tools/README.rst`, OpenROAD and KLayout for pictures and
-the GDS merge, Verilator, and the ASAP7 platform of the OpenROAD flow scripts
-under `$FLOW_HOME`. `build/` may be a link to a cache folder.
+the GDS merge, ImageMagick for the floorplan picture, Verilator, and the
+ASAP7 platform of the OpenROAD flow scripts under `$FLOW_HOME`. `build/` may
+be a link to a cache folder.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -159,22 +243,31 @@ checks, the flow through global placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist against the
 RTL, the early sign-off on the placed DEF, the floorplan and scan check with
-its damaged inputs, the SLVT share, the scan shift simulation and the
-four-state reset check.
-In a fresh clone of 93e308d with an empty HOME it passed 10 of 10 steps in
-5 min 27 s.
+its damaged inputs, the SLVT share, the scan shift simulation, the
+four-state reset check, and the lock, design and bench checks of change 1.1
+on the patched sources (`make change_ci`).
+In a fresh clone of 315c556 with an empty HOME it passed 11 of 11 steps in
+6 min 50 s, with other runs on the machine.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | netlist in `build/synth` (`LANES=8` for the sizing count) |
-| `make floorplan place cts route eco final` | layout stages in `build/layout`, hand-off GDS, DEF, netlist and SPEF in `build/final` |
+| `make floorplan place cts route eco final` | layout stages of 1.0 in `build/layout`, hand-off GDS, DEF, netlist and SPEF in `build/final` |
+| `make release_1_0_check`, `release_1_0_cases` | the rebuilt routed DEF, netlist and SPEF of 1.0 against the hashes of run 18, and an altered hash rejected |
 | `make eco_cases` | damaged cases on which the ECO stage must stop |
-| `make handoff` | hand-off files in `build/handoff`, checked, with the crossing reports |
+| `make handoff` | hand-off files of 1.0 in `build/handoff`, checked, with the crossing reports |
 | `make crossing_report` (or `clock_report`) | crossing-path timing and skew report at SS and FF, with insertion delay and skew of each clock |
 | `make crossing_cases`, `handoff_cases`, `check_views`, `check_views_cases` | damaged crossing and hand-off cases, timing views against the flat block |
 | `make ir_sources`, `ir_sources_check` | IR feed points from the routed DEF, and the check that the committed ones match |
-| `make routed_picture` | `doc/images/routed.png` from the ECO stage's layout |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make change_sources`, `change_synth` | the patched sources of 1.1 in `build/eco/src`, and their netlist |
+| `make change_registers`, `change`, `final_1_1` | registers with a new next state, the change stage on the routed database of 1.0, the final views of 1.1 in `build/final_1_1` |
+| `make handoff_1_1` | hand-off files of 1.1 in `build/handoff_1_1`, with crossing reports, view check and the abstract compared with 1.0's |
+| `make change_equiv`, `change_scan`, `change_four_state` | equivalence of the netlist of 1.1 with the patched RTL, scan shift and four-state checks on it, each with a bad input rejected |
+| `make change_cases` | damaged cases on which the change stage must stop |
+| `make change_bench`, `change_bench_8`, `change_bench_cases`, `change_mutants` | the patched bench at 16 and 8 lanes, damaged copies of the change it must reject, mutants of the changed lines |
+| `make change_picture`, `floorplan_picture` | `doc/images/release_1_1.png` and `floorplan_1_0.png` from the final DEFs |
+| `make routed_picture` | `doc/images/routed.png`, every routing layer of 1.0 |
+| `make signoff` | 1.0 and 1.1 from a clean checkout to GDS, both sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
