@@ -58,6 +58,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 20     1.0 and 1.1, ``make        sign-off      132      0          21.2     0         0      13,486      ``release_1_1.rst``
        signoff`` with
        ``--record`` at 7e34f8f
+21     release 1.1, ``make        sign-off      132      0          21.2     0         0      13,486      ``release_1_1.rst``
+       signoff`` with
+       ``--release`` at 53e8184
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

@@ -14,6 +14,16 @@ signed off both configurations and ran every own check of both. Both
 configurations gave SIGNOFF PASS, and the figures of both went to
 ``signoff.csv``.
 
+Run 21 was ``make signoff SIGNOFF_FLAGS=--release`` with the same settings
+in a fresh clone of commit 53e8184 (tag v1.1), in 40 min 26 s. It gave
+SIGNOFF PASS with the release bars for both configurations, 29 checks passed
+for 1.0 and 30 for 1.1, the record check of each included, and every own
+check passed, the own mutants with 19 of 19 at sixteen lanes and 29 of 30 at
+eight (25 listed)::
+
+   SIGNOFF PASS kajaani_txp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kajaani_txp_1_1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The following lines end the two sign-off runs of run 20::
 
    SIGNOFF PASS kajaani_txp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -17,13 +17,14 @@ load instead of 14. It is a functional ECO of the routed database of release
 
 ## Releases
 
-Release 1.1 is the commit tagged v1.1. Its record run is run 20, and its
-release run follows the tag. The following table gives each release and the
-run that signed it off.
+Release 1.1 is commit 53e8184, tagged v1.1. Its record run is run 20 and its
+release run is run 21. The following table gives each release and the run
+that signed it off.
 
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
+| 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
 
 Release 1.0 stays buildable from the same checkout: `make final` rebuilds its
 routed database from the frozen sources, and `make release_1_0_check`
@@ -41,7 +42,8 @@ tree and placement kept. Every own check of the project passed in the same
 target except the last, the own mutants of the changed lines at eight lanes,
 where three survivors that are not listed stopped it. A better test of the
 lone configuration kills them (`runs/release_1_1.rst`, section 7), and the
-release run repeats every check. The figures below come from run 20.
+release run, run 21 at 53e8184, repeated every check, all passed, with the
+same figures. The figures below come from run 20.
 
 The RTL of 1.0 is frozen at commit 97d56c0, with the outline of 158.004 x
 200.340 um (31,655 um2) and the MSI-X notch over its northeast quarter
