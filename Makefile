@@ -321,7 +321,8 @@ SIGNOFF_FLAGS ?=
 # release run, and change 1.1 is built on its routed database. Both
 # configurations are signed off, then the project's own checks of each run.
 SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
-                         final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1
+                         final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
+                         release_1_1_check release_1_1_cases
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants

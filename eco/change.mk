@@ -65,6 +65,24 @@ release_1_0_cases: $(FINAL_DIR)/kajaani_txp.gds
 	fi
 	@echo "rejected as expected: tests/cases/flow/release_1_0_altered.sha256"
 
+# The routed views of 1.1 as the rebuild of its release commit wrote them.
+RELEASE_1_1_HASHES ?= runs/release_1_1.sha256
+
+.PHONY: release_1_1_check release_1_1_cases
+
+release_1_1_check: final_1_1
+	@grep -v '^#' $(RELEASE_1_1_HASHES) > $(BUILD)/release_1_1.sha256
+	@cd $(BUILD)/final_1_1 && sha256sum --strict -c $(abspath $(BUILD))/release_1_1.sha256 \
+		|| { echo "RELEASE 1.1 FAIL: build/final_1_1 differs from $(RELEASE_1_1_HASHES)"; exit 1; }
+	@echo "RELEASE 1.1 PASS: build/final_1_1 equals $(RELEASE_1_1_HASHES)"
+
+release_1_1_cases: final_1_1
+	@if $(MAKE) --no-print-directory release_1_1_check \
+		RELEASE_1_1_HASHES=tests/cases/flow/release_1_1_altered.sha256 > $(BUILD)/release_1_1_case.log 2>&1; then \
+		echo "not rejected: tests/cases/flow/release_1_1_altered.sha256"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/release_1_1_altered.sha256"
+
 # ------------------------------------------------------------------------------
 # Checks of 1.1 in continuous integration
 # ------------------------------------------------------------------------------

@@ -61,6 +61,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 21     release 1.1, ``make        sign-off      132      0          21.2     0         0      13,486      ``release_1_1.rst``
        signoff`` with
        ``--release`` at 53e8184
+22     rebuild of 1.0 and 1.1     final views   132      0          21.2     0         0      13,486      ``release_1_1.sha256``
+       at 0fb09c8 (flow of
+       53e8184), hashes kept
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
