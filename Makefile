@@ -340,3 +340,4 @@ include eco/change.mk
 include flow/change.mk
 include eco/bench.mk
 include flow/picture.mk
+include flow/1_2/layout.mk

@@ -1,0 +1,33 @@
+# ==============================================================================
+# hold.tcl
+# Hold repair of 1.2 after the clock trees
+# ==============================================================================
+
+source flow/1_2/session.tcl
+read_stage 3_tree 1
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Margin
+# ------------------------------------------------------------------------------
+
+# The placement estimate error on hold paths at FF plus the error of the
+# flow against sign-off, both measured on the database of 1.1.
+set hold_margin $::env(HOLD_MARGIN_CTS)
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set inserted [repair_hold $hold_margin]
+write_list $layout_dir/hold_cells_cts.txt $inserted
+puts "hold repair after the trees: [llength $inserted] cells at a margin of $hold_margin ps"
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_cts
+write_stage 3_cts
