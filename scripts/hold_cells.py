@@ -155,7 +155,7 @@ def table(args):
         row += f"{count:>9}{count * areas[master]:>9.2f}"
         lines.append(row)
 
-    row = f"{'removed since':<26}"
+    row = f"{'removed later':<26}"
     for stage in args.stages:
         row += f"{removed[stage]:>9}{'-':>9}"
     row += f"{sum(removed.values()):>9}{'-':>9}"

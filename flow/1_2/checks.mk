@@ -15,7 +15,7 @@ SIGNOFF_OUT_1_2 ?= $(BUILD)/signoff_1_2
 
 CHECKS_DIR       := $(BUILD)/checks_1_2
 CHECKS_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CHECKS_LIMITS    := signoff/kajaani_txp.limits.toml
+CHECKS_LIMITS    ?= signoff/kajaani_txp.limits.toml
 
 .PHONY: hold_cells_1_1 hold_cells_1_2 hold_cells_cases insertion_1_2 insertion_cases \
         power_breakdown_1_1 power_breakdown_1_2 power_breakdown_cases
