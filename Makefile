@@ -341,3 +341,4 @@ include flow/change.mk
 include eco/bench.mk
 include flow/picture.mk
 include flow/1_2/layout.mk
+include flow/1_2/checks.mk
