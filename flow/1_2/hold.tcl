@@ -21,8 +21,8 @@ set hold_margin $::env(HOLD_MARGIN_CTS)
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set inserted [repair_hold $hold_margin]
-write_list $layout_dir/hold_cells_cts.txt $inserted
+source flow/1_2/repair.tcl
+set inserted [hold_repair $hold_margin $layout_dir/hold_cells_cts.txt]
 puts "hold repair after the trees: [llength $inserted] cells at a margin of $hold_margin ps"
 
 detailed_placement

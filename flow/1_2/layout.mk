@@ -11,7 +11,8 @@ HANDOFF_1_2 := $(BUILD)/handoff_1_2
 HOLD_MARGIN_CTS   ?= 20
 HOLD_MARGIN_ROUTE ?= 20
 
-LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST)
+POLL_SCHED_REGION ?=
+LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)"
 SESSION_1_2     := flow/1_2/session.tcl
 
 .PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 final_1_2
@@ -32,14 +33,23 @@ $(LAYOUT_1_2)/floorplan.sha: FORCE | $(CHANGE_NETLIST)
 $(LAYOUT_1_2)/1_floorplan.odb: $(LAYOUT_1_2)/floorplan.sha
 	$(LAYOUT_1_2_VARS) $(call lay_out,flow/floorplan.tcl,$(LAYOUT_1_2)/1_floorplan.log)
 
+# The pins of the released abstract replace those that the pin placer chose
+# for the new netlist.
+$(LAYOUT_1_2)/pins.sha: FORCE | $(LAYOUT_1_2)/1_floorplan.odb $(FINAL_1_1_DIR)/kajaani_txp.def
+	$(call stamp,pins,$(SESSION_1_2) flow/1_2/pins.tcl $(LAYOUT_1_2)/1_floorplan.odb $(FINAL_1_1_DIR)/kajaani_txp.def)
+
+$(LAYOUT_1_2)/1_pins.odb: $(LAYOUT_1_2)/pins.sha
+	CORNER=SS PIN_SOURCE_DEF=$(FINAL_1_1_DIR)/kajaani_txp.def $(LAYOUT_1_2_VARS) \
+		$(call lay_out,flow/1_2/pins.tcl,$(LAYOUT_1_2)/1_pins.log)
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
 place_1_2: $(LAYOUT_1_2)/2_place.odb
 
-$(LAYOUT_1_2)/place.sha: FORCE | $(LAYOUT_1_2)/1_floorplan.odb
-	$(call stamp,place,$(SESSION_1_2) flow/1_2/place.tcl flow/scan_stitch.tcl $(SDC) $(LAYOUT_1_2)/1_floorplan.odb)
+$(LAYOUT_1_2)/place.sha: FORCE | $(LAYOUT_1_2)/1_pins.odb
+	$(call stamp,place $(POLL_SCHED_REGION),$(SESSION_1_2) flow/1_2/place.tcl flow/scan_stitch.tcl $(SDC) $(LAYOUT_1_2)/1_pins.odb)
 
 $(LAYOUT_1_2)/2_place.odb: $(LAYOUT_1_2)/place.sha
 	CORNER=SS $(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/place.tcl,$(LAYOUT_1_2)/2_place.log)
@@ -57,7 +67,7 @@ $(LAYOUT_1_2)/3_tree.odb: $(LAYOUT_1_2)/tree.sha
 	CORNER=SS $(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/cts.tcl,$(LAYOUT_1_2)/3_tree.log)
 
 $(LAYOUT_1_2)/cts.sha: FORCE | $(LAYOUT_1_2)/3_tree.odb
-	$(call stamp,cts HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS),$(SESSION_1_2) flow/1_2/hold.tcl $(SDC) $(LAYOUT_1_2)/3_tree.odb)
+	$(call stamp,cts HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS),$(SESSION_1_2) flow/1_2/hold.tcl flow/1_2/repair.tcl $(SDC) $(LAYOUT_1_2)/3_tree.odb)
 
 $(LAYOUT_1_2)/3_cts.odb: $(LAYOUT_1_2)/cts.sha
 	CORNER=FF HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS) $(LAYOUT_1_2_VARS) \
@@ -76,7 +86,7 @@ $(LAYOUT_1_2)/4_global.odb: $(LAYOUT_1_2)/global.sha
 	CORNER=SS $(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/route.tcl,$(LAYOUT_1_2)/4_global.log)
 
 $(LAYOUT_1_2)/route.sha: FORCE | $(LAYOUT_1_2)/4_global.odb
-	$(call stamp,route HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE),$(SESSION_1_2) flow/1_2/route_hold.tcl \
+	$(call stamp,route HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE),$(SESSION_1_2) flow/1_2/route_hold.tcl flow/1_2/repair.tcl \
 		flow/1_2/extract.tcl $(SDC) $(LAYOUT_1_2)/4_global.odb)
 
 $(LAYOUT_1_2)/5_route.odb: $(LAYOUT_1_2)/route.sha

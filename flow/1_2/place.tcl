@@ -4,9 +4,29 @@
 # ==============================================================================
 
 source flow/1_2/session.tcl
-read_stage 1_floorplan
+read_stage 1_pins
 
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Poll scheduler region
+# ------------------------------------------------------------------------------
+
+# The floorplan of the specification puts the poll scheduler's state beside
+# the schedule pair. POLL_SCHED_REGION (x0 y0 x1 y1 in um) holds its
+# flip-flops in that box, for the placement study of 1.2.
+if {[info exists ::env(POLL_SCHED_REGION)] && $::env(POLL_SCHED_REGION) ne ""} {
+    set region [odb::dbRegion_create $block poll_sched]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $::env(POLL_SCHED_REGION) { ord::microns_to_dbu $value }]
+    set group [odb::dbGroup_create $region poll_sched]
+    foreach inst [$block getInsts] {
+        if {[string match u_poll_sched.* [$inst getName]]} {
+            $group addInst $inst
+        }
+    }
+    puts "poll scheduler region: [llength [$group getInsts]] cells in $::env(POLL_SCHED_REGION)"
+}
 
 # ------------------------------------------------------------------------------
 # Placement and scan chains

@@ -21,8 +21,8 @@ global_route
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-set inserted [repair_hold $hold_margin]
-write_list $layout_dir/hold_cells_route.txt $inserted
+source flow/1_2/repair.tcl
+set inserted [hold_repair $hold_margin $layout_dir/hold_cells_route.txt]
 puts "hold repair at global route: [llength $inserted] cells at a margin of $hold_margin ps"
 detailed_placement
 global_route -end_incremental
