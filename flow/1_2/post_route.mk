@@ -43,7 +43,7 @@ post_route_stage = LAYOUT_DIR=$(1) CORNER=FF HOLD_THRESHOLD=$(2) \
 # a verdict line fails.
 # $(call post_route_checks,DIR,STAGE,THRESHOLD)
 define post_route_checks
-	@failed=0; \
+	failed=0; \
 	for corner in FF SS; do \
 		limit=$(3); [ $$corner = SS ] && limit=0; \
 		for mode in $(POST_ROUTE_MODES); do \
@@ -64,7 +64,7 @@ endef
 
 %/$(POST_ROUTE_OUTPUT)_checked: %/$(POST_ROUTE_OUTPUT).odb $(POST_ROUTE_CHECK)
 	rm -f $@
-	$(call post_route_checks,$*,$(POST_ROUTE_OUTPUT),$(POST_ROUTE_THRESHOLD))
+	@$(call post_route_checks,$*,$(POST_ROUTE_OUTPUT),$(POST_ROUTE_THRESHOLD))
 	touch $@
 
 # ------------------------------------------------------------------------------
@@ -80,7 +80,7 @@ $(POST_ROUTE_TRIAL)/$(POST_ROUTE_INPUT).%: $(LAYOUT_DIR)/$(POST_ROUTE_INPUT).odb
 post_route_trial: POST_ROUTE_THRESHOLD := 20
 post_route_trial: $(POST_ROUTE_TRIAL)/$(POST_ROUTE_OUTPUT)_checked
 	@echo "input $(POST_ROUTE_INPUT), recorded only:"
-	-$(call post_route_checks,$(POST_ROUTE_TRIAL),$(POST_ROUTE_INPUT),$(POST_ROUTE_THRESHOLD))
+	-@$(call post_route_checks,$(POST_ROUTE_TRIAL),$(POST_ROUTE_INPUT),$(POST_ROUTE_THRESHOLD))
 	@sed -n '/^Post-route hold record/,$$p' $(POST_ROUTE_TRIAL)/$(POST_ROUTE_OUTPUT).rpt
 
 # ------------------------------------------------------------------------------
@@ -88,8 +88,14 @@ post_route_trial: $(POST_ROUTE_TRIAL)/$(POST_ROUTE_OUTPUT)_checked
 # ------------------------------------------------------------------------------
 
 # Every case must stop the stage with a verdict of POST-ROUTE FAIL. Each runs
-# in a folder of its own beside links to the route database of 1.0.
+# in a folder of its own beside links to the route database of 1.0. The
+# sessions after the stage must reject that database as routed, with its
+# endpoints below 20 ps at FF.
 post_route_cases: $(POST_ROUTE_TRIAL)/$(POST_ROUTE_INPUT).odb $(POST_ROUTE_TRIAL)/$(POST_ROUTE_INPUT).spef
+	@if ( $(call post_route_checks,$(POST_ROUTE_TRIAL),$(POST_ROUTE_INPUT),20) ); then \
+		echo "not rejected: $(POST_ROUTE_INPUT) as routed"; exit 1; \
+	fi
+	@echo "rejected as expected: $(POST_ROUTE_INPUT) as routed"
 	@for case in tests/cases/post_route/*.tcl; do \
 		work=$(POST_ROUTE_CASES)/$$(basename $$case .tcl); \
 		mkdir -p $$work; \

@@ -91,16 +91,22 @@ proc driver_instance {pin} {
 }
 
 # The smallest candidate from a given one on that lifts the pin to the
-# threshold, timed with the cell in place. Returns "" if none does, with the
-# largest candidate left in place.
+# threshold, timed with the cell in place. If none does, the one that came
+# closest is left in place and the result is empty.
 proc fit_cell {inst pin first} {
     set start [lsearch -exact $::candidate_names $first]
+    set best  {}
     foreach cell [lrange $::candidate_names $start end] {
         replace_cell [$inst getName] $cell
-        if {[pin_hold_slack $pin] >= $::threshold} {
+        set slack [pin_hold_slack $pin]
+        if {$slack >= $::threshold} {
             return $cell
         }
+        if {![llength $best] || $slack > [lindex $best 1]} {
+            set best [list $cell $slack]
+        }
     }
+    replace_cell [$inst getName] [lindex $best 0]
     return ""
 }
 
@@ -203,7 +209,7 @@ for {set pass 1} {$pass <= $passes && [llength $listed]} {incr pass} {
             set inst  [$block findInst [dict get $hold_cell $name]]
             set from  [lindex $candidate_names [expr {[lsearch -exact $candidate_names [[$inst getMaster] getName]] + 1}]]
             if {$from eq ""} {
-                lappend failures "POST-ROUTE FAIL $name at [format %.2f $slack] ps behind the largest cell"
+                lappend failures "POST-ROUTE FAIL $name at [format %.2f $slack] ps after every candidate"
                 continue
             }
         } else {
@@ -220,7 +226,8 @@ for {set pass 1} {$pass <= $passes && [llength $listed]} {incr pass} {
             dict set slack_in $name $slack
         }
         if {[fit_cell $inst $pin $from] eq ""} {
-            lappend failures "POST-ROUTE FAIL $name at [format %.2f $slack] ps, [format %.2f [pin_hold_slack $pin]] ps with the largest cell"
+            lappend failures "POST-ROUTE FAIL $name at [format %.2f $slack] ps, [format %.2f [pin_hold_slack $pin]] ps\
+                with [[$inst getMaster] getName], the best of the candidates"
         }
         lappend changed [$inst getName]
     }
