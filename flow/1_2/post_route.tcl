@@ -10,7 +10,6 @@ set output    $::env(POST_ROUTE_OUTPUT)
 set sdc       $::env(POST_ROUTE_SDC)
 set threshold $::env(HOLD_THRESHOLD)
 set report    $layout_dir/$output.rpt
-set block     {}
 
 if {![string is double -strict $threshold]} {
     error "HOLD_THRESHOLD is not a number of ps: $threshold"
@@ -31,6 +30,7 @@ if {[info exists ::env(POST_ROUTE_CASE)]} {
 
 # Smallest area first. At equal area the delay cell comes before the buffer
 # and R before L and SL, because the lower threshold leaks more.
+set micron     [$block getDbUnitsPerMicron]
 set candidates {}
 foreach cell {HB1xp67 HB2xp67 BUFx2 HB3xp67 BUFx3 HB4xp67 BUFx4} {
     foreach vt {R L SL} {
@@ -38,7 +38,7 @@ foreach cell {HB1xp67 HB2xp67 BUFx2 HB3xp67 BUFx3 HB4xp67 BUFx4} {
         if {$master eq "NULL"} {
             error "no cell ${cell}_ASAP7_75t_$vt in the libraries"
         }
-        lappend candidates [list [$master getName] [expr {[$master getWidth] * [$master getHeight] * 1e-6}]]
+        lappend candidates [list [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]]
     }
 }
 set candidates [lsort -real -index 1 $candidates]
@@ -118,13 +118,27 @@ proc write_record {lines args} {
     puts $text
 }
 
+proc cell_places {} {
+    set places {}
+    foreach inst [$::block getInsts] {
+        dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
+
 # ECO placement and route of the new and changed cells. Every other cell is
-# locked while the changed ones are legalized. Returns the rerouted nets and
-# the router's violation count.
-proc place_and_route {changed pass} {
+# locked while the changed ones are legalized. Cell insertion can shift a
+# neighbour by a site before the lock, so the nets of every cell that moved
+# are rerouted too. Returns the rerouted nets, the moved cells and the
+# router's violation count.
+proc place_and_route {changed places pass} {
+    set free {}
+    foreach name $changed {
+        dict set free $name 1
+    }
     set held {}
     foreach inst [$::block getInsts] {
-        if {[$inst getName] in $changed} continue
+        if {[dict exists $free [$inst getName]]} continue
         dict set held [$inst getName] [$inst getPlacementStatus]
         $inst setPlacementStatus LOCKED
     }
@@ -133,8 +147,17 @@ proc place_and_route {changed pass} {
         [$::block findInst $name] setPlacementStatus $status
     }
 
+    set moved {}
+    dict for {name place} $places {
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL" || [dict exists $free $name]} continue
+        if {[list [$inst getLocation] [$inst getOrient]] ne $place} {
+            lappend moved $name
+        }
+    }
+
     set nets {}
-    foreach name $changed {
+    foreach name [concat $changed $moved] {
         foreach iterm [[$::block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial]} continue
@@ -158,12 +181,10 @@ proc place_and_route {changed pass} {
         -bottom_routing_layer M2 \
         -top_routing_layer M7 \
         -verbose 1
-    list [dict keys $nets] [drt::detailed_route_num_drvs]
+    list [dict keys $nets] $moved [drt::detailed_route_num_drvs]
 }
 
-# One set of extraction rules serves every corner.
 proc extract {} {
-    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::layout_dir/$::output.spef
     read_spef $::layout_dir/$::output.spef
@@ -197,9 +218,13 @@ set rerouted  [dict create]
 set failures  {}
 set count_in  [llength $listed]
 
-remove_fillers
+# One set of extraction rules serves every corner.
+define_process_corner -ext_model_index 0 X
+
 for {set pass 1} {$pass <= $passes && [llength $listed]} {incr pass} {
+    remove_fillers
     global_route -start_incremental
+    set places [cell_places]
     unset_dont_use $delay_cells
     set changed {}
     foreach entry $listed {
@@ -235,12 +260,12 @@ for {set pass 1} {$pass <= $passes && [llength $listed]} {incr pass} {
 
     if {[llength $failures]} break
 
-    lassign [place_and_route $changed $pass] nets violations
+    lassign [place_and_route $changed $places $pass] nets moved violations
     foreach net $nets {
         dict set rerouted $net 1
     }
-    lappend lines [format "pass %d: %3d cells placed, %4d nets rerouted, %d router violations" \
-        $pass [llength $changed] [llength $nets] $violations]
+    lappend lines [format "pass %d: %3d cells placed, %d moved, %4d nets rerouted, %d router violations" \
+        $pass [llength $changed] [llength $moved] [llength $nets] $violations]
 
     # A short stops the extraction, so the router's count ends the stage first.
     if {$violations > 0} {
