@@ -342,3 +342,4 @@ include eco/bench.mk
 include flow/picture.mk
 include flow/1_2/layout.mk
 include flow/1_2/checks.mk
+include flow/1_2/post_route.mk

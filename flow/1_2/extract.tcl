@@ -11,7 +11,10 @@ proc extract_spef {file} {
     dict for {layer ohms} $::cut_resistances {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
-    define_process_corner -ext_model_index 0 X
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $file
 }

@@ -15,7 +15,7 @@ POLL_SCHED_REGION ?=
 LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)"
 SESSION_1_2     := flow/1_2/session.tcl
 
-.PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 final_1_2
+.PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 post_route_1_2 final_1_2
 
 layout_1_2: $(LAYOUT_1_2)/5_route.odb
 
@@ -97,7 +97,7 @@ $(LAYOUT_1_2)/5_route.odb: $(LAYOUT_1_2)/route.sha
 # Final views
 # ------------------------------------------------------------------------------
 
-FINAL_1_2_STAGE ?= 5_route
+FINAL_1_2_STAGE ?= 6_post_route
 
 final_1_2: $(FINAL_1_2)/kajaani_txp.gds
 
@@ -116,3 +116,20 @@ $(FINAL_1_2)/kajaani_txp.gds: $(FINAL_1_2)/kajaani_txp.def
 		-rd in_def=$(FINAL_1_2)/kajaani_txp.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(FINAL_1_2)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py >> $(FINAL_1_2)/gds.log 2>&1 || { tail -20 $(FINAL_1_2)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Post-route hold stage
+# ------------------------------------------------------------------------------
+
+# Endpoints below the flow-to-sign-off error at FF get a delay cell each.
+HOLD_THRESHOLD_1_2 ?= 3
+
+post_route_1_2: $(LAYOUT_1_2)/6_post_route.odb
+
+$(LAYOUT_1_2)/post_route.sha: FORCE | $(LAYOUT_1_2)/5_route.odb
+	$(call stamp,post_route HOLD_THRESHOLD=$(HOLD_THRESHOLD_1_2) $(POST_ROUTE_SDC),$(POST_ROUTE_SCRIPTS) $(SDC) \
+		$(LAYOUT_1_2)/5_route.odb $(LAYOUT_1_2)/5_route.spef)
+
+$(LAYOUT_1_2)/6_post_route.odb: $(LAYOUT_1_2)/post_route.sha
+	rm -f $(addprefix $(LAYOUT_1_2)/6_post_route.,odb def v spef rpt) $(LAYOUT_1_2)/hold_cells_post_route.txt
+	$(call post_route_stage,$(LAYOUT_1_2),$(HOLD_THRESHOLD_1_2),$(LAYOUT_1_2)/6_post_route.log)

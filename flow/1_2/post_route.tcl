@@ -184,9 +184,10 @@ proc place_and_route {changed places pass} {
     list [dict keys $nets] $moved [drt::detailed_route_num_drvs]
 }
 
+source flow/1_2/extract.tcl
+
 proc extract {} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::layout_dir/$::output.spef
+    extract_spef $::layout_dir/$::output.spef
     read_spef $::layout_dir/$::output.spef
 }
 
@@ -217,9 +218,6 @@ set slack_in  [dict create]
 set rerouted  [dict create]
 set failures  {}
 set count_in  [llength $listed]
-
-# One set of extraction rules serves every corner.
-define_process_corner -ext_model_index 0 X
 
 for {set pass 1} {$pass <= $passes && [llength $listed]} {incr pass} {
     remove_fillers
@@ -340,4 +338,8 @@ if {[llength $failures]} {
 }
 write_record $lines "POST-ROUTE PASS"
 
+# Without a pass the routed wires and their parasitics are those of the input.
+if {![file exists $layout_dir/$output.spef]} {
+    file copy -force $layout_dir/$input.spef $layout_dir/$output.spef
+}
 write_stage $output
