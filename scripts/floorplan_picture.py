@@ -578,7 +578,7 @@ def draw_legend(draw, frame, macro_count, cell_count, new_count, pin_counts):
                (ROWS, ROWS, None, "standard-cell rows"),
                (CELLS, CELLS, None, "placed cells (%d)" % cell_count)]
     if new_count:
-        entries.append((NEW, NEW_EDGE, None, "new cells (%d)" % new_count))
+        entries.append((NEW, NEW_EDGE, None, "%s (%d)" % (os.environ.get("PICTURE_NEW_LABEL", "new cells"), new_count)))
     entries.append((PAGE, NOTCH_EDGE, "5 4", "notch"))
     for fill, stroke, dash, words in entries:
         draw.style(fill=fill, stroke=stroke, dash=dash)

@@ -60,8 +60,14 @@ $(LAYOUT_1_2)/2_place.odb: $(LAYOUT_1_2)/place.sha
 
 cts_1_2: $(LAYOUT_1_2)/3_cts.odb
 
-$(LAYOUT_1_2)/tree.sha: FORCE | $(LAYOUT_1_2)/2_place.odb
-	$(call stamp,tree,$(SESSION_1_2) flow/1_2/cts.tcl $(wildcard flow/1_2/scan_order.tcl) $(SDC) $(LAYOUT_1_2)/2_place.odb)
+$(LAYOUT_1_2)/clock.sha: FORCE | $(LAYOUT_1_2)/2_place.odb
+	$(call stamp,clock $(CTS_OPTIONS),flow/setup.tcl flow/1_2/clock_tree.tcl $(SDC) $(LAYOUT_1_2)/2_place.odb)
+
+$(LAYOUT_1_2)/3_clock.odb: $(LAYOUT_1_2)/clock.sha
+	$(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/clock_tree.tcl,$(LAYOUT_1_2)/3_clock.log)
+
+$(LAYOUT_1_2)/tree.sha: FORCE | $(LAYOUT_1_2)/3_clock.odb
+	$(call stamp,tree,$(SESSION_1_2) flow/1_2/cts.tcl $(wildcard flow/1_2/scan_order.tcl) $(SDC) $(LAYOUT_1_2)/3_clock.odb)
 
 $(LAYOUT_1_2)/3_tree.odb: $(LAYOUT_1_2)/tree.sha
 	CORNER=SS $(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/cts.tcl,$(LAYOUT_1_2)/3_tree.log)
@@ -133,3 +139,97 @@ $(LAYOUT_1_2)/post_route.sha: FORCE | $(LAYOUT_1_2)/5_route.odb
 $(LAYOUT_1_2)/6_post_route.odb: $(LAYOUT_1_2)/post_route.sha
 	rm -f $(addprefix $(LAYOUT_1_2)/6_post_route.,odb def v spef rpt) $(LAYOUT_1_2)/hold_cells_post_route.txt
 	$(call post_route_stage,$(LAYOUT_1_2),$(HOLD_THRESHOLD_1_2),$(LAYOUT_1_2)/6_post_route.log)
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The hand-off rules of 1.0 run again on the views of 1.2, in a folder of
+# their own.
+HANDOFF_1_2_VARS := HANDOFF_DIR=$(HANDOFF_1_2) HANDOFF_FROM=$(FINAL_1_2) \
+                    HANDOFF_LAYOUT=$(LAYOUT_1_2)/$(FINAL_1_2_STAGE).odb
+
+.PHONY: handoff_1_2 check_views_1_2 abstract_1_2 equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 \
+        ir_sources_check_1_2 ir_sources_cases_1_2
+
+handoff_1_2: final_1_2
+	$(MAKE) --no-print-directory handoff check_views $(HANDOFF_1_2_VARS)
+	$(MAKE) --no-print-directory abstract_1_2
+
+check_views_1_2: final_1_2
+	$(MAKE) --no-print-directory check_views $(HANDOFF_1_2_VARS)
+
+# The new layout keeps the outline, pins and obstructions, so chip
+# integration must get the abstract of 1.0 unchanged.
+abstract_1_2: $(BUILD)/handoff/kajaani_txp.lef
+	$(MAKE) --no-print-directory $(HANDOFF_1_2)/kajaani_txp.lef $(HANDOFF_1_2_VARS)
+	@if ! cmp $(BUILD)/handoff/kajaani_txp.lef $(HANDOFF_1_2)/kajaani_txp.lef; then \
+		echo "ABSTRACT FAIL: the abstract of 1.2 differs from that of 1.0"; exit 1; \
+	fi
+	@echo "ABSTRACT PASS: the abstract of 1.2 is that of 1.0"
+
+# ------------------------------------------------------------------------------
+# Equivalence, scan, reset state and SLVT share
+# ------------------------------------------------------------------------------
+
+EQUIV_1_2_DIR := $(BUILD)/equiv_1_2
+
+equiv_1_2: final_1_2
+	@mkdir -p $(EQUIV_1_2_DIR)
+	LAYOUT_DIR=$(LAYOUT_1_2) STAGE=$(FINAL_1_2_STAGE) EQUIV_NETLIST=$(EQUIV_1_2_DIR)/final.v \
+		$(call lay_out,flow/equiv_netlist.tcl,$(EQUIV_1_2_DIR)/netlist.log)
+	$(call prove_equal,$(EQUIV_1_2_DIR),$(EQUIV_1_2_DIR)/final.v,$(CHANGE_SYNTH_DIR)/stages,$(LANES),$(CHANGE_RTL))
+
+# The chains of 1.2 are those that its own stages wrote.
+scan_1_2: final_1_2
+	python3 tests/scan/scan_check.py $(FINAL_1_2)/kajaani_txp.v $(LAYOUT_1_2)/scan_chains.txt --work $(BUILD)/scan_1_2
+	SCAN_CASES_DIR=$(BUILD)/scan_cases_1_2 tests/cases/scan/run.sh $(FINAL_1_2)/kajaani_txp.v $(LAYOUT_1_2)/scan_chains.txt
+
+four_state_1_2: final_1_2
+	tests/four_state/run.sh --netlist $(FINAL_1_2)/kajaani_txp.v
+
+slvt_1_2: final_1_2
+	python3 scripts/slvt_share.py $(FINAL_1_2)/kajaani_txp.v
+
+# ------------------------------------------------------------------------------
+# IR feed points
+# ------------------------------------------------------------------------------
+
+# The floorplan and grid are those of 1.0, so the committed feed points hold.
+ir_sources_check_1_2: final_1_2
+	@python3 scripts/ir_sources.py $(FINAL_1_2)/kajaani_txp.def $(BUILD)/power_sources_1_2.toml
+	@grep -v '^#' $(IR_SOURCES) > $(BUILD)/power_sources_1_0.points
+	@grep -v '^#' $(BUILD)/power_sources_1_2.toml > $(BUILD)/power_sources_1_2.points
+	@if ! cmp -s $(BUILD)/power_sources_1_0.points $(BUILD)/power_sources_1_2.points; then \
+		diff $(BUILD)/power_sources_1_0.points $(BUILD)/power_sources_1_2.points | head -12; \
+		echo "IR SOURCES FAIL: $(IR_SOURCES) differs from the routed grid of 1.2"; \
+		exit 1; \
+	fi
+	@echo "IR SOURCES PASS: $(IR_SOURCES) matches the routed grid of 1.2"
+
+ir_sources_cases_1_2: final_1_2
+	@if $(MAKE) --no-print-directory ir_sources_check_1_2 \
+		IR_SOURCES=tests/cases/flow/power_sources_moved.toml > $(BUILD)/ir_case_1_2.log 2>&1; then \
+		echo "not rejected: tests/cases/flow/power_sources_moved.toml against 1.2"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/power_sources_moved.toml against 1.2"
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The floorplan of 1.2 with every hold cell of its stages marked
+PICTURE_1_2       ?= doc/images/release_1_2.png
+HOLD_CELLS_1_2    := $(LAYOUT_1_2)/hold_cells_all.txt
+
+.PHONY: picture_1_2
+
+$(HOLD_CELLS_1_2): $(LAYOUT_1_2)/$(FINAL_1_2_STAGE).odb
+	cat $(foreach stage,$(CHECKS_STAGES_1_2),$(LAYOUT_1_2)/hold_cells_$(stage).txt) > $@
+
+picture_1_2: final_1_2 $(HOLD_CELLS_1_2)
+	@mkdir -p $(PICTURE_WORK) $(dir $(PICTURE_1_2))
+	PICTURE_NO_NEW_CELLS= PICTURE_DEF=$(FINAL_1_2)/kajaani_txp.def PICTURE_NEW_CELLS=$(HOLD_CELLS_1_2) \
+		PICTURE_NEW_LABEL='hold cells' PICTURE_TITLE='kajaani_txp 1.2, hold cells of every stage' \
+		PICTURE=$(PICTURE_WORK)/release_1_2.png python3 $(PICTURE_SCRIPT)
+	$(call reduce_picture,$(PICTURE_WORK)/release_1_2.png,$(PICTURE_1_2))
