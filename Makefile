@@ -206,6 +206,7 @@ equiv: $(LAYOUT_DIR)/2_place.odb
 
 SIGNOFF_CONFIG     := signoff/kajaani_txp.toml
 SIGNOFF_CONFIG_1_1 := signoff/kajaani_txp_1_1.toml
+SIGNOFF_CONFIG_1_2 := signoff/kajaani_txp_1_2.toml
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def --out $(BUILD)/signoff_early
@@ -273,8 +274,9 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
               -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 
 # Every step runs even after one fails, so that one failure hides no other.
-# change_ci runs the lock, design and bench checks of change 1.1.
-CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci
+# change_ci runs the lock, design and bench checks of change 1.1, and
+# early_1_2 the flow of 1.2 through placement and its early sign-off.
+CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2
 
 ci:
 	@failed=""; passed=0; \
@@ -317,21 +319,27 @@ four_state:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 is rebuilt from its frozen sources and checked against the
-# release run, and change 1.1 is built on its routed database. Both
-# configurations are signed off, then the project's own checks of each run.
+# Releases 1.0 and 1.1 are rebuilt and checked against their release runs,
+# and 1.2 is laid out anew from the netlist of 1.1. The three configurations
+# are signed off, then the project's own checks of each run.
 SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
                          final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
-                         release_1_1_check release_1_1_cases
+                         release_1_1_check release_1_1_cases \
+                         final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
+CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases insertion_1_2 insertion_cases \
+                         equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 power_breakdown_1_1 power_breakdown_1_2 \
+                         power_breakdown_cases post_route_trial post_route_cases picture_1_2 picture_1_2_cases
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
+	signoff run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_2
 	$(MAKE) eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
 	$(MAKE) $(CHANGE_CHECKS) CHANGE_PICTURE=$(BUILD)/release_1_1.png
+	$(MAKE) $(CHECKS_1_2) PICTURE_1_2=$(BUILD)/release_1_2.png
 	$(MAKE) -j 4 $(CHANGE_BENCHES)
 
 include flow/handoff.mk

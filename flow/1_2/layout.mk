@@ -15,7 +15,8 @@ POLL_SCHED_REGION ?=
 LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)"
 SESSION_1_2     := flow/1_2/session.tcl
 
-.PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 post_route_1_2 final_1_2
+.PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 post_route_1_2 final_1_2 picture_1_2_cases \
+        post_route_checked_1_2 early_1_2
 
 layout_1_2: $(LAYOUT_1_2)/5_route.odb
 
@@ -233,3 +234,26 @@ picture_1_2: final_1_2 $(HOLD_CELLS_1_2)
 		PICTURE_NEW_LABEL='hold cells' PICTURE_TITLE='kajaani_txp 1.2, hold cells of every stage' \
 		PICTURE=$(PICTURE_WORK)/release_1_2.png python3 $(PICTURE_SCRIPT)
 	$(call reduce_picture,$(PICTURE_WORK)/release_1_2.png,$(PICTURE_1_2))
+
+# A damaged list of hold cells must stop the picture.
+picture_1_2_cases: CHANGE_PICTURE_DEF := $(FINAL_1_2)/kajaani_txp.def
+picture_1_2_cases: $(HOLD_CELLS_1_2) final_1_2
+	@mkdir -p $(PICTURE_CASES)
+	@{ cat $(HOLD_CELLS_1_2); echo $(UNKNOWN_CELL); } > $(PICTURE_CASES)/unknown_hold_cell.txt
+	@: > $(PICTURE_CASES)/empty_hold_list.txt
+	@rm -f $(PICTURE_CASES)/missing_hold_list.txt
+	$(call picture_case,unknown_hold_cell,$(PICTURE_CASES)/unknown_hold_cell.txt,not in the DEF: .*$(UNKNOWN_CELL))
+	$(call picture_case,empty_hold_list,$(PICTURE_CASES)/empty_hold_list.txt,is empty)
+	$(call picture_case,missing_hold_list,$(PICTURE_CASES)/missing_hold_list.txt,no list of new cells)
+
+# ------------------------------------------------------------------------------
+# Stage checks and early sign-off
+# ------------------------------------------------------------------------------
+
+# Every mode at FF against the threshold and at SS against 0, each in a
+# session of its own
+post_route_checked_1_2: $(LAYOUT_1_2)/6_post_route.odb
+	@$(call post_route_checks,$(LAYOUT_1_2),6_post_route,$(HOLD_THRESHOLD_1_2))
+
+early_1_2: $(LAYOUT_1_2)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG_1_2) --early $(LAYOUT_1_2)/2_place.def --out $(BUILD)/signoff_early_1_2
