@@ -351,3 +351,4 @@ include flow/picture.mk
 include flow/1_2/layout.mk
 include flow/1_2/checks.mk
 include flow/1_2/post_route.mk
+include flow/1_2/correlation.mk

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # Scan order
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
+use_parasitics placement
 
 if {[file exists flow/1_2/scan_order.tcl]} {
     source flow/1_2/scan_order.tcl
@@ -29,7 +29,7 @@ buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+use_parasitics placement
 report_stage 3_tree
 report_clock_skew >> $layout_dir/3_tree.rpt
 write_stage 3_tree

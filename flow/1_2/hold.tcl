@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/1_2/session.tcl
-read_stage 3_tree 1
+read_stage 3_tree 1 constraints/flow.sdc placement
 
 set block [ord::get_db_block]
 
@@ -20,7 +20,6 @@ set hold_margin $::env(HOLD_MARGIN_CTS)
 # Repair
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
 source flow/1_2/repair.tcl
 set inserted [hold_repair $hold_margin $layout_dir/hold_cells_cts.txt]
 puts "hold repair after the trees: [llength $inserted] cells at a margin of $hold_margin ps"
@@ -28,6 +27,6 @@ puts "hold repair after the trees: [llength $inserted] cells at a margin of $hol
 detailed_placement
 check_placement -verbose
 
-estimate_parasitics -placement
+use_parasitics placement
 report_stage 3_cts
 write_stage 3_cts

@@ -7,9 +7,12 @@ LAYOUT_1_2  := $(BUILD)/layout_1_2
 FINAL_1_2   := $(BUILD)/final_1_2
 HANDOFF_1_2 := $(BUILD)/handoff_1_2
 
-# Hold margins of the stages in ps
-HOLD_MARGIN_CTS   ?= 20
-HOLD_MARGIN_ROUTE ?= 20
+# Hold margins of the stages in ps: the estimate error of the stage's
+# parasitics on hold paths at FF (99th percentile of the optimistic error,
+# 9.6 ps at placement and 7.1 ps at global route) plus the error of the
+# flow against sign-off (1.1 ps), both measured in run 23.
+HOLD_MARGIN_CTS   ?= 10.7
+HOLD_MARGIN_ROUTE ?= 8.2
 
 POLL_SCHED_REGION ?=
 LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)"
@@ -94,7 +97,7 @@ $(LAYOUT_1_2)/4_global.odb: $(LAYOUT_1_2)/global.sha
 
 $(LAYOUT_1_2)/route.sha: FORCE | $(LAYOUT_1_2)/4_global.odb
 	$(call stamp,route HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE),$(SESSION_1_2) flow/1_2/route_hold.tcl flow/1_2/repair.tcl \
-		flow/1_2/extract.tcl $(SDC) $(LAYOUT_1_2)/4_global.odb)
+		$(SDC) $(LAYOUT_1_2)/4_global.odb)
 
 $(LAYOUT_1_2)/5_route.odb: $(LAYOUT_1_2)/route.sha
 	CORNER=FF HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE) $(LAYOUT_1_2_VARS) \
@@ -128,8 +131,9 @@ $(FINAL_1_2)/kajaani_txp.gds: $(FINAL_1_2)/kajaani_txp.def
 # Post-route hold stage
 # ------------------------------------------------------------------------------
 
-# Endpoints below the flow-to-sign-off error at FF get a delay cell each.
-HOLD_THRESHOLD_1_2 ?= 3
+# Endpoints below the error of the flow against sign-off at FF (1.1 ps,
+# run 23) get a delay cell each.
+HOLD_THRESHOLD_1_2 ?= 1.1
 
 post_route_1_2: $(LAYOUT_1_2)/6_post_route.odb
 
@@ -221,7 +225,7 @@ ir_sources_cases_1_2: final_1_2
 
 # The floorplan of 1.2 with every hold cell of its stages marked
 PICTURE_1_2       ?= doc/images/release_1_2.png
-HOLD_CELLS_1_2    := $(LAYOUT_1_2)/hold_cells_all.txt
+HOLD_CELLS_1_2    := $(LAYOUT_1_2)/picture_cells.txt
 
 .PHONY: picture_1_2
 

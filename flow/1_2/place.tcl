@@ -42,7 +42,7 @@ global_placement -density $place_density -incremental
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
+use_parasitics placement
 repair_design
 repair_timing -setup -skip_pin_swap
 buffer_bare_inputs
@@ -91,6 +91,6 @@ if {[llength $floating]} {
     error "place: [llength $floating] supply pins are unconnected, first [lindex $floating 0]"
 }
 
-estimate_parasitics -placement
+use_parasitics placement
 report_stage 2_place
 write_stage 2_place

@@ -15,8 +15,7 @@ if {![string is double -strict $threshold]} {
     error "HOLD_THRESHOLD is not a number of ps: $threshold"
 }
 
-read_stage $input 1 $sdc
-read_spef $layout_dir/$input.spef
+read_stage $input 1 $sdc $layout_dir/$input.spef
 set block [ord::get_db_block]
 
 # Damage to the routed block or its constraints, from make post_route_cases
@@ -184,11 +183,8 @@ proc place_and_route {changed places pass} {
     list [dict keys $nets] $moved [drt::detailed_route_num_drvs]
 }
 
-source flow/1_2/extract.tcl
-
 proc extract {} {
-    extract_spef $::layout_dir/$::output.spef
-    read_spef $::layout_dir/$::output.spef
+    extract_signoff $::layout_dir/$::output.spef
 }
 
 # ------------------------------------------------------------------------------

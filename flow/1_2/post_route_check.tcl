@@ -14,8 +14,7 @@ if {![string is double -strict $threshold]} {
     error "HOLD_THRESHOLD is not a number of ps: $threshold"
 }
 
-read_stage $stage 1 $sdc
-read_spef $layout_dir/$stage.spef
+read_stage $stage 1 $sdc $layout_dir/$stage.spef
 
 # ------------------------------------------------------------------------------
 # Slacks

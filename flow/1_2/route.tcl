@@ -13,7 +13,7 @@ read_stage 3_cts 1
 set_global_routing_layer_adjustment M2-M7 0.25
 
 global_route -congestion_report_file $layout_dir/4_congestion.rpt
-estimate_parasitics -global_routing
+use_parasitics global_routing
 
 global_route -start_incremental
 repair_design
@@ -22,6 +22,6 @@ buffer_bare_inputs
 detailed_placement
 global_route -end_incremental
 
-estimate_parasitics -global_routing
+use_parasitics global_routing
 report_stage 4_global
 write_stage 4_global

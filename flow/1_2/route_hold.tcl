@@ -18,7 +18,7 @@ set hold_margin $::env(HOLD_MARGIN_ROUTE)
 
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route
-estimate_parasitics -global_routing
+use_parasitics global_routing
 
 global_route -start_incremental
 source flow/1_2/repair.tcl
@@ -48,7 +48,5 @@ write_stage 5_route
 # Extraction
 # ------------------------------------------------------------------------------
 
-source flow/1_2/extract.tcl
-extract_spef $layout_dir/5_route.spef
-read_spef $layout_dir/5_route.spef
+extract_signoff $layout_dir/5_route.spef
 report_stage 5_route
