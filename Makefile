@@ -352,3 +352,4 @@ include flow/1_2/layout.mk
 include flow/1_2/checks.mk
 include flow/1_2/post_route.mk
 include flow/1_2/correlation.mk
+include flow/1_2/scan_order.mk
