@@ -17,7 +17,9 @@ set block [ord::get_db_block]
 
 # Clusters of 20 sinks in place of 32. Sign-off's extraction puts 3.6 to
 # 4.4 ps more on the clk_core branch of 1.1 than the views of 1.1 gave,
-# and the lighter leaf nets take it back off (runs 27 and 28).
+# and the lighter leaf nets take it back off. Every level above the leaves
+# gets the wide spacing rule, which takes 1 to 3 ps and 0.02 mW off the
+# trees (run 27).
 set_routing_layers -clock M5-M7
 set_wire_rc -clock -layer M5
 
@@ -26,6 +28,7 @@ clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -sink_clustering_size 20 \
     -sink_clustering_max_diameter 60 \
+    -apply_ndr full \
     {*}$::env(CTS_OPTIONS)
 
 # ------------------------------------------------------------------------------
@@ -34,21 +37,32 @@ clock_tree_synthesis \
 
 # The tree builder balances the gates of clk_half and clk_quarter through
 # the buffers ahead of them, and their sizes set the two branch delays
-# against clk_core. The buffer that feeds each gate gets the size that puts
-# its branch on the delay of 1.1 (runs 27 and 28).
-foreach {gate master} {u_half_gate BUFx16f_ASAP7_75t_R u_quarter_gate BUFx4_ASAP7_75t_R} {
-    set net [[[$block findInst u_clkrst.$gate.u_cell] findITerm CLK] getNet]
-    set feed ""
+# against clk_core. The buffer that feeds each gate, and for clk_quarter the
+# first buffer behind it, get the sizes that put the branch on the delay of
+# 1.1 (run 27).
+proc gate_neighbour {gate pin} {
+    set net [[[[ord::get_db_block] findInst u_clkrst.$gate.u_cell] findITerm $pin] getNet]
+    set found {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set feed [$iterm getInst]
+        set inst [$iterm getInst]
+        if {[$inst getName] ne "u_clkrst.$gate.u_cell" && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend found $inst
         }
     }
-    if {$feed eq "" || ![string match BUF* [[$feed getMaster] getName]]} {
-        error "clock tree: no buffer feeds $gate"
+    if {[llength $found] != 1} {
+        error "clock tree: [llength $found] buffers on $pin of $gate"
     }
-    puts "feed of $gate: [$feed getName] [[$feed getMaster] getName] to $master"
-    $feed swapMaster [[ord::get_db] findMaster $master]
+    return [lindex $found 0]
+}
+
+foreach {gate pin master} {
+    u_half_gate    CLK  BUFx12_ASAP7_75t_R
+    u_quarter_gate CLK  BUFx8_ASAP7_75t_R
+    u_quarter_gate GCLK BUFx12_ASAP7_75t_R
+} {
+    set buffer [gate_neighbour $gate $pin]
+    puts "buffer on $pin of $gate: [$buffer getName] [[$buffer getMaster] getName] to $master"
+    $buffer swapMaster [[ord::get_db] findMaster $master]
 }
 
 write_db $layout_dir/3_clock.odb

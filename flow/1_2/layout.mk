@@ -15,7 +15,14 @@ HOLD_MARGIN_CTS   ?= 10.7
 HOLD_MARGIN_ROUTE ?= 8.2
 
 POLL_SCHED_REGION ?=
-LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)"
+
+# Setup margins in ps of the power recovery at placement and global route,
+# empty for none (run 27)
+RECOVERY_MARGIN_PLACE ?= 50
+RECOVERY_MARGIN_ROUTE ?= 50
+
+LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)" \
+                   RECOVERY_MARGIN_PLACE="$(RECOVERY_MARGIN_PLACE)" RECOVERY_MARGIN_ROUTE="$(RECOVERY_MARGIN_ROUTE)"
 SESSION_1_2     := flow/1_2/session.tcl
 
 .PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 post_route_1_2 final_1_2 picture_1_2_cases \
@@ -53,7 +60,7 @@ $(LAYOUT_1_2)/1_pins.odb: $(LAYOUT_1_2)/pins.sha
 place_1_2: $(LAYOUT_1_2)/2_place.odb
 
 $(LAYOUT_1_2)/place.sha: FORCE | $(LAYOUT_1_2)/1_pins.odb
-	$(call stamp,place $(POLL_SCHED_REGION),$(SESSION_1_2) flow/1_2/place.tcl flow/scan_stitch.tcl $(SDC) $(LAYOUT_1_2)/1_pins.odb)
+	$(call stamp,place $(POLL_SCHED_REGION) $(RECOVERY_MARGIN_PLACE),$(SESSION_1_2) flow/1_2/place.tcl flow/scan_stitch.tcl $(SDC) $(LAYOUT_1_2)/1_pins.odb)
 
 $(LAYOUT_1_2)/2_place.odb: $(LAYOUT_1_2)/place.sha
 	CORNER=SS $(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/place.tcl,$(LAYOUT_1_2)/2_place.log)
@@ -90,7 +97,7 @@ $(LAYOUT_1_2)/3_cts.odb: $(LAYOUT_1_2)/cts.sha
 route_1_2: $(LAYOUT_1_2)/5_route.odb
 
 $(LAYOUT_1_2)/global.sha: FORCE | $(LAYOUT_1_2)/3_cts.odb
-	$(call stamp,global,$(SESSION_1_2) flow/1_2/route.tcl $(SDC) $(LAYOUT_1_2)/3_cts.odb)
+	$(call stamp,global $(RECOVERY_MARGIN_ROUTE),$(SESSION_1_2) flow/1_2/route.tcl $(SDC) $(LAYOUT_1_2)/3_cts.odb)
 
 $(LAYOUT_1_2)/4_global.odb: $(LAYOUT_1_2)/global.sha
 	CORNER=SS $(LAYOUT_1_2_VARS) $(call lay_out,flow/1_2/route.tcl,$(LAYOUT_1_2)/4_global.log)

@@ -36,6 +36,7 @@ set place_density 0.60
 
 buffer_ports -inputs -outputs
 source flow/scan_stitch.tcl
+file copy -force $layout_dir/scan_chains.txt $layout_dir/scan_chains_placed.txt
 global_placement -density $place_density -incremental
 
 # ------------------------------------------------------------------------------
@@ -45,6 +46,10 @@ global_placement -density $place_density -incremental
 use_parasitics placement
 repair_design
 repair_timing -setup -skip_pin_swap
+if {$::env(RECOVERY_MARGIN_PLACE) ne ""} {
+    repair_timing -recover_power 100 -setup_margin $::env(RECOVERY_MARGIN_PLACE)
+    repair_design
+}
 buffer_bare_inputs
 
 # Clock gates side by side above the clk_core pin, as in 1.0

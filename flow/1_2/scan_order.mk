@@ -43,6 +43,7 @@ $(SCAN_ORDER_DIR)/cts/3_clock.odb: | scan_order_stages
 # $(call scan_order_tree,CASE,STATE,ROOT)
 scan_order_tree = rm -rf $(SCAN_ORDER_DIR)/$(1)/$(2) && mkdir -p $(SCAN_ORDER_DIR)/$(1)/$(2) && \
 	cp $(LAYOUT_DIR)/scan_chains.txt $(SCAN_ORDER_DIR)/$(1)/$(2)/ && \
+	cp $(LAYOUT_DIR)/scan_chains.txt $(SCAN_ORDER_DIR)/$(1)/$(2)/scan_chains_placed.txt && \
 	ln -sfn $(abspath $(SCAN_ORDER_DIR)/$(1)/3_clock.odb) $(SCAN_ORDER_DIR)/$(1)/$(2)/3_clock.odb && \
 	cd $(3) && CORNER=SS LAYOUT_DIR=$(abspath $(SCAN_ORDER_DIR)/$(1)/$(2)) \
 	$(call lay_out,flow/1_2/cts.tcl,$(abspath $(SCAN_ORDER_DIR)/$(1)/$(2)/3_tree.log))
@@ -113,7 +114,7 @@ scan_order_cases: $(SCAN_ORDER_DIR)/tree/3_clock.odb $(SCAN_ORDER_SCRIPTS)
 	mkdir -p $(SCAN_ORDER_CASE)
 	ln -sfn $(abspath $(SCAN_ORDER_DIR)/tree/3_clock.odb) $(SCAN_ORDER_CASE)/3_clock.odb
 	awk '$$2 == 3 { held = $$10; $$10 = $$12; $$12 = held } { print }' $(LAYOUT_DIR)/scan_chains.txt \
-		> $(SCAN_ORDER_CASE)/scan_chains.txt
+		> $(SCAN_ORDER_CASE)/scan_chains_placed.txt
 	@if (CORNER=SS LAYOUT_DIR=$(SCAN_ORDER_CASE) $(call lay_out,flow/1_2/cts.tcl,$(SCAN_ORDER_CASE)/3_tree.log)) \
 			> /dev/null; then \
 		echo "not rejected: chain list with two flip-flops of chain 3 exchanged"; exit 1; \

@@ -112,7 +112,8 @@ proc scan_order_pin {name} {
 # Chains as stitched
 # ------------------------------------------------------------------------------
 
-set scan_chain_file $layout_dir/scan_chains.txt
+# The chains as placement stitched them, so that the stage can run again
+set scan_chain_file $layout_dir/scan_chains_placed.txt
 if {![file exists $scan_chain_file]} {
     error "scan order: $scan_chain_file is missing"
 }
@@ -513,7 +514,7 @@ puts [format "%5s  %-7s  %6s  %6s  %6d  %6d  %8.1f  %8.1f" all "" "" "" \
     $old_crossings $new_crossings $old_length $new_length]
 puts "scan order: $scan_pruned buffers removed from old links"
 
-set channel [open $scan_chain_file w]
+set channel [open $layout_dir/scan_chains.txt w]
 foreach line $scan_lines {
     puts $channel $line
 }
