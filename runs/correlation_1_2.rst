@@ -6,21 +6,20 @@ Correlation of the flow with sign-off (1.2)
 ======
 
 Run 23 times the released 1.1 database in the layout tool and compares every
-endpoint with sign-off, on the same parasitics. It is steps 1 and 2 of change
-1.2 (``shared/change-1.2.md``): each difference over 2 ps traced to its cause
+endpoint with sign-off, on the same parasitics. It is the first two steps of release 1.2
+(specification, section 14): each difference over 2 ps traced to its cause
 and fixed in the 1.2 session, then the hold errors of the stages' parasitic
 estimates measured, for the stage margins.
 
-- Commit: the scripts of this record's commit, on fef440f (worktree
-  ``corr``), 8 threads.
+- Commit: the scripts of this record's commit, on fef440f, 8 threads.
 - Database: ``build/change/7_change.odb`` of release 1.1 (runs 20 to 22,
   md5 f2e8087f), the flow's SPEF ``build/final_1_1/kajaani_txp.spef``.
 - Sign-off: run 21's ``build/signoff_1_1``, its SPEF
   ``parasitics/{SS,TT,FF}.spef`` (one file, md5 e56457ba) and its slack rows
   ``timing/{func,shift}/{SS,TT,FF}/sta.tsv``. Its SDCs, ``constraints/``, are
   right by definition and were not changed.
-- Tools: laypnr 0.25.0 (a6fef608b6be), the flow's layout tool; sign-off's
-  timer and extractor are openroad 26Q2.
+- Tools: the flow's layout tool at the version that ``tools/README.rst``
+  gives; sign-off's timer and extractor are OpenROAD 26Q2.
 - Scripts: ``flow/1_2/correlate.tcl`` writes each endpoint's worst setup and
   hold slack at one corner in sign-off's row format,
   ``scripts/correlation.py`` compares two such files, and
@@ -210,7 +209,7 @@ corner's arrivals), against the 1.2 session:
   the same at FF in both sessions (hint_data[0] input 9.134 ps, quarter gate
   output 93.81 and 108.35 ps early and late). The record "Hold on the scan
   inputs" (``scan_hold.rst``) saw the former on an earlier database; it does
-  not occur on 1.1 with laypnr 0.25.0.
+  not occur on 1.1 with the layout tool of this run.
 
 Fix: one corner a session, as ``session.tcl`` already had.
 
