@@ -55,7 +55,7 @@ proc undo_fixes {} {
     foreach fix $undo {
         switch $fix {
             joint_inputs {
-                set_joint_inputs 1
+                time_inputs_apart 0
             }
             port_delays {
                 foreach kind {set_input_delay set_output_delay} {

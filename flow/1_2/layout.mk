@@ -23,7 +23,7 @@ RECOVERY_MARGIN_ROUTE ?= 50
 
 LAYOUT_1_2_VARS := LAYOUT_DIR=$(LAYOUT_1_2) NETLIST=$(CHANGE_NETLIST) POLL_SCHED_REGION="$(POLL_SCHED_REGION)" \
                    RECOVERY_MARGIN_PLACE="$(RECOVERY_MARGIN_PLACE)" RECOVERY_MARGIN_ROUTE="$(RECOVERY_MARGIN_ROUTE)"
-SESSION_1_2     := flow/1_2/session.tcl
+SESSION_1_2     := flow/1_2/session.tcl tools/layout_timing.tcl
 
 .PHONY: layout_1_2 floorplan_1_2 place_1_2 cts_1_2 route_1_2 post_route_1_2 final_1_2 picture_1_2_cases \
         post_route_checked_1_2 early_1_2

@@ -3,7 +3,7 @@
 # Post-route hold stage of 1.2, its trial and cases
 # ==============================================================================
 
-POST_ROUTE_SCRIPTS   := flow/1_2/session.tcl flow/1_2/post_route.tcl
+POST_ROUTE_SCRIPTS   := flow/1_2/session.tcl tools/layout_timing.tcl flow/1_2/post_route.tcl
 POST_ROUTE_CHECK     := flow/1_2/post_route_check.tcl
 POST_ROUTE_INPUT     ?= 5_route
 POST_ROUTE_OUTPUT    ?= 6_post_route

@@ -16,7 +16,7 @@ proc hold_repair {margin list_file} {
     }
 
     unset_dont_use $::delay_cells
-    repair_timing -hold -hold_margin $margin -hold_missed_only -skip_size_down
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     set_dont_use $::delay_cells
 
     set listed {}

@@ -12,7 +12,7 @@
 # - One corner. With SS and FF in one session the fast cells of XOR2 and
 #   XNOR2 lose the arcs that only the fast library has (STA-1122), up to
 #   9 ps of setup at FF, and port delays can't follow two corners (below).
-# - Inputs timed one by one (set_joint_inputs 0). The layout tool times the
+# - Inputs timed one by one (time_inputs_apart). The layout tool times the
 #   inputs of a gate that carry one signal as switching together, which
 #   sign-off does not: up to 18 ps (FF) and 25 ps (SS) less hold slack, on
 #   about 1,750 endpoints by more than 2 ps.
@@ -56,7 +56,8 @@ foreach macro $macro_names {
 
 # The inputs of a gate that carry one signal switch one by one, as sign-off
 # times them.
-set_joint_inputs 0
+source tools/layout_timing.tcl
+time_inputs_apart 1
 
 # ------------------------------------------------------------------------------
 # Physical views
