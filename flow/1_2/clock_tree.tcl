@@ -15,19 +15,19 @@ set block [ord::get_db_block]
 # Trees
 # ------------------------------------------------------------------------------
 
-# Clusters of 20 sinks in place of 32. Sign-off's extraction puts 3.6 to
-# 4.4 ps more on the clk_core branch of 1.1 than the views of 1.1 gave,
-# and the lighter leaf nets take it back off. Every level above the leaves
-# gets the wide spacing rule, which takes 1 to 3 ps and 0.02 mW off the
-# trees (run 27).
+# Clusters of 28 sinks within 40 um in place of 32 within 60. Sign-off's
+# extraction puts 3.6 to 4.4 ps more on the clk_core branch of 1.1 than the
+# views of 1.1 gave, and the shorter leaf nets take it back off at less
+# power than smaller clusters. Every level above the leaves gets the wide
+# spacing rule, which takes 1 to 3 ps and 0.02 mW off the trees (run 27).
 set_routing_layers -clock M5-M7
 set_wire_rc -clock -layer M5
 
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
-    -sink_clustering_size 20 \
-    -sink_clustering_max_diameter 60 \
+    -sink_clustering_size 28 \
+    -sink_clustering_max_diameter 40 \
     -apply_ndr full \
     {*}$::env(CTS_OPTIONS)
 
@@ -37,9 +37,8 @@ clock_tree_synthesis \
 
 # The tree builder balances the gates of clk_half and clk_quarter through
 # the buffers ahead of them, and their sizes set the two branch delays
-# against clk_core. The buffer that feeds each gate, and for clk_quarter the
-# first buffer behind it, get the sizes that put the branch on the delay of
-# 1.1 (run 27).
+# against clk_core. The buffer that feeds each gate gets the size that puts
+# its branch on the delay of 1.1 (run 27).
 proc gate_neighbour {gate pin} {
     set net [[[[ord::get_db_block] findInst u_clkrst.$gate.u_cell] findITerm $pin] getNet]
     set found {}
@@ -56,9 +55,8 @@ proc gate_neighbour {gate pin} {
 }
 
 foreach {gate pin master} {
-    u_half_gate    CLK  BUFx12_ASAP7_75t_R
+    u_half_gate    CLK  BUFx16f_ASAP7_75t_R
     u_quarter_gate CLK  BUFx8_ASAP7_75t_R
-    u_quarter_gate GCLK BUFx12_ASAP7_75t_R
 } {
     set buffer [gate_neighbour $gate $pin]
     puts "buffer on $pin of $gate: [$buffer getName] [[$buffer getMaster] getName] to $master"
