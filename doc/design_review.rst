@@ -421,3 +421,75 @@ findings, their fixes and the test or run that covers each.
        size's goals.
      - the patched bench at sixteen lanes under sign-off and at eight
        lanes by ``make change_bench_8``
+
+5. Review of release 1.2
+========================
+
+The plan of release 1.2 (specification, section 14) was read against the
+requirements, the flow and constraints of 1.0, and the run records on hold,
+the ECO stage, clock trees, crossings and release 1.1. The following table
+gives the five findings, their fixes and the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At FF many endpoints sit at the route stage's margin, and a global
+       hold repair to any margin above 0 buffers every load below it along
+       each path. In 1.1, 27 endpoints below 20 ps gave 997 buffers.
+     - serious
+     - The post-route stage does no global repair. It lists the endpoints
+       below the error of the flow against sign-off (1.1 ps) and fixes each
+       at its own load pin with the smallest delay cell that covers the
+       deficit.
+     - run 24: the stage on the route database of 1.0 and 1.1 at the old
+       20 ps threshold inserted 35 HB1xp67 (2.04 um2) where the ECO stage
+       of 1.0 inserted 997; run 29: the stage on 1.2 found no endpoint below
+       1.1 ps, and sign-off hold is at least 0 at FF in both modes
+   * - R2
+     - 950 HB4xp67 pass a budget of 1,000 cells and leave the cell area
+       about 6 um2 over its goal.
+     - serious
+     - The budget is an area of at most 80 um2, with the count beside it.
+       Each stage lists its hold cells, and ``make hold_cells_1_2`` gives
+       the table by cell type and stage.
+     - run 29: 368 hold cells of 25.34 um2 (1.1: 2,205 of 176.40 um2, run
+       26); cell_area_um2 goal of sign-off; the check rejects four damaged
+       inputs (``make hold_cells_cases``)
+   * - R3
+     - A new tree within the 350 ps limit can land 25 ps later at FF, and
+       the chip, balanced to the means of 1.1, fails hold at its host
+       inputs.
+     - serious
+     - Each branch's mean insertion delay stays within 5 ps of 1.1's at SS
+       and FF, by the tree settings and the sizes of the gate feeds.
+     - run 29: ``make insertion_1_2`` on the crossing reports, worst change
+       +3.1 ps (clk_core at SS); view check of the 1.2 views; the check
+       rejects four damaged reports (``make insertion_cases``)
+   * - R4
+     - Fixes of derates, loads or drivers in the shared constraints or flow
+       setup change the rebuild of 1.0 and 1.1.
+     - serious
+     - constraints/ and the 1.0 stage scripts stay as released, and every
+       1.2 fix lives in ``flow/1_2`` and its make rules. The routed views of
+       1.1 were hashed from a rebuild of its release commit before any flow
+       edit (run 22).
+     - runs 28 and 29: ``release_1_0_check`` and ``release_1_1_check`` in
+       make signoff, each with a damaged copy that must fail
+   * - R5
+     - A gate move that delays clk_half by 55 ps passes the 80 ps window
+       but fails hold on thousands of core-to-half pairs.
+     - minor
+     - The three gates stay side by side at the root, and the skew change
+       of each crossing direction is bounded by that direction's hold slack
+       at FF and setup slack at SS.
+     - run 29: ``make insertion_1_2`` compares each direction's skew range
+       with 1.1's, worst change 6.2 ps (clk_quarter to clk_core at FF)
+       against 35.1 ps of hold; the hold cells on the index paths were not
+       counted apart

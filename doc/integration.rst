@@ -59,6 +59,15 @@ which can now be high at the slot edge that grants a revisit or
 configuration. Under full completion load the port therefore refuses one
 slot edge fewer for each revisit.
 
+Release 1.2 is a new layout of 1.1, handed off from ``build/handoff_1_2``
+by ``make handoff_1_2``, which stops unless its abstract equals the abstract
+of 1.0 byte for byte. Outline, pins, pin order, supplies, clock entry, scan
+ports and function are those of 1.1. Chip integration gets new timing views,
+a new SPEF and netlist, the new insertion delays of section 4.1 and the
+power of release 1.2. Its views and SPEF come from sign-off's own extractor,
+which gives the clock paths 3.6 to 4.4 ps more than the extraction behind
+the views of 1.0 and 1.1 (section 4.1).
+
 ``make handoff`` ends with a check that the abstract has the size of the die,
 that its obstructions close the L on every layer up to M7 and that no
 obstruction or pin shape lies in the notch, that the DEF gives the L as its
@@ -223,6 +232,23 @@ clk_core     2,585  280.3   300.1    312.5   160.3   168.0    181.5
 clk_half     1,955  296.4   302.0    306.8   162.2   166.7    171.3
 clk_quarter  31     315.6   316.3    316.6   176.4   177.2    177.5
 clk_ring     83     75.1    75.5     76.1    40.0    40.5     41.2
+===========  =====  ======  =======  ======  ======  =======  ======
+
+The following table gives the same delays of release 1.2, from its
+crossing reports (run 29). Every branch mean lies within 5 ps of the one
+above, so a chip balanced to 1.0 or 1.1 needs no new balance. The largest
+change is +3.1 ps on clk_core at SS. The delays above came from the layout
+tool's own extraction, and on sign-off's extraction the tree of 1.1 reads
+304.4 ps and 171.7 ps for clk_core at SS and FF. Those of 1.2 are on
+sign-off's extraction.
+
+===========  =====  ======  =======  ======  ======  =======  ======
+Clock        Sinks  SS min  SS mean  SS max  FF min  FF mean  FF max
+===========  =====  ======  =======  ======  ======  =======  ======
+clk_core     2,585  299.1   303.2    313.3   165.1   169.8    181.1
+clk_half     1,955  296.1   302.8    310.0   162.0   167.8    174.4
+clk_quarter  31     313.0   314.7    317.3   175.0   175.9    177.1
+clk_ring     83     73.7    74.3     74.9    39.0    39.9     40.5
 ===========  =====  ======  =======  ======  ======  =======  ======
 
 The chip must balance the sinks that exchange data with the block against

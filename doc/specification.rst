@@ -720,3 +720,59 @@ rate, so every fetch needs a revisit. Release 1.0 gave every slot to those
 revisits while they were due and accepted no completion meanwhile (1.005).
 In 1.1 a beat is accepted at each revisit's edge, so beats and revisits
 alternate and the sparse fetch rate halves (1.984).
+
+14. Release 1.2
+===============
+
+Release 1.2 is a new layout of the RTL of 1.1 inside the abstract of 1.1.
+Ports, pins, pin order and outline are those of 1.1, the abstract is the one
+of 1.0 byte for byte, and the function and bench figures are those of 1.1.
+It recovers the area and power that the hold repair of 1.0 spent, and it is
+built beside 1.0 and 1.1, whose sources and scripts stay as released.
+
+The floorplan stage of 1.0 runs on the netlist of 1.1, and the signal pins
+are then put back where the DEF of 1.1 has them, because the pin placer
+orders them by the netlist. Every later stage times one corner a session,
+as sign-off does: SS for setup repair, FF for hold repair. The session reads
+the parasitics before the constraints, restates the port delays that refer
+to a register's clock arrival as sign-off reads them, times the inputs of a
+gate one by one, and the routed stages extract with sign-off's extractor and
+cut resistances. On the database of 1.1 it gives every endpoint's setup and
+hold slack within 1.1 ps of sign-off's in both modes at SS, TT and FF.
+
+Hold is repaired with the delay cells HB1xp67 to HB4xp67, which only the
+hold repair may use, and no endpoint that meets its margin gets a cell. The
+margins come from measurement on 1.1 at FF, as the following table gives.
+
+=============================  ==========  ======================================
+Stage                          Margin, ps  Derivation
+=============================  ==========  ======================================
+behind the trees (placement)   10.7        placement estimate error, 99th
+                                           percentile (9.6), plus the error of
+                                           the flow against sign-off (1.1)
+global route                   8.2         global-route estimate error (7.1)
+                                           plus 1.1
+after routing                  1.1         error of the flow against sign-off
+=============================  ==========  ======================================
+
+After routing, each endpoint below 1.1 ps gets the smallest delay cell that
+covers its deficit, at its own load pin, and no global repair runs. The scan
+chains keep their sixteen ports and their flip-flops. Behind the trees each
+chain is reordered so that the flip-flops of one leaf buffer follow each
+other, and a link between leaves runs from the later-clocked flip-flop to
+the earlier one where the wire allows.
+
+The trees keep the buffers, layers and skew bound of 1.0 and are built in
+its session. Clusters of 28 sinks within 40 um, the wide spacing rule on
+every level above the leaves and the sizes of the two buffers that feed the
+half and quarter gates put the mean insertion delay of every branch within
+5 ps of 1.1 at SS and FF (integration notes, section 4.1). The three clock
+gates stay side by side at the root. Power recovery at placement and global
+route keeps 50 ps of setup in hand.
+
+The release has its own sign-off configuration. It includes the locked
+limits unchanged, keeps the ports, pins, pin order and outline of the DEF of
+1.1, and adds the goals of at most 4,520 um2 of cell area and 43.45 mW of
+power beside the goal of 1.1. The hold cells of all stages may take at most
+80 um2, and each branch's mean insertion delay must lie within 5 ps of 1.1's,
+both by the project's own checks.
