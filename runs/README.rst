@@ -64,6 +64,22 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 22     rebuild of 1.0 and 1.1     final views   132      0          21.2     0         0      13,486      ``release_1_1.sha256``
        at 0fb09c8 (flow of
        53e8184), hashes kept
+23     1.1 timed by the flow      correlation   \-       \-         \-       \-        \-     \-          ``correlation_1_2.rst``
+       and by sign-off
+24     post-route hold stage on   post-route    136      0          20.0     \-        0      \-          ``post_route_1_2.rst``
+       the route database of 1.1
+25     scan order behind the      clock tree    72       0          \-       \-        \-     \-          ``scan_order_1_2.rst``
+       trees of 1.0
+26     hold cells and power of    analysis      \-       \-         \-       \-        \-     \-          ``power_1_2.rst``
+       1.1
+27     layout of 1.2 and its      route         44       0          2.5      0         0      13,182      ``layout_1_2.rst``
+       candidates
+28     1.0, 1.1, 1.2 (trees of    sign-off      63       0          3.5      0         0      13,183      ``release_1_2.rst``
+       20), ``make signoff
+       --record`` at 3d73596
+29     release 1.2, ``make        sign-off      44       0          2.4      0         0      13,182      ``release_1_2.rst``
+       signoff --record`` at
+       754b861
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -105,5 +121,6 @@ bench run (test=traffic,seed=2) that fails on the RTL as Yosys reads it, and
 that passed before the testbench change that holds queues behind one-shot
 indices. Runs 15 to 18 pass the whole sign-off. Run 18, the release run of 1.0,
 passed the record check against the figures of run 17. Run 20 signed off
-both configurations, 1.0 and change 1.1, and ``signoff.csv`` holds the
-figures of both from that run (those of 1.0 unchanged).
+both configurations, 1.0 and change 1.1, and run 29 all three, 1.0, 1.1
+and 1.2. ``signoff.csv`` holds the figures of the three from run 29 (those of
+1.0 and 1.1 unchanged). The figures of runs 28 and 29 are sign-off's.

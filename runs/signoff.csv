@@ -37,3 +37,22 @@ kajaani_txp_1_1,setup_slack_ns,0.131724
 kajaani_txp_1_1,synth_cells,28947
 kajaani_txp_1_1,timed_endpoints,20574
 kajaani_txp_1_1,wire_length_um,327141
+kajaani_txp_1_2,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_2,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_2,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_2,bench_core_cycles_per_line,2
+kajaani_txp_1_2,bench_half_cycles_per_fetch,1
+kajaani_txp_1_2,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_2,cell_area_um2,4393.62
+kajaani_txp_1_2,core_area_um2,28452.7
+kajaani_txp_1_2,die_area_um2,31654.5
+kajaani_txp_1_2,excepted_endpoints,208
+kajaani_txp_1_2,exceptions,18
+kajaani_txp_1_2,hold_slack_ns,0.002373
+kajaani_txp_1_2,max_delays_ns,1.25
+kajaani_txp_1_2,period_ns,1.25
+kajaani_txp_1_2,power_mw,43.2938
+kajaani_txp_1_2,setup_slack_ns,0.044003
+kajaani_txp_1_2,synth_cells,28947
+kajaani_txp_1_2,timed_endpoints,20574
+kajaani_txp_1_2,wire_length_um,328062

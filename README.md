@@ -8,71 +8,78 @@ The block is one flat hardened level, `kajaani_txp`, in ASAP7 at an 800 MHz
 core clock, with eight SRAM macros, four clocks and an L-shaped outline around
 the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
-Release 1.1 accepts a completion beat at the update-slot edge that grants a
-revisit or configuration, so that polling keeps 15 of 16 slots under combined
-load instead of 14. It is a functional ECO of the routed database of release
-1.0: 21 cells added and 4 removed, nothing else moved.
+Release 1.2 is a new layout of the RTL of 1.1 inside the same abstract. Its
+hold repair is sized by measurement instead of a blanket margin: 368 hold
+cells of 25.3 um2 against 2,205 of 176.4 um2 in 1.1, with every clock
+branch within 3.1 ps of the insertion delay of 1.1. Release 1.1 accepts a
+completion beat at the update-slot edge that grants a revisit or
+configuration, so that polling keeps 15 of 16 slots under combined load
+instead of 14. It was a functional ECO of the routed database of release
+1.0.
 
-![Floorplan of kajaani_txp 1.1 with the cells of the change](doc/images/release_1_1.png)
+![Floorplan of kajaani_txp 1.2 with its hold cells](doc/images/release_1_2.png)
 
 ## Releases
 
-Release 1.1 is commit 53e8184, tagged v1.1. Its record run is run 20 and its
-release run is run 21. The following table gives each release and the run
-that signed it off.
+Release 1.2 is commit 754b861 (tag v1.2 where the tags are copied). Release
+1.1 is commit 53e8184 (tag v1.1) and release 1.0 commit 93e308d (tag v1.0).
+The figures of this file come from runs 29 and 27 at 754b861, and those of
+1.0 and 1.1 from runs 20 to 22. The following table gives each release and
+the run that signed it off.
 
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 | 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
+| 1.2 | 754b861 (tag v1.2) | 29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/kajaani_txp_1_2.toml --release` (`runs/release_1_2.rst`) | SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed), every own check passed; release bars of 1.2 in `runs/release_1_2.rst`, section 6 |
 
-Release 1.0 stays buildable from the same checkout: `make final` rebuilds its
-routed database from the frozen sources, and `make release_1_0_check`
-compares its routed DEF, netlist and SPEF with the hashes of run 18.
+Releases 1.0 and 1.1 stay buildable from the same checkout: `make final` and
+`make final_1_1` rebuild their routed databases, and `make release_1_0_check`
+and `make release_1_1_check` compare their routed DEF, netlist and SPEF with
+the hashes of runs 18 and 22 (`runs/release_1_0.sha256`,
+`runs/release_1_1.sha256`). `make signoff` checks both before it signs off.
 
 ## Status
 
-Both releases are signed off in both modes. Run 20 of the run table,
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 7e34f8f,
-rebuilt 1.0 from its frozen sources with its routed DEF, netlist and SPEF
-equal to those of run 18, built change 1.1 on that database, and gave
-SIGNOFF PASS for both configurations: 28 checks passed for 1.0 and 29 for
-1.1, whose frozen check passed with ports, pins, pin order, outline, clock
-tree and placement kept. Every own check of the project passed in the same
-target except the last, the own mutants of the changed lines at eight lanes,
-where three survivors that are not listed stopped it. A better test of the
-lone configuration kills them (`runs/release_1_1.rst`, section 7), and the
-release run, run 21 at 53e8184, repeated every check, all passed, with the
-same figures. The figures below come from run 20.
+All three releases are signed off in both modes. Run 29 of the run table,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 754b861, rebuilt
+1.0 and 1.1 with their routed DEF, netlist and SPEF equal to the hashes of
+runs 18 and 22, laid out 1.2 anew, and gave SIGNOFF PASS for all three configurations: 28 checks passed for 1.0,
+29 for 1.1 and 29 for 1.2. Every own check of
+the project passed in the same target. The figures of 1.0 and 1.1 below come
+from run 20, those of 1.2 from run 29.
 
 The RTL of 1.0 is frozen at commit 97d56c0, with the outline of 158.004 x
 200.340 um (31,655 um2) and the MSI-X notch over its northeast quarter
 (79.002 x 100.170 um), which leaves an L of 23,741 um2. The RTL of 1.1 is
 that RTL with `eco/rtl.patch`.
 
-The following table gives the targets against the measured results of both
-releases.
+The following table gives the targets against the measured results of the
+releases. 1.0 matches 1.1 except where its column says otherwise.
 
-| Target | Limit | 1.1 | 1.0 |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 | +131.7 ps (shift +802.4 ps) | +131.7 ps (shift +813.9 ps) |
-| Setup, TT and FF, func | >= 0 | +362.8 ps, +434.3 ps | +363.9 ps, +435.3 ps |
-| Hold at SS, TT, FF, both modes | >= 0 | +60.3, +36.2, +21.2 ps | +58.4, +36.2, +21.2 ps |
-| Setup and hold uncertainty | 35 ps, 8 ps | in the constraints of both modes | same |
-| Insertion delay, clk_core | <= 350 ps | 300.1 ps mean, 312.5 ps max (SS) | same |
-| Insertion delay, clk_half, clk_quarter | <= 420 ps | 306.8 ps, 316.6 ps max (SS) | same |
-| Skew within each clock | <= 80 ps | 32.2 ps (clk_core, SS), 10.2 ps (clk_half) | 32.2 ps, 10.4 ps |
-| Skew clk_core to divided clocks on crossing paths, every register pair | <= 80 ps | -20.3 to +18.9 ps (SS), -16.4 to +17.2 ps (FF) | -20.4 to +18.9 ps, -16.5 to +17.2 ps |
-| SLVT share | <= 25% of cells | 0.2% of 34,103 cells (`make change_slvt`) | 0.2% of 34,086 cells |
-| Static IR drop, worst rail | <= 3% | 0.93% | 0.93% (VSS 0.82%) |
-| Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2 (31,654.5) | same |
-| Top routing layer | M7 | M7, no wire above | same |
-| Cells | <= 100,000 | 28,947 synthesized, 34,103 placed | 28,966, 34,086 |
-| Poll rate, core cycles per line | <= 2.0 | 2.000 | 2.000 |
-| Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 (dense backlog) | 1.000 |
-| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 | 14.000 |
-| DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | same |
-| Power at the workload | none | 43.6 mW (macros 35.7 mW) | 43.6 mW |
+| Target | Limit | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 | +44.0 ps (shift +792.1 ps), 87.7 ps less than 1.1 | +131.7 ps (shift +802.4 ps) | shift +813.9 ps |
+| Setup, TT and FF, func | >= 0 | +329.6 ps, +419.6 ps | +362.8 ps, +434.3 ps | +363.9 ps, +435.3 ps |
+| Hold at SS, TT, FF, both modes | >= 0 | +6.9, +5.4, +2.4 ps | +60.3, +36.2, +21.2 ps | SS +58.4 ps |
+| Hold cells of all stages (own check, goal of 1.2) | <= 80 um2 | 25.34 um2, 368 cells | 176.40 um2, 2,205 cells | same as 1.1 |
+| Cell area (goal of 1.2) | <= 4,520 um2 | 4,393.6 um2 | 4,615.1 um2 | |
+| Power at the workload (goal of 1.2) | <= 43.45 mW | 43.29 mW (clock 1.63, macros 35.67) | 43.62 mW (clock 1.81) | 43.6 mW |
+| Mean insertion delay of each branch against 1.1, SS and FF (own check) | within 5 ps | +3.1 ps worst (clk_core, SS) | | |
+| Setup and hold uncertainty | 35 ps, 8 ps | in the constraints of both modes | same | same |
+| Insertion delay, clk_core | <= 350 ps | 303.2 ps mean, 313.3 ps max (SS) | 300.1 ps mean, 312.5 ps max (SS) | |
+| Insertion delay, clk_half, clk_quarter | <= 420 ps | 310.0 ps, 317.3 ps max (SS) | 306.8 ps, 316.6 ps max (SS) | |
+| Skew within each clock | <= 80 ps | 14.3 ps (clk_core, SS), 13.9 ps (clk_half) | 32.2 ps (clk_core, SS), 10.2 ps (clk_half) | 32.2 ps, 10.4 ps |
+| Skew clk_core to divided clocks on crossing paths, every register pair | <= 80 ps | -18.0 to +16.6 ps (SS), -19.0 to +14.5 ps (FF) | -20.3 to +18.9 ps (SS), -16.4 to +17.2 ps (FF) | -20.4 to +18.9 ps, -16.5 to +17.2 ps |
+| SLVT share | <= 25% of cells | 0.4% of 31,827 cells | 0.2% of 34,103 cells | 0.2% of 34,086 cells |
+| Static IR drop, worst rail | <= 3% | 0.79% | 0.93% | 0.93% (VSS 0.82%) |
+| Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2 (31,654.5) | same | same |
+| Top routing layer | M7 | M7, no wire above | same | same |
+| Cells | <= 100,000 | 28,947 synthesized, 31,827 placed | 28,947, 34,103 | 28,966, 34,086 |
+| Poll rate, core cycles per line | <= 2.0 | 2.000 | 2.000 | 2.000 |
+| Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 (dense backlog) | 1.000 | 1.000 |
+| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 | 15.000 | 14.000 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | same | same |
 
 Under combined load (a dense backlog draining while completions wait at
 every slot edge) the workload gives the following figures (run 20).
@@ -91,6 +98,46 @@ a revisit costing two slots (`make change_bench_8`, run 20).
 Figures of the SRAMs rest on their typical-only timing views and the
 locked macro powers, and are estimates. The block is one flat level, so no
 flat-timing script across a hierarchy is needed.
+
+## Release 1.2
+
+Release 1.1 carried 2,205 cells (176.4 um2) that hold repair had inserted,
+because every stage of 1.0 repaired hold to a blanket 20 ps over the 8 ps
+uncertainty and the delay cells were barred. 1.2 lays the RTL of 1.1 out
+anew inside the same abstract (specification, section 14; design review,
+findings R1 to R5). Its stages time one corner a session, as sign-off does,
+and the 1.2 session gives every endpoint of 1.1 within 1.1 ps of sign-off's
+slack (run 23, `runs/correlation_1_2.rst`). Hold margins come from the
+measured estimate errors (10.7 ps behind the trees, 8.2 ps at global route,
+1.1 ps after routing), the delay cells serve hold repair alone, the
+post-route stage fixes each endpoint at its own pin, the scan chains are
+reordered by clock leaf behind the trees, and the trees are set so that
+every branch keeps the insertion delay of 1.1. The following table gives the
+hold cells by stage (run 29, `make hold_cells_1_2`; 1.1 from run 26).
+
+| Stage | 1.2 cells | 1.2 um2 | 1.1 cells | 1.1 um2 |
+|---|---|---|---|---|
+| behind the trees | 289 (HB1 94, HB2 165, HB3 30) | 20.13 | 757 | 66.47 |
+| global route | 79 (HB1 38, HB2 41) | 5.21 | 451 | 37.08 |
+| after routing | 0 | 0.00 | 997 | 72.86 |
+| all | 368 | 25.34 | 2,205 | 176.40 |
+
+On the route database of 1.1 at the old 20 ps threshold the post-route stage
+inserts 35 cells (2.04 um2) where the ECO stage of 1.0 inserted 997 (run 24).
+The reorder of the chains cut the scan links below 20 ps of hold at FF from
+233 to 29 on the trees of 1.0 (run 25). The poll scheduler's state was held
+beside the schedule pair in one candidate, and its global route overflowed
+with 2,767 nets crossing into the southeast quarter, so it stays where the
+placer puts it (run 27, `runs/layout_1_2.rst`).
+
+The own checks of 1.2 in `make signoff` are: hold-cell area at most 80 um2
+with the table by type and stage, each branch's mean insertion delay within
+5 ps of 1.1's at SS and FF with the crossing skew change against the pairs'
+own slack, equivalence of the 1.2 netlist with the patched RTL, scan shift,
+four-state check, crossing reports at SS and FF, view check, abstract equal
+to 1.0's, SLVT share, the post-route sessions of every mode at SS and FF,
+the power breakdown, the feed points and the picture, each with a damaged
+input that it must reject.
 
 ## Change 1.1
 
@@ -140,7 +187,9 @@ a revisit, and three minor ones, each with the test that covers it.
 receives in `build/handoff`, from the ECO stage's routed database, and checks
 them. `make handoff_1_1` builds the same files of release 1.1 in
 `build/handoff_1_1`, from the change stage's database, and also checks that
-its abstract equals that of 1.0. The integration notes (`doc/integration.rst`)
+its abstract equals that of 1.0. `make handoff_1_2` builds those of release
+1.2 in `build/handoff_1_2` from its post-route database, with the same
+checks. The integration notes (`doc/integration.rst`)
 describe each file, the outline, pins, supplies, clocks, resets, port
 budgets, scan and constraints.
 
@@ -156,10 +205,32 @@ budgets, scan and constraints.
 
 `make handoff_cases`, `make check_views` and `make check_views_cases` check
 the abstract and DEF against damaged copies and compare each timing view
-with the flat routed block. In run 20 every difference was within 2 ps at SS, TT and FF for both releases.
+with the flat routed block. In run 20 every difference was within 2 ps at SS, TT and FF for 1.0 and 1.1, and run 29 passed the same check for 1.2.
 
 ## Open items and known weaknesses
 
+* Setup at SS in 1.2 is +44.0 ps, 87.7 ps less than in 1.1. Power recovery
+  at placement and global route gives every slack above 50 ps to power and
+  area, and the flow times as sign-off does, so little is left in hand.
+* Hold in 1.2 is +2.4 ps at FF. The post-route threshold is the measured
+  error of the flow against sign-off (1.1 ps on 1.1), and the estimate
+  errors behind the stage margins were measured on the final layout of 1.1
+  only, for hold at FF only (run 23).
+* Every routed tree candidate moved the branch means by up to 5 ps as other
+  stages changed, so the tree settings and feed sizes of 1.2 were chosen on
+  the whole flow (run 27). A later change of any stage can move a branch
+  out of the 5 ps window, which `make insertion_1_2` then reports.
+* The hand-off views of 1.0 and 1.1 came from the layout tool's extraction,
+  which puts 3.6 to 4.4 ps less on the clock paths of clk_core than
+  sign-off's extraction (integration notes, section 4.1). Those of 1.2 come
+  from sign-off's extractor, which the routed stages of 1.2 run as a stand-in
+  for the layout tool's own (`tools/README.rst`).
+* The SPEF of 1.2 carries the date of its extraction, so a rebuild of 1.2
+  equals the released DEF and netlist byte for byte but its SPEF only apart
+  from that line (runs 27 and 29). No hash check of 1.2 is kept yet.
+* The post-route stage's step to a larger cell, when the first falls short
+  after extraction, has not run on any input (run 24), and the hold cells on
+  the core-to-half index paths were not counted apart (finding R5).
 * Mutant 108 of the sign-off's control draw survives in both releases. It
   loads the slot-size register of txp_slot_arb in every cycle instead of at
   the grant. The register is used only inside a configuration slot, and the
@@ -201,13 +272,14 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 * The abstract and the L-shaped DEF have not been read into a chip floorplan.
   The kit's technology file has no overlap layer, so the abstract's SIZE is
   the bounding box.
-* The ECO stage of 1.0 lifted 27 endpoints over the hold margin with 997
-  buffers, because hold repair also pads the paths just above the margin
-  (+1.7% cell area, no setup lost).
+* The ECO stage of 1.0 and 1.1 lifted 27 endpoints over the hold margin with
+  997 buffers, because hold repair also pads the paths just above the margin
+  (+1.7% cell area, no setup lost). Release 1.2 removes that cost.
 * The crossing report is written at SS and FF, not at TT, and counts a pair
   from the structural fan-in of each timed endpoint.
 * The poll scheduler's state is placed in the southeast quarter, not beside
-  the schedules (specification, section 8).
+  the schedules (specification, section 8). In 1.2 a region beside the
+  schedules overflowed the global route (run 27), so the state stays there.
 * The DRC deck runs on 68 of the die's 336 windows, as the sign-off command
   samples them.
 * Capture mode is not signed off.
@@ -218,12 +290,13 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 |---|---|
 | `doc/specification.rst` | function, slots, clocks, resets, floorplan, clock tree, power, scan, sizing |
 | `doc/interface.rst` | ports, formats, registers, and the outcome wherever requests meet |
-| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4 |
+| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4 and of release 1.2 in section 5 |
 | `doc/model_checking.rst` | the two protocol models and what they found |
 | `doc/test_plan.rst` | testbench runs and checks |
 | `doc/integration.rst` | integration notes: hand-off files, outline and pins, supplies, clocks, resets, port budgets, scan, constraints, what the views leave out |
 | `runs/README.rst` | run table and the records of the runs that decided something |
 | `runs/release_1_1.rst`, `runs/change_eco.rst`, `runs/change_bench.rst` | sign-off of 1.1, its layout stage and its testbench |
+| `runs/release_1_2.rst`, `runs/layout_1_2.rst`, `runs/correlation_1_2.rst`, `runs/post_route_1_2.rst`, `runs/scan_order_1_2.rst`, `runs/power_1_2.rst` | sign-off of 1.2, its layout and tree study, correlation and margins, post-route stage, scan order, power breakdown and hold cells |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -246,10 +319,11 @@ endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), the equivalence proof of the placed netlist against the
 RTL, the early sign-off on the placed DEF, the floorplan and scan check with
 its damaged inputs, the SLVT share, the scan shift simulation, the
-four-state reset check, and the lock, design and bench checks of change 1.1
-on the patched sources (`make change_ci`).
-In a fresh clone of 315c556 with an empty HOME it passed 11 of 11 steps in
-6 min 50 s, with other runs on the machine.
+four-state reset check, the lock, design and bench checks of change 1.1
+on the patched sources (`make change_ci`), and the flow of 1.2 through
+placement with its early sign-off (`make early_1_2`).
+In a fresh clone of 6c0a4f4 with an empty HOME it passed 12 of 12 steps in
+10 min 32 s, with a whole sign-off run on the machine.
 
 Other targets:
 
@@ -271,5 +345,9 @@ Other targets:
 | `make change_bench`, `change_bench_8`, `change_bench_cases`, `change_mutants` | the patched bench at 16 and 8 lanes, damaged copies of the change it must reject, mutants of the changed lines |
 | `make change_picture`, `floorplan_picture` | `doc/images/release_1_1.png` and `floorplan_1_0.png` from the final DEFs |
 | `make routed_picture` | `doc/images/routed.png`, every routing layer of 1.0 |
-| `make signoff` | 1.0 and 1.1 from a clean checkout to GDS, both sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make layout_1_2`, `post_route_1_2`, `final_1_2`, `handoff_1_2` | the layout stages of 1.2 in `build/layout_1_2`, its final views in `build/final_1_2` and its hand-off in `build/handoff_1_2` |
+| `make hold_cells_1_2`, `insertion_1_2`, `equiv_1_2`, `scan_1_2`, `four_state_1_2`, `slvt_1_2`, `picture_1_2` | own checks of 1.2 (`make hold_cells_cases`, `insertion_cases`, `post_route_cases`, `picture_1_2_cases` for their damaged inputs) |
+| `make correlation_1_1`, `post_route_trial`, `scan_order_trial`, `power_breakdown_1_2` | the correlation of the flow with sign-off, the post-route stage and the scan order on the databases of 1.1 and 1.0, the power breakdown of a sign-off run |
+| `make release_1_1_check`, `release_1_1_cases` | the rebuilt routed views of 1.1 against the hashes of run 22, and an altered hash rejected |
+| `make signoff` | 1.0, 1.1 and 1.2 from a clean checkout to GDS, the three sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
