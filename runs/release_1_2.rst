@@ -112,9 +112,20 @@ The DEF and netlist of run 29 equal those of the layout of run 27 byte for
 byte. The SPEF differs in its date line alone, which the extractor writes,
 so no hash file of 1.2 is kept yet.
 
-5. Unchecked
+5. Release bars
+===============
+
+``signoff run signoff/kajaani_txp_1_2.toml --release`` ran in the clone of
+run 29 after it had recorded its figures, in 11 min 45 s.
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kajaani_txp_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+6. Unchecked
 ============
 
-The release bars (``--release``) were run on the 1.2 configuration after
-run 29, as section 6 records. Capture mode is not signed off, as in 1.0 and
-1.1.
+Capture mode is not signed off, as in 1.0 and 1.1. The release bars were not
+run again on 1.0 and 1.1 at this commit; their configurations passed in run
+29 without them.
