@@ -16,6 +16,12 @@ SIMULATOR   := poppy
 synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 	|| { tail -20 $(1)/synth.log; exit 1; }
 
+# The 1 GHz grade: the script of 1.0 with the grade's constraints and the
+# threshold flavors that it is given.
+# $(call synthesize_grade,OUT_DIR,LANES,SOURCES,SDC,FLAVORS)
+synthesize_grade = SYNTH_SDC=$(4) SYNTH_VTS="$(5)" $(SYNTHESIS) tools/synth_1_3.tcl $(1) $(2) $(3) \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
