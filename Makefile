@@ -353,3 +353,5 @@ include flow/1_2/checks.mk
 include flow/1_2/post_route.mk
 include flow/1_2/correlation.mk
 include flow/1_2/scan_order.mk
+include flow/1_3/layout.mk
+include flow/1_3/release.mk
