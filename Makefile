@@ -207,6 +207,7 @@ equiv: $(LAYOUT_DIR)/2_place.odb
 SIGNOFF_CONFIG     := signoff/kajaani_txp.toml
 SIGNOFF_CONFIG_1_1 := signoff/kajaani_txp_1_1.toml
 SIGNOFF_CONFIG_1_2 := signoff/kajaani_txp_1_2.toml
+SIGNOFF_CONFIG_1_3 := signoff/kajaani_txp_1_3.toml
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def --out $(BUILD)/signoff_early
@@ -274,9 +275,11 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
               -j $(CI_JOBS) --out $(BUILD)/signoff_ci
 
 # Every step runs even after one fails, so that one failure hides no other.
-# change_ci runs the lock, design and bench checks of change 1.1, and
-# early_1_2 the flow of 1.2 through placement and its early sign-off.
-CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2
+# change_ci runs the lock, design and bench checks of change 1.1, early_1_2
+# the flow of 1.2 through placement and its early sign-off, and early_1_3
+# the same for the 1 GHz grade.
+CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
+            early_1_3
 
 ci:
 	@failed=""; passed=0; \

@@ -25,6 +25,23 @@ RECOVERY_MARGIN_ROUTE_1_3 ?=
 HOLD_MARGIN_CTS_1_3   ?= 10.7
 HOLD_MARGIN_ROUTE_1_3 ?= 8.2
 
+# Setup margins in ps that each hold stage's result must keep at SS through
+# its hold cells (flow/1_3/hold_guard.tcl): the optimistic error of the
+# stage's parasitics on setup at SS (99th percentile, endpoints below 200
+# ps: 14.3 ps at placement, 1.4 ps at most at global route) plus the error
+# of the flow against sign-off (0.5 ps), measured on the grade (run 32).
+SETUP_MARGIN_CTS_1_3   ?= 15
+SETUP_MARGIN_ROUTE_1_3 ?= 2
+SETUP_MARGIN_POST_1_3  ?= 0.5
+
+# $(call hold_guard,STAGE,PARASITICS,LISTS,MARGIN): the stage's result timed
+# at SS; a failing guard removes the stage's database, so that make stops and
+# runs the stage again next time.
+hold_guard = ( CORNER=SS GUARD_STAGE=$(1) GUARD_PARASITICS=$(2) GUARD_LISTS="$(3)" GUARD_MARGIN=$(4) \
+	GUARD_REPORT=$(LAYOUT_1_3)/guard_$(1).rpt $(LAYOUT_1_3_VARS) \
+	$(call lay_out,flow/1_3/hold_guard.tcl,$(LAYOUT_1_3)/guard_$(1).log) ) || { rm -f $(LAYOUT_1_3)/$(1).odb; exit 1; }; \
+	cat $(LAYOUT_1_3)/guard_$(1).rpt
+
 FLOORPLAN_1_3 ?= flow/floorplan.tcl
 
 LAYOUT_1_3_VARS := LAYOUT_DIR=$(LAYOUT_1_3) NETLIST=$(NETLIST_1_3) FLOW_SDC=$(FLOW_SDC_1_3) POLL_SCHED_REGION= \
@@ -98,12 +115,13 @@ $(LAYOUT_1_3)/3_tree.odb: $(LAYOUT_1_3)/tree.sha
 	CORNER=SS $(LAYOUT_1_3_VARS) $(call lay_out,flow/1_3/cts.tcl,$(LAYOUT_1_3)/3_tree.log)
 
 $(LAYOUT_1_3)/cts.sha: FORCE | $(LAYOUT_1_3)/3_tree.odb
-	$(call stamp,cts HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS_1_3),$(SESSION_1_3) flow/1_3/hold.tcl flow/1_3/repair.tcl \
-		$(SDC_1_3) $(LAYOUT_1_3)/3_tree.odb)
+	$(call stamp,cts HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS_1_3) $(SETUP_MARGIN_CTS_1_3),$(SESSION_1_3) flow/1_3/hold.tcl \
+		flow/1_3/repair.tcl flow/1_3/hold_guard.tcl $(SDC_1_3) $(LAYOUT_1_3)/3_tree.odb)
 
 $(LAYOUT_1_3)/3_cts.odb: $(LAYOUT_1_3)/cts.sha
 	CORNER=FF HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS_1_3) $(LAYOUT_1_3_VARS) \
 		$(call lay_out,flow/1_3/hold.tcl,$(LAYOUT_1_3)/3_cts.log)
+	$(call hold_guard,3_cts,placement,$(LAYOUT_1_3)/hold_cells_cts.txt,$(SETUP_MARGIN_CTS_1_3))
 
 # ------------------------------------------------------------------------------
 # Route
@@ -119,12 +137,13 @@ $(LAYOUT_1_3)/4_global.odb: $(LAYOUT_1_3)/global.sha
 	CORNER=SS $(LAYOUT_1_3_VARS) $(call lay_out,flow/1_3/route.tcl,$(LAYOUT_1_3)/4_global.log)
 
 $(LAYOUT_1_3)/route.sha: FORCE | $(LAYOUT_1_3)/4_global.odb
-	$(call stamp,route HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE_1_3),$(SESSION_1_3) flow/1_3/route_hold.tcl flow/1_3/repair.tcl \
-		$(SDC_1_3) $(LAYOUT_1_3)/4_global.odb)
+	$(call stamp,route HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE_1_3) $(SETUP_MARGIN_ROUTE_1_3),$(SESSION_1_3) \
+		flow/1_3/route_hold.tcl flow/1_3/repair.tcl flow/1_3/hold_guard.tcl $(SDC_1_3) $(LAYOUT_1_3)/4_global.odb)
 
 $(LAYOUT_1_3)/5_route.odb: $(LAYOUT_1_3)/route.sha
 	CORNER=FF HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE_1_3) $(LAYOUT_1_3_VARS) \
 		$(call lay_out,flow/1_3/route_hold.tcl,$(LAYOUT_1_3)/5_route.log)
+	$(call hold_guard,5_route,$(LAYOUT_1_3)/5_route.spef,$(LAYOUT_1_3)/hold_cells_route.txt,$(SETUP_MARGIN_ROUTE_1_3))
 
 layout_1_3: $(LAYOUT_1_3)/5_route.odb
 
@@ -161,14 +180,15 @@ HOLD_THRESHOLD_1_3 ?= 1.1
 post_route_1_3: $(LAYOUT_1_3)/6_post_route.odb
 
 $(LAYOUT_1_3)/post_route.sha: FORCE | $(LAYOUT_1_3)/5_route.odb
-	$(call stamp,post_route HOLD_THRESHOLD=$(HOLD_THRESHOLD_1_3),$(POST_ROUTE_SCRIPTS) $(SDC_1_3) \
-		$(LAYOUT_1_3)/5_route.odb $(LAYOUT_1_3)/5_route.spef)
+	$(call stamp,post_route HOLD_THRESHOLD=$(HOLD_THRESHOLD_1_3) $(SETUP_MARGIN_POST_1_3),$(POST_ROUTE_SCRIPTS) \
+		flow/1_3/hold_guard.tcl $(SDC_1_3) $(LAYOUT_1_3)/5_route.odb $(LAYOUT_1_3)/5_route.spef)
 
 $(LAYOUT_1_3)/6_post_route.odb: $(LAYOUT_1_3)/post_route.sha
 	rm -f $(addprefix $(LAYOUT_1_3)/6_post_route.,odb def v spef rpt) $(LAYOUT_1_3)/hold_cells_post_route.txt
 	LAYOUT_DIR=$(LAYOUT_1_3) CORNER=FF HOLD_THRESHOLD=$(HOLD_THRESHOLD_1_3) \
 		POST_ROUTE_INPUT=5_route POST_ROUTE_OUTPUT=6_post_route POST_ROUTE_SDC=$(FLOW_SDC_1_3) \
 		$(call lay_out,flow/1_2/post_route.tcl,$(LAYOUT_1_3)/6_post_route.log)
+	$(call hold_guard,6_post_route,$(LAYOUT_1_3)/6_post_route.spef,$(LAYOUT_1_3)/hold_cells_post_route.txt,$(SETUP_MARGIN_POST_1_3))
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -193,3 +213,32 @@ $(FINAL_1_3)/kajaani_txp.gds: $(FINAL_1_3)/kajaani_txp.def
 		-rd in_def=$(FINAL_1_3)/kajaani_txp.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
 		-rd out_file=$@ -rd tech_file=$(FINAL_1_3)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py >> $(FINAL_1_3)/gds.log 2>&1 || { tail -20 $(FINAL_1_3)/gds.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Damaged case of the hold guard
+# ------------------------------------------------------------------------------
+
+# A delay cell put on the worst setup path of the tree stage's result must
+# fail the guard.
+.PHONY: hold_guard_cases_1_3
+
+hold_guard_cases_1_3: $(LAYOUT_1_3)/3_cts.odb
+	@mkdir -p $(BUILD)/hold_guard_cases
+	@if (CORNER=SS GUARD_STAGE=3_cts GUARD_PARASITICS=placement GUARD_LISTS=$(LAYOUT_1_3)/hold_cells_cts.txt \
+		GUARD_MARGIN=$(SETUP_MARGIN_CTS_1_3) GUARD_CASE=tests/cases/guard/long_branch.tcl \
+		GUARD_REPORT=$(BUILD)/hold_guard_cases/long_branch.rpt $(LAYOUT_1_3_VARS) \
+		$(call lay_out,flow/1_3/hold_guard.tcl,$(BUILD)/hold_guard_cases/long_branch.log)) > /dev/null; then \
+		echo "not rejected: tests/cases/guard/long_branch.tcl"; exit 1; \
+	fi
+	@grep -q '^HOLD GUARD FAIL' $(BUILD)/hold_guard_cases/long_branch.rpt \
+		|| { echo "stopped without a verdict: tests/cases/guard/long_branch.tcl"; exit 1; }
+	@echo "rejected as expected: tests/cases/guard/long_branch.tcl ($$(grep -A1 '^below' $(BUILD)/hold_guard_cases/long_branch.rpt | tail -1))"
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: early_1_3
+
+early_1_3: $(LAYOUT_1_3)/2_place.odb
+	signoff run $(SIGNOFF_CONFIG_1_3) --early $(LAYOUT_1_3)/2_place.def --out $(BUILD)/signoff_early_1_3
