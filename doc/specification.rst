@@ -217,8 +217,11 @@ A dropped completion never takes a slot. A lost line is not polled again
 until its late completion or a release, because a reissued read would carry
 the same tag, and its completion could not be told from the late one.
 
-The time-out also bounds the stale-poll argument of section 2.3. TICK resets
-to 4,096, so a read is lost after 20 to 26 us. Software that raises TICK, or
+The time-out also bounds the stale-poll argument of section 2.3. A read
+clears its line's age when it is issued, the next three visits advance it,
+and the fourth times the read out, so a read is lost three to four tick
+periods after its issue. TICK resets to 4,096, so at 800 MHz a read is lost
+after 15.4 to 20.5 us. Software that raises TICK, or
 sets it to 0 to disable time-outs, must make sure that no queue can move on
 by 49,152 descriptors while a read is in flight.
 
