@@ -779,3 +779,205 @@ limits unchanged, keeps the ports, pins, pin order and outline of the DEF of
 power beside the goal of 1.1. The hold cells of all stages may take at most
 80 um2, and each branch's mean insertion delay must lie within 5 ps of 1.1's,
 both by the project's own checks.
+
+15. Release 1.3: 1 GHz grade
+============================
+
+Release 1.3 is a speed grade of the function of 1.1 for a part of the NIC
+whose engines run from a 1 GHz root. clk_core runs at 1.0 ns, and the
+divided clocks follow it at 2.0 ns (clk_half) and 4.0 ns (clk_quarter).
+clk_ring stays asynchronous at 10 ns, and scan shift stays at 100 MHz with
+the dividers bypassed. The grade is a new layout in the abstract of 1.1, so
+ports, pins, pin order and outline are those of 1.1 and the block fits the
+same chip floorplan. Macros and cells can move inside the L. The grade is a
+new part for the chip, so its insertion delays are issued anew (integration
+notes, section 10) and are not held to those of 1.1.
+
+The RTL of 1.1 is used unchanged. The testbench of 1.1 must pass on it at
+every throughput figure in core and clk_half cycles, and the netlist of the
+grade must be proved equivalent to it. Releases 1.0 to 1.2 keep their
+sources, constraints and scripts and still build.
+
+15.1 Clocks and constraints
+---------------------------
+
+The constraints of the grade are in ``constraints_1_3``. func.sdc and
+shift.sdc give the two sign-off modes and flow.sdc the constraints that
+synthesis and layout build against. Each sets the grade's periods, reads
+the clock, boundary and port files of 1.0 and then the grade's own
+crossings.sdc. The constraint files of 1.0 stay byte for byte as released,
+because every earlier configuration and hand-off reads them.
+
+The bounds on the handshake and reset crossings (integration notes,
+section 8.2) are 1,000 ps in both modes, one clk_core period of the grade in the functional mode. The
+bound is a fixed figure and not the period, because a bound tied to the
+period would read 10 ns in shift, beyond the longest bound that the sign-off
+limits allow (1.25 ns).
+
+The port budgets of section 7 are external delays from the clock edge, and
+they stay as absolute delays. The time inside the block is the period less
+the external delay (for the host inputs 1,000 - 550 = 450 ps), and the setup
+uncertainty of 35 ps comes off it as before. The following table gives the
+budgets in ps.
+
+=============================  ===========  ========  ==========  ==========
+Ports                          Clock        External  Inside 1.1  Inside 1.3
+=============================  ===========  ========  ==========  ==========
+host inputs                    clk_core     550       700         450
+host outputs                   clk_core     500       750         500
+div_sync                       clk_core     500       750         500
+fch_ready                      clk_half     1,250     1,250       750
+fch_valid, fch_desc            clk_half     1,100     1,400       900
+hint_valid, hint_data          clk_quarter  2,500     2,500       1,500
+ring inputs and outputs        clk_ring     4,000     6,000       6,000
+=============================  ===========  ========  ==========  ==========
+
+The host port has no logic between its pins and registers, and its pins
+are those of 1.1, so its registers must stand closer to the west edge than
+in 1.1 to make up the 250 ps.
+
+The flow constraints of the grade also cut the setup of test_mode and
+scan_en. Both sign-off modes hold them constant, and timed at the grade's
+core period they would have to reach the clk_ring flip-flops and the test
+enables of the clock gates within one clk_core period, paths that no mode
+times. Their hold stays timed, so the scan paths still get hold repair.
+
+15.2 Times seen by the chip
+---------------------------
+
+Figures that this specification states in core cycles are a fifth shorter
+in the grade. A poll walk at full rate takes 512 core cycles, 256 lines at
+two cycles each (core_cycles_per_line 2.000, section 13). The host read
+round trip must therefore stay below 512 ns in the grade, where 1.1 allows
+640 ns (section 6.2). The testbench counts host latency in cycles and cannot
+show this limit.
+
+In the poll scheduler the tick counter restarts when an age walk starts,
+so for TICK of 256 or more the visits of one line are exactly TICK cycles
+apart. The first visit comes 1 to TICK cycles after a read's issue, three
+visits advance its age to 3, the fourth times it out, and the time-out is
+committed one cycle later. A read is therefore lost 3 x TICK + 2 to
+4 x TICK + 1 core cycles after its issue, which agrees with the testbench's
+time-out check (test plan, section 2) and the bound of the protocol models.
+Section 2.8 stated 20 to 26 us at the reset TICK, one tick period too many,
+and is corrected.
+
+The following table gives the time-out.
+
+======  ========  ==================================
+TICK    clk_core  Read lost after
+======  ========  ==================================
+4,096   1.25 ns   15.4 to 20.5 us (1.0 to 1.2)
+4,096   1.0 ns    12.3 to 16.4 us
+5,120   1.0 ns    15.4 to 20.5 us
+======  ========  ==================================
+
+The reset value of TICK stays 4,096, because the RTL of 1.1 is unchanged.
+Software that needs the time-out of 1.1 sets TICK to 5,120
+(4,096 x 1.25). The shorter time-out at the reset value only makes the
+driver rule of section 2.11 easier to keep.
+
+The reset minimums of section 3.2 are times and stay 80 ns. The parts of
+them that are counted in core cycles shrink, so rst_core_n needs 36 ns
+(6 core cycles and 3 clk_ring cycles) and rst_ring_n 23 ns (2 clk_ring
+cycles and 3 core cycles). The initialization sweep takes 256 ns.
+
+15.3 Synchronizers
+------------------
+
+The request of the ring handshake enters clk_core through
+u_cfg.u_request_sync, two SDFHx1 scan flip-flops with an inverter between
+them, because the first stage drives its QN output. The synchronizers on
+clk_ring keep their 10 ns clock and their failure rate. No earlier release
+states a failure rate, so the estimate below is the first. The mean time
+between failures of one synchronizer is
+
+    MTBF = exp(t_r / tau) / (T0 x f_clk x f_data)
+
+The resolution time t_r is one clk_core period less the first stage's clock
+to output, the inverter and the second stage's setup. Timed alone on the
+kit's SS libraries (0.63 V, 100 C) with an ideal clock of 30 ps transition,
+these cells give 74.6, 17.3 and 42.0 ps, 133.9 ps in all, so t_r is
+1,116.1 ps at 800 MHz and 866.1 ps at 1 GHz. The wire between the stages
+is left out.
+
+The request is a clk_ring register that rises once and falls once per ring
+access. It falls only after the acknowledge has passed the two ring-side
+stages, and the next access starts only after the fall of the acknowledge
+has passed them too, so an access takes at least four clk_ring cycles.
+f_data is therefore at most two transitions in 40 ns, 50 MHz, which is
+taken as an upper bound.
+
+The kit characterizes neither tau nor T0, so both are assumed. tau is taken
+as 20 ps at SS, a little above the delay of the inverter in this path, and
+T0 as 50 ps, the setup and hold window of the second stage (42.0 ps and
+about 0) rounded up. A tau of 10 ps is shown beside it to give the sensitivity. The
+following table gives the estimate per synchronizer.
+
+=========  ====================  ====================
+tau        800 MHz               1 GHz
+=========  ====================  ====================
+20 ps      2.7 x 10^10 years     8.1 x 10^4 years
+10 ps      4.7 x 10^34 years     5.2 x 10^23 years
+=========  ====================  ====================
+
+The grade loses 250 ps of resolution time and clocks the synchronizer 1.25
+times as often, so the estimate falls by exp(250 / tau) x 1.25, about
+3.4 x 10^5 at a tau of 20 ps. The figures are estimates on assumed
+parameters, and no sign-off check reads them.
+
+15.4 Targets
+------------
+
+The grade has its own sign-off configuration. It includes the locked limits
+unchanged, has modes of its own on the grade's constraint files, and its own
+design description gives clk_core at 1.0 ns and clk_ring at 10 ns, so that
+the testbench, the gate simulation and the power workload run at the
+grade's clocks. It starts from the released database of 1.1 and keeps its
+ports, pins, pin order and outline. The following table gives the goals of
+the grade beside the locked limits, with the results of its sign-off.
+
+=======================================  ===================  ===================================================
+Figure                                   Goal                 Result
+=======================================  ===================  ===================================================
+period_ns (clk_core, func)               at most 1.0          [[FIGURE: period_ns of the grade's sign-off]]
+setup at SS, func                        at least 0 ps        [[FIGURE: worst setup slack, SS, func]]
+setup at SS, shift                       at least 0 ps        [[FIGURE: worst setup slack, SS, shift]]
+hold at SS, TT and FF, func              at least 0 ps        [[FIGURE: worst hold slack, func, and its corner]]
+hold at SS, TT and FF, shift             at least 0 ps        [[FIGURE: worst hold slack, shift, and its corner]]
+bench_core_cycles_per_line               2.0                  [[FIGURE: bench_core_cycles_per_line]]
+bench_half_cycles_per_fetch              1.0                  [[FIGURE: bench_half_cycles_per_fetch]]
+bench_combined_polls_per_16_slots        at least 15          [[FIGURE: bench_combined_polls_per_16_slots]]
+SLVT share of cells (own check)          at most 25%          [[FIGURE: SLVT share of the grade]]
+insertion delay, clk_core                at most 350 ps       [[FIGURE: clk_core insertion delay, worst corner]]
+insertion delay, clk_half, clk_quarter   at most 420 ps       [[FIGURE: divided-clock insertion delay, worst]]
+skew within each clock                   at most 80 ps        [[FIGURE: worst skew within a clock]]
+skew on crossings                        at most 80 ps        [[FIGURE: worst crossing skew, SS and FF]]
+cell count                               at most 100,000      [[FIGURE: cell count of the grade]]
+die area                                 outline of 1.1       [[FIGURE: die area of the grade]]
+top routing layer                        M7                   [[FIGURE: top routing layer of the grade]]
+static IR drop                           at most 3% per rail  [[FIGURE: IR drop of sign-off, VDD and VSS]]
+DRC and LVS                              clean                [[FIGURE: DRC and LVS result of the grade]]
+=======================================  ===================  ===================================================
+
+15.5 Power
+----------
+
+The workload's power at 1 GHz is reported and is not a goal. The grade's
+sign-off gives [[FIGURE: workload power at 1 GHz]], of which
+[[FIGURE: clock network power at 1 GHz]] is in the clock network and
+[[FIGURE: macro power at 1 GHz]] in the macros.
+
+The static IR drop of sign-off takes the cells at the workload's power at
+1 GHz and the macros at the powers of section 10, which are for 800 MHz
+(17.0 mW for the eight macros). Macro power follows the clock, so the same
+analysis with every macro power scaled by 1.25 (3.125 mW for each 256x128
+macro and 1.875 mW for each other macro, 21.25 mW in all) stands beside it
+as an estimate. The following table gives both.
+
+====  ==================================  ========================================  =====
+Rail  Sign-off, macros at 800 MHz         Estimate, macros scaled by 1.25           Limit
+====  ==================================  ========================================  =====
+VDD   [[FIGURE: IR drop VDD, sign-off]]   [[FIGURE: IR drop VDD, scaled macros]]    3%
+VSS   [[FIGURE: IR drop VSS, sign-off]]   [[FIGURE: IR drop VSS, scaled macros]]    3%
+====  ==================================  ========================================  =====
