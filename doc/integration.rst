@@ -629,3 +629,115 @@ SS      305.7 / 261.7    307.9 / 263.3    320.4 / 279.4    61.1 / 51.4
 TT      221.1 / 189.4    220.5 / 188.9    232.4 / 203.2    44.1 / 37.2
 FF      172.9 / 148.4    171.1 / 147.0    180.8 / 158.4    34.6 / 29.3
 ======  ===============  ===============  ===============  ===============
+
+10. Release 1.3, the 1 GHz grade
+================================
+
+Release 1.3 is the function of 1.1 with clk_core at 1.0 ns, clk_half at
+2.0 ns and clk_quarter at 4.0 ns (specification, section 15). clk_ring stays
+asynchronous at 10 ns, and shift stays at 100 MHz with the dividers
+bypassed. The grade is a new layout in the abstract of 1.1 and is handed off
+from its own build by [[FIGURE: make target and folder of the 1.3 hand-off]].
+Outline, pins, pin order, supplies, clock entry and scan ports are those of
+1.1, and the abstract (LEF) is that of 1.0 and 1.1 byte for byte, so the
+grade takes the same place in the chip floorplan. The netlist, SPEF, timing
+views and insertion delays are new.
+
+10.1 Timing views
+-----------------
+
+The views of 1.0 to 1.2 cover the functional mode only (section 9.3). The
+grade has views of both modes at SS, TT and FF, six in all, and each corner
+of each mode is written in a session of its own. The flat constraints of
+both modes carry the grade's periods and the crossing and reset bounds of
+1,000 ps, which take the place of 1.25 ns in section 8.2 in both modes. The
+exceptions of section 8.2, the typical SRAM views and the single RC model of
+section 9 apply to the grade as they do to 1.0.
+
+10.2 Insertion delay
+--------------------
+
+The grade is a new part, so its insertion delays are issued anew and are not
+held to those of 1.1. The limits are those of the specification: 350 ps for
+clk_core, 420 ps for clk_half and clk_quarter, and 80 ps of skew within each
+clock and between clk_core and each divided clock on crossing paths. The
+chip balances the grade to its own means, as in section 4.1. The following
+table gives the insertion delay in ps from each clock pin, from the crossing
+reports of [[FIGURE: run that made the grade's crossing reports]].
+
+===========  ==================================  ==================================  ==================================
+Clock        SS mean                             FF mean                             Skew, SS and FF
+===========  ==================================  ==================================  ==================================
+clk_core     [[FIGURE: clk_core SS mean]]        [[FIGURE: clk_core FF mean]]        [[FIGURE: clk_core skew]]
+clk_half     [[FIGURE: clk_half SS mean]]        [[FIGURE: clk_half FF mean]]        [[FIGURE: clk_half skew]]
+clk_quarter  [[FIGURE: clk_quarter SS mean]]     [[FIGURE: clk_quarter FF mean]]     [[FIGURE: clk_quarter skew]]
+clk_ring     [[FIGURE: clk_ring SS mean]]        [[FIGURE: clk_ring FF mean]]        [[FIGURE: clk_ring skew]]
+===========  ==================================  ==================================  ==================================
+
+10.3 Port budgets
+-----------------
+
+The port budgets are the external delays of section 6 and section 7,
+unchanged as absolute times. The time inside the block is the shorter
+period less the same external delay, so the block, not the chip, takes the
+whole loss. The following table gives the functional budgets in ps at the
+grade's periods, with the slack of the routed block, setup at SS and hold
+at FF.
+
+================================  ===========  ========  ======  ===================================  ===================================
+Ports                             Clock        External  Inside  Setup, SS                            Hold, FF
+================================  ===========  ========  ======  ===================================  ===================================
+host_req_ready, host_cpl_valid,   clk_core     550       450     [[FIGURE: host inputs setup]]        [[FIGURE: host inputs hold]]
+host_cpl_tag, host_cpl_data
+host_req_valid, host_req_addr,    clk_core     500       500     [[FIGURE: host outputs setup]]       [[FIGURE: host outputs hold]]
+host_req_tag, host_cpl_ready
+div_sync                          clk_core     500       500     [[FIGURE: div_sync setup]]           [[FIGURE: div_sync hold]]
+fch_ready                         clk_half     1,250     750     [[FIGURE: fch_ready setup]]          [[FIGURE: fch_ready hold]]
+fch_valid, fch_desc               clk_half     1,100     900     [[FIGURE: fetch outputs setup]]      [[FIGURE: fetch outputs hold]]
+hint_valid, hint_data             clk_quarter  2,500     1,500   [[FIGURE: hint inputs setup]]        [[FIGURE: hint inputs hold]]
+ring_in_valid, ring_in_data       clk_ring     4,000     6,000   [[FIGURE: ring inputs setup]]        [[FIGURE: ring inputs hold]]
+ring_out_valid, ring_out_data     clk_ring     4,000     6,000   [[FIGURE: ring outputs setup]]       [[FIGURE: ring outputs hold]]
+================================  ===========  ========  ======  ===================================  ===================================
+
+The scan port budgets of section 7 are unchanged, and shift still runs at
+10 ns.
+
+10.4 Host read path and time-out
+--------------------------------
+
+A poll walk takes 512 core cycles, so the host read round trip must stay
+below 512 ns at 1 GHz, where 1.0 to 1.2 allow 640 ns. A longer round trip
+lets the walk reach lines whose reads are still in flight, and polling falls
+below one line per two core cycles.
+
+A read times out three to four tick periods after its issue (specification,
+section 15.2). TICK resets to 4,096 as before, which gives 12.3 to 16.4 us at
+1 GHz where 1.0 to 1.2 give 15.4 to 20.5 us. Software that needs the
+time-out of 1.1 writes TICK = 5,120.
+
+10.5 Resets
+-----------
+
+The minimum lengths of rst_core_n and rst_ring_n are given in time and stay
+80 ns (section 5.1). The parts of them counted in clk_core cycles shrink
+with the period, so 80 ns covers them with more margin than before. The
+initialization sweep after rst_core_n takes 256 clk_core cycles, 256 ns.
+
+10.6 Power and IR drop
+----------------------
+
+The feed points and the chip grid's pitch of section 3.2 are unchanged. The
+IR drop of sign-off takes the macro powers of the specification, which are
+for 800 MHz, so an estimate with every macro power scaled by 1.25 stands
+beside it (specification, section 15.5). The chip grid must keep its own
+drop within what the estimate leaves. The following table gives the share of
+each rail.
+
+====  ==========================================  ==========================================  ==========================================
+Rail  Block drop, sign-off                        Block drop, estimate at 1 GHz               Left for the chip grid, estimate
+====  ==========================================  ==========================================  ==========================================
+VDD   [[FIGURE: IR drop VDD, sign-off]]           [[FIGURE: IR drop VDD, scaled macros]]      [[FIGURE: 3% less VDD estimate]]
+VSS   [[FIGURE: IR drop VSS, sign-off]]           [[FIGURE: IR drop VSS, scaled macros]]      [[FIGURE: 3% less VSS estimate]]
+====  ==========================================  ==========================================  ==========================================
+
+The workload's power at 1 GHz is [[FIGURE: workload power at 1 GHz]].
