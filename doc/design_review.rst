@@ -493,3 +493,102 @@ gives the five findings, their fixes and the run that covers each.
        with 1.1's, worst change 6.2 ps (clk_quarter to clk_core at FF)
        against 35.1 ps of hold; the hold cells on the index paths were not
        counted apart
+
+6. Review of release 1.3
+========================
+
+The plan of release 1.3 (specification, section 15) was read against the
+requirements, the constraints and sign-off configurations of 1.0 to 1.2,
+the layout of 1.1 and the specification's statements in core cycles. The
+following table gives the five findings, their fixes and the run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - On the layout of 1.0, which 1.1 keeps, the host inputs have
+       242.4 ps of setup slack at SS of 700 ps inside the block (run 18,
+       "Release 1.0 of the block", section 4), and the host outputs about
+       247 ps of 750 ps. The grade leaves 450 and 500 ps inside, 250 ps less, so the
+       same placement misses by about 8 and 3 ps. The paths run straight
+       between frozen pins and registers, and the host strip has no rows,
+       so neither the RTL nor faster cells on logic can recover them.
+     - serious
+     - The host port is timed as a path group of its own with a wire
+       budget derived from 450 and 500 ps, and the floorplan gives its
+       registers rows near the west edge, moving the index columns east
+       where needed.
+     - [[RUN: path-group table of the first measurement]];
+       [[RUN: sign-off setup on the host ports at 1.0 ns]]
+   * - G2
+     - The crossing and reset bounds of 1.0 (1,250 ps) are read by the
+       functional, shift and flow constraints alike. Written as the core
+       period they read 10,000 ps in shift, past the longest bound of the
+       sign-off limits (1.25 ns), and every configuration fails its
+       constraint check in shift. The flow constraints still read
+       1,250 ps, so the hashes of the released builds match and do not
+       show the fault.
+     - serious
+     - The grade has constraint files of its own with the bounds at
+       1,000 ps in both modes, and the constraint files of 1.0 stay byte
+       for byte.
+     - [[RUN: make signoff of all four configurations in both modes]]
+   * - G3
+     - A delay cell costs about twice as much setup at SS as it gains hold
+       at FF (HB1xp67 into a flip-flop input: about 15 ps at FF and 33 ps
+       at SS in the kit's libraries). The index macros need 58 ps of hold
+       at their inputs (50 ps from the macro view and 8 ps of uncertainty),
+       and an SLVT scan flip-flop launches about 9 ps earlier at FF than an
+       RVT one. With the update loop's launch cells moved to SLVT, its
+       write-data short paths fall below the hold need, and one delay cell
+       on an update-loop path with 10 ps of setup slack leaves it about
+       23 ps short at SS. Release 1.2 absorbed its hold cells only because
+       power recovery kept 50 ps of setup in hand.
+     - serious
+     - Each hold stage times its result at SS and pads only the short
+       branch of an endpoint whose setup would fall below the stage's
+       margin. The setup estimate error of each stage is measured as the
+       hold error was in 1.2, and the recovery margin includes the cost of
+       hold repair.
+     - [[RUN: SS setup of each hold stage's result in its stage report]];
+       [[RUN: sign-off setup at SS of the grade]]
+   * - G4
+     - A poll walk is 512 core cycles, 512 ns at 1 GHz, while the
+       specification asks for a round trip below 640 ns. A host that
+       answers in 600 ns meets that statement but takes 600 cycles, the
+       walk reaches lines still in flight, and polling falls below one line
+       per two cycles. At the reset TICK the time-out falls from 15.4 to
+       20.5 us to 12.3 to 16.4 us. The testbench counts host latency in
+       cycles and shows neither change.
+     - serious
+     - The specification (section 15.2) and the integration notes (section
+       10.4) give the 512 ns round trip as a chip requirement, the time-out
+       at 1 GHz and TICK = 5,120 to keep the time-out of 1.1. The reset
+       value of TICK stays 4,096. Checking the time-out against the poll
+       scheduler found that section 2.8 of the specification counted one
+       tick period too many (20 to 26 us at 800 MHz), which is corrected.
+     - the derivation in section 15.2 of the specification from the walk's
+       512 cycles (core_cycles_per_line 2.000) and the poll scheduler's
+       tick counter and age rule, which the testbench's time-out check
+       confirms (three to four age periods)
+   * - G5
+     - The common sign-off configuration defines the functional mode on
+       the 1.25 ns constraints. Included files add up, so that mode stays
+       the main one and period_ns reads 1.25 against the goal of 1.0. Its
+       design description gives clk_core at 1.25 ns, so the testbench, the
+       gate simulation and the power workload run at 800 MHz with clk_ring
+       at 8:1.
+     - minor
+     - The grade's configuration has modes of its own and its own design
+       description with clk_core at 1.0 ns and clk_ring at 10 ns. The
+       shared files move the main mode only if 1.0 to 1.2 sign off again
+       with unchanged figures.
+     - [[RUN: period_ns of the grade's sign-off run]];
+       [[RUN: clock periods of the grade's testbench and power runs]]
