@@ -28,8 +28,14 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
 read_db $::env(LAYOUT_DB)
 read_spef $::env(LAYOUT_SPEF)
 
+# CROSSING_SDC names the functional constraints of another grade.
+set constraints constraints/func.sdc
+if {[info exists ::env(CROSSING_SDC)]} {
+    set constraints $::env(CROSSING_SDC)
+}
+
 set clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $constraints
 
 # Damaged case
 if {[info exists ::env(CROSSING_CASE)]} {
@@ -65,7 +71,7 @@ emit "Crossing-path timing and skew of kajaani_txp at $corner"
 emit ""
 emit "Layout       $::env(LAYOUT_DB)"
 emit "Parasitics   $::env(LAYOUT_SPEF)"
-emit "Constraints  constraints/func.sdc"
+emit "Constraints  $constraints"
 if {[info exists ::env(CROSSING_CASE)]} {
     emit "Damage       $::env(CROSSING_CASE)"
 }
