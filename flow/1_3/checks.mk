@@ -11,7 +11,7 @@ FINAL_DB_1_3       = $(LAYOUT_1_3)/$(FINAL_1_3_STAGE).odb
 HOLD_STAGES_1_3   ?= cts route post_route
 CHECKS_LIMITS_1_3 ?= signoff/kajaani_txp.limits.toml
 
-CHECKS_1_3 := equiv_1_3 scan_1_3 four_state_1_3 crossings_1_3 crossing_cases_1_3 slvt_1_3 \
+CHECKS_1_3 := equiv_1_3 scan_1_3 four_state_1_3 four_state_cases_1_3 crossings_1_3 crossing_cases_1_3 slvt_1_3 \
               post_route_checked_1_3 post_route_cases_1_3 hold_cells_1_3 hold_cells_cases_1_3 \
               ss_setup_1_3 ss_setup_cases_1_3 power_1_3 power_cases_1_3
 
@@ -43,6 +43,19 @@ four_state_1_3: final_1_3
 	@mkdir -p $(CHECKS_1_3_DIR)
 	cp $(FINAL_1_3)/kajaani_txp.v $(CHECKS_1_3_DIR)/kajaani_txp_1_3.v
 	tests/four_state/run.sh --netlist $(CHECKS_1_3_DIR)/kajaani_txp_1_3.v
+
+# A copy of the grade's netlist whose host_req_valid driver is cut off the
+# port must be rejected.
+four_state_cases_1_3: final_1_3
+	@mkdir -p $(CHECKS_1_3_DIR)
+	@sed 's/\.Y(host_req_valid)/.Y()/' $(FINAL_1_3)/kajaani_txp.v > $(CHECKS_1_3_DIR)/undriven_1_3.v
+	@if cmp -s $(FINAL_1_3)/kajaani_txp.v $(CHECKS_1_3_DIR)/undriven_1_3.v; then \
+		echo "no driver of host_req_valid found in $(FINAL_1_3)/kajaani_txp.v"; exit 1; \
+	fi
+	@if tests/four_state/run.sh --netlist $(CHECKS_1_3_DIR)/undriven_1_3.v > $(CHECKS_1_3_DIR)/four_state_case.log 2>&1; then \
+		echo "not rejected: host_req_valid undriven"; exit 1; \
+	fi
+	@echo "rejected as expected: host_req_valid undriven ($$(grep -m1 'FOUR-STATE' $(CHECKS_1_3_DIR)/four_state_case.log))"
 
 # ------------------------------------------------------------------------------
 # Crossings
