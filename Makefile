@@ -322,27 +322,33 @@ four_state:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0 and 1.1 are rebuilt and checked against their release runs,
-# and 1.2 is laid out anew from the netlist of 1.1. The three configurations
-# are signed off, then the project's own checks of each run.
+# Releases 1.0, 1.1 and 1.2 are rebuilt and checked against their release
+# runs, and the 1 GHz grade (1.3) is synthesized and laid out from the RTL
+# of 1.1. The four configurations are signed off, then the project's own
+# checks of each run.
 SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
                          final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
                          release_1_1_check release_1_1_cases \
-                         final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2
+                         final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2 \
+                         release_1_2_check release_1_2_cases final_1_3 handoff_1_3
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
 CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases insertion_1_2 insertion_cases \
                          equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 power_breakdown_1_1 power_breakdown_1_2 \
                          power_breakdown_cases post_route_trial post_route_cases picture_1_2 picture_1_2_cases
+GRADE_CHECKS_1_3      := $(CHECKS_1_3) hold_guard_cases_1_3 check_views_1_3 check_views_cases_1_3 abstract_1_3 \
+                         path_groups_1_3 picture_1_3
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
 	signoff run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_2
+	signoff run $(SIGNOFF_CONFIG_1_3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_3
 	$(MAKE) eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
 	$(MAKE) $(CHANGE_CHECKS) CHANGE_PICTURE=$(BUILD)/release_1_1.png
 	$(MAKE) $(CHECKS_1_2) PICTURE_1_2=$(BUILD)/release_1_2.png
+	$(MAKE) $(GRADE_CHECKS_1_3) POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png
 	$(MAKE) -j 4 $(CHANGE_BENCHES)
 
 include flow/handoff.mk

@@ -242,3 +242,23 @@ hold_guard_cases_1_3: $(LAYOUT_1_3)/3_cts.odb
 
 early_1_3: $(LAYOUT_1_3)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG_1_3) --early $(LAYOUT_1_3)/2_place.def --out $(BUILD)/signoff_early_1_3
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+# The routed grade with every hold cell of its stages marked
+PICTURE_1_3    ?= doc/images/release_1_3.png
+HOLD_CELLS_1_3 := $(LAYOUT_1_3)/picture_cells.txt
+
+.PHONY: picture_1_3
+
+$(HOLD_CELLS_1_3): $(LAYOUT_1_3)/$(FINAL_1_3_STAGE).odb
+	cat $(foreach stage,cts route post_route,$(LAYOUT_1_3)/hold_cells_$(stage).txt) > $@
+
+picture_1_3: final_1_3 $(HOLD_CELLS_1_3)
+	@mkdir -p $(PICTURE_WORK) $(dir $(PICTURE_1_3))
+	PICTURE_NO_NEW_CELLS= PICTURE_DEF=$(FINAL_1_3)/kajaani_txp.def PICTURE_NEW_CELLS=$(HOLD_CELLS_1_3) \
+		PICTURE_NEW_LABEL='hold cells' PICTURE_TITLE='kajaani_txp 1.3 (1 GHz), hold cells of every stage' \
+		PICTURE=$(PICTURE_WORK)/release_1_3.png python3 $(PICTURE_SCRIPT)
+	$(call reduce_picture,$(PICTURE_WORK)/release_1_3.png,$(PICTURE_1_3))
