@@ -359,3 +359,4 @@ include flow/1_2/scan_order.mk
 include flow/1_3/layout.mk
 include flow/1_3/release.mk
 include flow/1_3/checks.mk
+include flow/1_3/handoff.mk
