@@ -25,7 +25,7 @@ HANDOFF_1_3_LIBS   := $(foreach mode,$(HANDOFF_1_3_MODES),\
 HANDOFF_1_3_FILES  := $(HANDOFF_1_3)/kajaani_txp.lef $(HANDOFF_1_3)/kajaani_txp.def $(HANDOFF_1_3_LIBS) \
                       $(HANDOFF_1_3_SDCS) $(HANDOFF_1_3_COPIES)
 
-.PHONY: handoff_1_3 abstract_1_3 abstract_cases_1_3
+.PHONY: handoff_1_3 check_views_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3
 
 # ------------------------------------------------------------------------------
 # Views
@@ -123,3 +123,92 @@ abstract_cases_1_3: $(BUILD)/handoff/kajaani_txp.lef $(HANDOFF_1_3)/kajaani_txp.
 	fi
 	@grep '^ABSTRACT' $(ABSTRACT_CASE_1_3)/compare.log
 	@echo "rejected as expected: notch obstruction"
+
+# ------------------------------------------------------------------------------
+# Timing views against the routed block
+# ------------------------------------------------------------------------------
+
+# The comparison of 1.0 (flow/check_views.tcl, VIEW_TOLERANCE) for each mode
+# and corner, flat and view in sessions of their own, in one folder a mode.
+VIEW_DIR_1_3  := $(HANDOFF_1_3)/views
+VIEW_CASE_1_3 := $(HANDOFF_1_3)/views_case
+
+# $(call time_view_1_3,MODE,CORNER,LIB,DIR)
+define time_view_1_3
+CORNER=$(2) VIEW_SIDE=flat CHECK_DIR=$(4) LAYOUT_DB=$(HANDOFF_1_3_LAYOUT) LAYOUT_SPEF=$(HANDOFF_1_3_SPEF) \
+	VIEW_SDC=$(HANDOFF_1_3)/views_$(1).sdc $(call lay_out,flow/check_views.tcl,$(4)/flat_$(2).log) \
+	&& CORNER=$(2) VIEW_SIDE=view CHECK_DIR=$(4) VIEW_LIB=$(3) VIEW_TOLERANCE=$(VIEW_TOLERANCE) \
+	$(call lay_out,flow/check_views.tcl,$(4)/view_$(2).log)
+endef
+
+# A view that is missing, a session that stops, a log without its verdict or
+# a table without rows fails the mode and corner. The largest difference of
+# each is read from the comparison table.
+# $(call check_views_1_3_run,VIEW_FOLDER,WORK_DIR,MODES,CORNERS)
+define check_views_1_3_run
+failed=""; \
+for mode in $(3); do \
+	for corner in $(4); do \
+		view=$(1)/kajaani_txp_$${mode}_$$corner.lib; \
+		work=$(2)/$$mode; \
+		mkdir -p $$work; \
+		if [ ! -f $$view ]; then \
+			echo "$$mode $$corner: missing view $$view"; failed="$$failed $$mode/$$corner"; continue; \
+		fi; \
+		passed=1; \
+		( $(call time_view_1_3,$$mode,$$corner,$$view,$$work) ) > /dev/null || passed=0; \
+		grep -h '^check_views\|^Error' $$work/flat_$$corner.log $$work/view_$$corner.log; \
+		grep -q '^VIEW CHECK PASS' $$work/view_$$corner.log || passed=0; \
+		awk -v label="$$mode $$corner" \
+			'$$7 == "ok" || $$7 == "FAIL" { size = $$6 < 0 ? -$$6 : $$6; rows++; \
+				if (size >= largest) { largest = size; at = $$1 " " $$2 " " $$3 } } \
+			 /^VIEW CHECK/ { verdict = $$3 } \
+			 END { if (!rows) { print label ": no comparison rows"; exit 1 } \
+				printf "%s: %s, largest difference %.2f ps (%s) over %d rows\n", label, verdict, largest, at, rows }' \
+			$$work/view_$$corner.log || passed=0; \
+		[ $$passed = 1 ] || failed="$$failed $$mode/$$corner"; \
+	done; \
+done; \
+if [ -n "$$failed" ]; then echo "check_views_1_3 failed at:$$failed"; exit 1; fi
+endef
+
+check_views_1_3: $(HANDOFF_1_3_LIBS) $(HANDOFF_1_3_VIEWS)
+	@rm -rf $(VIEW_DIR_1_3) && mkdir -p $(VIEW_DIR_1_3)
+	@$(call check_views_1_3_run,$(HANDOFF_1_3),$(VIEW_DIR_1_3),$(HANDOFF_1_3_MODES),$(HANDOFF_1_3_CORNERS))
+
+# The damage of check_views_cases on the functional view at TT: the second
+# cell_rise table of host_req_valid scaled by 1.5. A folder without the shift
+# view at SS must fail as well, before any session starts, and the shift view
+# at FF cut short must stop its session and fail.
+check_views_cases_1_3: $(HANDOFF_1_3_LIBS) $(HANDOFF_1_3_VIEWS)
+	@rm -rf $(VIEW_CASE_1_3) && mkdir -p $(VIEW_CASE_1_3)/scaled $(VIEW_CASE_1_3)/missing $(VIEW_CASE_1_3)/cut
+	awk 'pin && /cell_rise\(/ && ++count == 2 { table = 1; print; next } \
+		table && /}/ { table = 0; pin = 0 } \
+		table { out = ""; rest = $$0; \
+			while (match(rest, /[0-9]+(\.[0-9]+)?/)) { \
+				out = out substr(rest, 1, RSTART - 1) sprintf("%.2f", substr(rest, RSTART, RLENGTH) * 1.5); \
+				rest = substr(rest, RSTART + RLENGTH) } \
+			$$0 = out rest } \
+		/pin\("host_req_valid"\)/ { pin = 1 } { print }' \
+		$(HANDOFF_1_3)/kajaani_txp_func_TT.lib > $(VIEW_CASE_1_3)/scaled/kajaani_txp_func_TT.lib
+	! cmp -s $(HANDOFF_1_3)/kajaani_txp_func_TT.lib $(VIEW_CASE_1_3)/scaled/kajaani_txp_func_TT.lib
+	@if ( $(call check_views_1_3_run,$(VIEW_CASE_1_3)/scaled,$(VIEW_CASE_1_3)/scaled,func,TT) ) \
+			> $(VIEW_CASE_1_3)/scaled.log 2>&1; then \
+		echo "not rejected: scaled host_req_valid arc"; exit 1; \
+	fi
+	@grep -q '^VIEW CHECK FAIL' $(VIEW_CASE_1_3)/scaled/func/view_TT.log
+	@grep '^check_views\|^func' $(VIEW_CASE_1_3)/scaled.log
+	@echo "rejected as expected: scaled host_req_valid arc"
+	@if ( $(call check_views_1_3_run,$(VIEW_CASE_1_3)/missing,$(VIEW_CASE_1_3)/missing,shift,SS) ) \
+			> $(VIEW_CASE_1_3)/missing.log 2>&1; then \
+		echo "not rejected: missing shift view at SS"; exit 1; \
+	fi
+	@grep 'missing view' $(VIEW_CASE_1_3)/missing.log
+	@echo "rejected as expected: missing shift view at SS"
+	head -c 200000 $(HANDOFF_1_3)/kajaani_txp_shift_FF.lib > $(VIEW_CASE_1_3)/cut/kajaani_txp_shift_FF.lib
+	@if ( $(call check_views_1_3_run,$(VIEW_CASE_1_3)/cut,$(VIEW_CASE_1_3)/cut,shift,FF) ) \
+			> $(VIEW_CASE_1_3)/cut.log 2>&1; then \
+		echo "not rejected: shift view at FF cut short"; exit 1; \
+	fi
+	@grep '^Error\|^check_views_1_3' $(VIEW_CASE_1_3)/cut.log
+	@echo "rejected as expected: shift view at FF cut short"
