@@ -337,8 +337,8 @@ CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_m
 CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases insertion_1_2 insertion_cases \
                          equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 power_breakdown_1_1 power_breakdown_1_2 \
                          power_breakdown_cases post_route_trial post_route_cases picture_1_2 picture_1_2_cases
-GRADE_CHECKS_1_3      := $(CHECKS_1_3) hold_guard_cases_1_3 check_views_1_3 check_views_cases_1_3 abstract_1_3 \
-                         path_groups_1_3 picture_1_3
+GRADE_CHECKS_1_3      := $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
+                         path_groups_1_3 picture_1_3 check_views_1_3
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
@@ -348,8 +348,8 @@ signoff: $(SIGNOFF_PREREQUISITES)
 	$(MAKE) eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
 	$(MAKE) $(CHANGE_CHECKS) CHANGE_PICTURE=$(BUILD)/release_1_1.png
 	$(MAKE) $(CHECKS_1_2) PICTURE_1_2=$(BUILD)/release_1_2.png
-	$(MAKE) $(GRADE_CHECKS_1_3) POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png
 	$(MAKE) -j 4 $(CHANGE_BENCHES)
+	$(MAKE) -k $(GRADE_CHECKS_1_3) POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png
 
 include flow/handoff.mk
 include flow/crossing.mk
