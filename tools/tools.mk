@@ -45,6 +45,15 @@ prove_equal = tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 changed_registers = tools/registers.sh $(1) $(2) $(3) $(4)
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(call bench_probe,WORK_DIR,PATCH,DESIGN,PERIOD_NS,FAILING_TESTS): the
+# locked bench against a patched copy of it, at the given clk_core period
+bench_probe = PROBE_WORK=$(1) PROBE_PATCH=$(2) PROBE_DESIGN=$(3) PROBE_PERIOD=$(4) \
+	PROBE_FAILING="$(5)" PROBE_JOBS=$(THREADS) tools/bench_probe.sh
+
+# ------------------------------------------------------------------------------
 # Versions for the run records
 # ------------------------------------------------------------------------------
 
