@@ -288,3 +288,36 @@ power_cases_1_3: $(POWER_SIGNOFF_1_3)/report.json
 	else \
 		echo "not rejected: ir_missing"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# The locked bench at the grade's clock
+# ------------------------------------------------------------------------------
+
+# Sign-off's bench fails two of its twelve runs at 1.0 ns. The probe rebuilds
+# the locked bench and a copy with tests/bench_1_3/probe.patch (three bench
+# changes: the ring clock's first edge 10 ps later, a wait for a held line of
+# 5,000 core cycles in place of 3,000, and LOST_LINE left open when a line
+# that may have timed out completes late). It passes only if the locked bench
+# fails both runs at 1.0 ns and the copy passes all twelve at 1.0 ns and the
+# two at 1.25 ns, so the failures are the bench's and not the design's.
+BENCH_PROBE_FAILING_1_3 := counterexamples reset_transfer
+
+bench_probe_1_3: $(CHANGE_SRC)/applied
+	$(call bench_probe,$(BUILD)/bench_probe_1_3,tests/bench_1_3/probe.patch,grade/design.json,1.0,$(BENCH_PROBE_FAILING_1_3))
+
+.PHONY: bench_probe_1_3
+
+# Damaged case: a probe copy with only the ring clock's phase moved still
+# fails counterexamples at 1.0 ns, and the probe must say so.
+bench_probe_cases_1_3: $(CHANGE_SRC)/applied
+	@if $(call bench_probe,$(BUILD)/bench_probe_cases_1_3,tests/bench_1_3/probe_phase_only.patch,grade/design.json,1.0,$(BENCH_PROBE_FAILING_1_3)) \
+		> $(BUILD)/bench_probe_cases_1_3.log 2>&1; then \
+		echo "not rejected: tests/bench_1_3/probe_phase_only.patch"; exit 1; \
+	fi; \
+	if ! grep -q "runs against expectation" $(BUILD)/bench_probe_cases_1_3.log; then \
+		echo "could not run: tests/bench_1_3/probe_phase_only.patch"; tail -5 $(BUILD)/bench_probe_cases_1_3.log; exit 1; \
+	fi; \
+	grep "expected PASS got FAIL" $(BUILD)/bench_probe_cases_1_3.log; \
+	echo "rejected as expected: tests/bench_1_3/probe_phase_only.patch"
+
+.PHONY: bench_probe_cases_1_3
