@@ -338,7 +338,7 @@ CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases 
                          equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 power_breakdown_1_1 power_breakdown_1_2 \
                          power_breakdown_cases post_route_trial post_route_cases picture_1_2 picture_1_2_cases
 GRADE_CHECKS_1_3      := $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
-                         path_groups_1_3 picture_1_3 bench_probe_1_3 bench_probe_cases_1_3 check_views_1_3
+                         path_groups_1_3 picture_1_3 bench_probe_1_3 bench_probe_cases_1_3 port_slack_1_3 check_views_1_3
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff

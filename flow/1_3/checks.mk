@@ -321,3 +321,21 @@ bench_probe_cases_1_3: $(CHANGE_SRC)/applied
 	echo "rejected as expected: tests/bench_1_3/probe_phase_only.patch"
 
 .PHONY: bench_probe_cases_1_3
+
+# ------------------------------------------------------------------------------
+# Port slack for the integration notes
+# ------------------------------------------------------------------------------
+
+# Worst setup at SS and hold at FF of each functional port group of the
+# routed grade, one session a corner (flow/1_3/port_slack.tcl). A figure
+# table, not a check: sign-off judges the slack.
+port_slack_1_3: final_1_3
+	@mkdir -p $(CHECKS_1_3_DIR)
+	@for corner in SS FF; do \
+		CORNER=$$corner LAYOUT_DIR=$(LAYOUT_1_3) FLOW_SDC=$(FLOW_SDC_1_3) PORT_SLACK_STAGE=$(FINAL_1_3_STAGE) \
+			PORT_SLACK_SPEF=$(LAYOUT_1_3)/$(FINAL_1_3_STAGE).spef PORT_SLACK_OUT=$(CHECKS_1_3_DIR)/port_slack_$$corner.txt \
+			$(call lay_out,flow/1_3/port_slack.tcl,$(CHECKS_1_3_DIR)/port_slack_$$corner.log) || exit 1; \
+	done
+	@cat $(CHECKS_1_3_DIR)/port_slack_SS.txt $(CHECKS_1_3_DIR)/port_slack_FF.txt
+
+.PHONY: port_slack_1_3
