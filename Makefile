@@ -276,10 +276,11 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
 
 # Every step runs even after one fails, so that one failure hides no other.
 # change_ci runs the lock, design and bench checks of change 1.1, early_1_2
-# the flow of 1.2 through placement and its early sign-off, and early_1_3
-# the same for the 1 GHz grade.
+# the flow of 1.2 through placement and its early sign-off, early_1_3
+# the same for the 1 GHz grade, and bench_probe_1_3 the locked bench at the
+# grade's clock beside its probe copy.
 CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
-            early_1_3
+            early_1_3 bench_probe_1_3
 
 ci:
 	@failed=""; passed=0; \
