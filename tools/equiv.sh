@@ -70,7 +70,9 @@ eqcheck --config job.yaml > run.log 2>&1
 status=$?
 set -e
 tail -5 run.log
+# The checker's own status is passed on: 1 when it found a difference, 2 or
+# more when it gave no answer, so that a damaged case can tell the two apart.
 if [ "$status" -ne 0 ]; then
   echo "equivalence: not proved (exit $status), see $work/run.log"
-  exit 1
+  exit "$status"
 fi
