@@ -11,7 +11,7 @@ FINAL_DB_1_3       = $(LAYOUT_1_3)/$(FINAL_1_3_STAGE).odb
 HOLD_STAGES_1_3   ?= cts route post_route
 CHECKS_LIMITS_1_3 ?= signoff/kajaani_txp.limits.toml
 
-CHECKS_1_3 := equiv_1_3 scan_1_3 four_state_1_3 four_state_cases_1_3 crossings_1_3 crossing_cases_1_3 slvt_1_3 \
+CHECKS_1_3 := equiv_1_3 equiv_cases_1_3 scan_1_3 four_state_1_3 four_state_cases_1_3 crossings_1_3 crossing_cases_1_3 slvt_1_3 \
               post_route_checked_1_3 post_route_cases_1_3 hold_cells_1_3 hold_cells_cases_1_3 \
               ss_setup_1_3 ss_setup_cases_1_3 power_1_3 power_cases_1_3
 
@@ -32,6 +32,23 @@ equiv_1_3: final_1_3 | $(CHANGE_SRC)/applied
 	LAYOUT_DIR=$(LAYOUT_1_3) STAGE=$(FINAL_1_3_STAGE) EQUIV_NETLIST=$(EQUIV_1_3_DIR)/final.v \
 		$(call lay_out,flow/equiv_netlist.tcl,$(EQUIV_1_3_DIR)/netlist.log)
 	$(call prove_equal,$(EQUIV_1_3_DIR),$(EQUIV_1_3_DIR)/final.v,$(GRADE_SYNTH_DIR)/stages,$(LANES),$(CHANGE_RTL))
+
+# Damaged case: the grade's netlist with its first AND2x2 cell turned into
+# an OR2x2 must not be proved equal to the RTL.
+equiv_cases_1_3: equiv_1_3
+	@mkdir -p $(EQUIV_1_3_DIR)/case
+	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(EQUIV_1_3_DIR)/final.v > $(EQUIV_1_3_DIR)/case/and_to_or.v
+	@if cmp -s $(EQUIV_1_3_DIR)/final.v $(EQUIV_1_3_DIR)/case/and_to_or.v; then \
+		echo "no AND2x2_ASAP7_75t_R cell in $(EQUIV_1_3_DIR)/final.v"; exit 1; \
+	fi
+	@status=0; $(call prove_equal,$(EQUIV_1_3_DIR)/case/work,$(EQUIV_1_3_DIR)/case/and_to_or.v,$(GRADE_SYNTH_DIR)/stages,$(LANES),$(CHANGE_RTL)) \
+		> $(EQUIV_1_3_DIR)/case/prove.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "not rejected: the grade's netlist with one AND2x2 turned into an OR2x2"; exit 1; \
+	elif [ $$status -ne 1 ]; then \
+		echo "could not run: no difference found and no proof (status $$status), see $(EQUIV_1_3_DIR)/case/prove.log"; exit 1; \
+	fi
+	@echo "rejected as expected: the grade's netlist with one AND2x2 turned into an OR2x2 ($$(tail -n 1 $(EQUIV_1_3_DIR)/case/prove.log))"
 
 scan_1_3: final_1_3
 	python3 tests/scan/scan_check.py $(FINAL_1_3)/kajaani_txp.v $(LAYOUT_1_3)/scan_chains.txt --work $(BUILD)/scan_1_3
