@@ -525,8 +525,8 @@ covers each.
        budget derived from 450 and 500 ps, and the floorplan gives its
        registers rows near the west edge, moving the index columns east
        where needed.
-     - [[RUN: path-group table of the first measurement]];
-       [[RUN: sign-off setup on the host ports at 1.0 ns]]
+     - run 31 (path-group table: host inputs +108.0 ps placed, +112.2 routed at SS);
+       run 35 (sign-off setup at SS +47.5 ps for the block; host inputs +112.2 and outputs +170.6 ps by ``make port_slack_1_3``)
    * - G2
      - The crossing and reset bounds of 1.0 (1,250 ps) are read by the
        functional, shift and flow constraints alike. Written as the core
@@ -539,7 +539,7 @@ covers each.
      - The grade has constraint files of its own with the bounds at
        1,000 ps in both modes, and the constraint files of 1.0 stay byte
        for byte.
-     - [[RUN: make signoff of all four configurations in both modes]]
+     - run 36 (``make signoff``: the sdc, constrained and exceptions checks of 1.0 to 1.3 in both modes; 1.3 with max_delays_ns 1.0)
    * - G3
      - A delay cell costs about twice as much setup at SS as it gains hold
        at FF (HB1xp67 into a flip-flop input: about 15 ps at FF and 33 ps
@@ -557,8 +557,15 @@ covers each.
        margin. The setup estimate error of each stage is measured as the
        hold error was in 1.2, and the recovery margin includes the cost of
        hold repair.
-     - [[RUN: SS setup of each hold stage's result in its stage report]];
-       [[RUN: sign-off setup at SS of the grade]]
+     - run 32 (``make ss_setup_1_3``: +21.7, +47.7 and +47.7 ps after
+       the tree, route and post-route hold stages; the worst setup through
+       the stages' hold cells +126.4 and +112.2 ps); run 35 (sign-off
+       +47.5 ps, hold +3.7 ps at FF, 420 hold cells of 27.12 um2);
+       ``make hold_guard_cases_1_3`` (a delay cell on the worst path
+       stops the stage at -86.8 ps). As built, a stage whose result puts a
+       hold cell on a path below its margin stops the flow; it does not
+       re-pad that endpoint on its short branch by itself, and no stage of
+       the grade has needed it.
    * - G4
      - A poll walk is 512 core cycles, 512 ns at 1 GHz, while the
        specification asks for a round trip below 640 ns. A host that
@@ -590,5 +597,5 @@ covers each.
        description with clk_core at 1.0 ns and clk_ring at 10 ns. The
        shared files move the main mode only if 1.0 to 1.2 sign off again
        with unchanged figures.
-     - [[RUN: period_ns of the grade's sign-off run]];
-       [[RUN: clock periods of the grade's testbench and power runs]]
+     - run 35 (period_ns 1.0, the goal item, and max_delays_ns 1.0);
+       run 35 (bench and gate simulation logs: clk_core 1.000 ns, clk_ring 10.01 ns; power 49.90 mW of the workload at 1 GHz)

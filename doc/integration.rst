@@ -637,7 +637,7 @@ Release 1.3 is the function of 1.1 with clk_core at 1.0 ns, clk_half at
 2.0 ns and clk_quarter at 4.0 ns (specification, section 15). clk_ring stays
 asynchronous at 10 ns, and shift stays at 100 MHz with the dividers
 bypassed. The grade is a new layout in the abstract of 1.1 and is handed off
-from its own build by [[FIGURE: make target and folder of the 1.3 hand-off]].
+from its own build by ``make handoff_1_3`` into ``build/handoff_1_3``.
 Outline, pins, pin order, supplies, clock entry and scan ports are those of
 1.1, and the abstract (LEF) is that of 1.0 and 1.1 byte for byte, so the
 grade takes the same place in the chip floorplan. The netlist, SPEF, timing
@@ -663,16 +663,25 @@ clk_core, 420 ps for clk_half and clk_quarter, and 80 ps of skew within each
 clock and between clk_core and each divided clock on crossing paths. The
 chip balances the grade to its own means, as in section 4.1. The following
 table gives the insertion delay in ps from each clock pin, from the crossing
-reports of [[FIGURE: run that made the grade's crossing reports]].
+reports of run 35 (``make crossings_1_3``).
 
 ===========  ==================================  ==================================  ==================================
 Clock        SS mean                             FF mean                             Skew, SS and FF
 ===========  ==================================  ==================================  ==================================
-clk_core     [[FIGURE: clk_core SS mean]]        [[FIGURE: clk_core FF mean]]        [[FIGURE: clk_core skew]]
-clk_half     [[FIGURE: clk_half SS mean]]        [[FIGURE: clk_half FF mean]]        [[FIGURE: clk_half skew]]
-clk_quarter  [[FIGURE: clk_quarter SS mean]]     [[FIGURE: clk_quarter FF mean]]     [[FIGURE: clk_quarter skew]]
-clk_ring     [[FIGURE: clk_ring SS mean]]        [[FIGURE: clk_ring FF mean]]        [[FIGURE: clk_ring skew]]
+clk_core     306.5                               175.4                               15.2 / 10.2
+clk_half     303.5                               168.4                               8.9 / 12.7
+clk_quarter  297.6                               161.3                               4.5 / 1.0
+clk_ring     80.7                                42.6                                0.9 / 0.9
 ===========  ==================================  ==================================  ==================================
+
+Between clk_core and the divided clocks, the crossing pairs' skew lies
+within -15.9 to +13.8 ps at SS and -17.3 to +16.3 ps at FF (run 35), against
+-20.3 to +18.9 ps and -16.4 to +17.2 ps in 1.1. The bounds moved by at most
+5.1 ps, and the pairs' own worst slack in the same reports is 43.0 ps of
+setup and 59.5 ps of hold (clk_core to clk_half, SS), and 22.1 ps of hold
+(clk_quarter to clk_core, FF). The comparison is of the reports' ranges; the
+change of each pair against 1.1 was not computed, since the grade is a new
+layout whose pairs are not those of 1.1.
 
 10.3 Port budgets
 -----------------
@@ -682,21 +691,23 @@ unchanged as absolute times. The time inside the block is the shorter
 period less the same external delay, so the block, not the chip, takes the
 whole loss. The following table gives the functional budgets in ps at the
 grade's periods, with the slack of the routed block, setup at SS and hold
-at FF.
+at FF, from the flow's one-corner sessions of run 35 (``make
+port_slack_1_3``). Sign-off's own worst hold at FF in the same run lies on a
+host input at +3.7 ps, 0.6 ps above the session's figure.
 
 ================================  ===========  ========  ======  ===================================  ===================================
 Ports                             Clock        External  Inside  Setup, SS                            Hold, FF
 ================================  ===========  ========  ======  ===================================  ===================================
-host_req_ready, host_cpl_valid,   clk_core     550       450     [[FIGURE: host inputs setup]]        [[FIGURE: host inputs hold]]
+host_req_ready, host_cpl_valid,   clk_core     550       450     +112.2                               +3.1
 host_cpl_tag, host_cpl_data
-host_req_valid, host_req_addr,    clk_core     500       500     [[FIGURE: host outputs setup]]       [[FIGURE: host outputs hold]]
+host_req_valid, host_req_addr,    clk_core     500       500     +170.6                               +83.5
 host_req_tag, host_cpl_ready
-div_sync                          clk_core     500       500     [[FIGURE: div_sync setup]]           [[FIGURE: div_sync hold]]
-fch_ready                         clk_half     1,250     750     [[FIGURE: fch_ready setup]]          [[FIGURE: fch_ready hold]]
-fch_valid, fch_desc               clk_half     1,100     900     [[FIGURE: fetch outputs setup]]      [[FIGURE: fetch outputs hold]]
-hint_valid, hint_data             clk_quarter  2,500     1,500   [[FIGURE: hint inputs setup]]        [[FIGURE: hint inputs hold]]
-ring_in_valid, ring_in_data       clk_ring     4,000     6,000   [[FIGURE: ring inputs setup]]        [[FIGURE: ring inputs hold]]
-ring_out_valid, ring_out_data     clk_ring     4,000     6,000   [[FIGURE: ring outputs setup]]       [[FIGURE: ring outputs hold]]
+div_sync                          clk_core     500       500     +238.4                               +19.9
+fch_ready                         clk_half     1,250     750     +276.8                               +45.3
+fch_valid, fch_desc               clk_half     1,100     900     +450.8                               +84.1
+hint_valid, hint_data             clk_quarter  2,500     1,500   +998.6                               +63.7
+ring_in_valid, ring_in_data       clk_ring     4,000     6,000   +5,546.0                             +9.5
+ring_out_valid, ring_out_data     clk_ring     4,000     6,000   +5,652.3                             +55.4
 ================================  ===========  ========  ======  ===================================  ===================================
 
 The scan port budgets of section 7 are unchanged, and shift still runs at
@@ -736,8 +747,8 @@ each rail.
 ====  ==========================================  ==========================================  ==========================================
 Rail  Block drop, sign-off                        Block drop, estimate at 1 GHz               Left for the chip grid, estimate
 ====  ==========================================  ==========================================  ==========================================
-VDD   [[FIGURE: IR drop VDD, sign-off]]           [[FIGURE: IR drop VDD, scaled macros]]      [[FIGURE: 3% less VDD estimate]]
-VSS   [[FIGURE: IR drop VSS, sign-off]]           [[FIGURE: IR drop VSS, scaled macros]]      [[FIGURE: 3% less VSS estimate]]
+VDD   1.021% (run 35)                             1.108% (estimate)                           1.89% (estimate)
+VSS   0.967% (run 35)                             1.050% (estimate)                           1.95% (estimate)
 ====  ==========================================  ==========================================  ==========================================
 
-The workload's power at 1 GHz is [[FIGURE: workload power at 1 GHz]].
+The workload's power at 1 GHz is 49.90 mW (run 35).

@@ -940,33 +940,33 @@ the grade beside the locked limits, with the results of its sign-off.
 =======================================  ===================  ===================================================
 Figure                                   Goal                 Result
 =======================================  ===================  ===================================================
-period_ns (clk_core, func)               at most 1.0          [[FIGURE: period_ns of the grade's sign-off]]
-setup at SS, func                        at least 0 ps        [[FIGURE: worst setup slack, SS, func]]
-setup at SS, shift                       at least 0 ps        [[FIGURE: worst setup slack, SS, shift]]
-hold at SS, TT and FF, func              at least 0 ps        [[FIGURE: worst hold slack, func, and its corner]]
-hold at SS, TT and FF, shift             at least 0 ps        [[FIGURE: worst hold slack, shift, and its corner]]
-bench_core_cycles_per_line               2.0                  [[FIGURE: bench_core_cycles_per_line]]
-bench_half_cycles_per_fetch              1.0                  [[FIGURE: bench_half_cycles_per_fetch]]
-bench_combined_polls_per_16_slots        at least 15          [[FIGURE: bench_combined_polls_per_16_slots]]
-SLVT share of cells (own check)          at most 25%          [[FIGURE: SLVT share of the grade]]
-insertion delay, clk_core                at most 350 ps       [[FIGURE: clk_core insertion delay, worst corner]]
-insertion delay, clk_half, clk_quarter   at most 420 ps       [[FIGURE: divided-clock insertion delay, worst]]
-skew within each clock                   at most 80 ps        [[FIGURE: worst skew within a clock]]
-skew on crossings                        at most 80 ps        [[FIGURE: worst crossing skew, SS and FF]]
-cell count                               at most 100,000      [[FIGURE: cell count of the grade]]
-die area                                 outline of 1.1       [[FIGURE: die area of the grade]]
-top routing layer                        M7                   [[FIGURE: top routing layer of the grade]]
-static IR drop                           at most 3% per rail  [[FIGURE: IR drop of sign-off, VDD and VSS]]
-DRC and LVS                              clean                [[FIGURE: DRC and LVS result of the grade]]
+period_ns (clk_core, func)               at most 1.0          1.0 ns, clk_core's (bench clock line clk_core 1.000 ns; max_delays_ns 1.0), run 35
+setup at SS, func                        at least 0 ps        +47.5 ps, macro read to u_fetch_arb.summary_bit (core to half), run 35
+setup at SS, shift                       at least 0 ps        +716.9 ps, run 35
+hold at SS, TT and FF, func              at least 0 ps        +3.7 ps at FF (SS +10.4, TT +7.0), host_cpl_data input, run 35
+hold at SS, TT and FF, shift             at least 0 ps        +3.7 ps at FF (SS +10.4, TT +7.0), run 35
+bench_core_cycles_per_line               2.0                  2.000, run 35 (bench open: 10 of 12 runs pass, section 15.6)
+bench_half_cycles_per_fetch              1.0                  1.000, run 35
+bench_combined_polls_per_16_slots        at least 15          15.000, run 35
+SLVT share of cells (own check)          at most 25%          7.3% of 32,266 cells, run 35
+insertion delay, clk_core                at most 350 ps       315.7 ps (SS, mean 306.5), run 35
+insertion delay, clk_half, clk_quarter   at most 420 ps       306.9 ps (clk_half, SS), run 35
+skew within each clock                   at most 80 ps        15.2 ps (clk_core, SS), run 35
+skew on crossings                        at most 80 ps        -17.3 to +16.3 ps (FF), run 35
+cell count                               at most 100,000      29,448 (buffers and ties aside), run 35
+die area                                 outline of 1.1       31,655 um2, outline of 1.1 (frozen check), run 35
+top routing layer                        M7                   M7, 0 nets above, run 35
+static IR drop                           at most 3% per rail  1.02% VDD, 0.97% VSS, run 35
+DRC and LVS                              clean                pass both (LVS traces metal only), run 35
 =======================================  ===================  ===================================================
 
 15.5 Power
 ----------
 
 The workload's power at 1 GHz is reported and is not a goal. The grade's
-sign-off gives [[FIGURE: workload power at 1 GHz]], of which
-[[FIGURE: clock network power at 1 GHz]] is in the clock network and
-[[FIGURE: macro power at 1 GHz]] in the macros.
+sign-off gives 49.90 mW (run 35), of which
+2.18 mW is in the clock network and
+40.09 mW in the macros.
 
 The static IR drop of sign-off takes the cells at the workload's power at
 1 GHz and the macros at the powers of section 10, which are for 800 MHz
@@ -978,6 +978,38 @@ as an estimate. The following table gives both.
 ====  ==================================  ========================================  =====
 Rail  Sign-off, macros at 800 MHz         Estimate, macros scaled by 1.25           Limit
 ====  ==================================  ========================================  =====
-VDD   [[FIGURE: IR drop VDD, sign-off]]   [[FIGURE: IR drop VDD, scaled macros]]    3%
-VSS   [[FIGURE: IR drop VSS, sign-off]]   [[FIGURE: IR drop VSS, scaled macros]]    3%
+VDD   1.021% (run 35)                     1.108% (estimate)                         3%
+VSS   0.967% (run 35)                     1.050% (estimate)                         3%
 ====  ==================================  ========================================  =====
+
+15.6 Testbench at the grade's clock
+-----------------------------------
+
+The testbench of 1.1 is locked and runs unchanged at the grade's clocks. At
+clk_core 1.0 ns it fails two of its twelve runs, on the RTL and on both
+netlists (run 35), and the failures lie in the testbench:
+
+* reset_transfer: the ring reset that the testbench times in core cycles
+  lands at 47,951.2 ns, the very clk_ring edge at which the testbench's ring
+  master samples ring_out_valid (the ring clock starts at 3.3 ns with a half
+  period of 5.005 ns). Which value the master reads is then a matter of
+  evaluation order, and the simulator reports the master's clocked block as
+  a known race. At 1.25 ns no reset lands on a ring edge.
+* counterexamples: the testbench waits 3,000 core cycles for a line whose
+  divider of 4 polls it in every sixteenth walk (section 2.9), which is
+  4,320 core cycles apart at 270 core cycles a walk. Where the swap lands in
+  the walk count depends on the ring's accesses, which take a fixed time and
+  so more core cycles at 1 GHz. The testbench also keeps its expected
+  LOST_LINE when a line that may already have timed out completes late, so a
+  time-out in that window, which section 2.8 allows, reads as a mismatch.
+
+``make bench_probe_1_3`` rebuilds the locked testbench and a copy with
+three changes (the ring clock's first edge 10 ps later, a wait of 5,000
+core cycles, and LOST_LINE left open in that window). The locked testbench
+fails both runs at 1.0 ns, and the copy passes all twelve at 1.0 ns and the
+two at 1.25 ns. The copy is evidence only: the grade is not signed off on
+it, and the items stay open in the sign-off's pending list, with coverage
+and the mutant runs, which need reset_transfer to pass. The throughput
+figures of the bench at 1.0 ns (core_cycles_per_line 2.000,
+half_cycles_per_fetch 1.000, combined polls 15 of 16) come from the runs
+that pass.

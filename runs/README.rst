@@ -80,6 +80,24 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 29     release 1.2, ``make        sign-off      44       0          2.4      0         0      13,182      ``release_1_2.rst``
        signoff --record`` at
        754b861
+30     rebuild of 1.2 in a fresh  final views   44       0          2.4      0         0      13,182      ``release_1_2.sha256``
+       clone of 754b861, hashes
+       kept
+31     the grade (1 GHz) through  global route  24       0          \-       0         \-     \-          ``grade_1_3.rst``
+       global route, no
+       recovery: path groups
+32     the routed grade, setup    post-route    48       0          \-       0         0      13,326      ``grade_1_3.rst``
+       estimate errors, hold
+       stages at SS
+33     whole sign-off of the      sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
+       grade (bench fails 2 of
+       12 runs)
+34     power recovery trial of    sign-off      18       0          \-       0         0      \-          ``grade_1_3.rst``
+       the grade, not adopted
+35     the grade rebuilt on a     sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
+       new machine at 65273ec:
+       bench traced and probed,
+       sign-off OPEN on pending
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

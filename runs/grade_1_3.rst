@@ -1,0 +1,241 @@
+=========================================
+Layout of the 1 GHz grade (runs 30 to 36)
+=========================================
+
+1. Runs
+=======
+
+The grade is the RTL of 1.1 at clk_core 1.0 ns, clk_half 2.0 ns and
+clk_quarter 4.0 ns, with clk_ring at 10 ns, inside the abstract of 1.1
+(specification, section 15). Each run below started from the commit named in
+its row of the run table. Figures marked "flow" are the layout tool's
+one-corner sessions (``flow/1_3/session.tcl``), those marked "sign-off" are
+from ``signoff run signoff/kajaani_txp_1_3.toml``.
+
+======  ==============================================================
+Run     What it did
+======  ==============================================================
+30      ``make final_1_2`` in a fresh clone of 754b861 (2 min 25 s),
+        before any flow edit: DEF and netlist equal to run 29 byte for
+        byte, the SPEF equal but for its ``*DATE`` line
+31      synthesis of the RTL of 1.1 at the grade's periods and the 1.2
+        flow on the grade's constraints through global route, no power
+        recovery: the path-group table
+32      the routed grade: setup estimate errors of the stages, the SS
+        setup of each hold stage, sign-off's timing (``--only timing``)
+33      whole sign-off of the routed grade
+34      power recovery trial at the derived margins
+35      the grade rebuilt from the committed files on a new machine
+        (``make final_1_3``, 1 min 53 s, figures equal to run 33), its
+        sign-off, the testbench traced at 1.0 and 1.1 ns, the bench probe,
+        port slacks, crossing reports and the equivalence case; a second
+        sign-off with the pending rows reads OPEN (commits up to f48bef1)
+36      ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+        f48bef1: 1.0 to 1.3 and every own check
+======  ==============================================================
+
+2. Release 1.2 kept
+===================
+
+Run 30 wrote ``runs/release_1_2.sha256``. ``make release_1_2_check``
+compares ``build/final_1_2`` with it (the SPEF through its copy without the
+date line) and ``release_1_2_cases`` shows that a hash with one digit changed
+is rejected. The grade's files are new (``constraints_1_3/``, ``flow/1_3/``,
+``tools/synth_1_3.tcl``, ``grade/design.json``,
+``signoff/kajaani_txp_1_3*.toml``). Of the files that earlier releases read,
+only ``scripts/crossing_report.tcl`` changed: it takes the constraint file
+from ``CROSSING_SDC``, with the released file as its default.
+
+3. First measurement (run 31)
+=============================
+
+Synthesis at 1.0 ns gave 29,538 cells (4,646 registers, 12,457 um2 with the
+macros). Its estimate missed the clock by 60 ps on one host output path
+(``u_clkrst.u_host_port_reset_sync`` to ``host_req_tag[1]``). A first try
+had read none of the released constraint files, because the synthesis tool
+reads only from folders that it is given, so it built for area. The script
+now names ``constraints/`` as a read folder.
+
+Two faults of the first layout were mended before the table was taken.
+
+- The feed sizing of the divided clocks in the 1.2 tree stage found two
+  buffers on the clock pin of the half gate and stopped. The grade issues its
+  insertion delays anew, so the sizes that the tree builder chooses stay.
+- With test_mode and scan_en free, the flow timed the path from scan_en to
+  the scan enables of the clk_ring flip-flops in one clk_core period, 10 ns
+  being ten of them (-83.3 ps at global route, 1,900 endpoints), and to the
+  test enables of the clock gates. Neither sign-off mode times these paths,
+  because both hold the two ports by case analysis. The grade's flow
+  constraints cut their setup, and hold stays timed.
+
+The table gives the worst setup slack of each path group at SS in the
+functional mode (``flow/1_3/path_groups.tcl``, ``make path_groups_1_3``), at
+placement and global route of run 31 and on the routed SPEF of run 32, with
+the figures of the worst path at global route. macro is the clock-to-output
+of the launching macro, depth the cells that drive along the path, wire the
+delays into their inputs. No endpoint of any group failed at any stage.
+
+========================================  ========  ========  ========  =========  =====  =====  ====
+Group                                     Placed    Global    Routed    Endpoints  Macro  Depth  Wire
+========================================  ========  ========  ========  =========  =====  =====  ====
+update loop (macro read to write data)    +102.0    +105.8    +126.7    377        239.8  18     32.8
+core to half (index to summary)           +36.5     +24.0     +47.7     1,618      239.8  23     34.7
+half to core                              +201.0    +564.8    +568.6    2          \-     5      4.2
+registers to macros                       +222.4    +172.4    +246.5    470        \-     16     30.5
+other clk_core paths                      +108.3    +104.6    +114.3    4,641      \-     16     16.6
+host inputs (550 ps)                      +108.0    +95.0     +112.2    322        \-     11     28.6
+host outputs (500 ps)                     +177.0    +154.8    +170.6    62         \-     5      21.6
+other ports                               +90.7     +121.8    +148.6    243        \-     2      19.9
+handshake and reset bounds (1,000 ps)     +732.7    +701.6    +716.8    52         \-     3      8.7
+dividers and gates                        +247.1    +173.8    +228.5    468        \-     6      32.3
+other clk_half paths                      +369.4    +297.6    +326.6    1,953      \-     27     39.4
+========================================  ========  ========  ========  =========  =====  =====  ====
+
+The index-to-summary path of the specification's known risks is still the
+worst group. Synthesis at 1.0 ns and repair with the three threshold flavors
+gave it 23 levels after a 240 ps macro read, against the 120 ps that the
+1.1 netlist was short. The host ports, which the placement of 1.1 would
+miss by 3 to 7 ps at the absolute budgets, keep 95 ps and more at global
+route on the grade's own netlist and placement. The cause of the difference
+was not traced further. No layout or RTL change was needed on any group, and the plan's
+later steps were taken only as far as the measurement asked.
+
+4. Host port wire budget
+========================
+
+Inside the block the host inputs keep 450 ps and the outputs 500 ps, less
+35 ps of setup uncertainty. On the routed grade (run 32) the worst input
+path (``host_cpl_data[11]`` to ``u_host_if.beat_index[11]``) takes 8.4 ps of
+wire and keeps 112.2 ps of slack, so its wire may grow to 120.6 ps before it
+fails. The worst output path (from the host port's reset synchronizer to
+``host_cpl_ready``) takes 23.4 ps of wire and keeps 170.6 ps, a budget of
+194.0 ps. Both budgets are far beyond what the registers in the spine need to
+reach the west edge, so the host strip was not given rows and the index
+columns stay where 1.0 put them.
+
+5. Estimate errors and hold stages (run 32)
+===========================================
+
+The setup estimate error of each stage was measured as the hold error of 1.2
+was: every endpoint's worst setup slack at SS, func, on the routed database
+with the placement estimate, the global-route estimate and the extracted
+SPEF (``flow/1_2/correlate.tcl``, ``scripts/correlation.py``), endpoints
+below 200 ps on the SPEF.
+
+==========================================  =====  ========  ========  ========
+Comparison                                  Ends   p99 ps    max ps    median
+==========================================  =====  ========  ========  ========
+placement estimate against the SPEF         658    +14.3     +21.7     -12.8
+global-route estimate against the SPEF      658    -2.8      +1.4      -16.1
+flow session against sign-off (SPEF)        655    +0.2      +0.3      +0.0
+==========================================  =====  ========  ========  ========
+
+Positive is optimistic. The setup margins of the hold stages follow: 15 ps
+after the trees (14.3 + 0.5), 2 ps at global route (1.4 + 0.5) and 0.5 ps
+after detailed route. Each hold stage repairs at FF and its result is then
+timed at SS (``flow/1_3/hold_guard.tcl``). A hold cell of the stage on a path
+below the margin stops the flow. The damaged case puts an HB4 cell on the
+worst setup path and is rejected at -86.8 ps.
+
+===============  =====  =========  ===========  ============  ==============
+Stage            Cells  Area um2   Worst SS     Worst SS      Guard
+                                   before       after         (through cells)
+===============  =====  =========  ===========  ============  ==============
+after the trees  315    20.41      +21.7        +21.7         +126.4
+global route     105    6.71       +24.0 (GR)   +47.7 (SPEF)  +112.2
+post-route       0      0          +47.7        +47.7         \-
+===============  =====  =========  ===========  ============  ==============
+
+Every endpoint below 150 ps kept its setup slack through the tree stage's
+hold repair. The hold cells went onto short branches only, since the repair
+pads the loads that miss and every loaded path kept over 110 ps of setup.
+
+Sign-off's timing of the routed grade: setup +47.5 ps at SS (func), hold
++10.4, +7.0 and +3.7 ps at SS, TT and FF in both modes, period 1.0 ns.
+
+6. Whole sign-off (runs 33 and 35)
+==================================
+
+Every check of the layout passed: slack, electrical, clocks, crossings,
+frozen abstract, placement, routing, DRC, LVS, IR drop (1.02% on VDD),
+equivalence, power (49.90 mW at 1 GHz) and the goals (period 1.0 ns, 15 of
+16 polling slots under combined load). The bench failed two of its twelve
+runs at the grade's clock, on the RTL and on both netlists, and coverage and
+mutants, which need a passing bench, could not run. Section 7 gives the
+cause.
+
+Run 35 rebuilt the grade on a new machine from the committed files, and
+sign-off gave the same figures to the last digit (setup 0.047533 ns, hold
+0.003743 ns, power 49.899 mW, 29,525 synthesized cells, wire length
+325,460 um) and the same two failing bench runs (10 min 23 s at -j 8).
+With the rows of ``signoff/pending`` the same run reads SIGNOFF OPEN:
+25 checks pass, bench, gatesim, coverage and mutants are open, and antenna,
+rebuilt, levels, faults and record (no earlier figures) are not
+applicable.
+
+7. Testbench at 1.0 ns
+======================
+
+Sign-off's bench check at clk_core 1.0 ns fails reset_transfer and
+counterexamples; the other ten runs pass, with core_cycles_per_line 2.000,
+half_cycles_per_fetch 1.000 and 15 of 16 polling slots under combined load
+(runs 33 and 35). Gate simulation fails the same two runs on the
+synthesized and the final netlist, and coverage and the mutant runs stop
+because reset_transfer does not pass ("cannot run").
+
+Run 35 traced both with the testbench's own traces (``+trace_line=5``,
+``+verbose``) at 1.0 and 1.1 ns:
+
+- counterexamples, step 1 (b): after the swap to a schedule that gives
+  line 5 a divider of 4, the line is polled every sixteenth walk, 4,320
+  core cycles apart at 270 a walk (specification, section 2.9). At 1.1 ns
+  the next poll came 1,074 cycles after the line's last poll before the
+  swap; at 1.0 ns the swap landed just past a sixteenth walk and the next
+  poll came 4,290 cycles after the last one, and the testbench's wait of
+  3,000 cycles ran out first. The walk count at the swap depends on
+  the ring accesses before it, which take a fixed time in ns.
+- counterexamples, end of test: with the wait raised, LOST_LINE reads
+  0x27 where the testbench expects 0x3c. The host model marks LOST_LINE
+  unsure only for a line that it knows to be lost; a line that may have
+  timed out (three to four tick periods old) and then completes late
+  leaves it unchanged, although the poll scheduler may have timed it out
+  and written LOST_LINE (section 2.8 allows both).
+- reset_transfer: the testbench asserts the ring reset on a clk_core
+  negative edge that falls at 47,951.2 ns, the same instant as a clk_ring
+  negative edge (3.3 + 9,580 x 5.005 ns), at which the ring master samples
+  ring_out_valid. The master reads the value before or after the reset
+  acts depending on evaluation order. The simulator's Verilator interface
+  reports the master's clocked block as its known fault 855 (a clocked
+  block stores by = what logic hands on to a block on the same edge).
+
+``make bench_probe_1_3`` (``tools/bench_probe.sh``,
+``tests/bench_1_3/probe.patch``) builds the locked testbench and a copy
+with three changes: the ring clock's first edge at 3.31 ns in place of
+3.3 ns, waits of 5,000 core cycles for a held line in place of 3,000, and
+LOST_LINE left unsure when a possibly timed-out line completes late. Run 35:
+
+==========  ======  ======================  ========
+Testbench   Period  Runs                    Result
+==========  ======  ======================  ========
+locked      1.0     counterexamples         fail
+locked      1.0     reset_transfer          fail
+copy        1.0     all twelve              pass
+copy        1.25    the two above           pass
+==========  ======  ======================  ========
+
+``make bench_probe_cases_1_3`` gives the copy only the phase change, and
+the probe rejects it (counterexamples still fails at 1.0 ns). The RTL
+needs no change for these runs, so part 4 of the plan (RTL only where a
+report demands it) did not start. The locked testbench is not changed, and
+the grade is not signed off on the copy: ``signoff/pending`` lists the two
+bench runs, their gate-simulation runs, coverage and mutants of
+kajaani_txp_1_3 with these reasons, and the grade's sign-off is OPEN.
+
+8. Power recovery (run 34)
+==========================
+
+A candidate with power recovery at placement and global route down to the
+derived margins (15 and 2 ps) reached sign-off with 49.71 mW and setup
++18.0 ps at SS, against 49.90 mW and +47.5 ps without. The 0.19 mW (0.4%)
+is not worth 29.5 ps of a speed grade's setup, and power is no goal of the
+grade, so the release has no recovery.

@@ -8,6 +8,14 @@ The block is one flat hardened level, `kajaani_txp`, in ASAP7 at an 800 MHz
 core clock, with eight SRAM macros, four clocks and an L-shaped outline around
 the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
+Release 1.3 is a speed grade: the RTL of 1.1, unchanged, laid out anew for
+a 1 GHz clk_core (clk_half 2.0 ns, clk_quarter 4.0 ns) inside the same
+abstract. It meets timing at 1.0 ns in both modes at every corner and passes
+every sign-off check on the layout, but it is not signed off: two runs of
+the locked testbench fail at 1.0 ns, for reasons that lie in the testbench
+(a zero-delay race and two waits and expectations timed for 800 MHz), and
+sign-off reads OPEN on those items (see Status).
+
 Release 1.2 is a new layout of the RTL of 1.1 inside the same abstract. Its
 hold repair is sized by measurement instead of a blanket margin: 368 hold
 cells of 25.3 um2 against 2,205 of 176.4 um2 in 1.1, with every clock
@@ -17,7 +25,7 @@ configuration, so that polling keeps 15 of 16 slots under combined load
 instead of 14. It was a functional ECO of the routed database of release
 1.0.
 
-![Floorplan of kajaani_txp 1.2 with its hold cells](doc/images/release_1_2.png)
+![Layout of the 1 GHz grade 1.3 with its hold cells](doc/images/release_1_3.png)
 
 ## Releases
 
@@ -31,6 +39,7 @@ the run that signed it off.
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 | 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
+| 1.3 | not released; figures from 65273ec (run 35) and f48bef1 (run 36) | 36, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of f48bef1 (`runs/grade_1_3.rst`) | SIGNOFF OPEN: 25 checks pass, bench, gatesim, coverage and mutants open on the pending rows of the locked testbench (`signoff/pending`); no release run, since `--release` allows nothing open |
 | 1.2 | 754b861 (tag v1.2) | 29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/kajaani_txp_1_2.toml --release` (`runs/release_1_2.rst`) | SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.2, 30 checks passed (record included, `runs/release_1_2.rst`, section 5) |
 
 Releases 1.0 and 1.1 stay buildable from the same checkout: `make final` and
@@ -41,7 +50,26 @@ the hashes of runs 18 and 22 (`runs/release_1_0.sha256`,
 
 ## Status
 
-All three releases are signed off in both modes. Run 29 of the run table,
+Release 1.3, the 1 GHz grade, is open. Run 36, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of f48bef1, rebuilt 1.0, 1.1 and
+1.2 to their hashes (runs 18, 22 and 30) and signed them off again, and
+laid out the grade. Sign-off of the grade passes every check of the layout
+(timing at 1.0 ns in both modes at SS, TT and FF, clocks, crossings,
+electrical, IR drop, DRC, LVS, frozen abstract, equivalence and the goals)
+and reads SIGNOFF OPEN on the bench, gate-simulation, coverage and mutant
+checks. Two of the twelve runs of the locked testbench fail at clk_core
+1.0 ns: reset_transfer on a zero-delay race between the testbench's ring
+reset and its ring master's sample, and counterexamples on a wait of 3,000
+cycles for a line polled every 4,320 and on an expected LOST_LINE that a
+permitted time-out changes. `make bench_probe_1_3` shows that a copy of the
+testbench with those three points changed passes all twelve runs at 1.0 ns,
+while the locked testbench fails them (specification, section 15.6;
+`runs/grade_1_3.rst`, section 7). The locked testbench is not changed, so
+the grade cannot be signed off or released as it stands; the rows in
+`signoff/pending` say why. The grade's own checks passed in run 36, except
+the view check of the shift mode (see Open items).
+
+Releases 1.0 to 1.2 are signed off in both modes. Run 29 of the run table,
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 754b861, rebuilt
 1.0 and 1.1 with their routed DEF, netlist and SPEF equal to the hashes of
 runs 18 and 22, laid out 1.2 anew, and gave SIGNOFF PASS for all three configurations: 28 checks passed for 1.0,
@@ -55,31 +83,35 @@ The RTL of 1.0 is frozen at commit 97d56c0, with the outline of 158.004 x
 that RTL with `eco/rtl.patch`.
 
 The following table gives the targets against the measured results of the
-releases. 1.0 matches 1.1 except where its column says otherwise.
+releases. 1.0 matches 1.1 except where its column says otherwise. The
+figures of 1.3 are sign-off's of run 35, except the own checks (hold cells,
+SLVT share, the insertion delays and skews of the crossing reports, and the
+IR estimate), which come from `make` targets on the same build.
 
-| Target | Limit | 1.2 | 1.1 | 1.0 |
-|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 | +44.0 ps (shift +792.1 ps), 87.7 ps less than 1.1 | +131.7 ps (shift +802.4 ps) | shift +813.9 ps |
-| Setup, TT and FF, func | >= 0 | +329.6 ps, +419.6 ps | +362.8 ps, +434.3 ps | +363.9 ps, +435.3 ps |
-| Hold at SS, TT, FF, both modes | >= 0 | +6.9, +5.4, +2.4 ps | +60.3, +36.2, +21.2 ps | SS +58.4 ps |
-| Hold cells of all stages (own check, goal of 1.2) | <= 80 um2 | 25.34 um2, 368 cells | 176.40 um2, 2,205 cells | same as 1.1 |
-| Cell area (goal of 1.2) | <= 4,520 um2 | 4,393.6 um2 | 4,615.1 um2 | |
-| Power at the workload (goal of 1.2) | <= 43.45 mW | 43.29 mW (clock 1.63, macros 35.67) | 43.62 mW (clock 1.81) | 43.6 mW |
-| Mean insertion delay of each branch against 1.1, SS and FF (own check) | within 5 ps | +3.1 ps worst (clk_core, SS) | | |
-| Setup and hold uncertainty | 35 ps, 8 ps | in the constraints of both modes | same | same |
-| Insertion delay, clk_core | <= 350 ps | 303.2 ps mean, 313.3 ps max (SS) | 300.1 ps mean, 312.5 ps max (SS) | |
-| Insertion delay, clk_half, clk_quarter | <= 420 ps | 310.0 ps, 317.3 ps max (SS) | 306.8 ps, 316.6 ps max (SS) | |
-| Skew within each clock | <= 80 ps | 14.3 ps (clk_core, SS), 13.9 ps (clk_half) | 32.2 ps (clk_core, SS), 10.2 ps (clk_half) | 32.2 ps, 10.4 ps |
-| Skew clk_core to divided clocks on crossing paths, every register pair | <= 80 ps | -18.0 to +16.6 ps (SS), -19.0 to +14.5 ps (FF) | -20.3 to +18.9 ps (SS), -16.4 to +17.2 ps (FF) | -20.4 to +18.9 ps, -16.5 to +17.2 ps |
-| SLVT share | <= 25% of cells | 0.4% of 31,827 cells | 0.2% of 34,103 cells | 0.2% of 34,086 cells |
-| Static IR drop, worst rail | <= 3% | 0.79% | 0.93% | 0.93% (VSS 0.82%) |
-| Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2 (31,654.5) | same | same |
-| Top routing layer | M7 | M7, no wire above | same | same |
-| Cells | <= 100,000 | 28,947 synthesized, 31,827 placed | 28,947, 34,103 | 28,966, 34,086 |
-| Poll rate, core cycles per line | <= 2.0 | 2.000 | 2.000 | 2.000 |
-| Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 (dense backlog) | 1.000 | 1.000 |
-| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 | 15.000 | 14.000 |
-| DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | same | same |
+| Target | Limit | 1.3 (1 GHz) | 1.2 | 1.1 | 1.0 |
+|---|---|---|---|---|---|
+| Clock period, clk_core (goal of 1.3) | 1.25 ns; <= 1.0 ns for 1.3 | 1.0 ns | 1.25 ns | 1.25 ns | 1.25 ns |
+| Setup, SS 0.63 V 100 C, 5% OCV, func | >= 0 | +47.5 ps at 1.0 ns (shift +716.9 ps) | +44.0 ps (shift +792.1 ps), 87.7 ps less than 1.1 | +131.7 ps (shift +802.4 ps) | shift +813.9 ps |
+| Setup, TT and FF, func | >= 0 | +200.1 ps, +242.4 ps | +329.6 ps, +419.6 ps | +362.8 ps, +434.3 ps | +363.9 ps, +435.3 ps |
+| Hold at SS, TT, FF, both modes | >= 0 | +10.4, +7.0, +3.7 ps | +6.9, +5.4, +2.4 ps | +60.3, +36.2, +21.2 ps | SS +58.4 ps |
+| Hold cells of all stages (own check, goal of 1.2) | <= 80 um2 | 27.12 um2, 420 cells (not a goal) | 25.34 um2, 368 cells | 176.40 um2, 2,205 cells | same as 1.1 |
+| Cell area (goal of 1.2) | <= 4,520 um2 | 4,455.7 um2 (not a goal) | 4,393.6 um2 | 4,615.1 um2 | |
+| Power at the workload (goal of 1.2) | <= 43.45 mW | 49.90 mW at 1 GHz (clock 2.18, macros 40.09), reported, not a goal | 43.29 mW (clock 1.63, macros 35.67) | 43.62 mW (clock 1.81) | 43.6 mW |
+| Mean insertion delay of each branch against 1.1, SS and FF (own check) | within 5 ps | not held: issued anew (integration notes, section 10.2) | +3.1 ps worst (clk_core, SS) | | |
+| Setup and hold uncertainty | 35 ps, 8 ps | in the constraints of both modes | in the constraints of both modes | same | same |
+| Insertion delay, clk_core | <= 350 ps | 306.5 ps mean, 315.7 ps max (SS) | 303.2 ps mean, 313.3 ps max (SS) | 300.1 ps mean, 312.5 ps max (SS) | |
+| Insertion delay, clk_half, clk_quarter | <= 420 ps | 303.5 ps, 306.9 ps max; 297.6 ps, 301.8 ps max (SS) | 310.0 ps, 317.3 ps max (SS) | 306.8 ps, 316.6 ps max (SS) | |
+| Skew within each clock | <= 80 ps | 15.2 ps (clk_core, SS), 12.7 ps (clk_half, FF) | 14.3 ps (clk_core, SS), 13.9 ps (clk_half) | 32.2 ps (clk_core, SS), 10.2 ps (clk_half) | 32.2 ps, 10.4 ps |
+| Skew clk_core to divided clocks on crossing paths, every register pair | <= 80 ps | -15.9 to +13.8 ps (SS), -17.3 to +16.3 ps (FF) | -18.0 to +16.6 ps (SS), -19.0 to +14.5 ps (FF) | -20.3 to +18.9 ps (SS), -16.4 to +17.2 ps (FF) | -20.4 to +18.9 ps, -16.5 to +17.2 ps |
+| SLVT share | <= 25% of cells | 7.3% of 32,266 cells | 0.4% of 31,827 cells | 0.2% of 34,103 cells | 0.2% of 34,086 cells |
+| Static IR drop, worst rail | <= 3% | 1.02% (estimate with the macros at 1 GHz: 1.11%) | 0.79% | 0.93% | 0.93% (VSS 0.82%) |
+| Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2, the outline of 1.1 | 31,655 um2 (31,654.5) | same | same |
+| Top routing layer | M7 | M7, no wire above | M7, no wire above | same | same |
+| Cells | <= 100,000 | 29,525 synthesized, 32,266 placed | 28,947 synthesized, 31,827 placed | 28,947, 34,103 | 28,966, 34,086 |
+| Poll rate, core cycles per line | <= 2.0 | 2.000 (10 of 12 bench runs pass) | 2.000 | 2.000 | 2.000 |
+| Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 | 1.000 (dense backlog) | 1.000 | 1.000 |
+| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 | 15.000 | 15.000 | 14.000 |
+| DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | same | same |
 
 Under combined load (a dense backlog draining while completions wait at
 every slot edge) the workload gives the following figures (run 20).
@@ -98,6 +130,61 @@ a revisit costing two slots (`make change_bench_8`, run 20).
 Figures of the SRAMs rest on their typical-only timing views and the
 locked macro powers, and are estimates. The block is one flat level, so no
 flat-timing script across a hierarchy is needed.
+
+## Release 1.3, the 1 GHz grade
+
+A faster part of the NIC runs the engines from a 1 GHz root. 1.3 takes the
+RTL of 1.1 unchanged to clk_core 1.0 ns, clk_half 2.0 ns and clk_quarter
+4.0 ns, with clk_ring asynchronous at 10 ns and scan shift at 100 MHz
+(specification, section 15; design review, findings G1 to G5). Ports, pins,
+pin order and outline are those of 1.1, and the abstract equals 1.0's byte
+for byte (`make abstract_1_3`). The grade has its own constraint files
+(`constraints_1_3/`, handshake and reset bounds of 1,000 ps in both modes,
+port budgets as absolute external delays), its own synthesis script and
+stages (`flow/1_3/`, the 1.2 scripts on the grade's constraints) and its own
+sign-off configuration (`signoff/kajaani_txp_1_3.toml`, with its design
+description at 1.0 ns so that the testbench, gate simulation and power
+workload run at the grade's clocks). The files of 1.0 to 1.2 are unchanged,
+and 1.2 rebuilds to the hashes of run 30.
+
+The path groups were measured first (run 31, `make path_groups_1_3`), with
+no power recovery. The following table gives the worst setup slack at SS in
+ps; no endpoint of any group failed at any stage (`runs/grade_1_3.rst`,
+section 3).
+
+| Group | Placed | Global route | Routed |
+|---|---|---|---|
+| update loop (macro read to write data) | +102.0 | +105.8 | +126.7 |
+| core to half (index to summary) | +36.5 | +24.0 | +47.7 |
+| host inputs (550 ps external, 450 inside) | +108.0 | +95.0 | +112.2 |
+| host outputs (500 ps external, 500 inside) | +177.0 | +154.8 | +170.6 |
+| handshake and reset bounds (1,000 ps) | +732.7 | +701.6 | +716.8 |
+| dividers and gates | +247.1 | +173.8 | +228.5 |
+
+So no RTL change was made, the host strip kept the floorplan of 1.1 (its
+worst paths leave wire budgets of 120.6 ps in and 194.0 ps out), and SLVT
+stayed where repair put it (7.3%). Each hold stage times its result at SS
+and stops the flow if a hold cell lies on a path below the stage's setup
+margin, which comes from the measured estimate error of the stage (15, 2
+and 0.5 ps; `make hold_guard_cases_1_3` rejects a delay cell on the worst
+path at -86.8 ps). The stages kept their setup: +21.7 ps at SS before and
+after the tree stage's 315 hold cells, +47.7 ps after the 105 of global
+route, and the post-route stage needed none. A power recovery trial down to
+the same margins saved 0.19 mW (0.4%) for 29.5 ps of setup and was not
+adopted (run 34). The synchronizer failure rate at 1.0 ns is an estimate on
+assumed parameters (specification, section 15.3). The host read round trip
+must stay below 512 ns at 1 GHz, and the time-out at the reset TICK is
+12.3 to 16.4 us; TICK = 5,120 keeps that of 1.1 (specification, section
+15.2; integration notes, section 10.4).
+
+The own checks of 1.3 in `make signoff` are: equivalence of the grade's
+netlist with the RTL of 1.1, scan shift, four-state reset, crossing reports
+at SS and FF, SLVT share, the hold guard of each stage, the SS setup of each
+hold stage, hold cells, post-route sessions, power breakdown and IR
+estimate, view check of both modes at SS, TT and FF, abstract equal to
+1.0's and the bench probe, each with a damaged input that it must reject,
+and the path-group and port-slack tables and the picture, which are
+figures.
 
 ## Release 1.2
 
@@ -209,6 +296,39 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 
 ## Open items and known weaknesses
 
+* Release 1.3 is not signed off: sign-off reads OPEN on the bench (runs
+  reset_transfer and counterexamples of the locked testbench at 1.0 ns),
+  on gate simulation (the same two runs on both netlists) and on coverage
+  and mutants, which cannot run while reset_transfer fails
+  (`signoff/pending`). The causes lie in the locked testbench (a zero-delay
+  race, a wait shorter than a divider's poll interval, an expected
+  LOST_LINE that a permitted time-out changes) and are shown by
+  `make bench_probe_1_3`, whose copy of the testbench is evidence only. The
+  grade's release run (`signoff run --release`) was not made, because it
+  allows nothing open. A testbench that works at 1 GHz needs a change of the
+  locked files, which this project does not make.
+* The shift-mode views of 1.3 fail the view check (`make check_views_1_3`):
+  they are 7.4 to 14.9 ps pessimistic on the hold of fch_ready, because the
+  view writer keeps the hold checks of data inputs that the scan flip-flops
+  do not sample while scan_en is 1. The functional views pass within
+  0.54 ps. The miss stays in `make signoff` as a failing check.
+* The host ports of 1.3 keep 112.2 ps (inputs) and 170.6 ps (outputs) of
+  setup, where the placement of 1.1 would have missed by 3 to 7 ps at the
+  same budgets. The cause of the difference was not traced, and the host
+  strip was given no rows (`runs/grade_1_3.rst`, section 4).
+* The hold stages of 1.3 stop on a hold cell below their setup margin, but
+  do not re-pad a long branch by themselves (finding G3); no stage of the
+  grade needed it. The margins rest on the estimate errors of one layout
+  (run 32).
+* No power recovery in 1.3: 49.90 mW at 1 GHz with +47.5 ps of setup; the
+  trial at the derived margins saved 0.4% for 29.5 ps (run 34).
+* The synchronizer failure rate of 1.3 is an estimate with an assumed tau
+  and T0, which the kit does not characterize (specification, section
+  15.3), and the IR drop at 1 GHz beside sign-off's is an estimate by
+  proportion, not an analysis.
+* The insertion delays of 1.3 are issued anew; crossing skew was compared
+  with 1.1 by the reports' ranges, not pair by pair (integration notes,
+  section 10.2).
 * Setup at SS in 1.2 is +44.0 ps, 87.7 ps less than in 1.1. Power recovery
   at placement and global route gives every slack above 50 ps to power and
   area, and the flow times as sign-off does, so little is left in hand.
@@ -290,13 +410,14 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 |---|---|
 | `doc/specification.rst` | function, slots, clocks, resets, floorplan, clock tree, power, scan, sizing |
 | `doc/interface.rst` | ports, formats, registers, and the outcome wherever requests meet |
-| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4 and of release 1.2 in section 5 |
+| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4, of release 1.2 in section 5 and of the 1 GHz grade in section 6 |
 | `doc/model_checking.rst` | the two protocol models and what they found |
 | `doc/test_plan.rst` | testbench runs and checks |
 | `doc/integration.rst` | integration notes: hand-off files, outline and pins, supplies, clocks, resets, port budgets, scan, constraints, what the views leave out |
 | `runs/README.rst` | run table and the records of the runs that decided something |
 | `runs/release_1_1.rst`, `runs/change_eco.rst`, `runs/change_bench.rst` | sign-off of 1.1, its layout stage and its testbench |
 | `runs/release_1_2.rst`, `runs/layout_1_2.rst`, `runs/correlation_1_2.rst`, `runs/post_route_1_2.rst`, `runs/scan_order_1_2.rst`, `runs/power_1_2.rst` | sign-off of 1.2, its layout and tree study, correlation and margins, post-route stage, scan order, power breakdown and hold cells |
+| `runs/grade_1_3.rst` | the 1 GHz grade: 1.2 kept, path groups before and after, host wire budget, estimate errors and hold stages, sign-off, the testbench at 1.0 ns, power recovery |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -321,7 +442,9 @@ RTL, the early sign-off on the placed DEF, the floorplan and scan check with
 its damaged inputs, the SLVT share, the scan shift simulation, the
 four-state reset check, the lock, design and bench checks of change 1.1
 on the patched sources (`make change_ci`), and the flow of 1.2 through
-placement with its early sign-off (`make early_1_2`).
+placement with its early sign-off (`make early_1_2`), the same for the
+1 GHz grade (`make early_1_3`), and the locked testbench at 1.0 ns beside
+its probe copy (`make bench_probe_1_3`).
 In a fresh clone of 6c0a4f4 with an empty HOME it passed 12 of 12 steps in
 10 min 32 s, with a whole sign-off run on the machine.
 
@@ -349,5 +472,11 @@ Other targets:
 | `make hold_cells_1_2`, `insertion_1_2`, `equiv_1_2`, `scan_1_2`, `four_state_1_2`, `slvt_1_2`, `picture_1_2` | own checks of 1.2 (`make hold_cells_cases`, `insertion_cases`, `post_route_cases`, `picture_1_2_cases` for their damaged inputs) |
 | `make correlation_1_1`, `post_route_trial`, `scan_order_trial`, `power_breakdown_1_2` | the correlation of the flow with sign-off, the post-route stage and the scan order on the databases of 1.1 and 1.0, the power breakdown of a sign-off run |
 | `make release_1_1_check`, `release_1_1_cases` | the rebuilt routed views of 1.1 against the hashes of run 22, and an altered hash rejected |
-| `make signoff` | 1.0, 1.1 and 1.2 from a clean checkout to GDS, the three sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make release_1_2_check`, `release_1_2_cases` | the rebuilt routed views of 1.2 against the hashes of run 30 (SPEF without its date line), and an altered hash rejected |
+| `make synth_1_3`, `layout_1_3`, `final_1_3`, `handoff_1_3` | the 1 GHz grade: synthesis, layout stages in `build/layout_1_3`, final views in `build/final_1_3`, hand-off of both modes at SS, TT and FF in `build/handoff_1_3` |
+| `make path_groups_1_3`, `port_slack_1_3`, `early_1_3` | path-group table at SS, port slack by group, the grade through placement with its early sign-off |
+| `make equiv_1_3`, `scan_1_3`, `four_state_1_3`, `crossings_1_3`, `slvt_1_3`, `post_route_checked_1_3`, `hold_cells_1_3`, `ss_setup_1_3`, `power_1_3`, `check_views_1_3`, `abstract_1_3` | own checks of the grade, each with its damaged input (a `_cases` target, or inside the target for scan and SLVT), and `hold_guard_cases_1_3` for the hold stages |
+| `make picture_1_3` | `doc/images/release_1_3.png`, the routed grade with its hold cells |
+| `make bench_probe_1_3`, `bench_probe_cases_1_3` | the locked testbench at 1.0 ns beside its probe copy, and a copy with the phase change only rejected |
+| `make signoff` | 1.0, 1.1, 1.2 and 1.3 from a clean checkout to GDS, the four sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
