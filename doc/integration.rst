@@ -656,14 +656,14 @@ section 9 apply to the grade as they do to 1.0.
 
 The functional views agree with the flat routed block within 0.54 ps at
 every corner (``make check_views_1_3``). The shift views do not: they give
-fch_ready 7.4 to 14.9 ps less hold slack than the flat block. The scan
-flip-flops' hold checks on D are conditional on SE in the kit's Liberty;
-the reading of the reports is that the flat timer drops those that
-scan_en = 1 turns off while the view writer keeps them, which was not
-traced further. The difference lies on the pessimistic side, so the shift
-views are safe to time against on that input, but they are not accurate;
-the check stays failing in the project's sign-off target and is listed as
-open.
+fch_ready 7.4 to 14.9 ps less hold slack than the flat block (at SS
+53.5 ps against 68.4 ps, run 35). The flat block gives fch_ready the same
+hold slack in both modes, and the functional view agrees with it, so the
+difference comes from the way the view is written in the shift mode; its
+cause was not traced. The difference lies on the pessimistic side, so the
+shift views are safe to time against on that input, but they are not
+accurate; the check stays failing in the project's sign-off target and is
+listed as open.
 
 10.2 Insertion delay
 --------------------

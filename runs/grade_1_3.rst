@@ -231,7 +231,26 @@ the grade is not signed off on the copy: ``signoff/pending`` lists the two
 bench runs, their gate-simulation runs, coverage and mutants of
 kajaani_txp_1_3 with these reasons, and the grade's sign-off is OPEN.
 
-8. Power recovery (run 34)
+8. Own checks and what was not checked
+======================================
+
+The own checks of the grade ran in this checkout in run 35 and in
+``make signoff`` of run 36. In run 35: equivalence of the final netlist with
+the RTL of 1.1 EQUIVALENT, and the netlist with one AND2x2 turned into an
+OR2x2 rejected as a difference; crossing reports pass at SS and FF; SLVT
+7.3% of 32,266 cells; hold cells 420 (27.12 um2); power breakdown equal to
+sign-off's figures; IR estimate 1.108% on VDD. The view check fails in the
+shift mode at every corner (the views give fch_ready 14.93, 10.05 and
+7.41 ps less hold slack at SS, TT and FF than the flat block, whose slack
+is the same in both modes), while the functional views pass within
+0.54 ps; the cause in the writing of the shift views was not traced.
+
+Not checked: the grade's bench at eight lanes (the RTL is that of 1.1, whose
+eight-lane runs are in ``make change_bench_8`` at 1.25 ns); coverage and
+mutants at 1.0 ns, which cannot run while reset_transfer fails; capture
+mode; the host round trip of 512 ns, which the testbench counts in cycles.
+
+9. Power recovery (run 34)
 ==========================
 
 A candidate with power recovery at placement and global route down to the

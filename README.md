@@ -308,10 +308,10 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
   allows nothing open. A testbench that works at 1 GHz needs a change of the
   locked files, which this project does not make.
 * The shift-mode views of 1.3 fail the view check (`make check_views_1_3`):
-  they are 7.4 to 14.9 ps pessimistic on the hold of fch_ready, because the
-  view writer keeps the hold checks of data inputs that the scan flip-flops
-  do not sample while scan_en is 1. The functional views pass within
-  0.54 ps. The miss stays in `make signoff` as a failing check.
+  they give fch_ready 7.4 to 14.9 ps less hold slack than the flat block,
+  which gives the same slack in both modes (run 35). The cause in the
+  writing of the shift views was not traced. The functional views pass
+  within 0.54 ps. The miss stays in `make signoff` as a failing check.
 * The host ports of 1.3 keep 112.2 ps (inputs) and 170.6 ps (outputs) of
   setup, where the placement of 1.1 would have missed by 3 to 7 ps at the
   same budgets. The cause of the difference was not traced, and the host
