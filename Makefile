@@ -338,7 +338,9 @@ CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_m
 CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases insertion_1_2 insertion_cases \
                          equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 power_breakdown_1_1 power_breakdown_1_2 \
                          power_breakdown_cases post_route_trial post_route_cases picture_1_2 picture_1_2_cases
-GRADE_CHECKS_1_3      := $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
+# Expanded when used: CHECKS_1_3 is defined in flow/1_3/checks.mk, which is
+# included below.
+GRADE_CHECKS_1_3       = $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
                          path_groups_1_3 picture_1_3 bench_probe_1_3 bench_probe_cases_1_3 port_slack_1_3 check_views_1_3
 
 signoff: $(SIGNOFF_PREREQUISITES)
