@@ -98,6 +98,13 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        new machine at 65273ec:
        bench traced and probed,
        sign-off OPEN on pending
+36     ``make signoff --record``  sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
+       at f48bef1: 1.0 to 1.2
+       PASS, 1.3 OPEN; grade
+       checks left out by make
+37     ``make signoff --record``  sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
+       at a871a4d: 1.0 to 1.2
+       PASS, 1.3 OPEN
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -141,4 +148,7 @@ indices. Runs 15 to 18 pass the whole sign-off. Run 18, the release run of 1.0,
 passed the record check against the figures of run 17. Run 20 signed off
 both configurations, 1.0 and change 1.1, and run 29 all three, 1.0, 1.1
 and 1.2. ``signoff.csv`` holds the figures of the three from run 29 (those of
-1.0 and 1.1 unchanged). The figures of runs 28 and 29 are sign-off's.
+1.0 and 1.1 unchanged). The figures of runs 28 and 29 are sign-off's. Runs
+36 and 37 signed off 1.0 to 1.2 again and the 1 GHz grade 1.3, which reads
+OPEN on the pending rows of the locked testbench (``grade_1_3.rst``,
+section 7); ``signoff.csv`` holds the grade's figures from run 37.

@@ -1,5 +1,5 @@
 =========================================
-Layout of the 1 GHz grade (runs 30 to 36)
+Layout of the 1 GHz grade (runs 30 to 37)
 =========================================
 
 1. Runs
@@ -31,7 +31,17 @@ Run     What it did
         port slacks, crossing reports and the equivalence case; a second
         sign-off with the pending rows reads OPEN (commits up to f48bef1)
 36      ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
-        f48bef1: 1.0 to 1.3 and every own check
+        f48bef1: 1.0 to 1.2 SIGNOFF PASS, 1.3 SIGNOFF OPEN on the
+        pending rows, 58 min 39 s; its log showed that the grade's checks
+        of ``flow/1_3/checks.mk`` had not run, because make expanded the
+        list before that file was included (mended in a871a4d)
+37      ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+        a871a4d, 59 min 38 s: SIGNOFF PASS for 1.0 (28 checks), 1.1 (29)
+        and 1.2 (29), SIGNOFF OPEN for 1.3 (25 passed; bench, gatesim,
+        coverage and mutants open), the sign-off figures of 1.3 equal to
+        runs 33 and 35 to the last digit, every own check passed but the
+        view check of the shift mode; the picture equal pixel for pixel
+        to the committed one
 ======  ==============================================================
 
 2. Release 1.2 kept
@@ -235,7 +245,7 @@ kajaani_txp_1_3 with these reasons, and the grade's sign-off is OPEN.
 ======================================
 
 The own checks of the grade ran in this checkout in run 35 and in
-``make signoff`` of run 36. In run 35: equivalence of the final netlist with
+``make signoff`` of run 37. In run 35: equivalence of the final netlist with
 the RTL of 1.1 EQUIVALENT, and the netlist with one AND2x2 turned into an
 OR2x2 rejected as a difference; crossing reports pass at SS and FF; SLVT
 7.3% of 32,266 cells; hold cells 420 (27.12 um2); power breakdown equal to

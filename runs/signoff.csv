@@ -56,3 +56,22 @@ kajaani_txp_1_2,setup_slack_ns,0.044003
 kajaani_txp_1_2,synth_cells,28947
 kajaani_txp_1_2,timed_endpoints,20574
 kajaani_txp_1_2,wire_length_um,328062
+kajaani_txp_1_3,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_3,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_3,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_3,bench_core_cycles_per_line,2
+kajaani_txp_1_3,bench_half_cycles_per_fetch,1
+kajaani_txp_1_3,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_3,cell_area_um2,4455.68
+kajaani_txp_1_3,core_area_um2,28452.7
+kajaani_txp_1_3,die_area_um2,31654.5
+kajaani_txp_1_3,excepted_endpoints,208
+kajaani_txp_1_3,exceptions,18
+kajaani_txp_1_3,hold_slack_ns,0.003743
+kajaani_txp_1_3,max_delays_ns,1
+kajaani_txp_1_3,period_ns,1
+kajaani_txp_1_3,power_mw,49.8987
+kajaani_txp_1_3,setup_slack_ns,0.047533
+kajaani_txp_1_3,synth_cells,29525
+kajaani_txp_1_3,timed_endpoints,20574
+kajaani_txp_1_3,wire_length_um,325457

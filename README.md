@@ -39,19 +39,22 @@ the run that signed it off.
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 | 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
-| 1.3 | not released; figures from 65273ec (run 35) and f48bef1 (run 36) | 36, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of f48bef1 (`runs/grade_1_3.rst`) | SIGNOFF OPEN: 25 checks pass, bench, gatesim, coverage and mutants open on the pending rows of the locked testbench (`signoff/pending`); no release run, since `--release` allows nothing open |
+| 1.3 | not released; figures from 65273ec (run 35) and a871a4d (run 37) | 37, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of a871a4d (`runs/grade_1_3.rst`) | SIGNOFF OPEN: 25 checks pass, bench, gatesim, coverage and mutants open on the pending rows of the locked testbench (`signoff/pending`); no release run, since `--release` allows nothing open |
 | 1.2 | 754b861 (tag v1.2) | 29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/kajaani_txp_1_2.toml --release` (`runs/release_1_2.rst`) | SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.2, 30 checks passed (record included, `runs/release_1_2.rst`, section 5) |
 
-Releases 1.0 and 1.1 stay buildable from the same checkout: `make final` and
-`make final_1_1` rebuild their routed databases, and `make release_1_0_check`
-and `make release_1_1_check` compare their routed DEF, netlist and SPEF with
-the hashes of runs 18 and 22 (`runs/release_1_0.sha256`,
-`runs/release_1_1.sha256`). `make signoff` checks both before it signs off.
+Releases 1.0 to 1.2 stay buildable from the same checkout: `make final`,
+`make final_1_1` and `make final_1_2` rebuild their routed databases, and
+`make release_1_0_check`, `release_1_1_check` and `release_1_2_check`
+compare their routed DEF, netlist and SPEF with the hashes of runs 18, 22
+and 30 (`runs/release_1_0.sha256`, `runs/release_1_1.sha256`,
+`runs/release_1_2.sha256`; the SPEF of 1.2 without its date line).
+`make signoff` checks all three, each with an altered hash rejected, before
+it signs off.
 
 ## Status
 
-Release 1.3, the 1 GHz grade, is open. Run 36, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of f48bef1, rebuilt 1.0, 1.1 and
+Release 1.3, the 1 GHz grade, is open. Run 37, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of a871a4d (59 min 38 s), rebuilt 1.0, 1.1 and
 1.2 to their hashes (runs 18, 22 and 30) and signed them off again, and
 laid out the grade. Sign-off of the grade passes every check of the layout
 (timing at 1.0 ns in both modes at SS, TT and FF, clocks, crossings,
@@ -66,7 +69,7 @@ testbench with those three points changed passes all twelve runs at 1.0 ns,
 while the locked testbench fails them (specification, section 15.6;
 `runs/grade_1_3.rst`, section 7). The locked testbench is not changed, so
 the grade cannot be signed off or released as it stands; the rows in
-`signoff/pending` say why. The grade's own checks passed in run 36, except
+`signoff/pending` say why. The grade's own checks passed in run 37, except
 the view check of the shift mode (see Open items).
 
 Releases 1.0 to 1.2 are signed off in both modes. Run 29 of the run table,
