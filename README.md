@@ -31,8 +31,9 @@ instead of 14. It was a functional ECO of the routed database of release
 
 Release 1.2 is commit 754b861 (tag v1.2 where the tags are copied). Release
 1.1 is commit 53e8184 (tag v1.1) and release 1.0 commit 93e308d (tag v1.0).
-The figures of this file come from runs 29 and 27 at 754b861, and those of
-1.0 and 1.1 from runs 20 to 22. The following table gives each release and
+The figures of 1.3 in this file come from runs 35 and 37 (a871a4d), those of
+1.2 from runs 29 and 27 at 754b861, and those of 1.0 and 1.1 from runs 20
+to 22. The following table gives each release and
 the run that signed it off.
 
 | Version | Commit | Run | Verdict |
