@@ -92,9 +92,23 @@ $(filter $(HANDOFF_1_3)/kajaani_txp_func_%,$(HANDOFF_1_3_LIBS)): \
 		$(HANDOFF_1_3)/kajaani_txp_func_%.lib: $(HANDOFF_1_3)/views_func.sdc flow/timing_model.tcl
 	$(call write_view_1_3,func,$*)
 
+# The shift views are written with scan_en left free. Written with scan_en
+# held at 1, as the shift mode holds it, the view writer gave fch_ready
+# 14.9, 10.1 and 7.4 ps less hold slack at SS, TT and FF than the flat block
+# timed in the shift mode (run 37), while with scan_en free every figure of
+# the view check lies within 0.55 ps (run 38). A view with scan_en free
+# covers both of its values, so it also holds the scan enable's own arcs;
+# the flat file of the mode and the view check keep the case analysis.
+$(HANDOFF_1_3)/writer_shift.sdc: $(HANDOFF_1_3)/views_shift.sdc
+	grep -q '^set_case_analysis 1 \[get_ports {scan_en}\]$$' $<
+	grep -v '^set_case_analysis 1 \[get_ports {scan_en}\]$$' $< > $@
+	! grep -q 'set_case_analysis.*scan_en' $@
+
 $(filter $(HANDOFF_1_3)/kajaani_txp_shift_%,$(HANDOFF_1_3_LIBS)): \
-		$(HANDOFF_1_3)/kajaani_txp_shift_%.lib: $(HANDOFF_1_3)/views_shift.sdc flow/timing_model.tcl
-	$(call write_view_1_3,shift,$*)
+		$(HANDOFF_1_3)/kajaani_txp_shift_%.lib: $(HANDOFF_1_3)/writer_shift.sdc flow/timing_model.tcl
+	CORNER=$* LAYOUT_DB=$(HANDOFF_1_3_LAYOUT) LAYOUT_SPEF=$(HANDOFF_1_3_SPEF) \
+		VIEW_SDC=$(HANDOFF_1_3)/writer_shift.sdc HANDOFF_LIB=$@ \
+		$(call lay_out,flow/timing_model.tcl,$(HANDOFF_1_3)/timing_model_shift_$*.log)
 
 # ------------------------------------------------------------------------------
 # Abstract
