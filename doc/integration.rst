@@ -654,16 +654,14 @@ both modes carry the grade's periods and the crossing and reset bounds of
 exceptions of section 8.2, the typical SRAM views and the single RC model of
 section 9 apply to the grade as they do to 1.0.
 
-The functional views agree with the flat routed block within 0.54 ps at
-every corner (``make check_views_1_3``). The shift views do not: they give
-fch_ready 7.4 to 14.9 ps less hold slack than the flat block (at SS
-53.5 ps against 68.4 ps, run 35). The flat block gives fch_ready the same
-hold slack in both modes, and the functional view agrees with it, so the
-difference comes from the way the view is written in the shift mode; its
-cause was not traced. The difference lies on the pessimistic side, so the
-shift views are safe to time against on that input, but they are not
-accurate; the check stays failing in the project's sign-off target and is
-listed as open.
+The views agree with the flat routed block of their mode within 0.55 ps at
+every corner (run 38, ``make check_views_1_3``). The shift views are written from
+the shift mode's constraints with scan_en left free: written with scan_en
+held at 1, they gave fch_ready up to 14.9 ps less hold slack than the flat
+block. A view with scan_en free covers both of its values, so the shift
+views also carry timing arcs of scan_en, which a top that holds scan_en at
+1 in the shift mode does not use. The flat constraint file of the shift
+mode keeps scan_en at 1.
 
 10.2 Insertion delay
 --------------------

@@ -105,6 +105,12 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 37     ``make signoff --record``  sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
        at a871a4d: 1.0 to 1.2
        PASS, 1.3 OPEN
+38     shift views of 1.3 with    hand-off      \-       \-         \-       \-        \-     \-          ``grade_1_3.rst``
+       scan_en free: view check
+       within 0.55 ps
+39     ``make signoff --record``  sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
+       at feb2333: 1.0 to 1.2
+       PASS, 1.3 OPEN
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -151,4 +157,4 @@ and 1.2. ``signoff.csv`` holds the figures of the three from run 29 (those of
 1.0 and 1.1 unchanged). The figures of runs 28 and 29 are sign-off's. Runs
 36 and 37 signed off 1.0 to 1.2 again and the 1 GHz grade 1.3, which reads
 OPEN on the pending rows of the locked testbench (``grade_1_3.rst``,
-section 7); ``signoff.csv`` holds the grade's figures from run 37.
+section 7); ``signoff.csv`` holds the grade's figures from runs 37 and 39.

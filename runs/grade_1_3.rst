@@ -1,5 +1,5 @@
 =========================================
-Layout of the 1 GHz grade (runs 30 to 37)
+Layout of the 1 GHz grade (runs 30 to 39)
 =========================================
 
 1. Runs
@@ -42,6 +42,11 @@ Run     What it did
         runs 33 and 35 to the last digit, every own check passed but the
         view check of the shift mode; the picture equal pixel for pixel
         to the committed one
+38      the shift views written with scan_en left free (this checkout,
+        a74cdd0): view check of both modes at SS, TT and FF within
+        0.55 ps, its damaged cases rejected, abstract equal to 1.0's
+39      ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+        feb2333: the record of the grade
 ======  ==============================================================
 
 2. Release 1.2 kept
@@ -245,15 +250,20 @@ kajaani_txp_1_3 with these reasons, and the grade's sign-off is OPEN.
 ======================================
 
 The own checks of the grade ran in this checkout in run 35 and in
-``make signoff`` of run 37. In run 35: equivalence of the final netlist with
+``make signoff`` of runs 37 and 39. In run 35: equivalence of the final netlist with
 the RTL of 1.1 EQUIVALENT, and the netlist with one AND2x2 turned into an
 OR2x2 rejected as a difference; crossing reports pass at SS and FF; SLVT
 7.3% of 32,266 cells; hold cells 420 (27.12 um2); power breakdown equal to
-sign-off's figures; IR estimate 1.108% on VDD. The view check fails in the
-shift mode at every corner (the views give fch_ready 14.93, 10.05 and
-7.41 ps less hold slack at SS, TT and FF than the flat block, whose slack
-is the same in both modes), while the functional views pass within
-0.54 ps; the cause in the writing of the shift views was not traced.
+sign-off's figures; IR estimate 1.108% on VDD. The view check failed in
+the shift mode at every corner in runs 35 to 37: the views gave fch_ready
+14.93, 10.05 and 7.41 ps less hold slack at SS, TT and FF than the flat
+block, whose slack is the same in both modes, while the functional views
+passed within 0.54 ps. The shift views had been written from the mode's
+file with scan_en held at 1. Written with scan_en free (run 38), every
+figure of the view check lies within 0.55 ps in both modes. The cause
+inside the view writer was not traced. A view with scan_en free covers both
+of its values and so also holds the scan enable's own arcs; the flat file
+of the shift mode keeps the case analysis.
 
 Not checked: the grade's bench at eight lanes (the RTL is that of 1.1, whose
 eight-lane runs are in ``make change_bench_8`` at 1.25 ns); coverage and
