@@ -539,7 +539,7 @@ covers each.
      - The grade has constraint files of its own with the bounds at
        1,000 ps in both modes, and the constraint files of 1.0 stay byte
        for byte.
-     - run 37 (``make signoff``: the sdc, constrained and exceptions checks of 1.0 to 1.3 in both modes; 1.3 with max_delays_ns 1.0)
+     - runs 37 and 39 (``make signoff``: the sdc, constrained and exceptions checks of 1.0 to 1.3 in both modes; 1.3 with max_delays_ns 1.0)
    * - G3
      - A delay cell costs about twice as much setup at SS as it gains hold
        at FF (HB1xp67 into a flip-flop input: about 15 ps at FF and 33 ps

@@ -46,7 +46,13 @@ Run     What it did
         a74cdd0): view check of both modes at SS, TT and FF within
         0.55 ps, its damaged cases rejected, abstract equal to 1.0's
 39      ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
-        feb2333: the record of the grade
+        feb2333, 62 min 25 s, exit 0: SIGNOFF PASS for 1.0 (28 checks),
+        1.1 (29) and 1.2 (29), SIGNOFF OPEN for 1.3 (25 passed; bench,
+        gatesim, coverage and mutants open on the pending rows), sign-off
+        figures of 1.3 equal to runs 33, 35 and 37, every own check
+        passed (view check of both modes within 0.55 ps) and 63 damaged
+        cases rejected; ``signoff.csv`` unchanged by its record; the
+        picture equal pixel for pixel to the committed one
 ======  ==============================================================
 
 2. Release 1.2 kept

@@ -31,7 +31,7 @@ instead of 14. It was a functional ECO of the routed database of release
 
 Release 1.2 is commit 754b861 (tag v1.2 where the tags are copied). Release
 1.1 is commit 53e8184 (tag v1.1) and release 1.0 commit 93e308d (tag v1.0).
-The figures of 1.3 in this file come from runs 35 and 37 (a871a4d), those of
+The figures of 1.3 in this file come from runs 35, 37 and 39 (feb2333), those of
 1.2 from runs 29 and 27 at 754b861, and those of 1.0 and 1.1 from runs 20
 to 22. The following table gives each release and
 the run that signed it off.
@@ -40,7 +40,7 @@ the run that signed it off.
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 | 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
-| 1.3 | not released; figures from 65273ec (run 35) and a871a4d (run 37) | 37, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of a871a4d (`runs/grade_1_3.rst`) | SIGNOFF OPEN: 25 checks pass, bench, gatesim, coverage and mutants open on the pending rows of the locked testbench (`signoff/pending`); no release run, since `--release` allows nothing open |
+| 1.3 | not released; figures from 65273ec (run 35) and feb2333 (runs 37 to 39) | 39, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of feb2333 (`runs/grade_1_3.rst`) | SIGNOFF OPEN: 25 checks pass, bench, gatesim, coverage and mutants open on the pending rows of the locked testbench (`signoff/pending`); no release run, since `--release` allows nothing open |
 | 1.2 | 754b861 (tag v1.2) | 29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/kajaani_txp_1_2.toml --release` (`runs/release_1_2.rst`) | SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.2, 30 checks passed (record included, `runs/release_1_2.rst`, section 5) |
 
 Releases 1.0 to 1.2 stay buildable from the same checkout: `make final`,
@@ -54,10 +54,11 @@ it signs off.
 
 ## Status
 
-Release 1.3, the 1 GHz grade, is open. Run 37, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of a871a4d (59 min 38 s), rebuilt 1.0, 1.1 and
+Release 1.3, the 1 GHz grade, is open. Run 39, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of feb2333 (62 min 25 s), rebuilt 1.0, 1.1 and
 1.2 to their hashes (runs 18, 22 and 30) and signed them off again, and
-laid out the grade. Sign-off of the grade passes every check of the layout
+laid out the grade; 1.0 to 1.2 gave SIGNOFF PASS again (28, 29 and 29
+checks) with unchanged figures. Sign-off of the grade passes every check of the layout
 (timing at 1.0 ns in both modes at SS, TT and FF, clocks, crossings,
 electrical, IR drop, DRC, LVS, frozen abstract, equivalence and the goals)
 and reads SIGNOFF OPEN on the bench, gate-simulation, coverage and mutant
@@ -70,7 +71,8 @@ testbench with those three points changed passes all twelve runs at 1.0 ns,
 while the locked testbench fails them (specification, section 15.6;
 `runs/grade_1_3.rst`, section 7). The locked testbench is not changed, so
 the grade cannot be signed off or released as it stands; the rows in
-`signoff/pending` say why. Every own check of the grade passed in run 39.
+`signoff/pending` say why. Every own check of the project, the grade's
+included, passed in run 39, and its 63 damaged cases were all rejected.
 
 Releases 1.0 to 1.2 are signed off in both modes. Run 29 of the run table,
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 754b861, rebuilt
