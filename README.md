@@ -451,9 +451,8 @@ on the patched sources (`make change_ci`), and the flow of 1.2 through
 placement with its early sign-off (`make early_1_2`), the same for the
 1 GHz grade (`make early_1_3`), and the locked testbench at 1.0 ns beside
 its probe copy (`make bench_probe_1_3`).
-In a fresh clone of 453b86c with an empty HOME and an otherwise empty
-environment it passed 14 of 14 steps in 10 min 14 s, with a layout run on
-the machine.
+In a fresh clone of 1b2c5ca with an empty HOME and an otherwise empty
+environment it passed 14 of 14 steps in 9 min 9 s.
 
 Other targets:
 
