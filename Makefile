@@ -369,3 +369,4 @@ include flow/1_3/layout.mk
 include flow/1_3/release.mk
 include flow/1_3/checks.mk
 include flow/1_3/handoff.mk
+include flow/1_3/host_paths.mk
