@@ -370,3 +370,4 @@ include flow/1_3/release.mk
 include flow/1_3/checks.mk
 include flow/1_3/handoff.mk
 include flow/1_3/host_paths.mk
+include grade/bench.mk
