@@ -371,3 +371,4 @@ include flow/1_3/checks.mk
 include flow/1_3/handoff.mk
 include flow/1_3/host_paths.mk
 include grade/bench.mk
+include tests/cases/bench_1_3/cases.mk

@@ -223,6 +223,23 @@ grade_trials:
 	echo "grade trials passed"
 
 # ------------------------------------------------------------------------------
+# Every piece of evidence for the amendment
+# ------------------------------------------------------------------------------
+
+# The trials, the damaged inputs of their scripts, the leave-one-out and the
+# broken designs (tests/cases/bench_1_3/cases.mk), about 70 minutes at
+# -j 6. Outside ci and make signoff, which it would take far past their aims.
+.PHONY: grade_candidate
+
+grade_candidate:
+	@failed=""; \
+	for step in grade_trials grade_trial_cases grade_leave_one_out grade_broken_designs; do \
+		$(GRADE_MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "candidate evidence failed:$$failed"; exit 1; fi; \
+	echo "candidate evidence passed"
+
+# ------------------------------------------------------------------------------
 # Damaged inputs of the own scripts
 # ------------------------------------------------------------------------------
 
