@@ -599,3 +599,110 @@ covers each.
        with unchanged figures.
      - run 35 (period_ns 1.0, the goal item, and max_delays_ns 1.0);
        run 35 (bench and gate simulation logs: clk_core 1.000 ns, clk_ring 10.01 ns; power 49.90 mW of the workload at 1 GHz)
+
+7. Review of the testbench amendment of the grade
+=================================================
+
+The candidate amendment of the grade's testbench (``grade/tb.patch``,
+``runs/bench_1_3.rst``) was read against the requirements, the plan of
+its change, the run record of the grade (section 7), the probe patch, the
+testbench and the specification's sections 2.8 and 2.9. The three faults
+of the locked testbench were confirmed as faults of the testbench. The
+following table gives the eight findings, their fixes and the run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At the end of counterexamples, after a swap with every line in
+       flight, several lines can be maybe lost at once, so "the late line"
+       is not one line. Widened to any maybe-lost line, the LOST_LINE check
+       passes a poll scheduler that writes LOST_LINE on timeout_pending,
+       where a completion at the edge after the fourth visit wins and
+       TIMEOUT does not move.
+     - serious
+     - The final step runs with TICK at 0xFFFF. Elsewhere a single line's
+       number is accepted only with TIMEOUT and LATE moved by one for it
+       since the previous counter check and STALE not. A last step sweeps a
+       held read's completion across its fourth visit. The timeout_pending
+       fault is a broken design.
+     - run 43 (lost_line_pending rejected with "LOST_LINE ... differs from
+       the line counted as timed out"); run 42 (F3 taken out: passes at
+       1.0 ns, fails at 1.25 ns); run 44 (the trace of 0x27)
+   * - T2
+     - Section 2.9 gives 2^d walks, not cycles, and a walk is 270 cycles in
+       step 1 (b) against 512 in the bench's constant. A wait of 16 walks
+       of 512 cycles passes a scheduler that misses the first due walk
+       after a swap at most phases, and whether a run meets the worst
+       phase depends on ring time in ns.
+     - serious
+     - Waits count walks from line 0's polls and fail after 2^d; the
+       previous read is back before the count starts; step 1 (b) repeats
+       the swap at phases 1, 6 and 11 and checks that phase 1 was met; the
+       skipped-walk fault is a broken design.
+     - run 43 (first_walk_skipped rejected with "later than 2^4 = 16
+       walks"); run 41 (held poll 16 walks after the swap aimed at phase 1
+       at 0.9, 1.0, 1.1 and 1.25 ns)
+   * - T3
+     - Storing by <= can shift later resets by one ring cycle, so 47,951.2 ns
+       is no longer a coincidence and the run passes untested. Clearing the
+       simulator's note says nothing of the rst_ring_n race. At 1.0 and
+       1.25 ns reset edges land only on falling ring edges, and the
+       simulator's order is fixed per build.
+     - serious
+     - The master samples through a clocking block with #1step; resets are
+       driven with their change time and models take the level from
+       before the time step; the bench counts coincidences of each kind
+       and places sixteen resets on ring edges of each kind; placed cases
+       also run 1 ps early and late.
+     - run 41 (every count nonzero at 0.9 to 1.25 ns on the RTL and both
+       netlists; nudged runs pass); run 43 (ring_gate_removed rejected
+       with "ring_out_valid high in ring reset"); run 42 (F1 taken out:
+       fails at 47,951 cycles)
+   * - T4
+     - A divider-4 line that skips a walk fails the registers test's
+       divider check, and a wrong line number on every time-out fails step
+       1 (a)'s exact read, so broad faults are caught even if the amended
+       checks check nothing.
+     - serious
+     - Three narrow faults, each rejected by the amended check's own
+       message with its run and step recorded.
+     - run 43 (broken-design table of ``runs/bench_1_3.rst``)
+   * - T5
+     - The grade and 1.1 run tb/ with eco/tb.patch, 1.0 runs tb/ alone, and
+       the failing wait is context in that patch, so an edit of tb/ breaks
+       the patch or applies with fuzz, and 1.0 would sign off on another
+       bench.
+     - serious
+     - The amendment is a third patch applied with -F0 on top of both, for
+       the grade only; 1.0 to 1.2 keep their testbench; the race at
+       1.25 ns stays listed as a weakness of theirs.
+     - open until the patch joins the locked files; run 41 built the
+       amended copy in its own folder, and no configuration of 1.0 to 1.3
+       reads it
+   * - T6
+     - Coverage and mutants compared as counts hide a lost mutant behind a
+       new catch.
+     - minor
+     - Mutant by mutant against run 39's ``mutants.csv`` at 1.25 ns, and
+       at 1.25 and 1.0 ns for the candidate.
+     - run 41 (48 of 48 at both periods, coverage equal)
+   * - T7
+     - The port holds of steps 4 and 5 and the command limits of steps 7
+       to 10 are in cycles across ring accesses timed in ns.
+     - minor
+     - Counted in clk_ring cycles, nine for each access.
+     - run 41 (all runs at 0.9 and 1.1 ns; longest commands 434 of 801
+       and 383 of 656 cycles)
+   * - T8
+     - Step 1 (b) can pass without its late beat.
+     - minor
+     - The note that the line was polled again first is a failure.
+     - run 41 (step 1 (b) passes at every period with its four late beats)

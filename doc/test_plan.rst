@@ -376,3 +376,37 @@ a TICK change by the new period alone.
 bench must reject, and ``make change_mutants`` runs mutants of every operator
 and operand of the changed lines at both sizes, with the survivors listed in
 ``tests/cases/change/survivors.tsv``.
+
+12. Amendment of the grade's testbench
+======================================
+
+The grade runs the testbench of 1.1. A candidate amendment,
+``grade/tb.patch``, is applied on top of it for the grade only and is not
+yet read by any sign-off configuration (``runs/bench_1_3.rst``). It keeps
+the twelve runs and changes or adds the following checks.
+
+=============================================  ===============================================
+Check                                          Run
+=============================================  ===============================================
+the ring master judges the design's outputs    every run; sixteen resets placed on clk_ring
+and the reset views as they stood before its   edges of each kind in reset_transfer, also
+sampling edge; each reset's coincidences       1 ps early and late (+reset_nudge_ps)
+with clk_ring edges are counted and printed
+a poll comes within 2^d walks of line 0's      every wait for a poll; in counterexamples
+polls once the line's previous read is back    step 1 (b) at walk phases 1, 6 and 11
+the swap aimed at walk phase 1 is followed by  counterexamples, step 1 (b)
+the held poll 16 walks after it was sent
+the late beat of step 1 (b) is sent            counterexamples, step 1 (b)
+windows across register accesses, nine         counterexamples, steps 4, 5 and 7 to 10
+clk_ring cycles an access
+LOST_LINE names a possibly timed-out line      every counter check after a late completion
+only with TIMEOUT and LATE moved for it since  of a possibly timed-out line; the final
+the previous check and STALE not               steps of counterexamples
+a completion at the edge after the visit       counterexamples, last step (TICK 256, a held
+that would time it out wins                    read released at 21 cycles for two lines)
+=============================================  ===============================================
+
+``make grade_trials`` runs the amended bench at 0.9, 1.0, 1.1 and 1.25 ns,
+``make grade_leave_one_out`` takes each of its three parts out, and ``make
+grade_broken_designs`` runs the broken designs of ``tests/cases/bench_1_3``
+that each amended check must reject.

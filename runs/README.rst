@@ -111,6 +111,16 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 39     ``make signoff --record``  sign-off      48       0          3.7      0         0      13,326      ``grade_1_3.rst``
        at feb2333: 1.0 to 1.2
        PASS, 1.3 OPEN
+40     host paths of 1.1 and the  sign-off      \-       \-         \-       \-        \-     \-          ``grade_1_3.rst``
+       grade at the grade's       timing
+       budgets
+41     trials of the candidate    bench, gate   \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
+       testbench amendment        simulation
+42     the amendment with one     bench         \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
+       part taken out
+43     broken designs against     bench         \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
+       the amendment
+44     trace of LOST_LINE 0x27    bench         \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

@@ -1,5 +1,5 @@
 =========================================
-Layout of the 1 GHz grade (runs 30 to 39)
+Layout of the 1 GHz grade (runs 30 to 40)
 =========================================
 
 1. Runs
@@ -53,6 +53,8 @@ Run     What it did
         passed (view check of both modes within 0.55 ps) and 63 damaged
         cases rejected; ``signoff.csv`` unchanged by its record; the
         picture equal pixel for pixel to the committed one
+40      ``make host_paths_1_3`` (this checkout, 0f44304): the worst host
+        paths of 1.1 and the grade at the grade's budgets (section 10)
 ======  ==============================================================
 
 2. Release 1.2 kept
@@ -115,11 +117,11 @@ other clk_half paths                      +369.4    +297.6    +326.6    1,953   
 The index-to-summary path of the specification's known risks is still the
 worst group. Synthesis at 1.0 ns and repair with the three threshold flavors
 gave it 23 levels after a 240 ps macro read, against the 120 ps that the
-1.1 netlist was short. The host ports, which the placement of 1.1 would
-miss by 3 to 7 ps at the absolute budgets, keep 95 ps and more at global
-route on the grade's own netlist and placement. The cause of the difference
-was not traced further. No layout or RTL change was needed on any group, and the plan's
-later steps were taken only as far as the measurement asked.
+1.1 netlist was short. The host ports keep 95 ps and more at global route
+on the grade's own netlist and placement, where the layout of 1.1 misses the
+inputs by 27.2 ps at the same budgets (section 10, run 40). No layout or
+RTL change was needed on any group, and the plan's later steps were taken
+only as far as the measurement asked.
 
 4. Host port wire budget
 ========================
@@ -284,3 +286,126 @@ derived margins (15 and 2 ps) reached sign-off with 49.71 mW and setup
 +18.0 ps at SS, against 49.90 mW and +47.5 ps without. The 0.19 mW (0.4%)
 is not worth 29.5 ps of a speed grade's setup, and power is no goal of the
 grade, so the release has no recovery.
+
+10. Host port paths of 1.1 and the grade
+=========================================
+
+Run 40 timed the worst host paths of the final layouts of 1.1 and of the
+grade at SS in the grade's session, each layout on its own SPEF and both with the
+grade's functional constraints (``constraints_1_3/func.sdc``, clk_core
+1.0 ns). ``make host_paths_1_3`` (this checkout, 0f44304) ran ``flow/1_3/host_paths.tcl`` on the DEF and
+SPEF of ``build/final_1_1`` and ``build/final_1_3``, and wrote its reports to
+``build/host_paths_1_3``. The rows of 1.0 below come from the same script on
+``build/layout/6_eco.def`` and its SPEF, run outside the target. The grade's
+figures of section 4 are reproduced to the digit. At the same budgets the
+layout of 1.1 misses on the host inputs by 27.2 ps and keeps +23.5 ps on the
+host outputs.
+
+The miss of 3 to 7 ps of section 3 is not reproduced, because it was never a
+timing of the 1.1 layout. It is the slack of the host inputs of 1.0 in its
+view check, 242.4 ps at SS ("Release 1.0 of the block", section 4), less the
+250 ps that the grade takes from the budgets ("Kajaani-TXP design review",
+section 6, finding G1). Timed with its own constraints at 1.25 ns, the 1.1
+layout keeps exactly 250.0 ps more on both worst paths, so the two constraint
+sets read the budgets alike. The database of 1.0 gives -25.7 and +23.5 ps at
+the grade's budgets. The 18 ps between the 242.4 ps of run 18 and the 224.3 ps
+that the session now gives on the same database at 1.25 ns were not traced.
+Run 18 timed before the session's corrections of run 23.
+
+The difference lies in the cells on the paths. Both syntheses built the same
+gates on the host_req_ready path (an AO221x2, an OA332x1 and an inverter into
+``u_host_if.request_line_address``), but synthesis at 1.0 ns gave the request
+registers LVT flip-flops where 1.0 has RVT ones. The grade's placement stage
+then repaired the host paths against the 450 and 500 ps budgets. Its netlist
+shows every cell of the host_req_ready path swapped to SLVT there and the
+branch rebuffered with x5 and x6 inverters, and the tree stage added three
+more SLVT buffers. At 1.25 ns the same paths of 1.0 kept more than 220 ps, so
+its repair left them with RVT and LVT cells, x1 inverters and an input buffer
+sized down to BUFx2. On the request address outputs, 1.1 drives the port
+branch through two INVx1 rebuffers (130.7 ps) and a NOR2x1, where the grade
+has one INVx1 and an AND2x2. Cell delay and the flip-flop's setup make up
+147.7 of the 148.3 ps between the two host_req_ready paths, and cell delay
+146.9 of the 152.7 ps between the two request address paths.
+
+The other causes are small. The wire share is 8 to 24 ps on every worst path
+of both layouts. The port registers of the grade sit up to 39 um nearer their
+pins, but this changes no wire delay by more than 6 ps. The clock reaches the
+port registers of both layouts within 6 ps of each other. The reference
+register of the grade's budgets is 6.9 ps later, which costs its inputs and
+credits its outputs 6.9 ps each. Extracted as sign-off extracts it, the 1.1
+layout gains 5.8 ps on the inputs and 2.5 ps on the outputs over the router's
+SPEF. The worst input path of the grade (``host_cpl_data[11]``) carries a hold
+delay cell (HB1xp67, 124.1 ps) that the route stage put in place of the input
+buffer, and still keeps +112.2 ps.
+
+The following table gives the worst host slack of each timing.
+
+=============  ===========  =====================  =========  ==========
+Layout         Parasitics   Constraints            Inputs ps  Outputs ps
+=============  ===========  =====================  =========  ==========
+1.1            router       grade, 1.0 ns          -27.2      +23.5
+1.1            sign-off     grade, 1.0 ns          -21.4      +26.0
+1.3            sign-off     grade, 1.0 ns          +112.2     +170.6
+1.1            router       release, 1.25 ns       +222.8     +273.5
+1.0            router       grade, 1.0 ns          -25.7      +23.5
+1.0            router       release, 1.25 ns       +224.3     +273.5
+=============  ===========  =====================  =========  ==========
+
+The next table compares the worst input path of 1.1 with the grade's path of
+the same port and with the grade's worst input path, at the grade's budgets.
+Registers are those of ``u_host_if``, clock arrivals are late arrivals at
+the register's clock pin, and the distance is Manhattan from the register's
+data pin to the port pin.
+
+=====================  ========================  ========================  =================
+Item                   1.1 worst                 1.3, same port            1.3 worst
+=====================  ========================  ========================  =================
+startpoint             host_req_ready            host_req_ready            host_cpl_data[11]
+endpoint               request_line_address[4]   request_line_address[46]  beat_index[11]
+port register          SDFHx1, RVT               SDFHx1, LVT               SDFHx1, RVT
+cells                  8                         11                        2
+flavors                RVT, LVT, one SLVT        SLVT                      RVT
+cell delay ps          333.1                     197.7                     197.1
+wire delay ps          23.4                      17.7                      8.4
+library setup ps       34.6                      22.3                      33.6
+capture clock ps       280.4                     286.0                     284.0
+reference register ps  324.8                     331.7                     331.7
+distance to pin um     95.5                      78.6                      102.4
+slack ps               -27.2                     +121.1                    +112.2
+=====================  ========================  ========================  =================
+
+The last table compares the output paths in the same way. The cells include
+the launching register, whose clock-to-output counts as cell delay, and the
+grade's worst output starts at the host port's reset synchronizer in
+``u_clkrst``.
+
+=====================  ========================  ========================  ======================
+Item                   1.1 worst                 1.3, same port            1.3 worst
+=====================  ========================  ========================  ======================
+startpoint             request_line_address[50]  request_line_address[33]  u_host_port_reset_sync
+endpoint               host_req_addr[56]         host_req_addr[39]         host_cpl_ready
+port register          SDFHx1, RVT               SDFHx1, LVT               DFFASRHQNx1, SLVT
+cells                  5                         4                         6
+flavors                RVT                       LVT, RVT                  RVT, LVT, SLVT
+cell delay ps          419.3                     272.4                     277.3
+wire delay ps          10.8                      12.8                      23.4
+launch clock ps        336.2                     335.3                     325.4
+reference register ps  324.8                     331.7                     331.7
+distance to pin um     111.1                     72.4                      122.4
+slack ps               +23.5                     +176.2                    +170.6
+=====================  ========================  ========================  ======================
+
+The two port groups of the tables read as follows in ``1_1_grade.rpt``::
+
+    group           dir       slack cells  cell ps  wire ps  startpoint                   endpoint
+    host_req_ready  input     -27.2     8    333.1     23.4  host_req_ready               u_host_if.request_line_address[4]$_SDFFE_PP0P_/D
+    host_req_addr   output     23.5     5    419.3     10.8  u_host_if.request_line_address[50]$_SDFFE_PP0P_/QN host_req_addr[56]
+
+and in ``1_3_grade.rpt``::
+
+    group           dir       slack cells  cell ps  wire ps  startpoint                   endpoint
+    host_req_ready  input     121.1    11    197.7     17.7  host_req_ready               u_host_if.request_line_address[46]$_SDFFE_PP0P_/D
+    host_req_addr   output    176.2     4    272.4     12.8  u_host_if.request_line_address[33]$_SDFFE_PP0P_/QN host_req_addr[39]
+
+Only setup at SS in the functional mode was timed. Hold, the other corners
+and the shift mode of these paths were not examined.

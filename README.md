@@ -191,6 +191,19 @@ estimate, view check of both modes at SS, TT and FF, abstract equal to
 and the path-group and port-slack tables and the picture, which are
 figures.
 
+The locked testbench fails two of its runs at 1.0 ns for three faults of
+its own (`runs/grade_1_3.rst`, section 7). A candidate amendment,
+`grade/tb.patch`, is applied with -F0 on top of `tb/` and `eco/tb.patch` for
+the grade only (`make grade_tb_sources`), and no sign-off configuration
+reads it yet. The ring master samples through a clocking block and the bench
+places resets on clk_ring edges of each kind, waits for a poll count walks,
+and LOST_LINE is decided by the counter check that follows a possible
+time-out (`runs/bench_1_3.rst`, design review section 7). In run 41 all
+twelve runs passed at 16 and 8 lanes and on both netlists at 0.9, 1.0, 1.1
+and 1.25 ns, with every coincidence met, and coverage and mutants at 1.25
+and 1.0 ns caught each of the 48 mutants that run 39 caught, with coverage
+unchanged.
+
 ## Release 1.2
 
 Release 1.1 carried 2,205 cells (176.4 um2) that hold repair had inserted,
@@ -308,10 +321,19 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
   (`signoff/pending`). The causes lie in the locked testbench (a zero-delay
   race, a wait shorter than a divider's poll interval, an expected
   LOST_LINE that a permitted time-out changes) and are shown by
-  `make bench_probe_1_3`, whose copy of the testbench is evidence only. The
-  grade's release run (`signoff run --release`) was not made, because it
-  allows nothing open. A testbench that works at 1 GHz needs a change of the
-  locked files, which this project does not make.
+  `make bench_probe_1_3`. The grade's release run (`signoff run --release`)
+  was not made, because it allows nothing open. A candidate amendment of
+  the testbench exists (`grade/tb.patch`, `runs/bench_1_3.rst`), and 1.3
+  stays OPEN until the testbench of the grade is renewed with it.
+* The candidate amendment with its LOST_LINE part (F3) taken out still
+  passes at 1.0 ns with the seeds of the design description and 2 to 6,
+  and fails at 1.25 ns (seed 1) and at 0.9 ns (seeds 4 and 5), so the need
+  of F3 is shown at those periods and not at 1.0 ns (run 42).
+* The testbenches of 1.0 to 1.2 keep the race of the ring master at a reset
+  that falls on its sampling edge. No reset of their twelve runs falls on a
+  clk_ring edge at 1.25 ns (run 41 counts none outside the amendment's
+  placed resets), but another seed or stimulus can place one there
+  (`runs/bench_1_3.rst`, section 2).
 * The shift-mode views of 1.3 are written with scan_en left free, because
   with scan_en held at 1 the view writer gave fch_ready up to 14.9 ps less
   hold than flat timing of the mode (runs 35 to 37); the cause inside the
@@ -319,9 +341,12 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
   (run 38) and also carry the scan enable's own arcs
   (`tools/README.rst`).
 * The host ports of 1.3 keep 112.2 ps (inputs) and 170.6 ps (outputs) of
-  setup, where the placement of 1.1 would have missed by 3 to 7 ps at the
-  same budgets. The cause of the difference was not traced, and the host
-  strip was given no rows (`runs/grade_1_3.rst`, section 4).
+  setup at the grade's budgets, where the layout of 1.1 misses by 27.2 ps
+  on the inputs and keeps 23.5 ps on the outputs. The difference is in the
+  cells: the grade's placement repair swapped the host paths to SLVT and
+  sized them up, while 1.1, timed at 1.25 ns, kept slow cells there. Wire,
+  register placement and clock arrival differ by 6 ps or less (run 40,
+  `runs/grade_1_3.rst`, section 10). The host strip was given no rows.
 * The hold stages of 1.3 stop on a hold cell below their setup margin, but
   do not re-pad a long branch by themselves (finding G3); no stage of the
   grade needed it. The margins rest on the estimate errors of one layout
@@ -416,14 +441,15 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 |---|---|
 | `doc/specification.rst` | function, slots, clocks, resets, floorplan, clock tree, power, scan, sizing |
 | `doc/interface.rst` | ports, formats, registers, and the outcome wherever requests meet |
-| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4, of release 1.2 in section 5 and of the 1 GHz grade in section 6 |
+| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4, of release 1.2 in section 5, of the 1 GHz grade in section 6 and of its testbench amendment in section 7 |
 | `doc/model_checking.rst` | the two protocol models and what they found |
 | `doc/test_plan.rst` | testbench runs and checks |
 | `doc/integration.rst` | integration notes: hand-off files, outline and pins, supplies, clocks, resets, port budgets, scan, constraints, what the views leave out |
 | `runs/README.rst` | run table and the records of the runs that decided something |
 | `runs/release_1_1.rst`, `runs/change_eco.rst`, `runs/change_bench.rst` | sign-off of 1.1, its layout stage and its testbench |
 | `runs/release_1_2.rst`, `runs/layout_1_2.rst`, `runs/correlation_1_2.rst`, `runs/post_route_1_2.rst`, `runs/scan_order_1_2.rst`, `runs/power_1_2.rst` | sign-off of 1.2, its layout and tree study, correlation and margins, post-route stage, scan order, power breakdown and hold cells |
-| `runs/grade_1_3.rst` | the 1 GHz grade: 1.2 kept, path groups before and after, host wire budget, estimate errors and hold stages, sign-off, the testbench at 1.0 ns, power recovery |
+| `runs/grade_1_3.rst` | the 1 GHz grade: 1.2 kept, path groups before and after, host wire budget, estimate errors and hold stages, sign-off, the testbench at 1.0 ns, power recovery, host port paths of 1.1 and the grade |
+| `runs/bench_1_3.rst` | the candidate amendment of the grade's testbench: faults, causes and fixes, trials at 0.9 to 1.25 ns, mutants against run 39, leave-one-out, broken designs |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -484,5 +510,9 @@ Other targets:
 | `make equiv_1_3`, `scan_1_3`, `four_state_1_3`, `crossings_1_3`, `slvt_1_3`, `post_route_checked_1_3`, `hold_cells_1_3`, `ss_setup_1_3`, `power_1_3`, `check_views_1_3`, `abstract_1_3` | own checks of the grade, each with its damaged input (a `_cases` target, or inside the target for scan and SLVT), and `hold_guard_cases_1_3` for the hold stages |
 | `make picture_1_3` | `doc/images/release_1_3.png`, the routed grade with its hold cells |
 | `make bench_probe_1_3`, `bench_probe_cases_1_3` | the locked testbench at 1.0 ns beside its probe copy, and a copy with the phase change only rejected |
+| `make grade_tb_sources` | the candidate amendment of the grade's testbench applied with -F0 in `build/grade/src` |
+| `make grade_trials`, `grade_trial_cases` | trials of the amendment: bench and gate simulation at 0.9, 1.0, 1.1 and 1.25 ns, eight lanes, nudged resets, coverage and mutants at 1.25 and 1.0 ns against run 39, and damaged inputs of the summary and comparison scripts |
+| `make grade_leave_one_out`, `grade_broken_designs` | the amendment with each part taken out, and the broken designs that each amended check must reject |
+| `make host_paths_1_3` | the worst host input and output paths of 1.1 and the grade at the grade's budgets |
 | `make signoff` | 1.0, 1.1, 1.2 and 1.3 from a clean checkout to GDS, the four sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
