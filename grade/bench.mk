@@ -168,10 +168,11 @@ grade_trial_mutants:
 
 # The amendment with one of its three parts taken out
 # (tests/bench_1_3/without_f1.patch to without_f3.patch) must fail some run
-# at 1.0 ns, so that each part is needed. The other trial periods are run
-# too and reported. A copy that does not build, or whose runs end without a
-# verdict, is an error and not a failure.
-GRADE_LEAVE_OUT        := f1 f2 f3
+# at 1.0 ns, so that each part is needed. without_f3_rule.patch takes out
+# only F3's LOST_LINE rule and keeps the sweep across a time-out. The other
+# trial periods are run too and reported. A copy that does not build, or
+# whose runs end without a verdict, is an error and not a failure.
+GRADE_LEAVE_OUT        := f1 f2 f3 f3_rule
 GRADE_LEAVE_OUT_OTHERS := 0.9 1.1 1.25
 
 .PHONY: grade_leave_one_out
