@@ -635,7 +635,8 @@ covers each.
        fault is a broken design.
      - run 43 (lost_line_pending rejected with "LOST_LINE ... differs from
        the line counted as timed out"); run 42 (F3 taken out: passes at
-       1.0 ns, fails at 1.25 ns); run 44 (the trace of 0x27)
+       1.0 ns, fails at 1.25 ns; its LOST_LINE rule alone taken out: fails
+       at 1.0 ns); run 44 (the trace of 0x27)
    * - T2
      - Section 2.9 gives 2^d walks, not cycles, and a walk is 270 cycles in
        step 1 (b) against 512 in the bench's constant. A wait of 16 walks

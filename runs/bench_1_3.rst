@@ -210,7 +210,14 @@ repeated swaps of F2 moved. Run with the seeds 1 to 6 of counterexamples,
 the copy without F3 failed on LOST_LINE at 1.25 ns with seeds 1, 3, 4 and 6
 and at 0.9 ns with seeds 4 and 5, and passed at 1.0 and 1.1 ns with all six.
 The need of F3 is shown by the trace of section 5 and by these failures,
-not by the leave-one-out at 1.0 ns that the plan asks for.
+not by the leave-one-out at 1.0 ns that the plan asks for, so
+``make grade_leave_one_out`` fails on it and the miss stays listed. A
+fourth copy, ``without_f3_rule.patch``, takes out only the LOST_LINE rule and
+TICK at 0xFFFF, and keeps the sweep of the last step, which was added for
+F3's broken design. It fails counterexamples at 1.0 ns in that sweep
+(register 14 reads 0008, expected 0083, at core cycle 276,480), because
+the design times out most of the swept reads after they became possibly
+lost, so the rule itself is needed at 1.0 ns.
 
 Run 43 is ``make grade_broken_designs``: each broken design of
 ``tests/cases/bench_1_3`` on a copy of the amended sources at 1.0 ns,
@@ -291,4 +298,5 @@ inside section 2.8.
   read from a throwaway copy with displays inside the design (one or two of
   the 42 releases at each period); the bench itself cannot see it, and
   lost_line_pending is rejected only where it is met.
-- The leave-one-out of F3 does not fail at 1.0 ns (section 4).
+- The leave-one-out of the whole of F3 does not fail at 1.0 ns
+  (section 4); only its LOST_LINE rule taken out alone does.

@@ -327,8 +327,10 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
   stays OPEN until the testbench of the grade is renewed with it.
 * The candidate amendment with its LOST_LINE part (F3) taken out still
   passes at 1.0 ns with the seeds of the design description and 2 to 6,
-  and fails at 1.25 ns (seed 1) and at 0.9 ns (seeds 4 and 5), so the need
-  of F3 is shown at those periods and not at 1.0 ns (run 42).
+  and fails at 1.25 ns (seed 1) and at 0.9 ns (seeds 4 and 5), so
+  `make grade_leave_one_out` fails on it. With only F3's LOST_LINE rule
+  taken out and its sweep across a time-out kept, it fails at 1.0 ns
+  (runs 42 and 45).
 * The testbenches of 1.0 to 1.2 keep the race of the ring master at a reset
   that falls on its sampling edge. No reset of their twelve runs falls on a
   clk_ring edge at 1.25 ns (run 41 counts none outside the amendment's
@@ -477,8 +479,10 @@ on the patched sources (`make change_ci`), and the flow of 1.2 through
 placement with its early sign-off (`make early_1_2`), the same for the
 1 GHz grade (`make early_1_3`), and the locked testbench at 1.0 ns beside
 its probe copy (`make bench_probe_1_3`).
-In a fresh clone of 1b2c5ca with an empty HOME and an otherwise empty
-environment it passed 14 of 14 steps in 9 min 9 s.
+In a fresh clone of 4c16903 with an empty HOME and an otherwise empty
+environment it passed 14 of 14 steps in 9 min 25 s. The evidence for the
+testbench amendment (`make grade_candidate`, about 70 minutes) runs outside
+`make ci` and `make signoff`.
 
 Other targets:
 
