@@ -121,6 +121,9 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 43     broken designs against     bench         \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
        the amendment
 44     trace of LOST_LINE 0x27    bench         \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
+45     ``make grade_candidate``   bench, gate   \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
+       in a fresh clone of        simulation
+       0a03634
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

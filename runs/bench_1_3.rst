@@ -1,5 +1,5 @@
 ======================================================
-Testbench amendment of the 1 GHz grade (runs 41 to 44)
+Testbench amendment of the 1 GHz grade (runs 41 to 45)
 ======================================================
 
 1. Candidate
@@ -85,7 +85,7 @@ F3, LOST_LINE with several lines maybe lost
 The host model marks LOST_LINE unsure only for a line that it knows to be
 lost. At the end of counterexamples, after a swap with every line in
 flight, up to 70 lines were three to four tick periods old at once, and the
-design timed out 73 of them (section 5). LOST_LINE moved, and the bench
+design timed out 73 of them (section 6). LOST_LINE moved, and the bench
 kept its old value.
 
 The final step now runs with TICK at 0xFFFF, so that no line times out
@@ -202,6 +202,9 @@ F2         1.0 ns                  counterexamples  line 5 was not requested wit
                                                     at core cycle 16,506
 F3         1.25 ns, not at 1.0 ns  counterexamples  register 14 (LOST_LINE) reads 0065,
                                                     expected 002e, at core cycle 227,526
+F3's rule  0.9, 1.0, 1.1 and       counterexamples  register 14 (LOST_LINE) reads 0008,
+           1.25 ns                                  expected 0083, at core cycle 276,480
+                                                    (at 1.0 ns)
 =========  ======================  ===============  ============================================
 
 Without F3 the final step keeps TICK at 300, and whether a possibly timed
@@ -209,7 +212,7 @@ out line times out there depends on the walk phase at the swap, which the
 repeated swaps of F2 moved. Run with the seeds 1 to 6 of counterexamples,
 the copy without F3 failed on LOST_LINE at 1.25 ns with seeds 1, 3, 4 and 6
 and at 0.9 ns with seeds 4 and 5, and passed at 1.0 and 1.1 ns with all six.
-The need of F3 is shown by the trace of section 5 and by these failures,
+The need of F3 is shown by the trace of section 6 and by these failures,
 not by the leave-one-out at 1.0 ns that the plan asks for, so
 ``make grade_leave_one_out`` fails on it and the miss stays listed. A
 fourth copy, ``without_f3_rule.patch``, takes out only the LOST_LINE rule and
@@ -247,7 +250,20 @@ Each patch begins with the words "deliberate test bug" and applies with -F0
 before ``eco/rtl.patch``, so that it can become a fault entry of the grade's
 configuration.
 
-5. The LOST_LINE trace (run 44)
+5. Repeated in a fresh clone (run 45)
+=====================================
+
+Run 45 is ``make final_1_1 final_1_3`` (2 min 15 s) and ``make
+grade_candidate`` (61 min 10 s) in a fresh clone of 0a03634 with ``build``
+empty. The trial summary equals run 41's line for line, every mutant has
+the same verdict as in run 41 at 1.25 and 1.0 ns, the damaged inputs of the
+summary and comparison scripts are rejected, the leave-one-out gives the
+table of section 4 at every period, and the three broken designs are
+rejected with the messages of section 4 while the control passes. The
+target ends with "candidate evidence failed: grade_leave_one_out", because
+the amendment without the whole of F3 passes at 1.0 ns.
+
+6. The LOST_LINE trace (run 44)
 ===============================
 
 Run 44 traced the end of counterexamples at 1.0 ns on the locked testbench
@@ -279,7 +295,7 @@ time-out, 909 to 1,149 cycles after issue, inside the host model's range of
 868 to 1,232 cycles in which a read may have timed out. The design is
 inside section 2.8.
 
-6. Not run and limits
+7. Not run and limits
 =====================
 
 - The trials are not sign-off: the grade's configuration still runs the

@@ -73,6 +73,10 @@ while the locked testbench fails them (specification, section 15.6;
 the grade cannot be signed off or released as it stands; the rows in
 `signoff/pending` say why. Every own check of the project, the grade's
 included, passed in run 39, and its 63 damaged cases were all rejected.
+A candidate amendment of the testbench (`grade/tb.patch`) passes every
+run at 0.9 to 1.25 ns on the RTL and both netlists and keeps every mutant
+of run 39 caught (runs 41 and 45, `runs/bench_1_3.rst`). It is not yet
+part of the locked testbench, and no sign-off configuration reads it.
 
 Releases 1.0 to 1.2 are signed off in both modes. Run 29 of the run table,
 `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 754b861, rebuilt
