@@ -483,8 +483,8 @@ on the patched sources (`make change_ci`), and the flow of 1.2 through
 placement with its early sign-off (`make early_1_2`), the same for the
 1 GHz grade (`make early_1_3`), and the locked testbench at 1.0 ns beside
 its probe copy (`make bench_probe_1_3`).
-In a fresh clone of 4c16903 with an empty HOME and an otherwise empty
-environment it passed 14 of 14 steps in 9 min 25 s. The evidence for the
+In a fresh clone of 042b50c with an empty HOME and an otherwise empty
+environment it passed 14 of 14 steps in 9 min 32 s. The evidence for the
 testbench amendment (`make grade_candidate`, about 70 minutes) runs outside
 `make ci` and `make signoff`.
 
