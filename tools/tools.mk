@@ -48,10 +48,10 @@ changed_registers = tools/registers.sh $(1) $(2) $(3) $(4)
 # Simulation
 # ------------------------------------------------------------------------------
 
-# $(call bench_probe,WORK_DIR,PATCH,DESIGN,PERIOD_NS,FAILING_TESTS): the
-# locked bench against a patched copy of it, at the given clk_core period
-bench_probe = PROBE_WORK=$(1) PROBE_PATCH=$(2) PROBE_DESIGN=$(3) PROBE_PERIOD=$(4) \
-	PROBE_FAILING="$(5)" PROBE_JOBS=$(THREADS) tools/bench_probe.sh
+# $(call short_bench,WORK_DIR,DESIGN,PERIOD_NS,TESTS): the bench of a design
+# file built and run for the named tests at the given clk_core period
+short_bench = GRADE_BENCH_WORK=$(1) GRADE_BENCH_DESIGN=$(2) GRADE_BENCH_PERIOD=$(3) \
+	GRADE_BENCH_TESTS="$(4)" GRADE_BENCH_JOBS=$(THREADS) tools/grade_bench.sh
 
 # ------------------------------------------------------------------------------
 # Versions for the run records
