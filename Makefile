@@ -277,10 +277,10 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
 # Every step runs even after one fails, so that one failure hides no other.
 # change_ci runs the lock, design and bench checks of change 1.1, early_1_2
 # the flow of 1.2 through placement and its early sign-off, early_1_3
-# the same for the 1 GHz grade, and bench_probe_1_3 the locked bench at the
-# grade's clock beside its probe copy.
+# the same for the 1 GHz grade, and grade_bench_ci_1_3 builds the grade's
+# amended testbench and runs reset_transfer at 1.0 ns.
 CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
-            early_1_3 bench_probe_1_3
+            early_1_3 grade_bench_ci_1_3
 
 ci:
 	@failed=""; passed=0; \
@@ -331,7 +331,7 @@ SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release
                          final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
                          release_1_1_check release_1_1_cases \
                          final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2 \
-                         release_1_2_check release_1_2_cases final_1_3 handoff_1_3
+                         release_1_2_check release_1_2_cases final_1_3 handoff_1_3 grade_tb_sources
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
@@ -341,7 +341,8 @@ CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases 
 # Expanded when used: CHECKS_1_3 is defined in flow/1_3/checks.mk, which is
 # included below.
 GRADE_CHECKS_1_3       = $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
-                         path_groups_1_3 picture_1_3 bench_probe_1_3 bench_probe_cases_1_3 port_slack_1_3 check_views_1_3
+                         path_groups_1_3 picture_1_3 port_slack_1_3 check_views_1_3 \
+                         grade_bench_cases_1_3 grade_mutants_1_3 grade_mutants_cases_1_3
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff

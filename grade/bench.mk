@@ -3,9 +3,10 @@
 # Trials of an amended testbench for the 1 GHz grade
 # ==============================================================================
 
-# The amendment is a third patch on the patched copy of change 1.1. The
-# grade's own design file and sign-off configuration never read it: every
-# trial has a design file and a configuration of its own.
+# The amendment is a third patch on the patched copy of change 1.1, and the
+# grade's design file lists the bench that it gives (build/grade/src/tb), so
+# that the grade is signed off on it. Every trial has a design file and a
+# configuration of its own.
 
 # Read once, also when a recursive make names this file beside a Makefile
 # that includes it.

@@ -50,12 +50,12 @@
       "sim/fakeram_256x64.v",
       "sim/fakeram_256x128.v",
       "sim/fakeram7_128x64.v",
-      "build/eco/src/tb/txp_ref_model.sv",
-      "build/eco/src/tb/txp_host_model.sv",
-      "build/eco/src/tb/txp_fetch_sink.sv",
-      "build/eco/src/tb/txp_hint_driver.sv",
-      "build/eco/src/tb/txp_ring_master.sv",
-      "build/eco/src/tb/txp_tb.sv"
+      "build/grade/src/tb/txp_ref_model.sv",
+      "build/grade/src/tb/txp_host_model.sv",
+      "build/grade/src/tb/txp_fetch_sink.sv",
+      "build/grade/src/tb/txp_hint_driver.sv",
+      "build/grade/src/tb/txp_ring_master.sv",
+      "build/grade/src/tb/txp_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -77,7 +77,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/txp_ref_model.sv",
+  "model": "build/grade/src/tb/txp_ref_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram_256x64",

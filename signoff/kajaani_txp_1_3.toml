@@ -40,3 +40,34 @@ max    = 1.0
 [[goal]]
 figure = "bench_combined_polls_per_16_slots"
 min    = 15
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The grade's testbench is tb/ with eco/tb.patch and grade/tb.patch applied
+# (make grade_tb_sources). Each broken design below patches the RTL of the
+# copy, and make then rebuilds the patched sources of 1.1 and the grade's
+# testbench beside them. Each must fail the bench run of the check that it
+# was written for, with that check's own message.
+
+[[fault]]
+name  = "ring_gate_removed"
+patch = "tests/cases/bench_1_3/ring_gate_removed.patch"
+build = "make grade_tb_sources"
+fails = "bench:run/test=reset_transfer"
+says  = "ring_out_valid high in ring reset"
+
+[[fault]]
+name  = "first_walk_skipped"
+patch = "tests/cases/bench_1_3/first_walk_skipped.patch"
+build = "make grade_tb_sources"
+fails = "bench:run/test=counterexamples"
+says  = "later than 2^4 = 16 walks"
+
+[[fault]]
+name  = "lost_line_pending"
+patch = "tests/cases/bench_1_3/lost_line_pending.patch"
+build = "make grade_tb_sources"
+fails = "bench:run/test=counterexamples"
+says  = "differs from the line counted as timed out"

@@ -307,37 +307,76 @@ power_cases_1_3: $(POWER_SIGNOFF_1_3)/report.json
 	fi
 
 # ------------------------------------------------------------------------------
-# The locked bench at the grade's clock
+# The grade's amended testbench
 # ------------------------------------------------------------------------------
 
-# Sign-off's bench fails two of its twelve runs at 1.0 ns. The probe rebuilds
-# the locked bench and a copy with tests/bench_1_3/probe.patch (three bench
-# changes: the ring clock's first edge 10 ps later, a wait for a held line of
-# 5,000 core cycles in place of 3,000, and LOST_LINE left open when a line
-# that may have timed out completes late). It passes only if the locked bench
-# fails both runs at 1.0 ns and the copy passes all twelve at 1.0 ns and the
-# two at 1.25 ns, so the failures are the bench's and not the design's.
-BENCH_PROBE_FAILING_1_3 := counterexamples reset_transfer
+# The grade is signed off on tb/ with eco/tb.patch and grade/tb.patch applied
+# (make grade_tb_sources), as grade/design.json lists it. ci builds that bench
+# and runs reset_transfer at 1.0 ns, the run whose reset lands on a clk_ring
+# edge (coincidences of the ring master's sampling, specification 2.10).
+GRADE_BENCH_TESTS_1_3 := reset_transfer
 
-bench_probe_1_3: $(CHANGE_SRC)/applied
-	$(call bench_probe,$(BUILD)/bench_probe_1_3,tests/bench_1_3/probe.patch,grade/design.json,1.0,$(BENCH_PROBE_FAILING_1_3))
+grade_bench_ci_1_3: grade_tb_sources
+	$(call short_bench,$(BUILD)/grade/ci,grade/design.json,1.0,$(GRADE_BENCH_TESTS_1_3))
 
-.PHONY: bench_probe_1_3
+.PHONY: grade_bench_ci_1_3
 
-# Damaged case: a probe copy with only the ring clock's phase moved still
-# fails counterexamples at 1.0 ns, and the probe must say so.
-bench_probe_cases_1_3: $(CHANGE_SRC)/applied
-	@if $(call bench_probe,$(BUILD)/bench_probe_cases_1_3,tests/bench_1_3/probe_phase_only.patch,grade/design.json,1.0,$(BENCH_PROBE_FAILING_1_3)) \
-		> $(BUILD)/bench_probe_cases_1_3.log 2>&1; then \
-		echo "not rejected: tests/bench_1_3/probe_phase_only.patch"; exit 1; \
+# Damaged case: the same run on a copy whose ring node no longer gates
+# ring_out_valid with its reset (tests/cases/bench_1_3/ring_gate_removed.patch)
+# must fail with the ring master's message.
+GRADE_BENCH_CASE_1_3 := $(BUILD)/grade/ci_case
+
+grade_bench_cases_1_3: grade_tb_sources
+	@rm -rf $(GRADE_BENCH_CASE_1_3) && mkdir -p $(GRADE_BENCH_CASE_1_3)/src
+	@cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $(GRADE_BENCH_CASE_1_3)/src/
+	@patch -p1 -s -F0 -d $(GRADE_BENCH_CASE_1_3)/src < tests/cases/bench_1_3/ring_gate_removed.patch \
+		|| { echo "could not run: ring_gate_removed.patch does not apply exactly"; exit 1; }
+	@sed -e 's|$(BUILD)/eco/src/|$(GRADE_BENCH_CASE_1_3)/src/|g' -e 's|$(GRADE_SRC)/|$(GRADE_BENCH_CASE_1_3)/src/|g' \
+		grade/design.json > $(GRADE_BENCH_CASE_1_3)/design.json
+	@grep -q '$(GRADE_BENCH_CASE_1_3)/src/rtl/txp_ring_node.sv' $(GRADE_BENCH_CASE_1_3)/design.json \
+		|| { echo "could not run: the case's design file names no patched RTL"; exit 1; }
+	@if $(call short_bench,$(GRADE_BENCH_CASE_1_3)/work,$(GRADE_BENCH_CASE_1_3)/design.json,1.0,$(GRADE_BENCH_TESTS_1_3)) \
+		> $(GRADE_BENCH_CASE_1_3)/case.log 2>&1; then \
+		echo "not rejected: ring_gate_removed"; exit 1; \
+	fi
+	@grep '^FAIL .*ring_out_valid high in ring reset' $(GRADE_BENCH_CASE_1_3)/case.log \
+		|| { echo "could not run: ring_gate_removed"; tail -5 $(GRADE_BENCH_CASE_1_3)/case.log; exit 1; }
+	@echo "rejected as expected: ring_gate_removed"
+
+.PHONY: grade_bench_cases_1_3
+
+# Mutants and coverage of the grade's sign-off run, mutant by mutant against
+# those that the released bench of 1.1 caught at 1.25 ns in run 39
+# (tests/bench_1_3/mutants_run39.csv, compare_mutants.py).
+GRADE_SIGNOFF_1_3    ?= $(BUILD)/signoff_1_3
+GRADE_MUTANT_CASE_1_3 := $(BUILD)/grade/mutant_case
+
+grade_mutants_1_3:
+	python3 tests/bench_1_3/compare_mutants.py $(GRADE_SIGNOFF_1_3)
+
+.PHONY: grade_mutants_1_3
+
+# Damaged case: the same output with the first mutant that run 39 caught
+# turned to survived must be reported as a loss.
+grade_mutants_cases_1_3:
+	@[ -f $(GRADE_SIGNOFF_1_3)/mutants/mutants.csv ] && [ -f $(GRADE_SIGNOFF_1_3)/report.json ] \
+		|| { echo "could not run: no mutants.csv and report.json in $(GRADE_SIGNOFF_1_3)"; exit 1; }
+	@rm -rf $(GRADE_MUTANT_CASE_1_3) && mkdir -p $(GRADE_MUTANT_CASE_1_3)/mutants
+	@number=$$(grep -m1 -E '^[0-9]+,(all|control),caught,' tests/bench_1_3/mutants_run39.csv | cut -d, -f1); \
+	sed -E "s/^($$number,(all|control)),caught,/\1,survived,/" $(GRADE_SIGNOFF_1_3)/mutants/mutants.csv \
+		> $(GRADE_MUTANT_CASE_1_3)/mutants/mutants.csv; \
+	if cmp -s $(GRADE_SIGNOFF_1_3)/mutants/mutants.csv $(GRADE_MUTANT_CASE_1_3)/mutants/mutants.csv; then \
+		echo "could not run: mutant $$number is not caught in $(GRADE_SIGNOFF_1_3)"; exit 1; \
 	fi; \
-	if ! grep -q "runs against expectation" $(BUILD)/bench_probe_cases_1_3.log; then \
-		echo "could not run: tests/bench_1_3/probe_phase_only.patch"; tail -5 $(BUILD)/bench_probe_cases_1_3.log; exit 1; \
+	cp $(GRADE_SIGNOFF_1_3)/report.json $(GRADE_MUTANT_CASE_1_3)/; \
+	if python3 tests/bench_1_3/compare_mutants.py $(GRADE_MUTANT_CASE_1_3) > $(GRADE_MUTANT_CASE_1_3).log 2>&1; then \
+		echo "not rejected: mutant $$number turned to survived"; exit 1; \
 	fi; \
-	grep "expected PASS got FAIL" $(BUILD)/bench_probe_cases_1_3.log; \
-	echo "rejected as expected: tests/bench_1_3/probe_phase_only.patch"
+	grep "^LOSS mutant $$number of draw" $(GRADE_MUTANT_CASE_1_3).log \
+		|| { echo "could not run: mutant comparison"; tail -3 $(GRADE_MUTANT_CASE_1_3).log; exit 1; }; \
+	echo "rejected as expected: mutant $$number turned to survived"
 
-.PHONY: bench_probe_cases_1_3
+.PHONY: grade_mutants_cases_1_3
 
 # ------------------------------------------------------------------------------
 # Port slack for the integration notes
