@@ -21,7 +21,8 @@ GRADE_MAKE          := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LI
 GRADE_SIGNOFF_JOBS  ?= 6
 GRADE_BENCH_THREADS ?= 4
 
-.PHONY: grade_tb_sources grade_trial_configs grade_trials grade_trial_summary grade_trial_mutants grade_trial_cases
+.PHONY: grade_tb_sources grade_trial_configs grade_trials grade_trial_summary grade_trial_mutants grade_trial_cases \
+	grade_lead_trace grade_lead_trace_cases
 
 # ------------------------------------------------------------------------------
 # Amended sources
@@ -281,5 +282,78 @@ grade_trial_cases:
 	@grep "^core_edge_on_sample is 0 over" $(GRADE_CASES)/summary.log \
 		|| { echo "could not run: trial summary"; tail -3 $(GRADE_CASES)/summary.log; exit 1; }
 	@echo "rejected as expected: core_edge_on_sample set to 0"
+
+# ------------------------------------------------------------------------------
+# Trace of the TICK writes of counterexamples
+# ------------------------------------------------------------------------------
+
+# A copy of the amended sources with the displays of
+# tests/bench_1_3/lead_trace.patch is built once and runs counterexamples at
+# each period, and lead_trace.py reads every log. The copy never signs
+# anything off. A run that fails, or a log that lead_trace.py rejects, fails
+# the step after the other periods have run.
+GRADE_LEAD_DIR     := $(GRADE_DIR)/lead_trace
+GRADE_LEAD_PERIODS ?= 0.9 1.0 1.25
+GRADE_LEAD_START   ?= 259
+
+grade_lead_trace: $(GRADE_SRC)/applied
+	@work=$(GRADE_LEAD_DIR); summary=$$work/summary.txt; \
+	rm -rf $$work && mkdir -p $$work/src; \
+	cp -r $(GRADE_SRC)/rtl $(GRADE_SRC)/tb $$work/src/; \
+	patch -p1 -F0 -s -d $$work/src < tests/bench_1_3/lead_trace.patch \
+		|| { echo "does not apply: tests/bench_1_3/lead_trace.patch"; exit 1; }; \
+	sed -e 's|$(BUILD)/eco/src/|'$$work'/src/|g' -e 's|$(GRADE_SRC)/|'$$work'/src/|g' grade/design.json > $$work/design.json; \
+	echo "TICK writes of counterexamples on the trace copy" > $$summary; \
+	status=0; \
+	for period in $(GRADE_LEAD_PERIODS); do \
+		logs=$$work/p$$period; trace=$$work/trace_$$period; \
+		BENCH_ROOT=$(CURDIR) BENCH_DESIGN=$$work/design.json BENCH_THREADS=$(GRADE_BENCH_THREADS) BENCH_WORK=$$work \
+			BENCH_LOGS=$$logs BENCH_REUSE=1 BENCH_PLUSARGS="+period_ns=$$period" \
+			$$work/src/tb/run_bench.sh test=counterexamples > $$work/bench_$$period.log 2>&1; \
+		run=$$?; \
+		if [ ! -x $$work/obj/bench ]; then \
+			echo "bench did not build"; tail -5 $$work/bench_$$period.log; exit 1; \
+		fi; \
+		printf '\nclk_core %s ns\n' $$period >> $$summary; \
+		if [ $$run -ne 0 ]; then \
+			echo "counterexamples failed at $$period ns"; tail -3 $$work/bench_$$period.log; \
+			echo "run failed" >> $$summary; status=1; continue; \
+		fi; \
+		if python3 tests/bench_1_3/lead_trace.py $$logs/run.test=counterexamples.log --period $$period \
+			--expect-start $(GRADE_LEAD_START) > $$trace.txt 2> $$trace.err; then \
+			sed -n '/^Counts over/,$$p' $$trace.txt >> $$summary; \
+		else \
+			cat $$trace.err; cat $$trace.err >> $$summary; status=1; \
+		fi; \
+	done; \
+	cat $$summary; \
+	exit $$status
+
+# The log of 1.0 ns must be read as it is, and rejected with its first LEAD
+# RELEASE line taken out, with a LEAD VISIT line cut short, or when read as a
+# run at 1.25 ns.
+GRADE_LEAD_CASE_LOG ?= $(GRADE_LEAD_DIR)/p1.0/run.test=counterexamples.log
+GRADE_LEAD_CASES    := $(GRADE_LEAD_DIR)/cases
+
+grade_lead_trace_cases:
+	@cases=$(GRADE_LEAD_CASES); log=$(GRADE_LEAD_CASE_LOG); \
+	rm -rf $$cases && mkdir -p $$cases; \
+	[ -f $$log ] || { echo "could not run: no log $$log"; exit 1; }; \
+	python3 tests/bench_1_3/lead_trace.py $$log --period 1.0 > $$cases/intact.out 2>&1 \
+		|| { echo "could not run: the log itself is rejected"; tail -1 $$cases/intact.out; exit 1; }; \
+	reject() { \
+		if cmp -s $$log $$cases/$$1.log && [ $$2 = 1.0 ]; then echo "could not run: $$3 leaves the log as it was"; return 1; fi; \
+		if python3 tests/bench_1_3/lead_trace.py $$cases/$$1.log --period $$2 > $$cases/$$1.out 2>&1; then \
+			echo "not rejected: $$3"; return 1; \
+		fi; \
+		grep -q "$$4" $$cases/$$1.out || { echo "could not run: $$3"; tail -3 $$cases/$$1.out; return 1; }; \
+		echo "rejected as expected: $$3 ($$(tail -1 $$cases/$$1.out | sed 's/^[^:]*: [^:]*: //'))"; \
+	}; \
+	sed '0,/^LEAD RELEASE /{/^LEAD RELEASE /d}' $$log > $$cases/release_removed.log; \
+	sed '0,/^LEAD VISIT /s/^\(LEAD VISIT .*\) lost [0-9]*$$/\1/' $$log > $$cases/visit_cut.log; \
+	cp $$log $$cases/other_period.log; \
+	reject release_removed 1.0 "first LEAD RELEASE line removed" ": no RELEASE$$" || exit 1; \
+	reject visit_cut 1.0 "LEAD VISIT line cut short" "cannot be parsed: LEAD VISIT" || exit 1; \
+	reject other_period 1.25 "log of 1.0 ns read as 1.25 ns" "not 1.250 ns$$" || exit 1
 
 endif
