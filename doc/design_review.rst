@@ -608,8 +608,9 @@ The candidate amendment of the grade's testbench (``grade/tb.patch``,
 its change, the run record of the grade (section 7), the probe patch, the
 testbench and the specification's sections 2.8 and 2.9. The three faults
 of the locked testbench were confirmed as faults of the testbench. The
-following table gives the eight findings, their fixes and the run that
-covers each.
+amendment is now a locked file, and the grade's sign-off runs it, so the
+release run of 1.3 (run 47) covers every finding. The following table
+gives the eight findings, their fixes and the runs that cover each.
 
 .. list-table::
    :header-rows: 1
@@ -633,10 +634,12 @@ covers each.
        since the previous counter check and STALE not. A last step sweeps a
        held read's completion across its fourth visit. The timeout_pending
        fault is a broken design.
-     - run 43 (lost_line_pending rejected with "LOST_LINE ... differs from
-       the line counted as timed out"); run 42 (F3 taken out: passes at
-       1.0 ns, fails at 1.25 ns; its LOST_LINE rule alone taken out: fails
-       at 1.0 ns); run 44 (the trace of 0x27)
+     - run 47, the release run (fault lost_line_pending of the grade's
+       configuration caught by counterexamples with "LOST_LINE 08 differs
+       from the line counted as timed out"); run 43; run 42 (F3 taken out:
+       passes at 1.0 ns, fails at 1.25 ns; its LOST_LINE rule alone taken
+       out: fails at 1.0 ns); run 44 (the trace of 0x27); run 46 (the sweep
+       meets the visit edge and the edge after it at 0.9, 1.0 and 1.25 ns)
    * - T2
      - Section 2.9 gives 2^d walks, not cycles, and a walk is 270 cycles in
        step 1 (b) against 512 in the bench's constant. A wait of 16 walks
@@ -648,9 +651,11 @@ covers each.
        previous read is back before the count starts; step 1 (b) repeats
        the swap at phases 1, 6 and 11 and checks that phase 1 was met; the
        skipped-walk fault is a broken design.
-     - run 43 (first_walk_skipped rejected with "later than 2^4 = 16
-       walks"); run 41 (held poll 16 walks after the swap aimed at phase 1
-       at 0.9, 1.0, 1.1 and 1.25 ns)
+     - run 47, the release run (fault first_walk_skipped caught by
+       counterexamples with "the poll of line 5 came later than 2^4 = 16
+       walks"; all twelve runs pass at 1.0 ns); run 43; run 41 (held poll
+       16 walks after the swap aimed at phase 1 at 0.9, 1.0, 1.1 and
+       1.25 ns)
    * - T3
      - Storing by <= can shift later resets by one ring cycle, so 47,951.2 ns
        is no longer a coincidence and the run passes untested. Clearing the
@@ -663,10 +668,12 @@ covers each.
        before the time step; the bench counts coincidences of each kind
        and places sixteen resets on ring edges of each kind; placed cases
        also run 1 ps early and late.
-     - run 41 (every count nonzero at 0.9 to 1.25 ns on the RTL and both
-       netlists; nudged runs pass); run 43 (ring_gate_removed rejected
-       with "ring_out_valid high in ring reset"); run 42 (F1 taken out:
-       fails at 47,951 cycles)
+     - run 47, the release run (fault ring_gate_removed caught by
+       reset_transfer with "ring_out_valid high in ring reset";
+       reset_transfer passes on the RTL and both netlists at 1.0 ns);
+       run 41 (every count nonzero at 0.9 to 1.25 ns on the RTL and both
+       netlists; nudged runs pass); run 43; run 42 (F1 taken out: fails at
+       47,951 cycles)
    * - T4
      - A divider-4 line that skips a walk fails the registers test's
        divider check, and a wrong line number on every time-out fails step
@@ -675,7 +682,10 @@ covers each.
      - serious
      - Three narrow faults, each rejected by the amended check's own
        message with its run and step recorded.
-     - run 43 (broken-design table of ``runs/bench_1_3.rst``)
+     - run 47, the release run (the three broken designs are faults of the
+       grade's configuration, each caught by its bench run with the amended
+       check's message); run 43 (broken-design table of
+       ``runs/bench_1_3.rst``)
    * - T5
      - The grade and 1.1 run tb/ with eco/tb.patch, 1.0 runs tb/ alone, and
        the failing wait is context in that patch, so an edit of tb/ breaks
@@ -685,25 +695,30 @@ covers each.
      - The amendment is a third patch applied with -F0 on top of both, for
        the grade only; 1.0 to 1.2 keep their testbench; the race at
        1.25 ns stays listed as a weakness of theirs.
-     - open until the patch joins the locked files; run 41 built the
-       amended copy in its own folder, and no configuration of 1.0 to 1.3
-       reads it
+     - run 47, the release run (the patch is a locked file; the grade's
+       configuration reads it, and 1.0 to 1.2 pass on their own testbench
+       with unchanged figures); run 41
    * - T6
      - Coverage and mutants compared as counts hide a lost mutant behind a
        new catch.
      - minor
      - Mutant by mutant against run 39's ``mutants.csv`` at 1.25 ns, and
        at 1.25 and 1.0 ns for the candidate.
-     - run 41 (48 of 48 at both periods, coverage equal)
+     - run 47, the release run (``make grade_mutants_1_3``: 48 of 48 caught
+       at 1.0 ns, coverage equal, a turned mutant rejected); run 41 (48 of
+       48 at both periods)
    * - T7
      - The port holds of steps 4 and 5 and the command limits of steps 7
        to 10 are in cycles across ring accesses timed in ns.
      - minor
      - Counted in clk_ring cycles, nine for each access.
-     - run 41 (all runs at 0.9 and 1.1 ns; longest commands 434 of 801
-       and 383 of 656 cycles)
+     - run 47, the release run (all runs at 1.0 ns on the RTL and both
+       netlists); run 41 (all runs at 0.9 and 1.1 ns; longest commands 434
+       of 801 and 383 of 656 cycles)
    * - T8
      - Step 1 (b) can pass without its late beat.
      - minor
      - The note that the line was polled again first is a failure.
-     - run 41 (step 1 (b) passes at every period with its four late beats)
+     - run 47, the release run (counterexamples passes at 1.0 ns on the RTL
+       and both netlists); run 41 (step 1 (b) passes at every period with
+       its four late beats)

@@ -641,7 +641,9 @@ from its own build by ``make handoff_1_3`` into ``build/handoff_1_3``.
 Outline, pins, pin order, supplies, clock entry and scan ports are those of
 1.1, and the abstract (LEF) is that of 1.0 and 1.1 byte for byte, so the
 grade takes the same place in the chip floorplan. The netlist, SPEF, timing
-views and insertion delays are new.
+views and insertion delays are new. The grade was released at commit 97a85f4 and
+signed off by run 47. Its layout is that of runs 35 to 45 byte for byte,
+so the figures of runs 35 and 38 below are those of the release.
 
 10.1 Timing views
 -----------------
@@ -761,3 +763,30 @@ VSS   0.967% (run 35)                             1.050% (estimate)             
 ====  ==========================================  ==========================================  ==========================================
 
 The workload's power at 1 GHz is 49.90 mW (run 35).
+
+10.7 Testbench
+--------------
+
+The grade is signed off on the testbench of 1.1 with one more patch,
+``grade/tb.patch``, applied with no fuzz on top of ``tb/`` and
+``eco/tb.patch`` (``make grade_tb_sources``, into ``build/grade/src``).
+Releases 1.0 to 1.2 keep the testbench that signed them off. The RTL is
+that of 1.1, and the patch changes the testbench alone, because at
+clk_core 1.0 ns the testbench of 1.1 fails two of its twelve runs for
+reasons of its own (specification, section 15.6):
+
+* the ring master sampled ring_out_valid on the clk_ring edge on which a
+  ring reset could land, so its result depended on evaluation order. It
+  now samples through a clocking block with an input skew of one step,
+  and the testbench counts and places resets on clk_ring edges.
+* waits for a poll were counted in core cycles, shorter than the 16 walks
+  that a line with divider 4 may wait at 1 GHz. They now count walks of
+  line 0's polls.
+* LOST_LINE was expected unchanged where section 2.8 of the specification
+  lets a line time out. A change is now accepted only for the line that
+  TIMEOUT and LATE count, and a last step sweeps a completion across its
+  time-out.
+
+A chip testbench that reuses the block's ring master at 1 GHz should take
+the amended master, or sample ring_out_valid and ring_out_data away from
+the clk_ring edge on which it drives a ring reset.

@@ -380,10 +380,11 @@ and operand of the changed lines at both sizes, with the survivors listed in
 12. Amendment of the grade's testbench
 ======================================
 
-The grade runs the testbench of 1.1. A candidate amendment,
-``grade/tb.patch``, is applied on top of it for the grade only and is not
-yet read by any sign-off configuration (``runs/bench_1_3.rst``). It keeps
-the twelve runs and changes or adds the following checks.
+The grade runs the testbench of 1.1 with ``grade/tb.patch`` applied on top
+of it, for the grade only (``runs/bench_1_3.rst``). The grade's design file
+lists the amended testbench, so sign-off's bench, gate simulation,
+coverage and mutant checks of the grade run it. It keeps the twelve runs
+and changes or adds the following checks.
 
 =============================================  ===============================================
 Check                                          Run
@@ -410,3 +411,26 @@ that would time it out wins                    read released at 21 cycles for tw
 ``make grade_leave_one_out`` takes each of its three parts out, and ``make
 grade_broken_designs`` runs the broken designs of ``tests/cases/bench_1_3``
 that each amended check must reject.
+
+The same three broken designs are faults of the grade's sign-off
+configuration. Each is planted in a copy of the project, and sign-off
+requires it to fail the bench run named in the following table with the
+message given.
+
+===================  ===============  ==========================================
+Fault                Run              Message
+===================  ===============  ==========================================
+ring_gate_removed    reset_transfer   ring_out_valid high in ring reset
+first_walk_skipped   counterexamples  later than 2^4 = 16 walks
+lost_line_pending    counterexamples  differs from the line counted as timed out
+===================  ===============  ==========================================
+
+``make grade_bench_ci_1_3`` builds the amended bench and runs reset_transfer
+at 1.0 ns in ci, and ``grade_bench_cases_1_3`` requires the same run to
+fail on ring_gate_removed. ``make grade_mutants_1_3`` compares the grade's
+mutants and coverage at 1.0 ns, mutant by mutant, with those of the
+testbench of 1.1 at 1.25 ns in run 39, and ``grade_mutants_cases_1_3``
+requires a loss to be reported when a caught mutant is turned to a
+survivor. ``make grade_lead_trace`` traces the TICK writes of the last step
+of counterexamples on a copy with displays (``runs/bench_1_3.rst``,
+section 7).

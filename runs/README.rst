@@ -124,6 +124,17 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 45     ``make grade_candidate``   bench, gate   \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
        in a fresh clone of        simulation
        0a03634
+46     trace of the TICK writes   bench         \-       \-         \-       \-        \-     \-          ``bench_1_3.rst``
+       of the last step of
+       counterexamples
+47     ``make signoff --record``  sign-off      48       0          3.7      0         0      13,326      ``release_1_3.rst``
+       at 97a85f4: 1.0 to 1.3
+       PASS, grade on its
+       amended testbench
+48     ``--release`` of 1.3 at    sign-off      48       0          3.7      0         0      13,326      ``release_1_3.rst``
+       97a85f4: PASS
+49     ci trial at 97a85f4, 14    ci            \-       \-         \-       \-        \-     \-          ``release_1_3.rst``
+       of 14 steps
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -170,4 +181,6 @@ and 1.2. ``signoff.csv`` holds the figures of the three from run 29 (those of
 1.0 and 1.1 unchanged). The figures of runs 28 and 29 are sign-off's. Runs
 36 and 37 signed off 1.0 to 1.2 again and the 1 GHz grade 1.3, which reads
 OPEN on the pending rows of the locked testbench (``grade_1_3.rst``,
-section 7); ``signoff.csv`` holds the grade's figures from runs 37 and 39.
+section 7); ``signoff.csv`` holds the grade's figures from runs 37 and 39. Run 47 signed off all four, the grade on its amended testbench
+(``release_1_3.rst``), and left ``signoff.csv`` unchanged; run 48 passed
+the grade's release bars.

@@ -1,5 +1,5 @@
 ======================================================
-Testbench amendment of the 1 GHz grade (runs 41 to 45)
+Testbench amendment of the 1 GHz grade (runs 41 to 46)
 ======================================================
 
 1. Candidate
@@ -10,10 +10,13 @@ The locked testbench of 1.1, which the grade also runs (``tb/`` with
 1.0 ns for three faults of its own (``runs/grade_1_3.rst``, section 7). The
 amendment is a third patch, ``grade/tb.patch``, applied with ``patch -p1
 -F0`` on top of the other two for the grade only. ``make grade_tb_sources``
-builds the amended copy in ``build/grade/src``. The grade's configuration,
-``tb/``, ``eco/`` and ``signoff/pending`` do not use it, and 1.0 to 1.2 keep
-the testbench that signed them off. The grade stays OPEN until the
-testbench of the grade is renewed.
+builds the amended copy in ``build/grade/src``. The candidate of 65b15f4
+was accepted as written and is now a locked file at the same path. From
+97a85f4 the grade's design file lists the testbench that it gives, so the
+grade's bench, gate simulation, coverage and mutant checks run it, and the
+broken designs of section 4 are faults of the grade's configuration
+(``release_1_3.rst``). ``tb/``, ``eco/`` and the configurations of 1.0 to
+1.2 do not use it, and 1.0 to 1.2 keep the testbench that signed them off.
 
 The patch has 888 lines and 32 hunks in four files (512 lines added and
 70 removed): the top level, the ring master, the host model and the
@@ -295,11 +298,80 @@ time-out, 909 to 1,149 cycles after issue, inside the host model's range of
 868 to 1,232 cycles in which a read may have timed out. The design is
 inside section 2.8.
 
-7. Not run and limits
+7. Delay from a TICK write to the first age walk (run 46)
+=========================================================
+
+The last step of counterexamples writes TICK = 0 and then TICK = 256, and
+predicts the fourth visit of a held read from the clk_ring edge that took
+the second write. Its constant of 258 core cycles from that edge to the
+first age walk carries no derivation in the testbench. The path through the RTL is the
+following, with edges counted as clk_core edges after the take edge E, so
+that edge 1 is the first clk_core edge after it.
+
+=========  =================================================  ======  =======================
+Edge       Stage                                              Cycles  Section
+=========  =================================================  ======  =======================
+E          ring node takes the frame and raises its request   \-      specification 2.10
+1, 2       two synchronizer stages, request seen in clk_core  2       specification 2.10, 15.3
+3          access captured on the core side                   1       RTL only
+4          TICK loaded, acknowledge raised                    1       interface sheet 5.2
+5          tick limit reloaded as TICK - 1                    \-      specification 2.8
+259        tick counter reaches the limit                     255     specification 2.8
+260        age walk starts at line 0                          1       specification 2.8, 15.2
+260 + L    line L visited                                     L       specification 2.8
+262 + L    time-out committed                                 2       specification 2.8, 15.2
+=========  =================================================  ======  =======================
+
+Every stage after edge 1 is a fixed count of core cycles, independent of
+the period and of the poll walk. A TICK write does not clear the tick
+counter, so the restart rests on the zero write before it, which holds the
+counter at 0 and lets any running walk end first. Later walks follow
+every 256 cycles, so line L is visited at 260 + L + 256k. The clock phase
+decides only which clk_core edge is edge 1. In the testbench clk_ring has
+a period of 10.01 ns and never meets a clk_core edge at 1.0 ns. In silicon
+the first synchronizer stage can miss edge 1, and the walk then starts at
+edge 261.
+
+The testbench counts from the last clk_core edge at or before E, found by
+rounding the time since E to whole periods. From that base the walk starts
+at 260, so the constant of 258 puts the predicted visit one edge before the
+real one, and 259 would hit it. It is therefore neither a derived count
+nor a bound. The host model accepts a released beat 1 to 3 edges after
+its release, so that the sweep of -10 to +10 cycles still spans the visit
+edge and the edge after it.
+
+Run 46 (``make grade_lead_trace``) rebuilds the amended testbench with the
+displays of ``tests/bench_1_3/lead_trace.patch`` and runs counterexamples
+at 0.9, 1.0 and 1.25 ns. ``tests/bench_1_3/lead_trace.py`` reads each log.
+The copy is a trace only and never the project's testbench. In all 126
+TICK writes the walk started at edge 260. The following table gives the
+acceptance of the 42 released beats at each period against the visit edge.
+
+========  ==========================  ======  ==========  ==========  =====  ===========
+clk_core  Walk start minus the        Before  At the      At the      Later  Walk
+ns        testbench's base (writes)   visit   visit edge  next edge          missed
+========  ==========================  ======  ==========  ==========  =====  ===========
+0.9       2 (29), 3 (13)              17      3           1           19     2
+1.0       2 (41), 1 (1)               18      4           2           18     0
+1.25      2 (42)                      19      2           2           19     0
+========  ==========================  ======  ==========  ==========  =====  ===========
+
+So the sweep met both outcomes at every period: beats at the visit edge or
+the edge after it win, and later ones time the read out. The base is off
+by one edge at some phases. At 1.0 ns that happened once, when edge 1
+followed E by 5 ps. At 0.9 ns the rounding puts it one edge early whenever
+edge 1 follows E by more than about 615 ps (13 writes). Two writes at
+0.9 ns released their beat one walk late, because the design ages a read
+from its hand-over to the host port and the testbench from the host's
+acceptance. Those reads timed out, as the testbench expects. A clk_ring
+edge on a clk_core edge, possible at 1.25 ns, did not occur, and 1.1 ns
+was not traced.
+
+8. Not run and limits
 =====================
 
-- The trials are not sign-off: the grade's configuration still runs the
-  locked testbench and stays OPEN on its pending rows.
+- The trials are not sign-off. The grade's sign-off on the amended
+  testbench is run 47 (``release_1_3.rst``).
 - Gate simulation at eight lanes, since the netlists are built at 16.
 - Seeds other than those of the design description, apart from the
   leave-one-out of F3 in section 4.
@@ -310,9 +382,10 @@ inside section 2.8.
   steps 4 and 5 are shorter than before at 1.25 ns (361 and 217 cycles
   against 600 and 700), and the command limit of steps 7 to 10 is 577
   against 600.
-- Whether the sweep of the last step meets the edge after the visit was
-  read from a throwaway copy with displays inside the design (one or two of
-  the 42 releases at each period); the bench itself cannot see it, and
-  lost_line_pending is rejected only where it is met.
+- The sweep of the last step predicts the visit with a constant of 258
+  cycles that lies two edges short of the walk start, and it does not show
+  by itself that it met both outcomes. The trace copy of section 7 shows
+  that it did at 0.9, 1.0 and 1.25 ns, and lost_line_pending is rejected
+  only where the edge after the visit is met.
 - The leave-one-out of the whole of F3 does not fail at 1.0 ns
   (section 4); only its LOST_LINE rule taken out alone does.

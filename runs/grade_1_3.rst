@@ -254,6 +254,15 @@ the grade is not signed off on the copy: ``signoff/pending`` lists the two
 bench runs, their gate-simulation runs, coverage and mutants of
 kajaani_txp_1_3 with these reasons, and the grade's sign-off is OPEN.
 
+The amended testbench of ``grade/tb.patch`` (``bench_1_3.rst``) superseded
+the probe. From 97a85f4 the grade's design file lists the amended
+testbench, the six pending rows are gone, and ``make bench_probe_1_3``,
+``bench_probe_cases_1_3`` and ``tools/bench_probe.sh`` are no longer part
+of ``make signoff`` or ``make ci``. Their last version stands at 82433bc.
+``tests/bench_1_3/probe.patch`` and ``probe_phase_only.patch`` and this
+section are kept as the record of runs 35 to 39. The grade's sign-off on
+the amended testbench is run 47 (``release_1_3.rst``).
+
 8. Own checks and what was not checked
 ======================================
 

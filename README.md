@@ -10,11 +10,11 @@ the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
 Release 1.3 is a speed grade: the RTL of 1.1, unchanged, laid out anew for
 a 1 GHz clk_core (clk_half 2.0 ns, clk_quarter 4.0 ns) inside the same
-abstract. It meets timing at 1.0 ns in both modes at every corner and passes
-every sign-off check on the layout, but it is not signed off: two runs of
-the locked testbench fail at 1.0 ns, for reasons that lie in the testbench
-(a zero-delay race and two waits and expectations timed for 800 MHz), and
-sign-off reads OPEN on those items (see Status).
+abstract. It meets timing at 1.0 ns in both modes at every corner and is
+signed off on the testbench of 1.1 with one more patch, `grade/tb.patch`,
+which removes three faults that the testbench of 1.1 shows at 1.0 ns (a
+zero-delay race at the ring master, and a wait and an expectation timed
+for 800 MHz).
 
 Release 1.2 is a new layout of the RTL of 1.1 inside the same abstract. Its
 hold repair is sized by measurement instead of a blanket margin: 368 hold
@@ -29,19 +29,21 @@ instead of 14. It was a functional ECO of the routed database of release
 
 ## Releases
 
-Release 1.2 is commit 754b861 (tag v1.2 where the tags are copied). Release
-1.1 is commit 53e8184 (tag v1.1) and release 1.0 commit 93e308d (tag v1.0).
-The figures of 1.3 in this file come from runs 35, 37 and 39 (feb2333), those of
-1.2 from runs 29 and 27 at 754b861, and those of 1.0 and 1.1 from runs 20
-to 22. The following table gives each release and
-the run that signed it off.
+Release 1.3 is commit 97a85f4 (tag v1.3 where the tags are copied), and
+its records follow in later commits. Release 1.2 is commit 754b861 (tag
+v1.2). Release 1.1 is commit 53e8184 (tag v1.1) and release 1.0 commit
+93e308d (tag v1.0). The figures of 1.3 in this file come from runs 47 and
+48 at 97a85f4, which equal those of runs 35 to 39 on the same layout, those
+of 1.2 from runs 29 and 27 at 754b861, and those of 1.0 and 1.1 from runs
+20 to 22. The following table gives each release and the run that signed
+it off.
 
 | Version | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 | 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
-| 1.3 | not released; figures from 65273ec (run 35) and feb2333 (runs 37 to 39) | 39, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of feb2333 (`runs/grade_1_3.rst`) | SIGNOFF OPEN: 25 checks pass, bench, gatesim, coverage and mutants open on the pending rows of the locked testbench (`signoff/pending`); no release run, since `--release` allows nothing open |
 | 1.2 | 754b861 (tag v1.2) | 29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/kajaani_txp_1_2.toml --release` (`runs/release_1_2.rst`) | SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.2, 30 checks passed (record included, `runs/release_1_2.rst`, section 5) |
+| 1.3 | 97a85f4 (tag v1.3) | 47, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then 48, `signoff run signoff/kajaani_txp_1_3.toml --release` (`runs/release_1_3.rst`) | SIGNOFF PASS for all four configurations (28, 29, 29 and 30 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.3, 31 checks passed (record included); LOCK PASS |
 
 Releases 1.0 to 1.2 stay buildable from the same checkout: `make final`,
 `make final_1_1` and `make final_1_2` rebuild their routed databases, and
@@ -50,36 +52,34 @@ compare their routed DEF, netlist and SPEF with the hashes of runs 18, 22
 and 30 (`runs/release_1_0.sha256`, `runs/release_1_1.sha256`,
 `runs/release_1_2.sha256`; the SPEF of 1.2 without its date line).
 `make signoff` checks all three, each with an altered hash rejected, before
-it signs off.
+it signs off. The grade, 1.3, is laid out anew from the same checkout by
+`make final_1_3`.
 
 ## Status
 
-Release 1.3, the 1 GHz grade, is open. Run 39, `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of feb2333 (62 min 25 s), rebuilt 1.0, 1.1 and
-1.2 to their hashes (runs 18, 22 and 30) and signed them off again, and
-laid out the grade; 1.0 to 1.2 gave SIGNOFF PASS again (28, 29 and 29
-checks) with unchanged figures. Sign-off of the grade passes every check of the layout
-(timing at 1.0 ns in both modes at SS, TT and FF, clocks, crossings,
-electrical, IR drop, DRC, LVS, frozen abstract, equivalence and the goals)
-and reads SIGNOFF OPEN on the bench, gate-simulation, coverage and mutant
-checks. Two of the twelve runs of the locked testbench fail at clk_core
-1.0 ns: reset_transfer on a zero-delay race between the testbench's ring
-reset and its ring master's sample, and counterexamples on a wait of 3,000
-cycles for a line polled every 4,320 and on an expected LOST_LINE that a
-permitted time-out changes. `make bench_probe_1_3` shows that a copy of the
-testbench with those three points changed passes all twelve runs at 1.0 ns,
-while the locked testbench fails them (specification, section 15.6;
-`runs/grade_1_3.rst`, section 7). The locked testbench is not changed, so
-the grade cannot be signed off or released as it stands; the rows in
-`signoff/pending` say why. Every own check of the project, the grade's
-included, passed in run 39, and its 63 damaged cases were all rejected.
-A candidate amendment of the testbench (`grade/tb.patch`) passes every
-run at 0.9 to 1.25 ns on the RTL and both netlists and keeps every mutant
-of run 39 caught (runs 41 and 45, `runs/bench_1_3.rst`). It is not yet
-part of the locked testbench, and no sign-off configuration reads it.
+Releases 1.0 to 1.3 are signed off. Run 47, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 97a85f4 with an empty build
+folder (64 min 44 s), rebuilt 1.0, 1.1 and 1.2 to the hashes of runs 18,
+22 and 30, laid out the 1 GHz grade, and gave SIGNOFF PASS for all four
+configurations: 28 checks passed for 1.0, 29 for 1.1, 29 for 1.2 and 30 for
+1.3, with the figures of 1.0 to 1.2 unchanged in `runs/signoff.csv`. Every
+own check of the project passed, and its 64 damaged cases were all
+rejected. Run 48, `signoff run signoff/kajaani_txp_1_3.toml --release` in
+the same clone, gave SIGNOFF PASS with the release bars, and `signoff lock`
+gave LOCK PASS at 97a85f4. `signoff/pending` is empty.
 
-Releases 1.0 to 1.2 are signed off in both modes. Run 29 of the run table,
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 754b861, rebuilt
+The grade is signed off on the testbench of 1.1 with `grade/tb.patch`
+applied on top of it, now a locked file (`runs/bench_1_3.rst`).
+At 1.0 ns it passes all twelve runs on the RTL and on the synthesized and
+final netlists, with 99.692% of lines and 98.502% of branches covered and
+29 of 30 mutants and 19 of 20 control mutants caught; mutant by mutant,
+every one of the 48 that the testbench of 1.1 caught at 1.25 ns in run 39
+is caught (`make grade_mutants_1_3`). The three broken designs of run 43 are
+faults of the grade's configuration, and each fails its bench run with
+the amended check's message.
+
+Release 1.2 was signed off by run 29,
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 754b861, which rebuilt
 1.0 and 1.1 with their routed DEF, netlist and SPEF equal to the hashes of
 runs 18 and 22, laid out 1.2 anew, and gave SIGNOFF PASS for all three configurations: 28 checks passed for 1.0,
 29 for 1.1 and 29 for 1.2. Every own check of
@@ -93,9 +93,10 @@ that RTL with `eco/rtl.patch`.
 
 The following table gives the targets against the measured results of the
 releases. 1.0 matches 1.1 except where its column says otherwise. The
-figures of 1.3 are sign-off's of run 35, except the own checks (hold cells,
+figures of 1.3 are sign-off's of run 47, except the own checks (hold cells,
 SLVT share, the insertion delays and skews of the crossing reports, and the
-IR estimate), which come from `make` targets on the same build.
+IR estimate), which come from `make` targets in the same run. Every figure
+of 1.3 equals that of run 35 on the same layout.
 
 | Target | Limit | 1.3 (1 GHz) | 1.2 | 1.1 | 1.0 |
 |---|---|---|---|---|---|
@@ -117,10 +118,12 @@ IR estimate), which come from `make` targets on the same build.
 | Die area (outline at RTL freeze) | <= 31,655 um2 | 31,655 um2, the outline of 1.1 | 31,655 um2 (31,654.5) | same | same |
 | Top routing layer | M7 | M7, no wire above | M7, no wire above | same | same |
 | Cells | <= 100,000 | 29,525 synthesized, 32,266 placed | 28,947 synthesized, 31,827 placed | 28,947, 34,103 | 28,966, 34,086 |
-| Poll rate, core cycles per line | <= 2.0 | 2.000 (10 of 12 bench runs pass) | 2.000 | 2.000 | 2.000 |
+| Poll rate, core cycles per line | <= 2.0 | 2.000 (12 of 12 runs of the amended bench at 1.0 ns) | 2.000 | 2.000 | 2.000 |
 | Fetch rate, clk_half cycles per fetch | <= 1.0 | 1.000 | 1.000 (dense backlog) | 1.000 | 1.000 |
-| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 | 15.000 | 15.000 | 14.000 |
+| Polls in 16 slots under combined load (goal of 1.1) | >= 15 | 15.000 (goal of 1.3 too) | 15.000 | 15.000 | 14.000 |
 | DRC, LVS | no marker beyond a stock block's | 0 violations, LVS clean | 0 violations, LVS clean | same | same |
+| Coverage, lines and branches | >= 90% | 99.692%, 98.502% at 1.0 ns | 99.7%, 98.5% | 99.7%, 98.5% | |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 at 1.0 ns | 29 of 30, 19 of 20 | same | |
 
 Under combined load (a dense backlog draining while completions wait at
 every slot edge) the workload gives the following figures (run 20).
@@ -191,22 +194,37 @@ netlist with the RTL of 1.1, scan shift, four-state reset, crossing reports
 at SS and FF, SLVT share, the hold guard of each stage, the SS setup of each
 hold stage, hold cells, post-route sessions, power breakdown and IR
 estimate, view check of both modes at SS, TT and FF, abstract equal to
-1.0's and the bench probe, each with a damaged input that it must reject,
-and the path-group and port-slack tables and the picture, which are
-figures.
+1.0's, the short run of the amended testbench and the mutant comparison
+with run 39, each with a damaged input that it must reject, and the
+path-group and port-slack tables and the picture, which are figures.
 
-The locked testbench fails two of its runs at 1.0 ns for three faults of
-its own (`runs/grade_1_3.rst`, section 7). A candidate amendment,
-`grade/tb.patch`, is applied with -F0 on top of `tb/` and `eco/tb.patch` for
-the grade only (`make grade_tb_sources`), and no sign-off configuration
-reads it yet. The ring master samples through a clocking block and the bench
-places resets on clk_ring edges of each kind, waits for a poll count walks,
-and LOST_LINE is decided by the counter check that follows a possible
-time-out (`runs/bench_1_3.rst`, design review section 7). In run 41 all
-twelve runs passed at 16 and 8 lanes and on both netlists at 0.9, 1.0, 1.1
-and 1.25 ns, with every coincidence met, and coverage and mutants at 1.25
-and 1.0 ns caught each of the 48 mutants that run 39 caught, with coverage
-unchanged.
+The testbench of 1.1 fails two of its runs at 1.0 ns for three faults of
+its own (`runs/grade_1_3.rst`, section 7), so the grade runs it with a
+third patch, `grade/tb.patch`, applied with -F0 on top of `tb/` and
+`eco/tb.patch` for the grade only (`make grade_tb_sources`). The ring
+master samples through a clocking block and the testbench places resets on
+clk_ring edges of each kind, waits for a poll count walks, and LOST_LINE is
+decided by the counter check that follows a possible time-out
+(`runs/bench_1_3.rst`, design review section 7). The amendment's trials of
+runs 41 to 45 passed at 0.9, 1.0, 1.1 and 1.25 ns on the RTL and both
+netlists, at 16 and 8 lanes. Run 47 signed the grade off on it. The
+following table gives the faults of the grade's configuration, which run
+47 planted one at a time in a copy of the project, each caught with the
+amended check's own message.
+
+| Fault | Change in the RTL | Run | Message |
+|---|---|---|---|
+| ring_gate_removed | ring_out_valid no longer gated by the synchronized ring reset | reset_transfer, core cycle 45,879 | ring_out_valid high in ring reset |
+| first_walk_skipped | the first due walk after a schedule swap skipped | counterexamples, core cycle 17,898 | held read: the poll of line 5 came later than 2^4 = 16 walks |
+| lost_line_pending | LOST_LINE written on a pending time-out, not on its commit | counterexamples, core cycle 280,674 | LOST_LINE 08 differs from the line counted as timed out |
+
+The last step of counterexamples predicts a time-out with a constant of 258
+core cycles from the clk_ring edge of a TICK write. The RTL gives 260 to the
+first age walk (two synchronizer stages, capture, load and 256 cycles of
+tick), so the constant is one edge early, and the host model's 1 to 3
+cycles of acceptance keep the sweep across the visit edge. A trace copy
+showed that the sweep met both outcomes at 0.9, 1.0 and 1.25 ns (run 46,
+`make grade_lead_trace`, `runs/bench_1_3.rst`, section 7).
 
 ## Release 1.2
 
@@ -298,7 +316,9 @@ them. `make handoff_1_1` builds the same files of release 1.1 in
 `build/handoff_1_1`, from the change stage's database, and also checks that
 its abstract equals that of 1.0. `make handoff_1_2` builds those of release
 1.2 in `build/handoff_1_2` from its post-route database, with the same
-checks. The integration notes (`doc/integration.rst`)
+checks, and `make handoff_1_3` those of the grade in `build/handoff_1_3`,
+with timing views of both modes at SS, TT and FF (integration notes,
+section 10). The integration notes (`doc/integration.rst`)
 describe each file, the outline, pins, supplies, clocks, resets, port
 budgets, scan and constraints.
 
@@ -318,23 +338,30 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 
 ## Open items and known weaknesses
 
-* Release 1.3 is not signed off: sign-off reads OPEN on the bench (runs
-  reset_transfer and counterexamples of the locked testbench at 1.0 ns),
-  on gate simulation (the same two runs on both netlists) and on coverage
-  and mutants, which cannot run while reset_transfer fails
-  (`signoff/pending`). The causes lie in the locked testbench (a zero-delay
-  race, a wait shorter than a divider's poll interval, an expected
-  LOST_LINE that a permitted time-out changes) and are shown by
-  `make bench_probe_1_3`. The grade's release run (`signoff run --release`)
-  was not made, because it allows nothing open. A candidate amendment of
-  the testbench exists (`grade/tb.patch`, `runs/bench_1_3.rst`), and 1.3
-  stays OPEN until the testbench of the grade is renewed with it.
-* The candidate amendment with its LOST_LINE part (F3) taken out still
-  passes at 1.0 ns with the seeds of the design description and 2 to 6,
-  and fails at 1.25 ns (seed 1) and at 0.9 ns (seeds 4 and 5), so
-  `make grade_leave_one_out` fails on it. With only F3's LOST_LINE rule
-  taken out and its sweep across a time-out kept, it fails at 1.0 ns
-  (runs 42 and 45).
+* The leave-one-out of the whole of F3 (the LOST_LINE part of the grade's
+  testbench amendment) does not fail at 1.0 ns: without it the testbench
+  passes with the seeds of the design description and 2 to 6, because the
+  repeated swaps of F2 move the walk phase of the final swap. It fails at
+  1.25 ns (seed 1) and at 0.9 ns (seeds 4 and 5), and with only F3's
+  LOST_LINE rule taken out and its sweep kept it fails at every period.
+  `make grade_leave_one_out` fails on this item (runs 42 and 45).
+* The sweep of the last step of counterexamples predicts the time-out with
+  a constant of 258 core cycles that is not derived in the testbench. The
+  RTL gives 260 edges from the clk_ring edge of the TICK write to the first
+  age walk, so the prediction is one edge early, and at some phases two (13
+  of 42 writes at 0.9 ns). The testbench does not show by itself that the
+  sweep met both outcomes. A trace copy showed that it did at 0.9, 1.0 and
+  1.25 ns, and two writes at 0.9 ns released their beat a walk late, which
+  the testbench accepts as a time-out (run 46, `runs/bench_1_3.rst`,
+  section 7). A clk_ring edge on a clk_core edge, possible at 1.25 ns, and
+  1.1 ns were not traced.
+* The grade's testbench counts nine clk_ring cycles for each register
+  access, a bound from its ring master's pacing and not a figure of the
+  specification. Waits while line 0 is itself held keep a cycle guard
+  alone, and a model that leaves reset one ring cycle early passes as well
+  as one that leaves it on time (`runs/bench_1_3.rst`, section 8).
+* Gate simulation of the grade at eight lanes was not run, since its
+  netlists are built at 16.
 * The testbenches of 1.0 to 1.2 keep the race of the ring master at a reset
   that falls on its sampling edge. No reset of their twelve runs falls on a
   clk_ring edge at 1.25 ns (run 41 counts none outside the amendment's
@@ -357,8 +384,8 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
   do not re-pad a long branch by themselves (finding G3); no stage of the
   grade needed it. The margins rest on the estimate errors of one layout
   (run 32).
-* No power recovery in 1.3: 49.90 mW at 1 GHz with +47.5 ps of setup; the
-  trial at the derived margins saved 0.4% for 29.5 ps (run 34).
+* No power recovery in 1.3: 49.90 mW at 1 GHz with +47.5 ps of setup (run
+  47); the trial at the derived margins saved 0.4% for 29.5 ps (run 34).
 * The synchronizer failure rate of 1.3 is an estimate with an assumed tau
   and T0, which the kit does not characterize (specification, section
   15.3), and the IR drop at 1 GHz beside sign-off's is an estimate by
@@ -455,7 +482,8 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 | `runs/release_1_1.rst`, `runs/change_eco.rst`, `runs/change_bench.rst` | sign-off of 1.1, its layout stage and its testbench |
 | `runs/release_1_2.rst`, `runs/layout_1_2.rst`, `runs/correlation_1_2.rst`, `runs/post_route_1_2.rst`, `runs/scan_order_1_2.rst`, `runs/power_1_2.rst` | sign-off of 1.2, its layout and tree study, correlation and margins, post-route stage, scan order, power breakdown and hold cells |
 | `runs/grade_1_3.rst` | the 1 GHz grade: 1.2 kept, path groups before and after, host wire budget, estimate errors and hold stages, sign-off, the testbench at 1.0 ns, power recovery, host port paths of 1.1 and the grade |
-| `runs/bench_1_3.rst` | the candidate amendment of the grade's testbench: faults, causes and fixes, trials at 0.9 to 1.25 ns, mutants against run 39, leave-one-out, broken designs |
+| `runs/bench_1_3.rst` | the amendment of the grade's testbench: faults, causes and fixes, trials at 0.9 to 1.25 ns, mutants against run 39, leave-one-out, broken designs, the delay from a TICK write to the first age walk |
+| `runs/release_1_3.rst` | sign-off and release of 1.3 on the amended testbench, the release bars and the lock |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -481,10 +509,10 @@ its damaged inputs, the SLVT share, the scan shift simulation, the
 four-state reset check, the lock, design and bench checks of change 1.1
 on the patched sources (`make change_ci`), and the flow of 1.2 through
 placement with its early sign-off (`make early_1_2`), the same for the
-1 GHz grade (`make early_1_3`), and the locked testbench at 1.0 ns beside
-its probe copy (`make bench_probe_1_3`).
-In a fresh clone of 042b50c with an empty HOME and an otherwise empty
-environment it passed 14 of 14 steps in 9 min 32 s. The evidence for the
+1 GHz grade (`make early_1_3`), and a build of the grade's amended
+testbench with its reset_transfer run at 1.0 ns (`make grade_bench_ci_1_3`).
+In a fresh clone of 97a85f4 with an empty HOME and an otherwise empty
+environment it passed 14 of 14 steps in 7 min 45 s (run 49). The evidence for the
 testbench amendment (`make grade_candidate`, about 70 minutes) runs outside
 `make ci` and `make signoff`.
 
@@ -517,8 +545,10 @@ Other targets:
 | `make path_groups_1_3`, `port_slack_1_3`, `early_1_3` | path-group table at SS, port slack by group, the grade through placement with its early sign-off |
 | `make equiv_1_3`, `scan_1_3`, `four_state_1_3`, `crossings_1_3`, `slvt_1_3`, `post_route_checked_1_3`, `hold_cells_1_3`, `ss_setup_1_3`, `power_1_3`, `check_views_1_3`, `abstract_1_3` | own checks of the grade, each with its damaged input (a `_cases` target, or inside the target for scan and SLVT), and `hold_guard_cases_1_3` for the hold stages |
 | `make picture_1_3` | `doc/images/release_1_3.png`, the routed grade with its hold cells |
-| `make bench_probe_1_3`, `bench_probe_cases_1_3` | the locked testbench at 1.0 ns beside its probe copy, and a copy with the phase change only rejected |
-| `make grade_tb_sources` | the candidate amendment of the grade's testbench applied with -F0 in `build/grade/src` |
+| `make grade_tb_sources` | the grade's testbench, `grade/tb.patch` applied with -F0 on the testbench of 1.1, in `build/grade/src` |
+| `make grade_bench_ci_1_3`, `grade_bench_cases_1_3` | the grade's testbench built and run for reset_transfer at 1.0 ns, and the same run on ring_gate_removed rejected |
+| `make grade_mutants_1_3`, `grade_mutants_cases_1_3` | the grade's mutants and coverage of a sign-off run against run 39, mutant by mutant, and a caught mutant turned to a survivor rejected |
+| `make grade_lead_trace`, `grade_lead_trace_cases` | the TICK writes of the last step of counterexamples traced on a copy with displays at 0.9, 1.0 and 1.25 ns, and damaged logs rejected |
 | `make grade_trials`, `grade_trial_cases` | trials of the amendment: bench and gate simulation at 0.9, 1.0, 1.1 and 1.25 ns, eight lanes, nudged resets, coverage and mutants at 1.25 and 1.0 ns against run 39, and damaged inputs of the summary and comparison scripts |
 | `make grade_leave_one_out`, `grade_broken_designs` | the amendment with each part taken out, and the broken designs that each amended check must reject |
 | `make host_paths_1_3` | the worst host input and output paths of 1.1 and the grade at the grade's budgets |
