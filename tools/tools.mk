@@ -22,6 +22,12 @@ synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
 synthesize_grade = SYNTH_SDC=$(4) SYNTH_VTS="$(5)" $(SYNTHESIS) tools/synth_1_3.tcl $(1) $(2) $(3) \
 	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# Release 1.4: the script of 1.0 with the wide index macro and the
+# constraints of 1.4.
+# $(call synthesize_1_4,OUT_DIR,LANES,SOURCES)
+synthesize_1_4 = $(SYNTHESIS) tools/synth_1_4.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
