@@ -137,23 +137,48 @@ wide_ci_1_4: model_compare_1_4 $(WIDE_SRC)/applied
 MUTANTS_SIGNOFF_1_4 ?= $(BUILD)/signoff_1_4
 MUTANT_CASE_1_4     := $(BUILD)/wide/mutant_case
 
-mutants_1_4: $(WIDE_SRC)/applied
-	python3 tests/bench_1_4/compare_mutants.py $(MUTANTS_SIGNOFF_1_4)
+# A caught mutant that the draw of 1.4 leaves out is run on its own, as a
+# patch of the sources of 1.4 in tests/bench_1_4/mutants, first with the run
+# that caught it in run 47 and then with every run. It counts as caught only
+# when its own run caught it and the unchanged sources pass that run.
+MUTANTS_OWN_1_4      := $(BUILD)/mutants_own_1_4
+MUTANT_PATCHES_1_4   := $(sort $(wildcard tests/bench_1_4/mutants/*.patch))
+MUTANT_VERDICTS_1_4  := $(MUTANTS_OWN_1_4)/verdicts.csv
+
+$(MUTANT_VERDICTS_1_4): $(WIDE_SRC)/applied wide/design.json $(MUTANT_PATCHES_1_4) \
+                        tests/bench_1_4/run_own_mutants.sh tests/bench_1_4/mutants_run47.csv
+	BENCH_THREADS=$(BENCH_JOBS) tests/bench_1_4/run_own_mutants.sh $(WIDE_SRC) $(MUTANTS_OWN_1_4) \
+		$(MUTANT_PATCHES_1_4)
+
+mutants_1_4: $(MUTANT_VERDICTS_1_4)
+	python3 tests/bench_1_4/compare_mutants.py $(MUTANTS_SIGNOFF_1_4) --own $(MUTANT_VERDICTS_1_4)
 
 # The same output with one mutant that both caught turned to survived must
-# be reported as a loss of that mutant.
-mutants_cases_1_4: $(WIDE_SRC)/applied
+# be reported as a loss of that mutant, and so must an absent mutant whose
+# own verdict is turned to survived.
+mutants_cases_1_4: $(MUTANT_VERDICTS_1_4)
 	@[ -f $(MUTANTS_SIGNOFF_1_4)/mutants/mutants.csv ] && [ -f $(MUTANTS_SIGNOFF_1_4)/report.json ] \
 		|| { echo "could not run: no mutants.csv and report.json in $(MUTANTS_SIGNOFF_1_4)"; exit 1; }
 	@rm -rf $(MUTANT_CASE_1_4)
 	@number=$$(python3 tests/cases/mutants_1_4/one_survived.py $(MUTANTS_SIGNOFF_1_4) $(MUTANT_CASE_1_4)) \
 		|| { echo "could not run: no damaged copy of $(MUTANTS_SIGNOFF_1_4)"; exit 1; }; \
-	if python3 tests/bench_1_4/compare_mutants.py $(MUTANT_CASE_1_4) > $(MUTANT_CASE_1_4).log 2>&1; then \
+	if python3 tests/bench_1_4/compare_mutants.py $(MUTANT_CASE_1_4) --own $(MUTANT_VERDICTS_1_4) \
+		> $(MUTANT_CASE_1_4).log 2>&1; then \
 		echo "not rejected: mutant $$number turned to survived"; exit 1; \
 	fi; \
 	grep "^LOSS .* survived in 1.4 as mutant $$number:" $(MUTANT_CASE_1_4).log \
 		|| { echo "could not run: mutant comparison"; tail -3 $(MUTANT_CASE_1_4).log; exit 1; }; \
 	echo "rejected as expected: mutant $$number turned to survived"
+	@case=$(MUTANTS_OWN_1_4)/survived_case; \
+	sed -E '2,$$ s/^([0-9]+,[^,]+,)caught,([0-9a-f]+),.*/\1survived,\2,/' $(MUTANT_VERDICTS_1_4) > $$case.csv; \
+	number=$$(diff $(MUTANT_VERDICTS_1_4) $$case.csv | sed -nE '0,/^> / s/^> ([0-9]+),.*/\1/p'); \
+	[ -n "$$number" ] || { echo "could not run: no caught verdict in $(MUTANT_VERDICTS_1_4)"; exit 1; }; \
+	if python3 tests/bench_1_4/compare_mutants.py $(MUTANTS_SIGNOFF_1_4) --own $$case.csv > $$case.log 2>&1; then \
+		echo "not rejected: own verdict of mutant $$number turned to survived"; exit 1; \
+	fi; \
+	grep "^LOSS mutant $$number .* absent from the draw of 1.4, survived in its own run " $$case.log \
+		|| { echo "could not run: mutant comparison with $$case.csv"; tail -3 $$case.log; exit 1; }; \
+	echo "rejected as expected: own verdict of mutant $$number turned to survived"
 
 # ------------------------------------------------------------------------------
 # Rehearsal sources and synthesis

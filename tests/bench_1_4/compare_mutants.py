@@ -7,6 +7,7 @@
 import argparse
 import csv
 import glob
+import hashlib
 import json
 import os
 import re
@@ -20,6 +21,8 @@ parser.add_argument("signoff", help="sign-off output folder of a 1.4 run with co
 parser.add_argument("--reference", default="tests/bench_1_4/mutants_run47.csv")
 parser.add_argument("--patch", default="wide/rtl.patch")
 parser.add_argument("--sources", default="build/wide/src/rtl")
+parser.add_argument("--own", help="verdicts.csv of the own runs of mutants absent from the draw of 1.4")
+parser.add_argument("--own-patches", default="tests/bench_1_4/mutants")
 args = parser.parse_args()
 
 # Coverage of run 47, 1.2 at 1.25 ns: report.json, checks.coverage.figures,
@@ -28,6 +31,7 @@ REFERENCE_LINES_PERCENT    = 99.692
 REFERENCE_BRANCHES_PERCENT = 98.502
 
 FIELDS = ["number", "draw", "verdict", "run", "change"]
+OWN_FIELDS = ["mutant", "name", "verdict", "patch_sha256", "run"]
 SOURCE_PREFIX = re.compile(r"^[^\s:]*?src/(?=rtl/)")
 PLACE = re.compile(r"^(rtl/[\w.]+):(\d+): (.*)$", re.S)
 IDENTIFIER = re.compile(r"[A-Za-z_]\w*")
@@ -158,6 +162,62 @@ def read_mutants(path):
 
 reference = read_mutants(args.reference)
 trial = read_mutants(os.path.join(args.signoff, "mutants", "mutants.csv"))
+reference_numbers = [number for number, _, _, _ in reference]
+if len(set(reference_numbers)) != len(reference_numbers):
+    fail(f"mutant numbers repeat in {args.reference}")
+
+# ------------------------------------------------------------------------------
+# Own runs of absent mutants
+# ------------------------------------------------------------------------------
+
+# A verdict holds only for the patch that it was run on, so the patch must
+# still exist, name the same mutant on its first line and hash the same.
+def read_own(path):
+    own = {}
+    if path is None:
+        return own
+    try:
+        with open(path, newline="") as table:
+            rows = list(csv.reader(table))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not rows or rows[0] != OWN_FIELDS:
+        fail(f"{path} does not start with the header {','.join(OWN_FIELDS)}")
+    for line, row in enumerate(rows[1:], 2):
+        if (len(row) != len(OWN_FIELDS) or not row[0].isdigit() or not re.fullmatch(r"[\w-]+", row[1])
+                or row[2] not in ("caught", "survived") or not re.fullmatch(r"[0-9a-f]{64}", row[3])
+                or (row[2] == "caught") != bool(row[4])):
+            fail(f"{path}:{line}: unparsed row {row}")
+        number = int(row[0])
+        if number not in reference_numbers:
+            fail(f"{path}:{line}: mutant {number} is not in {args.reference}")
+        if number in own:
+            fail(f"{path}:{line}: mutant {number} appears twice")
+        own[number] = tuple(row[1:])
+    return own
+
+
+# (name, verdict, description) of the own run of a mutant, verdict None
+# where there is no valid one
+def own_run(number):
+    if number not in own:
+        return None, None, "with no own run"
+    name, verdict, digest, run = own[number]
+    path = os.path.join(args.own_patches, f"{name}.patch")
+    try:
+        content = open(path, "rb").read()
+    except OSError:
+        return name, None, f"with no own patch {path}"
+    if not content.startswith(f"mutant of run 47: {number},".encode()):
+        return name, None, f"and {path} is not a patch of mutant {number}"
+    if hashlib.sha256(content).hexdigest() != digest:
+        return name, None, f"and {path} has changed since its own run"
+    if verdict == "caught":
+        return name, verdict, f"caught by its own run {name} ({run})"
+    return name, verdict, f"{verdict} in its own run {name}"
+
+
+own = read_own(args.own)
 
 # The numbers of a draw shift when a mutant is replaced, so the mutants of
 # 1.4 are found by their change text.
@@ -173,6 +233,8 @@ for number, draw, verdict, change in trial:
 
 losses = []
 absent = 0
+own_caught = []
+own_used = set()
 matched = set()
 changed = 0
 print(f"{'run 47':>6}  {'draw':<8} {'verdict':<10} {'1.4':>6}  {'verdict':<10} change")
@@ -187,7 +249,13 @@ for number, draw, before, change in sorted(reference, key=lambda mutant: (mutant
         print(f"{number:>6}  {draw:<8} {before:<10} {'-':>6}  {'absent':<10} {target[:100]}")
         if before == "caught":
             absent += 1
-            losses.append(f"mutant {number} of draw {draw} caught in run 47 is absent from the draw of 1.4: {target}")
+            name, verdict, description = own_run(number)
+            own_used.add(number)
+            text = f"mutant {number} of draw {draw} caught in run 47 is absent from the draw of 1.4, {description}: {target}"
+            if verdict == "caught":
+                own_caught.append((name, text))
+            else:
+                losses.append(text)
         continue
     matched.add(target)
     new_number, new_draw, after = found
@@ -223,10 +291,17 @@ for name, least in (("lines", REFERENCE_LINES_PERCENT), ("branches", REFERENCE_B
         losses.append(f"{name} coverage {value:.3f} % below run 47's {least:.3f} %")
 
 print()
+for number in sorted(set(own) - own_used):
+    print(f"UNUSED own run {own[number][0]} of mutant {number}, which is not an absent mutant caught in run 47")
+for _, text in own_caught:
+    print(f"OWN {text}")
 for loss in losses:
     print(f"LOSS {loss}")
 caught = sum(verdict == "caught" and moved(change) is not None for _, _, verdict, change in reference)
 if losses:
-    fail(f"{len(losses)} losses against run 47 in {args.signoff} ({absent} of them not drawn in 1.4)")
+    fail(f"{len(losses)} losses against run 47 in {args.signoff} "
+         f"({absent - len(own_caught)} of them not drawn in 1.4 and not caught by an own run)")
+own_names = ", ".join(name for name, _ in own_caught) or "none"
 print(f"MUTANT COMPARISON PASS: {caught} mutants caught in run 47 outside the changed lines all caught in 1.4, "
+      f"{len(own_caught)} of them absent from its draw and caught by their own runs ({own_names}), "
       f"{changed} in the changed lines, coverage at least run 47's")
