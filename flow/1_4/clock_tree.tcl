@@ -43,17 +43,19 @@ clock_tree_synthesis \
 # the buffers ahead of them, and their sizes set the two branch delays
 # against clk_core. The buffer that feeds each gate gets the size that puts
 # its branch on the delay of 1.1 (run 27).
+# The feed is the buffer that drives the gate's clock net. In 1.4 that net
+# can also carry a leaf buffer of the tree, which is not the feed.
 proc gate_neighbour {gate pin} {
     set net [[[[ord::get_db_block] findInst u_clkrst.$gate.u_cell] findITerm $pin] getNet]
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$inst getName] ne "u_clkrst.$gate.u_cell" && [string match BUF* [[$inst getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
             lappend found $inst
         }
     }
     if {[llength $found] != 1} {
-        error "clock tree: [llength $found] buffers on $pin of $gate"
+        error "clock tree: [llength $found] buffers drive $pin of $gate"
     }
     return [lindex $found 0]
 }
@@ -65,6 +67,30 @@ foreach {gate pin master} {
     set buffer [gate_neighbour $gate $pin]
     puts "buffer on $pin of $gate: [$buffer getName] [[$buffer getMaster] getName] to $master"
     $buffer swapMaster [[ord::get_db] findMaster $master]
+}
+
+# ------------------------------------------------------------------------------
+# Delays ahead of the gates
+# ------------------------------------------------------------------------------
+
+# The chip balances its sinks against 1.1's branch delays, and the index
+# group of 1.4 leaves the registers of each branch at other distances from
+# the root. A buffer ahead of the root, of the half gate or of the quarter
+# gate moves those branches (empty for none); the cells were chosen from the
+# insertion delays of the previous layout, measured against 1.1 at SS and FF.
+foreach {variable pin name} {
+    CLOCK_ROOT_CELL    {}                                clk_core_root
+    CLOCK_HALF_CELL    u_clkrst.u_half_gate.u_cell/CLK    clk_half_feed
+    CLOCK_QUARTER_CELL u_clkrst.u_quarter_gate.u_cell/CLK clk_quarter_feed
+} {
+    set cell $::env($variable)
+    if {$cell eq ""} continue
+    if {$pin eq ""} {
+        insert_buffer -net [get_nets clk_core] -buffer_cell $cell -buffer_name ${name}_delay -net_name ${name}_delayed
+    } else {
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name ${name}_delay -net_name ${name}_delayed
+    }
+    puts "clock tree: $cell ahead of [expr {$pin eq "" ? "the clk_core root" : $pin}]"
 }
 
 write_db $layout_dir/3_clock.odb

@@ -69,13 +69,28 @@ SETUP_MARGIN_CTS_1_4   ?= 15
 SETUP_MARGIN_ROUTE_1_4 ?= 2
 SETUP_MARGIN_POST_1_4  ?= 0.5
 
-LAYOUT_1_4_VARS := LAYOUT_DIR=$(LAYOUT_1_4) NETLIST=$(NETLIST_1_4) FLOW_SDC=$(FLOW_SDC_1_4) POLL_SCHED_REGION= \
+# The ring node's registers beside the ring pins (x0 y0 x1 y1 in um), and the
+# delay cells that put the branches on 1.1's insertion delay, empty for none
+RING_NODE_REGION_1_4   ?= 140.0 84.0 155.8 97.7
+CLOCK_ROOT_CELL_1_4    ?=
+CLOCK_HALF_CELL_1_4    ?= BUFx6f_ASAP7_75t_R
+CLOCK_QUARTER_CELL_1_4 ?= BUFx4_ASAP7_75t_R
+
+LAYOUT_1_4_VARS := RING_NODE_REGION="$(RING_NODE_REGION_1_4)" CLOCK_ROOT_CELL=$(CLOCK_ROOT_CELL_1_4) \
+                   CLOCK_HALF_CELL=$(CLOCK_HALF_CELL_1_4) CLOCK_QUARTER_CELL=$(CLOCK_QUARTER_CELL_1_4) \
+                   LAYOUT_DIR=$(LAYOUT_1_4) NETLIST=$(NETLIST_1_4) FLOW_SDC=$(FLOW_SDC_1_4) POLL_SCHED_REGION= \
                    RECOVERY_MARGIN_PLACE="$(RECOVERY_MARGIN_PLACE_1_4)" RECOVERY_MARGIN_ROUTE="$(RECOVERY_MARGIN_ROUTE_1_4)"
 SESSION_1_4     := flow/1_4/stage.tcl flow/1_4/session.tcl flow/1_4/setup.tcl flow/1_3/session.tcl \
                    flow/1_2/session.tcl tools/layout_timing.tcl
 
 # $(call stage_1_4,SCRIPT,LOG): a stage script of 1.2 or 1.3 in the session of 1.4
 stage_1_4 = STAGE_SCRIPT=$(1) $(LAYOUT_1_4_VARS) $(call lay_out,flow/1_4/stage.tcl,$(2))
+
+# $(call spares_kept_1_4,STAGE): every spare placed and connected as placement
+# left it, and every register within 25 um of a group; a failure removes the
+# stage's database, so that make stops and runs the stage again next time.
+spares_kept_1_4 = python3 scripts/spare_check.py $(LAYOUT_1_4)/$(1).def $(LAYOUT_1_4)/spares.txt \
+	--distances $(LAYOUT_1_4)/spare_distances_$(1).txt || { rm -f $(LAYOUT_1_4)/$(1).odb; exit 1; }
 
 .PHONY: floorplan_1_4 place_1_4 cts_1_4 global_1_4 route_1_4 layout_1_4
 
@@ -105,11 +120,12 @@ $(LAYOUT_1_4)/1_pins.odb: $(LAYOUT_1_4)/pins.sha
 place_1_4: $(LAYOUT_1_4)/2_place.odb
 
 $(LAYOUT_1_4)/place.sha: FORCE | $(LAYOUT_1_4)/1_pins.odb
-	$(call stamp,place $(RECOVERY_MARGIN_PLACE_1_4),$(SESSION_1_4) flow/1_4/place.tcl flow/1_4/spares.tcl \
-		flow/scan_stitch.tcl $(SDC_1_4) $(LAYOUT_1_4)/1_pins.odb)
+	$(call stamp,place $(RECOVERY_MARGIN_PLACE_1_4) $(RING_NODE_REGION_1_4),$(SESSION_1_4) flow/1_4/place.tcl flow/1_4/spares.tcl \
+		flow/1_4/scan_stitch.tcl $(SDC_1_4) $(LAYOUT_1_4)/1_pins.odb)
 
 $(LAYOUT_1_4)/2_place.odb: $(LAYOUT_1_4)/place.sha
 	CORNER=SS $(LAYOUT_1_4_VARS) $(call lay_out,flow/1_4/place.tcl,$(LAYOUT_1_4)/2_place.log)
+	$(call spares_kept_1_4,2_place)
 
 # ------------------------------------------------------------------------------
 # Clock trees and hold repair
@@ -126,7 +142,7 @@ hold_guard_1_4 = ( CORNER=SS GUARD_STAGE=$(1) GUARD_PARASITICS=$(2) GUARD_LISTS=
 cts_1_4: $(LAYOUT_1_4)/3_cts.odb
 
 $(LAYOUT_1_4)/clock.sha: FORCE | $(LAYOUT_1_4)/2_place.odb
-	$(call stamp,clock $(CTS_OPTIONS),flow/setup.tcl flow/1_4/setup.tcl flow/1_4/clock_tree.tcl $(SDC_1_4) \
+	$(call stamp,clock $(CTS_OPTIONS) $(CLOCK_ROOT_CELL_1_4) $(CLOCK_HALF_CELL_1_4) $(CLOCK_QUARTER_CELL_1_4),flow/setup.tcl flow/1_4/setup.tcl flow/1_4/clock_tree.tcl $(SDC_1_4) \
 		$(LAYOUT_1_4)/2_place.odb)
 
 $(LAYOUT_1_4)/3_clock.odb: $(LAYOUT_1_4)/clock.sha
@@ -137,14 +153,16 @@ $(LAYOUT_1_4)/tree.sha: FORCE | $(LAYOUT_1_4)/3_clock.odb
 
 $(LAYOUT_1_4)/3_tree.odb: $(LAYOUT_1_4)/tree.sha
 	CORNER=SS $(LAYOUT_1_4_VARS) $(call lay_out,flow/1_4/cts.tcl,$(LAYOUT_1_4)/3_tree.log)
+	$(call spares_kept_1_4,3_tree)
 
 $(LAYOUT_1_4)/cts.sha: FORCE | $(LAYOUT_1_4)/3_tree.odb
 	$(call stamp,cts HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS_1_4) $(SETUP_MARGIN_CTS_1_4),$(SESSION_1_4) flow/1_3/hold.tcl \
-		flow/1_3/repair.tcl flow/1_3/hold_guard.tcl $(SDC_1_4) $(LAYOUT_1_4)/3_tree.odb)
+		flow/1_3/repair.tcl flow/1_4/repair.tcl flow/1_3/hold_guard.tcl $(SDC_1_4) $(LAYOUT_1_4)/3_tree.odb)
 
 $(LAYOUT_1_4)/3_cts.odb: $(LAYOUT_1_4)/cts.sha
 	CORNER=FF HOLD_MARGIN_CTS=$(HOLD_MARGIN_CTS_1_4) $(call stage_1_4,flow/1_3/hold.tcl,$(LAYOUT_1_4)/3_cts.log)
 	$(call hold_guard_1_4,3_cts,placement,$(LAYOUT_1_4)/hold_cells_cts.txt,$(SETUP_MARGIN_CTS_1_4))
+	$(call spares_kept_1_4,3_cts)
 
 # ------------------------------------------------------------------------------
 # Route
@@ -158,14 +176,16 @@ $(LAYOUT_1_4)/global.sha: FORCE | $(LAYOUT_1_4)/3_cts.odb
 
 $(LAYOUT_1_4)/4_global.odb: $(LAYOUT_1_4)/global.sha
 	CORNER=SS $(call stage_1_4,flow/1_3/route.tcl,$(LAYOUT_1_4)/4_global.log)
+	$(call spares_kept_1_4,4_global)
 
 $(LAYOUT_1_4)/route.sha: FORCE | $(LAYOUT_1_4)/4_global.odb
 	$(call stamp,route HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE_1_4) $(SETUP_MARGIN_ROUTE_1_4),$(SESSION_1_4) \
-		flow/1_3/route_hold.tcl flow/1_3/repair.tcl flow/1_3/hold_guard.tcl $(SDC_1_4) $(LAYOUT_1_4)/4_global.odb)
+		flow/1_3/route_hold.tcl flow/1_3/repair.tcl flow/1_4/repair.tcl flow/1_3/hold_guard.tcl $(SDC_1_4) $(LAYOUT_1_4)/4_global.odb)
 
 $(LAYOUT_1_4)/5_route.odb: $(LAYOUT_1_4)/route.sha
 	CORNER=FF HOLD_MARGIN_ROUTE=$(HOLD_MARGIN_ROUTE_1_4) $(call stage_1_4,flow/1_3/route_hold.tcl,$(LAYOUT_1_4)/5_route.log)
 	$(call hold_guard_1_4,5_route,$(LAYOUT_1_4)/5_route.spef,$(LAYOUT_1_4)/hold_cells_route.txt,$(SETUP_MARGIN_ROUTE_1_4))
+	$(call spares_kept_1_4,5_route)
 
 layout_1_4: $(LAYOUT_1_4)/5_route.odb
 
@@ -190,6 +210,7 @@ $(LAYOUT_1_4)/6_post_route.odb: $(LAYOUT_1_4)/post_route.sha
 	CORNER=FF HOLD_THRESHOLD=$(HOLD_THRESHOLD_1_4) POST_ROUTE_INPUT=5_route POST_ROUTE_OUTPUT=6_post_route \
 		POST_ROUTE_SDC=$(FLOW_SDC_1_4) $(call stage_1_4,flow/1_2/post_route.tcl,$(LAYOUT_1_4)/6_post_route.log)
 	$(call hold_guard_1_4,6_post_route,$(LAYOUT_1_4)/6_post_route.spef,$(LAYOUT_1_4)/hold_cells_post_route.txt,$(SETUP_MARGIN_POST_1_4))
+	$(call spares_kept_1_4,6_post_route)
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -232,3 +253,14 @@ path_groups_1_4: $(LAYOUT_1_4)/4_global.odb
 			CORNER=SS $(LAYOUT_1_4_VARS) $(call lay_out,flow/1_4/path_groups.tcl,$(LAYOUT_1_4)/path_groups_$$stage.log) || exit 1; \
 		cat $(LAYOUT_1_4)/path_groups_$$stage.txt; \
 	done
+
+# ------------------------------------------------------------------------------
+# Lane area for the channel width
+# ------------------------------------------------------------------------------
+
+.PHONY: lane_area_1_4
+
+lane_area_1_4: $(WIDE_SRC)/applied
+	$(call unit_area,$(BUILD)/lane_area_1_4,txp_update,$(WIDE_SRC)/rtl/txp_lane.sv $(WIDE_SRC)/rtl/txp_update.sv)
+	$(call unit_area,$(BUILD)/lane_area_1_4/lane,txp_lane,$(WIDE_SRC)/rtl/txp_lane.sv)
+	@grep -h 'cells, ' $(BUILD)/lane_area_1_4/area.log $(BUILD)/lane_area_1_4/lane/area.log

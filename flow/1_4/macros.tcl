@@ -92,6 +92,16 @@ set pend_y [on_row [expr {$index_y + ($wide_height - [macro_height u_pend_act]) 
 place_macro -macro_name u_pend_act.u_macro -location [list $pend_x $pend_y] -orientation R0
 
 # ------------------------------------------------------------------------------
+# Host wire strip
+# ------------------------------------------------------------------------------
+
+# The abstract of 1.1 has its rows from x = 10.692 um, where the host strip of
+# 1.0 ended, and sign-off holds the core to that box. The strip keeps no rows
+# and carries the host port's wires.
+set host_strip_east 10.692
+keep_clear $core_margin $core_margin $host_strip_east [expr {$die_height - $core_margin}]
+
+# ------------------------------------------------------------------------------
 # Narrow strips
 # ------------------------------------------------------------------------------
 

@@ -9,24 +9,25 @@ read_stage 1_pins
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Poll scheduler region
+# Ring node region
 # ------------------------------------------------------------------------------
 
-# The floorplan of the specification puts the poll scheduler's state beside
-# the schedule pair. POLL_SCHED_REGION (x0 y0 x1 y1 in um) holds its
-# flip-flops in that box.
-if {[info exists ::env(POLL_SCHED_REGION)] && $::env(POLL_SCHED_REGION) ne ""} {
-    set region [odb::dbRegion_create $block poll_sched]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $::env(POLL_SCHED_REGION) { ord::microns_to_dbu $value }]
-    set group [odb::dbGroup_create $region poll_sched]
-    foreach inst [$block getInsts] {
-        if {[string match u_poll_sched.* [$inst getName]]} {
-            $group addInst $inst
-        }
+# Left free, the placer drew the ring node's registers from the east edge to
+# the channel and the host strip, and the clk_ring tree grew a level, 58 ps
+# of insertion delay over 1.1's at SS (first 1.4 layout). The chip balances
+# clk_ring to 1.1's figures, so its registers are held in the east strip
+# above u_pend_act, beside the ring pins, as in every earlier release.
+set ring_box [lmap value $::env(RING_NODE_REGION) { ord::microns_to_dbu $value }]
+set region [odb::dbRegion_create $block ring_node]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}$ring_box
+set group [odb::dbGroup_create $region ring_node]
+foreach inst [$block getInsts] {
+    if {[regexp {^u_ring_node\.|^u_clkrst\.u_ring_reset_sync\.} [$inst getName]]} {
+        $group addInst $inst
     }
-    puts "poll scheduler region: [llength [$group getInsts]] cells in $::env(POLL_SCHED_REGION)"
 }
+puts "ring node region: [llength [$group getInsts]] cells in $::env(RING_NODE_REGION)"
 
 # ------------------------------------------------------------------------------
 # Placement and scan chains
@@ -35,7 +36,7 @@ if {[info exists ::env(POLL_SCHED_REGION)] && $::env(POLL_SCHED_REGION) ne ""} {
 set place_density 0.60
 
 buffer_ports -inputs -outputs
-source flow/scan_stitch.tcl
+source flow/1_4/scan_stitch.tcl
 file copy -force $layout_dir/scan_chains.txt $layout_dir/scan_chains_placed.txt
 global_placement -density $place_density -incremental
 

@@ -5,7 +5,8 @@
 
 # The stage scripts of 1.2 and 1.3 source their session or setup by name.
 # The first such source loads the one of 1.4 instead, which adds the wide
-# index macro's views; later ones, from inside it, load the named file.
+# index macro's views; later ones, from inside it, load the named file. The
+# hold repair of the grade is followed by that of 1.4 (flow/1_4/repair.tcl).
 rename source released_source
 
 proc source {args} {
@@ -18,6 +19,10 @@ proc source {args} {
         set ::setup_1_4 1
         uplevel #0 [list released_source flow/setup.tcl]
         return [uplevel #0 [list released_source flow/1_4/setup.tcl]]
+    }
+    if {$file eq "flow/1_3/repair.tcl"} {
+        uplevel #0 [list released_source flow/1_3/repair.tcl]
+        return [uplevel #0 [list released_source flow/1_4/repair.tcl]]
     }
     uplevel 1 [list released_source {*}$args]
 }
