@@ -208,6 +208,8 @@ SIGNOFF_CONFIG     := signoff/kajaani_txp.toml
 SIGNOFF_CONFIG_1_1 := signoff/kajaani_txp_1_1.toml
 SIGNOFF_CONFIG_1_2 := signoff/kajaani_txp_1_2.toml
 SIGNOFF_CONFIG_1_3 := signoff/kajaani_txp_1_3.toml
+SIGNOFF_CONFIG_1_4 := signoff/kajaani_txp_1_4.toml
+SIGNOFF_CONFIG_1_4_METAL := signoff/kajaani_txp_1_4_metal.toml
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def --out $(BUILD)/signoff_early
@@ -277,10 +279,11 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
 # Every step runs even after one fails, so that one failure hides no other.
 # change_ci runs the lock, design and bench checks of change 1.1, early_1_2
 # the flow of 1.2 through placement and its early sign-off, early_1_3
-# the same for the 1 GHz grade, and grade_bench_ci_1_3 builds the grade's
-# amended testbench and runs reset_transfer at 1.0 ns.
+# the same for the 1 GHz grade, grade_bench_ci_1_3 builds the grade's
+# amended testbench and runs reset_transfer at 1.0 ns, and wide_ci_1_4 compares
+# the wide macro's model and runs the lanes test on the RTL of 1.4.
 CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
-            early_1_3 grade_bench_ci_1_3
+            early_1_3 grade_bench_ci_1_3 wide_ci_1_4
 
 ci:
 	@failed=""; passed=0; \
@@ -323,15 +326,18 @@ four_state:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0, 1.1 and 1.2 are rebuilt and checked against their release
-# runs, and the 1 GHz grade (1.3) is synthesized and laid out from the RTL
-# of 1.1. The four configurations are signed off, then the project's own
+# Releases 1.0 to 1.3 are rebuilt and checked against their release runs,
+# release 1.4 is synthesized and laid out from the RTL of 1.1 with the wide
+# index macros, and its metal-only rehearsal is made from the routed 1.4
+# database. The six configurations are signed off, then the project's own
 # checks of each run.
 SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
                          final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
                          release_1_1_check release_1_1_cases \
                          final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2 \
-                         release_1_2_check release_1_2_cases final_1_3 handoff_1_3 grade_tb_sources
+                         release_1_2_check release_1_2_cases final_1_3 handoff_1_3 grade_tb_sources \
+                         release_1_3_check release_1_3_cases final_1_4 handoff_1_4 spare_list_1_4 \
+                         metal_sources synth_metal_1_4 final_metal_1_4
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
@@ -343,17 +349,28 @@ CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases 
 GRADE_CHECKS_1_3       = $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
                          path_groups_1_3 picture_1_3 port_slack_1_3 check_views_1_3 \
                          grade_bench_cases_1_3 grade_mutants_1_3 grade_mutants_cases_1_3
+# Expanded when used: CHECKS_1_4 is defined in flow/1_4/checks.mk.
+CHECKS_1_4_ALL         = $(CHECKS_1_4) model_compare_1_4 model_compare_cases_1_4 equiv_rtl_1_4 equiv_rtl_cases_1_4 \
+                         bench_8_1_4 bench_figures_cases_1_4 mutants_1_4 mutants_cases_1_4 \
+                         spare_check_1_4 spare_cases_1_4 handoff_cases_1_4 check_views_1_4 check_views_cases_1_4 \
+                         abstract_1_4 abstract_cases_1_4 port_slack_1_4 port_slack_cases_1_4 \
+                         picture_1_4 picture_cases_1_4 path_groups_1_4 lane_area_1_4 \
+                         metal_bench_1_4 metal_bench_cases_1_4 metal_check_1_4 metal_check_cases_1_4 \
+                         metal_cases_1_4 equiv_metal_1_4 equiv_metal_cases_1_4 correlation_1_4 correlation_estimates_1_4
 
 signoff: $(SIGNOFF_PREREQUISITES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
 	signoff run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_2
 	signoff run $(SIGNOFF_CONFIG_1_3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_3
+	signoff run $(SIGNOFF_CONFIG_1_4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_4
+	signoff run $(SIGNOFF_CONFIG_1_4_METAL) -j $(SIGNOFF_JOBS) $(filter-out --release,$(SIGNOFF_FLAGS)) --out $(BUILD)/signoff_1_4_metal
 	$(MAKE) eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
 	$(MAKE) $(CHANGE_CHECKS) CHANGE_PICTURE=$(BUILD)/release_1_1.png
 	$(MAKE) $(CHECKS_1_2) PICTURE_1_2=$(BUILD)/release_1_2.png
 	$(MAKE) -j 4 $(CHANGE_BENCHES)
 	$(MAKE) -k $(GRADE_CHECKS_1_3) POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png
+	$(MAKE) -k $(CHECKS_1_4_ALL) SPARE_STAGE=$(FINAL_1_4_STAGE) PICTURE_1_4=$(BUILD)/release_1_4.png
 
 include flow/handoff.mk
 include flow/crossing.mk
@@ -373,3 +390,12 @@ include flow/1_3/handoff.mk
 include flow/1_3/host_paths.mk
 include grade/bench.mk
 include tests/cases/bench_1_3/cases.mk
+include flow/1_4/layout.mk
+include flow/1_4/function.mk
+include flow/1_4/handoff.mk
+include flow/1_4/picture.mk
+include flow/1_4/spares.mk
+include flow/1_4/release.mk
+include flow/1_4/checks.mk
+include flow/1_4/correlation.mk
+include flow/1_4/metal.mk

@@ -28,7 +28,7 @@ correlation_1_4_timing = $(CORRELATION_1_4_SIGNOFF)/timing/$(1)/$(2)/sta.tsv
 
 $(CORRELATION_1_4_DIR)/%.tsv: $(CORRELATION_1_4_DB)
 	@mkdir -p $(@D)
-	STAGE_SCRIPT=flow/1_2/correlate.tcl LAYOUT_DIR=$(@D) LAYOUT_DB=$(CORRELATION_1_4_DB) OUT=$@ \
+	STAGE_SCRIPT=flow/1_2/correlate.tcl FLOW_SDC=$(FLOW_SDC_1_4) LAYOUT_DIR=$(@D) LAYOUT_DB=$(CORRELATION_1_4_DB) OUT=$@ \
 		SDC=constraints_1_4/$(call correlation_word,2,$*).sdc CORNER=$(call correlation_word,3,$*) \
 		$(call CORRELATION_1_4_RUN_$(call correlation_word,1,$*),$(call correlation_word,2,$*),$(call correlation_word,3,$*)) \
 		$(call lay_out,flow/1_4/stage.tcl,$(@:.tsv=.log))

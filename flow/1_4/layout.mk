@@ -55,9 +55,14 @@ $(NETLIST_1_4): $(SYNTH_1_4)/inputs.sha
 LAYOUT_1_4 ?= $(BUILD)/layout_1_4
 FINAL_1_4  := $(BUILD)/final_1_4
 
-# Hold margins of 1.2 until the correlation of 1.4 is measured
-HOLD_MARGIN_CTS_1_4   ?= 10.7
-HOLD_MARGIN_ROUTE_1_4 ?= 8.2
+# Hold margins in ps, measured on the routed 1.4 database (run 61): the
+# optimistic error of the stage's estimate on hold paths at FF (99th
+# percentile, endpoints below 60 ps: 7.66 ps at placement, 8.55 ps at global
+# route) plus the error of the flow against sign-off (1.1 ps, which the
+# session of 1.4 keeps, 0.94 ps at most on hold). The global-route margin of
+# 1.2 (8.2 ps) is below what 1.4 needs.
+HOLD_MARGIN_CTS_1_4   ?= 8.8
+HOLD_MARGIN_ROUTE_1_4 ?= 9.7
 
 # Setup margins in ps of the power recovery at placement and global route,
 # those of 1.2 (run 27)
@@ -172,7 +177,8 @@ global_1_4: $(LAYOUT_1_4)/4_global.odb
 route_1_4:  $(LAYOUT_1_4)/5_route.odb
 
 $(LAYOUT_1_4)/global.sha: FORCE | $(LAYOUT_1_4)/3_cts.odb
-	$(call stamp,global $(RECOVERY_MARGIN_ROUTE_1_4),$(SESSION_1_4) flow/1_3/route.tcl $(SDC_1_4) $(LAYOUT_1_4)/3_cts.odb)
+	$(call stamp,global $(RECOVERY_MARGIN_ROUTE_1_4),$(SESSION_1_4) flow/1_3/route.tcl flow/1_4/keep_hold.tcl \
+		$(SDC_1_4) $(LAYOUT_1_4)/3_cts.odb $(LAYOUT_1_4)/hold_cells_cts.txt)
 
 $(LAYOUT_1_4)/4_global.odb: $(LAYOUT_1_4)/global.sha
 	CORNER=SS $(call stage_1_4,flow/1_3/route.tcl,$(LAYOUT_1_4)/4_global.log)
