@@ -722,3 +722,91 @@ gives the eight findings, their fixes and the runs that cover each.
      - run 47, the release run (counterexamples passes at 1.0 ns on the RTL
        and both netlists); run 41 (step 1 (b) passes at every period with
        its four late beats)
+
+8. Review of release 1.4
+========================
+
+The plan of release 1.4 was read against the requirements, the RTL of the
+update pipeline, the flow's sessions, constraints and grid files, the
+sign-off configurations and the kit's views of fakeram7_256x256 and
+fakeram_256x128. The five findings were taken into the plan before the
+first change. The release run of 1.4 (run 65) covers every finding. The
+following table gives the findings, their fixes and the runs that cover
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The kit's Verilog model of fakeram7_256x256 stores the OR of the
+       write data and the old word, as its 256x128 model does, so a random
+       comparison with it disagrees at the first rewrite of a word, and a
+       model pulled towards it breaks every take.
+     - serious
+     - The project's own model is compared with two locked
+       fakeram_256x128 models that share enable, write and address, with
+       the data split at bit 128. A damaged model that ORs its writes must
+       be rejected.
+     - run 65 (``make model_compare_1_4 model_compare_cases_1_4`` in the
+       release run); run 52 (200,000 cycles, 0 mismatches; the OR-write
+       model gives 149,573 mismatches and is rejected)
+   * - D2
+     - A spare flip-flop with its clock tied needs a new tree sink when it
+       is used; a dont_touch flip-flop stops the tree builder; every
+       flip-flop of the block is a scan flip-flop, and the layout check
+       fails one in no chain; the plan gave no distance bound.
+     - serious
+     - D, SI and SE tied and the clock pin a sink of the neighbours' clock
+       before the tree; dont_touch on spare gates only; the spare check
+       after every stage; ``spare_*`` left out of stitching, reordering
+       and the scan check; 25 um from every register to a group on tiles
+       of at most 20 um.
+     - run 65 (spare check after every stage of the layout, its six
+       damaged cases, and ``make scan_1_4`` on the 1.4 database with the
+       spares filtered); runs 53 to 62 (352 spares in 44 groups, worst
+       register 19.01 um)
+   * - D3
+     - The sessions read three macro views and the constraints derate those
+       three by name, so fakeram7_256x256 is missing or timed 10% fast, and
+       naming it in the shared constraints stops the sign-off of 1.0 to
+       1.3.
+     - serious
+     - 1.4 has its own constraints (``constraints_1_4``, the wide macro's
+       10% derate) and session; the correlation is measured again on a 1.4
+       database.
+     - run 65 (sign-off of 1.4, whose setup path starts at
+       u_fetched.u_macro/rd_out with the derated arc, and
+       ``make correlation_1_4``); run 61 (correlation table of 1.4: every
+       endpoint within 1.10 ps of sign-off in both modes at SS, TT and FF)
+   * - D4
+     - The feed points are the crossings of the chip's M8 straps with the
+       block's M7 straps, which are supply pins of the abstract; a redone
+       list either changes nothing, feeds rails where the chip has no via,
+       or moves M7 and breaks the abstract.
+     - serious
+     - The M7 straps and the committed feed list stay; a check of 1.4
+       derives the list from the 1.4 DEF and requires it to be equal; only
+       the grid below M7 and the IR estimate are redone.
+     - run 65 (``make ir_sources_check_1_4 ir_sources_cases_1_4``, the
+       moved-strap DEF rejected, and ``make abstract_1_4`` against the
+       abstract of 1.0 and 1.1)
+   * - D5
+     - The rehearsal's base_layers needs a start equal to the routed 1.4
+       database, but the [frozen] table of 1.4 starts from 1.1's; base
+       layers alone pass any rewiring; a rehearsal outside make signoff is
+       never repeated.
+     - serious
+     - A configuration of its own, signed off in make signoff and never
+       released, with [frozen] from the routed 1.4 database keeping base
+       layers, ports, pins, pin order and outline, and an RTL patch with the
+       changed ID against which equivalence proves the rehearsed netlist;
+       fill kept.
+     - run 65 (SIGNOFF PASS of ``kajaani_txp_1_4_metal`` in make signoff,
+       ``make equiv_metal_1_4 equiv_metal_cases_1_4 metal_check_1_4``); run
+       60 (four spare gates, nine nets rerouted, no cell changed)

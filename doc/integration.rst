@@ -790,3 +790,97 @@ reasons of its own (specification, section 15.6):
 A chip testbench that reuses the block's ring master at 1 GHz should take
 the amended master, or sample ring_out_valid and ring_out_data away from
 the clk_ring edge on which it drives a ring reset.
+
+11. Release 1.4, wide index memories and spare cells
+====================================================
+
+Release 1.4 is the function of 1.1 at clk_core 1.25 ns with each index table
+in one fakeram7_256x256, six macros in all, and spare cells for later
+changes in the metal layers alone (specification, section 16). It drops
+into the place of 1.1: outline, pins, pin order, supplies, clock entry and
+scan ports are those of 1.1, and the abstract (LEF) is that of 1.0 and 1.1
+byte for byte (``make abstract_1_4``). The netlist, SPEF, timing views,
+insertion delays, power and macro list are new. It is handed off from its
+own build by ``make handoff_1_4`` into ``build/handoff_1_4``, with the spare
+list ``spares.csv`` (``make spare_list_1_4``).
+
+11.1 Macros
+-----------
+
+The chip's macro list changes from eight to six: u_last and u_fetched are
+fakeram7_256x256 (33.25 x 84 um), and u_sched0, u_sched1, u_ring_size and
+u_pend_act are as in 1.1. The macros stand inside the block, so only the
+views and power change for the chip. The IR analysis loads each
+fakeram7_256x256 with 5.0 mW, the sum of the two 256x128 macros that it
+replaces.
+
+11.2 Timing views
+-----------------
+
+Like the grade, 1.4 has views of both modes at SS, TT and FF, six in all,
+each corner of each mode written in a session of its own, and the shift
+views are written with scan_en free (section 10.1). The flat constraints of
+both modes are those of 1.0 with the wide macro's delays derated by 10%, as
+the other typical-only views are. The following table gives the worst port
+slack of each functional group of the routed block in ps (``make
+port_slack_1_4``, run 64).
+
+==============  ============  ===========
+Port group      Setup at SS   Hold at FF
+==============  ============  ===========
+host_inputs     250.4         4.6
+host_outputs    218.8         92.6
+div_sync        533.8         7.0
+fch_ready       263.5         58.2
+fetch_outputs   953.8         62.3
+hint_inputs     2,295.9       11.9
+ring_inputs     5,455.1       12.8
+ring_outputs    5,641.9       53.8
+==============  ============  ===========
+
+11.3 Insertion delay
+--------------------
+
+The chip balances its sinks against the branch delays of 1.1 (section 4.1).
+Release 1.4 keeps clk_half within 5 ps of them and misses the bound on the
+other three branches, so a chip that drops 1.4 into the place of 1.1 must
+balance those branches again. The following table gives the mean insertion
+delay in ps, 1.1 against 1.4, from the crossing reports of run 64 (``make
+insertion_1_4``).
+
+===========  ==========  ==========  ==========  ==========
+Clock        1.1 SS      1.4 SS      1.1 FF      1.4 FF
+===========  ==========  ==========  ==========  ==========
+clk_core     300.1       291.8       168.1       162.0
+clk_half     302.0       303.5       166.8       162.4
+clk_quarter  316.3       310.3       177.2       171.2
+clk_ring     75.5        86.1        40.5        46.0
+===========  ==========  ==========  ==========  ==========
+
+The crossing pairs' skew between clk_core and the divided clocks lies within
+-26.4 to +21.5 ps at SS and -16.1 to +14.5 ps at FF, inside the pairs' own
+slack in the same reports (at least 98.1 ps of setup and 41.6 ps of hold).
+
+11.4 Spare cells
+----------------
+
+The block carries 352 spare cells in 44 groups, named ``spare_*``, which the
+chip's scan tools must leave out (interface sheet, section 7). Their places
+are in ``spares.csv``. A spare flip-flop is already a sink of the clock tree
+of its nearest registers, so using it adds no sink.
+
+A change in metal alone was rehearsed on the routed block: the revision
+byte of the ID register became 0x7A02 with four gates of one group, no cell
+added, moved or resized and nine nets routed again (run 60,
+``make metal_1_4``). The rehearsal is signed off in every run of the whole
+sign-off on a configuration of its own and is never released.
+
+11.5 Power
+----------
+
+The workload's power of 1.4 is 38.40 mW against 43.29 mW for 1.2 (run 63),
+most of the difference in the macros. The kit's models price an access of a
+256x256 macro as an access of a 256x128 macro, so the saving of the two
+fewer macro accesses per slot is a property of the models and not of a
+compiled memory. The power of each macro instance is given in the README
+beside that of 1.2 (``make power_breakdown_1_4``).

@@ -336,3 +336,38 @@ loaded into the port at the slot's S+2 edge            waits until it is accepte
 activation of an active queue                          its taken work is removed from the records
                                                        as for a deactivation
 =====================================================  ============================================
+
+7. Spare cells of release 1.4
+=============================
+
+Release 1.4 carries spare cells for changes in the metal layers alone. They
+are not part of the function, have no ports, and are invisible at the pins.
+Every spare instance is named ``spare_gCC_RR_KIND_N``, where ``gCC_RR`` is
+its group (column and row of the tile that holds it). The chip's tools must
+leave the pattern ``spare_*`` out of scan stitching, chain reordering and
+scan checks, because the spare flip-flops are scan flip-flops that belong to
+no chain.
+
+The 44 groups stand one in each tile of about 19.2 x 19.6 um that has free
+rows, so every register of the block lies within 25 um (Manhattan, centre to
+centre) of a group. The following table gives the cells of one group.
+
+==========  ======================  ==============================================
+Kind        Cell                    Connection as delivered
+==========  ======================  ==============================================
+flop_1      SDFHx1_ASAP7_75t_R      D, SI and SE on the group's tie net; CLK on the
+                                    clock tree of the nearest register; QN open
+nand2_1     NAND2xp5_ASAP7_75t_R    inputs on the tie net, output open
+nor2_1      NOR2xp33_ASAP7_75t_R    inputs on the tie net, output open
+inv_1       INVx1_ASAP7_75t_R       input on the tie net, output open
+buf_1       BUFx2_ASAP7_75t_R       input on the tie net, output open
+mux_1       AO22x1_ASAP7_75t_R      inputs on the tie net, output open
+andor_1     AO21x1_ASAP7_75t_R      inputs on the tie net, output open
+tielo_1     TIELOx1_ASAP7_75t_R     drives the tie net ``spare_gCC_RR_low``
+==========  ======================  ==============================================
+
+The library has no multiplexer cell, so a multiplexer is built from mux_1
+with its select inverted by inv_1 or by a NAND2 or NOR2 with both inputs
+joined. The gates are dont_touch in the block's database. The hand-off
+carries the list ``spares.csv`` (instance, cell, group, x and y in um,
+orientation), written from the final DEF by the spare check.

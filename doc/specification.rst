@@ -1015,3 +1015,225 @@ The grade is signed off on it, with three broken designs that its checks
 must reject (runs 41 to 47). The throughput figures of the bench at
 1.0 ns are core_cycles_per_line 2.000, half_cycles_per_fetch 1.000 and
 combined polls 15 of 16 (run 47).
+
+16. Release 1.4: wide index memories and spare cells
+====================================================
+
+Release 1.4 is a derivative of the function of 1.1 at clk_core 1.25 ns. Each
+index table is one fakeram7_256x256 in place of two fakeram_256x128, which
+takes the block from eight macros to six, and the block carries spare cells
+for later changes in the metal layers alone. It stands inside the abstract
+of 1.1: ports, pins, pin order and outline are those of 1.1, and the
+abstract is that of 1.0 byte for byte. The chip sees new timing views, new
+power, six macros and the spare list. Releases 1.0 to 1.3 keep their RTL,
+testbenches, constraints, scripts and layouts.
+
+16.1 Memories
+-------------
+
+The RTL of 1.4 is that of 1.1 with one more patch, ``wide/rtl.patch``,
+applied to a copy. u_last and u_fetched take the place of the pairs, and
+every other macro, latency and function is that of section 5 and change 1.1.
+The following table lists the six macros.
+
+=============================  ==================  ========================================
+Instance                       Macro               Contents
+=============================  ==================  ========================================
+u_sched0, u_sched1             fakeram_256x64      schedule entry of each line
+u_last                         fakeram7_256x256    last-seen index, lanes 0-15
+u_fetched                      fakeram7_256x256    fetched index, lanes 0-15
+u_ring_size                    fakeram_256x128     8-bit ring-size code of each queue
+u_pend_act                     fakeram7_128x64     pending and active bits, lines 2w, 2w+1
+=============================  ==================  ========================================
+
+Lane k of a 256-bit index word occupies bits [16k+15:16k] (k = 0 to 15), so
+the low half of a word holds what the low macro of the pair held and the
+high half what the high macro held. At 16 lanes the pair shared enable,
+write and address, so the wide macro takes them unchanged. At 8 lanes a
+slot serves one half of a line, and with no write mask the other half is
+written back as read, as for u_ring_size (section 2.2). The read data holds
+from the read at S+1 to the write at S+2.
+
+fakeram7_256x256 is 33.25 x 84 um with all pins on its west edge (read data
+in the lower 37 um at a 0.144 um pitch, write data above it, address and
+controls at the top). Its Liberty view has the arcs, clock energy per edge
+and leakage of fakeram_256x128. The kit's Verilog model of the macro ORs
+the write data into the stored word, so the project supplies its own model,
+which is compared with two locked fakeram_256x128 models over a random run
+(test plan, section 13).
+
+16.2 Floorplan
+--------------
+
+The following table gives the places of the six macros (lower-left corner in
+um, orientation as the layout tool names it).
+
+==============  ===================  ===========  =========================================
+Instance        Place                Orientation  Pin edge faces
+==============  ===================  ===========  =========================================
+u_last          (40.014, 13.770)     MY           east, the lane channel
+u_fetched       (99.252, 13.770)     R0           west, the lane channel
+u_ring_size     (56.538, 101.790)    MY           east, read pins at the channel's north end
+u_sched0        (35.802, 101.790)    R0           west, the host strip
+u_sched1        (35.802, 144.330)    R0           west, the host strip
+u_pend_act      (136.512, 44.820)    R0           west, across u_fetched
+==============  ===================  ===========  =========================================
+
+The one-tier index group is wider than the 79 um west arm, so it stands in
+the south arm. Its west end lies east of the clk_core pin (x = 34.38 um), so
+that the three root gates keep their place above the pin, and its top meets
+the notch, which leaves a band of rows along the south edge for the fetch
+port and the gates. All 16 lanes stand in one channel between the facing
+pin edges of u_last and u_fetched.
+
+The channel's width is the larger of two needs. The lanes and their write
+data take 445.1 um2 mapped for area (24.3 um2 a lane, run 51), and with the
+timing and hold cells of the macro inputs about 1.3 times that; at the
+placement density of 0.6 over the 84 um height that is 11.5 um. The pins
+need more. Each face holds 512 data pins at 0.144 um, three M4 tracks
+apiece, and a lane's read pins lie 36.9 um below its write pins, so the 256
+write-data nets of each face leave the lanes vertically on M5. At the M5
+pitch of 0.048 um that is 12.3 um for each face and 24.6 um for both, and
+the M5 straps of the grid (0.12 um every 5.4 um with their spacing) add 5%.
+The channel is therefore 26.0 um wide (25.988 um between the macros on the
+site grid).
+
+The other units are placed as follows.
+
+* Host request queue and completion capture: the host strip west of the
+  index group and of the schedule pair, beside the west-edge pins that
+  feed them. The outermost 8.5 um (x up to 10.692 um) keeps no rows,
+  because the abstract of 1.1 has its core from there; it carries the host
+  wires.
+* Schedule pair: west of u_ring_size in the west arm, pins facing the host
+  strip, where the poll scheduler meets the host request pins.
+* u_pend_act: east of u_fetched with its pins facing it. Its data cross
+  u_fetched above M4 to the lanes. Its write data end the update loop, which
+  is the worst path of the block (section 16.5).
+* Poll scheduler's per-line state: not held. The placer puts it between
+  the schedule pair and the host request pins, which it serves, and no
+  region improved on that in earlier releases.
+* Ring node: its registers are held in the east strip beside the ring pins
+  (x from 140.0 um, y from 84.0 um). Left free, the placer spread them from
+  the east edge to the host strip, and the clk_ring tree grew a level
+  (run 53).
+
+16.3 Spare cells
+----------------
+
+The block carries 352 spare cells (about 1.1% of the placed cells, 37.85 um2)
+in 44 groups of eight, named ``spare_gCC_RR_KIND_N``. The core is cut into
+tiles of 19.21 x 19.60 um, and each tile with free rows gets one group as
+near its centre as the rows allow, so every register lies within 25 um
+(Manhattan, centre to centre) of a group. The worst register lies 19.01 um
+from its group (run 58). A group holds one SDFHx1 flip-flop, one NAND2, one
+NOR2, one inverter, one buffer, one AO22 (the library has no multiplexer
+cell, so the AO22 with the inverter on its select serves as one), one AO21
+and one tie-low cell.
+
+Gate inputs are tied to the group's tie-low cell and their outputs are left
+open. The gates are dont_touch. A spare flip-flop has D, SI and SE tied, and
+its clock pin joins the clock net of the register nearest to it before the
+trees are built, so that it is a sink of that tree and a later use adds no
+sink. Spare flip-flops are not dont_touch, because the tree builder stops on
+one. The groups go in after global placement and are fixed. The spare check
+runs after every stage and confirms that each spare is placed and connected
+as it was and that every register lies within 25 um of a group. The name
+pattern ``spare_*`` is left out of scan stitching, chain reordering and the
+scan check, because the spare flip-flops belong to no chain.
+
+16.4 Constraints, clocks and repair
+-----------------------------------
+
+The constraints of 1.4 are those of 1.0, read from their files, with the
+wide macro's delays derated by the 10% of the other typical-only views.
+The constraints and sessions of 1.0 to 1.3 name the three macros of 1.1, so
+1.4 has its own, and no file that 1.0 to 1.3 read is edited. The session of
+1.4 times every endpoint's setup and hold within 1.10 ps of sign-off's on
+the routed 1.4 database, in both modes at SS, TT and FF (run 61), so the
+post-route threshold of 1.2 (1.1 ps) is kept. The stages' estimate errors
+on hold at FF, measured against that session on the same database (99th
+percentile, endpoints below 60 ps), are 7.66 ps at placement and 8.55 ps at
+global route, so 1.4 repairs hold behind the trees at a margin of 8.8 ps and
+at global route at 9.7 ps, against 10.7 ps and 8.2 ps in 1.2 (run 61).
+
+The trees are built as in 1.2. The three gates stay side by side at the
+root. The chip balances its sinks against the branch delays of 1.1, and
+three attempts moved the branches of 1.4 towards them (runs 53 to 55). The
+half and quarter branches end within 5 ps of 1.1 at SS and FF. clk_core
+stays 9.6 ps (SS) and 7.2 ps (FF) early and clk_ring 10.7 ps and 5.6 ps late
+(run 58), which is open (section 16.5).
+
+Repair follows 1.2. Hold repair at the stages' measured margins never turns
+an input port's buffer into a delay cell, because such a buffer then drives
+the wire to the lanes and breaks the slew limit at SS. The hold cells of the
+tree stage are held while the global-route stage repairs setup and recovers
+power above 50 ps of setup margin, since that recovery removed 43 of them in
+run 55. The post-route stage pads the endpoints below 1.1 ps at FF and is
+the last stage.
+
+16.5 Targets
+------------
+
+The following table gives the goals of 1.4 beside 1.2, with the run of each
+figure of 1.4. The figures of run 59 are sign-off's on the layout that the
+release run rebuilds.
+
+=============================================  ===================  ===================  ===========================
+Figure                                         1.2                  1.4                  Goal of 1.4
+=============================================  ===================  ===================  ===========================
+macros                                         8                    6                    6
+abstract                                       1.1's                1.1's (run 59)       1.1's, byte for byte
+bench_combined_polls_per_16_slots              15                   15 (run 59)          at least 15
+cell_area_um2, spare cells included            4,393.6              4,318.9 (run 59)     at most 4,520
+power_mw at the workload                       43.29                38.40 (run 59)       at most 43.45
+hold cells of all stages                       25.34 um2            11.88 um2 (run 62)   at most 80 um2
+setup at SS, func                              +44.0 ps             +23.7 ps (run 59)    at least 0
+hold at SS, TT and FF, both modes              +2.4 ps              +4.6 ps (run 59)     at least 0
+mean insertion delay of each branch, SS, FF    within 3.1 ps of     -9.6 to +10.7 ps     within 5 ps of 1.1
+                                               1.1                  (run 58)
+spare cells                                    none                 352, worst register  about 1%, every register
+                                                                    19.01 um (run 58)    within 25 um of a group
+static IR drop                                 0.79%                0.96% (run 59)       at most 3%
+=============================================  ===================  ===================  ===========================
+
+The worst setup path runs from u_fetched's read data through a lane to
+u_pend_act's write data (the update loop), across u_fetched above M4. The
+insertion delay of clk_core and clk_ring is the one target that three
+attempts missed. A cell ahead of a branch adds about twice its delay at SS
+as at FF, while the residue of clk_core needs 10 ps at SS and 8 ps at FF, and
+the smallest buffer ahead of the core gate adds 21.6 ps at SS. Meeting it
+needs the branch's own tree rebuilt, which was not tried.
+
+16.6 Power
+----------
+
+The configuration of 1.4 states 5.0 mW for fakeram7_256x256 in the static
+IR analysis, the sum for the two fakeram_256x128 that it replaces. By the
+letter of section 10, a macro holding the bits of two 256x128 macros would
+load the grid with 1.5 mW, which understates the drop. The grid below M7 is
+made again for the six macros by the same rules, and the M7 straps, which
+are supply pins of the abstract, stay as in 1.1, as do the feed points
+where the chip's M8 straps cross them. A check of 1.4 derives the feed list
+from its DEF and requires it to equal the committed list.
+
+The kit's models price an access of a 256x256 macro as an access of a
+256x128 macro, so most of the power saved by fewer macro accesses is a
+property of the models and not of a compiled memory.
+
+16.7 Metal-only rehearsal
+-------------------------
+
+A rehearsal changes the revision byte of the ID register from 0x7A01 to
+0x7A02 in the metal layers alone, on a copy of the routed 1.4 database with
+its fill kept. The ID value is loaded into read_hold when a read of address
+0 is acknowledged, so the rehearsal clears bit 0 and sets bit 1 of that load
+with four spare gates of group g01_04 (a NOR2 decoding the read of address
+0 from two existing nets, an inverter, the AO22 as an AND2 and the AO21 as
+an OR2) and moves the two D pins onto their outputs. No cell is added,
+moved or resized, and nine nets are routed again (run 60). The rehearsal
+has its own sign-off configuration, with a [frozen] table that starts from
+the routed 1.4 database and keeps base layers, ports, pins, pin order and
+outline, and its own RTL (the 1.4 RTL with the new ID) and bench (the
+locked testbench with the model's ID at 0x7A02). It is signed off in every
+run of the whole sign-off and never released.

@@ -434,3 +434,45 @@ requires a loss to be reported when a caught mutant is turned to a
 survivor. ``make grade_lead_trace`` traces the TICK writes of the last step
 of counterexamples on a copy with displays (``runs/bench_1_3.rst``,
 section 7).
+
+13. Release 1.4
+===============
+
+Release 1.4 runs the locked testbench of 1.1 (``tb/`` with
+``eco/tb.patch``) unchanged on the RTL of 1.4. The bench, gate simulation of
+both netlists, coverage and mutants run under sign-off. The following table
+gives the project's own tests of 1.4 and the damaged input that each must
+reject.
+
+==================================  =============================================  ==========================================
+Test                                What it shows                                  Damaged input rejected
+==================================  =============================================  ==========================================
+``model_compare_1_4``               the model of fakeram7_256x256 equals two       a copy that ORs its writes
+                                    locked fakeram_256x128 models with shared
+                                    enable, write and address, data split at
+                                    bit 128, over 200,000 random cycles of
+                                    reads, writes and idle cycles in four states
+``equiv_rtl_1_4``                   the RTL of 1.4 equals that of 1.1 at 16        the two halves of the wide wrapper
+                                    lanes, each wide macro and the pair that it    swapped
+                                    replaces cut at their pins
+``bench_8_1_4``                     the RTL of 1.4 at 8 lanes passes the 12 runs   a log with 6 polls in 16 slots
+                                    and gives 4.000 core cycles per line, 1.000
+                                    clk_half cycles per fetch and 7 polls in 16
+                                    slots
+``mutants_1_4``                     every mutant that 1.2 caught (run 47) outside  a caught mutant turned survived; the own
+                                    the lines that the patch changes is caught,    run of an absent mutant turned survived
+                                    mutant by mutant; a mutant that the draw of
+                                    1.4 leaves out is run by the project
+``equiv_1_4``                       both netlists equal the RTL of 1.4             an AND2 turned OR2 in each netlist
+``spare_check_1_4``                 after every stage, each spare placed and       a spare moved one site, an input on a
+                                    connected as at placement, and every register  logic net, a clock pin open, a flop on
+                                    within 25 um of a group                        another tree, a group deleted
+``metal_check_1_4``,                the rehearsal changes metal alone and equals   cells moved, mirrored, resized, added or
+``equiv_metal_1_4``                 the rehearsal RTL                              removed; the unchanged RTL
+==================================  =============================================  ==========================================
+
+The rehearsal's bench is the locked testbench with one more patch,
+``wide/metal/tb.patch``, which sets the model's ID to 0x7A02; without it the
+registers run fails on the rehearsal RTL with "register 00 reads 7a02,
+expected 7a01" (``make metal_bench_cases_1_4``). At 8 lanes the bench stands
+in for equivalence, since the netlists are built at 16 lanes.

@@ -75,3 +75,41 @@ kajaani_txp_1_3,setup_slack_ns,0.047533
 kajaani_txp_1_3,synth_cells,29525
 kajaani_txp_1_3,timed_endpoints,20574
 kajaani_txp_1_3,wire_length_um,325457
+kajaani_txp_1_4,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_4,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_4,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_4,bench_core_cycles_per_line,2
+kajaani_txp_1_4,bench_half_cycles_per_fetch,1
+kajaani_txp_1_4,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_4,cell_area_um2,4319.4
+kajaani_txp_1_4,core_area_um2,28452.7
+kajaani_txp_1_4,die_area_um2,31654.5
+kajaani_txp_1_4,excepted_endpoints,208
+kajaani_txp_1_4,exceptions,18
+kajaani_txp_1_4,hold_slack_ns,0.004599
+kajaani_txp_1_4,max_delays_ns,1.25
+kajaani_txp_1_4,period_ns,1.25
+kajaani_txp_1_4,power_mw,38.4374
+kajaani_txp_1_4,setup_slack_ns,0.041628
+kajaani_txp_1_4,synth_cells,28319
+kajaani_txp_1_4,timed_endpoints,20534
+kajaani_txp_1_4,wire_length_um,351840
+kajaani_txp_1_4_metal,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_4_metal,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_4_metal,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_4_metal,bench_core_cycles_per_line,2
+kajaani_txp_1_4_metal,bench_half_cycles_per_fetch,1
+kajaani_txp_1_4_metal,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_4_metal,cell_area_um2,4319.4
+kajaani_txp_1_4_metal,core_area_um2,28452.7
+kajaani_txp_1_4_metal,die_area_um2,31654.5
+kajaani_txp_1_4_metal,excepted_endpoints,208
+kajaani_txp_1_4_metal,exceptions,18
+kajaani_txp_1_4_metal,hold_slack_ns,0.004567
+kajaani_txp_1_4_metal,max_delays_ns,1.25
+kajaani_txp_1_4_metal,period_ns,1.25
+kajaani_txp_1_4_metal,power_mw,38.4374
+kajaani_txp_1_4_metal,setup_slack_ns,0.041626
+kajaani_txp_1_4_metal,synth_cells,28195
+kajaani_txp_1_4_metal,timed_endpoints,20534
+kajaani_txp_1_4_metal,wire_length_um,351893
