@@ -185,4 +185,22 @@ Run 62 is the layout with these margins.
 6. Sign-off of the release layout
 =================================
 
-@@signoff@@
+Run 63 signed off the layout of run 62 and its rehearsal with ``--record``,
+which wrote their rows of ``runs/signoff.csv``: SIGNOFF PASS for
+kajaani_txp_1_4 and kajaani_txp_1_4_metal, 29 checks passed each. The
+following table gives the figures of 1.4.
+
+====================================  ==========================
+Figure                                Run 63
+====================================  ==========================
+setup at SS, func (shift)             +41.6 ps
+hold, worst of SS, TT and FF          +4.6 ps (FF)
+power at the workload                 38.44 mW
+cell area, spares included            4,319.4 um2
+synthesized cells                     28,319
+====================================  ==========================
+
+The rehearsal reads +41.6 ps of setup and +4.6 ps of hold, and its frozen
+check (base layers, ports, pins, pin order and outline against the routed
+1.4 DEF) passed with no cell added, removed, resized or moved and nine nets
+rerouted.
