@@ -1159,10 +1159,13 @@ at global route at 9.7 ps, against 10.7 ps and 8.2 ps in 1.2 (run 61).
 
 The trees are built as in 1.2. The three gates stay side by side at the
 root. The chip balances its sinks against the branch delays of 1.1, and
-three attempts moved the branches of 1.4 towards them (runs 53 to 55). The
-half and quarter branches end within 5 ps of 1.1 at SS and FF. clk_core
-stays 9.6 ps (SS) and 7.2 ps (FF) early and clk_ring 10.7 ps and 5.6 ps late
-(run 58), which is open (section 16.5).
+three attempts moved the branches of 1.4 towards them (runs 53 to 55).
+clk_half ends within 5 ps of 1.1 at SS and FF. In the release layout
+clk_core stays 8.3 ps (SS) and 6.1 ps (FF) early, clk_quarter 6.0 ps early
+at both corners and clk_ring 10.6 ps and 5.5 ps late (run 64), which is
+open (section 16.5). clk_quarter was within the bound (-4.6 and -4.8 ps) in
+run 58, before the measured hold margins changed the cells behind the
+trees.
 
 Repair follows 1.2. Hold repair at the stages' measured margins never turns
 an input port's buffer into a delay cell, because such a buffer then drives
@@ -1176,34 +1179,36 @@ the last stage.
 ------------
 
 The following table gives the goals of 1.4 beside 1.2, with the run of each
-figure of 1.4. The figures of run 59 are sign-off's on the layout that the
-release run rebuilds.
+figure of 1.4. The figures of run 63 are sign-off's on the layout of run 62,
+which the release run rebuilds, and those of run 64 come from the own
+checks on the same layout.
 
 =============================================  ===================  ===================  ===========================
 Figure                                         1.2                  1.4                  Goal of 1.4
 =============================================  ===================  ===================  ===========================
 macros                                         8                    6                    6
-abstract                                       1.1's                1.1's (run 59)       1.1's, byte for byte
-bench_combined_polls_per_16_slots              15                   15 (run 59)          at least 15
-cell_area_um2, spare cells included            4,393.6              4,318.9 (run 59)     at most 4,520
-power_mw at the workload                       43.29                38.40 (run 59)       at most 43.45
-hold cells of all stages                       25.34 um2            11.88 um2 (run 62)   at most 80 um2
-setup at SS, func                              +44.0 ps             +23.7 ps (run 59)    at least 0
-hold at SS, TT and FF, both modes              +2.4 ps              +4.6 ps (run 59)     at least 0
-mean insertion delay of each branch, SS, FF    within 3.1 ps of     -9.6 to +10.7 ps     within 5 ps of 1.1
-                                               1.1                  (run 58)
+abstract                                       1.1's                1.1's (run 64)       1.1's, byte for byte
+bench_combined_polls_per_16_slots              15                   15 (run 63)          at least 15
+cell_area_um2, spare cells included            4,393.6              4,319.4 (run 63)     at most 4,520
+power_mw at the workload                       43.29                38.44 (run 63)       at most 43.45
+hold cells of all stages                       25.34 um2            15.16 um2 (run 64)   at most 80 um2
+setup at SS, func                              +44.0 ps             +41.6 ps (run 63)    at least 0
+hold at SS, TT and FF, both modes              +2.4 ps              +4.6 ps (run 63)     at least 0
+mean insertion delay of each branch, SS, FF    within 3.1 ps of     -8.3 to +10.6 ps     within 5 ps of 1.1
+                                               1.1                  (run 64)
 spare cells                                    none                 352, worst register  about 1%, every register
-                                                                    19.01 um (run 58)    within 25 um of a group
-static IR drop                                 0.79%                0.96% (run 59)       at most 3%
+                                                                    19.01 um (run 62)    within 25 um of a group
+static IR drop                                 0.79%                0.96% (run 63)       at most 3%
 =============================================  ===================  ===================  ===========================
 
 The worst setup path runs from u_fetched's read data through a lane to
 u_pend_act's write data (the update loop), across u_fetched above M4. The
-insertion delay of clk_core and clk_ring is the one target that three
-attempts missed. A cell ahead of a branch adds about twice its delay at SS
-as at FF, while the residue of clk_core needs 10 ps at SS and 8 ps at FF, and
-the smallest buffer ahead of the core gate adds 21.6 ps at SS. Meeting it
-needs the branch's own tree rebuilt, which was not tried.
+insertion delay of clk_core, clk_quarter and clk_ring is the one target that
+three attempts missed. A cell ahead of a branch adds about twice its delay
+at SS as at FF, while the residues ask for nearly equal delay at both
+corners (clk_core 8.3 ps and 6.1 ps), and the smallest buffer ahead of the
+core gate adds 21.6 ps at SS. Meeting it needs the branches' own trees
+rebuilt, which was not tried.
 
 16.6 Power
 ----------

@@ -193,7 +193,7 @@ following table gives the figures of 1.4.
 ====================================  ==========================
 Figure                                Run 63
 ====================================  ==========================
-setup at SS, func (shift)             +41.6 ps
+setup at SS, func (shift)             +41.6 ps (+740.5 ps)
 hold, worst of SS, TT and FF          +4.6 ps (FF)
 power at the workload                 38.44 mW
 cell area, spares included            4,319.4 um2

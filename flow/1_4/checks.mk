@@ -324,7 +324,7 @@ $(STATED_POWER_1_4): $(STATED_SOURCES_1_4) scripts/macro_power_1_4.py
 	python3 scripts/macro_power_1_4.py stated --stated $(STATED_SOURCES_1_4) --out $@
 
 # $(call power_groups_1_4,SIGNOFF_OUT)
-power_groups_1_4 = $(PYTHON_EXE) scripts/power_breakdown.py --signoff $(1) --hold-lists $(LAYOUT_1_4) \
+power_groups_1_4 = $(PYTHON_EXE) scripts/power_breakdown_1_4.py --signoff $(1) --hold-lists $(LAYOUT_1_4) \
 	--stages $(HOLD_STAGES_1_4) --limits $(STATED_POWER_1_4)
 
 # $(call macro_power_1_4,SIGNOFF_OUT)
