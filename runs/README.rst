@@ -135,6 +135,40 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        97a85f4: PASS
 49     ci trial at 97a85f4, 14    ci            \-       \-         \-       \-        \-     \-          ``release_1_3.rst``
        of 14 steps
+50     1.4: six macros, no        route         76       0          \-       52        0      13,084      ``layout_1_4.rst``
+       spares (flow; frozen and
+       slew fail in sign-off)
+51     lane area of 1.4           synthesis     \-       \-         \-       \-        \-     \-          ``layout_1_4.rst``
+52     function of 1.4: model,    bench         \-       \-         \-       \-        \-     \-          ``layout_1_4.rst``
+       equivalence with 1.1, 8
+       lanes, mutants
+53     1.4 with spares (flow)     route         10       0          \-       \-        0      \-          ``layout_1_4.rst``
+54     ring node region, root     route         67       0          \-       \-        0      \-          ``layout_1_4.rst``
+       and quarter buffers
+55     ring region at the pins,   route         48       0          \-       \-        0      \-          ``layout_1_4.rst``
+       half and quarter buffers
+56     sign-off of run 55         sign-off      48       0          2.7      \-        0      13,077      ``layout_1_4.rst``
+57     tree hold cells held at    route         24       0          \-       \-        0      \-          ``layout_1_4.rst``
+       global route, 6 threads
+58     run 57 on 8 threads,       route         24       0          \-       \-        0      \-          ``layout_1_4.rst``
+       equal byte for byte
+59     sign-off of run 58         sign-off      24       0          4.6      \-        0      13,075      ``layout_1_4.rst``
+60     metal-only rehearsal on    ECO           24       0          \-       \-        0      \-          ``layout_1_4.rst``
+       run 58
+61     correlation of 1.4         timing        \-       \-         \-       \-        \-     \-          ``layout_1_4.rst``
+62     hold margins of 1.4        route         42       0          \-       \-        0      \-          ``layout_1_4.rst``
+       (8.8, 9.7 ps)
+63     sign-off of run 62 and     sign-off      42       0          4.6      \-        0      13,076      ``layout_1_4.rst``
+       its rehearsal, --record
+64     own checks of 1.4 on run   checks        \-       \-         \-       \-        \-     \-          ``layout_1_4.rst``
+       62
+65     ``make signoff --record``  sign-off      42       0          4.6      \-        0      13,076      ``release_1_4.rst``
+       at 3fa3803: 1.0 to 1.4
+       and the rehearsal PASS
+66     ``--release`` of 1.4 at    sign-off      42       0          4.6      \-        0      13,076      ``release_1_4.rst``
+       3fa3803: PASS
+67     ci trial at 3fa3803, 15    ci            \-       \-         \-       \-        \-     \-          ``release_1_4.rst``
+       of 15 steps
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -183,4 +217,8 @@ and 1.2. ``signoff.csv`` holds the figures of the three from run 29 (those of
 OPEN on the pending rows of the locked testbench (``grade_1_3.rst``,
 section 7); ``signoff.csv`` holds the grade's figures from runs 37 and 39. Run 47 signed off all four, the grade on its amended testbench
 (``release_1_3.rst``), and left ``signoff.csv`` unchanged; run 48 passed
-the grade's release bars.
+the grade's release bars. Run 63 signed off release 1.4 and its metal-only
+rehearsal and wrote their rows of ``signoff.csv``. Run 65 signed off all
+six configurations from a fresh clone, with the figures of 1.0 to 1.4 and
+of the rehearsal unchanged in ``signoff.csv``, and run 66 passed the
+release bars of 1.4 (``release_1_4.rst``).

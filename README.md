@@ -8,6 +8,13 @@ The block is one flat hardened level, `kajaani_txp`, in ASAP7 at an 800 MHz
 core clock, with eight SRAM macros, four clocks and an L-shaped outline around
 the NIC's MSI-X table. It is signed off in functional and scan shift modes.
 
+Release 1.4 is a derivative of the function of 1.1 at 800 MHz in the same
+abstract: each index table is one fakeram7_256x256 in place of two
+fakeram_256x128, six macros in all, and the block carries 352 spare cells in
+44 groups, so that the chip can later change it in the metal layers alone.
+A rehearsal of such a change, the ID revision 0x7A01 to 0x7A02 wired from
+four spare gates, is signed off beside it and never released.
+
 Release 1.3 is a speed grade: the RTL of 1.1, unchanged, laid out anew for
 a 1 GHz clk_core (clk_half 2.0 ns, clk_quarter 4.0 ns) inside the same
 abstract. It meets timing at 1.0 ns in both modes at every corner and is
@@ -25,12 +32,14 @@ configuration, so that polling keeps 15 of 16 slots under combined load
 instead of 14. It was a functional ECO of the routed database of release
 1.0.
 
-![Layout of the 1 GHz grade 1.3 with its hold cells](doc/images/release_1_3.png)
+![Layout of release 1.4 with its hold cells and spare groups](doc/images/release_1_4.png)
 
 ## Releases
 
-Release 1.3 is commit 97a85f4 (tag v1.3 where the tags are copied), and
-its records follow in later commits. Release 1.2 is commit 754b861 (tag
+Release 1.4 is commit 3fa3803 and release 1.3 commit 97a85f4 (tag v1.3
+where the tags are copied); the records of each follow in later commits.
+The figures of 1.4 come from runs 63 to 67 at 3fa3803 and the commits just
+before it, on a layout that run 65 rebuilt byte for byte. Release 1.2 is commit 754b861 (tag
 v1.2). Release 1.1 is commit 53e8184 (tag v1.1) and release 1.0 commit
 93e308d (tag v1.0). The figures of 1.3 in this file come from runs 47 and
 48 at 97a85f4, which equal those of runs 35 to 39 on the same layout, those
@@ -43,6 +52,7 @@ it off.
 | 1.0 | 93e308d | 18, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_0.rst`) | SIGNOFF PASS with the release bars, 29 checks passed, every own check passed |
 | 1.1 | 53e8184 (tag v1.1) | 21, `make signoff SIGNOFF_FLAGS=--release` in a fresh clone (`runs/release_1_1.rst`) | SIGNOFF PASS with the release bars for both configurations, 29 checks passed for 1.0 and 30 for 1.1 (record included), every own check passed |
 | 1.2 | 754b861 (tag v1.2) | 29, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then `signoff run signoff/kajaani_txp_1_2.toml --release` (`runs/release_1_2.rst`) | SIGNOFF PASS for all three configurations (28, 29 and 29 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.2, 30 checks passed (record included, `runs/release_1_2.rst`, section 5) |
+| 1.4 | 3fa3803 | 65, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then 66, `signoff run signoff/kajaani_txp_1_4.toml --release` (`runs/release_1_4.rst`) | SIGNOFF PASS for all six configurations (28, 29, 29, 30, 29 and 29 checks passed); every own check passed except `make insertion_1_4` (listed miss); then SIGNOFF PASS with the release bars for 1.4, 30 checks passed (record included); LOCK PASS |
 | 1.3 | 97a85f4 (tag v1.3) | 47, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then 48, `signoff run signoff/kajaani_txp_1_3.toml --release` (`runs/release_1_3.rst`) | SIGNOFF PASS for all four configurations (28, 29, 29 and 30 checks passed), every own check passed; then SIGNOFF PASS with the release bars for 1.3, 31 checks passed (record included); LOCK PASS |
 
 Releases 1.0 to 1.2 stay buildable from the same checkout: `make final`,
@@ -56,6 +66,21 @@ it signs off. The grade, 1.3, is laid out anew from the same checkout by
 `make final_1_3`.
 
 ## Status
+
+Releases 1.0 to 1.4 are signed off. Run 65, `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of 3fa3803 with an empty build
+folder, rebuilt 1.0, 1.1, 1.2 and 1.3 to the hashes of runs 18, 22, 30 and
+47, laid out 1.4 and its metal-only rehearsal, and gave SIGNOFF PASS for all
+six configurations: 28 checks passed for 1.0, 29 for 1.1, 29 for 1.2, 30
+for 1.3, 29 for 1.4 and 29 for the rehearsal, with `runs/signoff.csv`
+unchanged. Its recipe stopped at the testbench runs of change 1.1 when the
+disk filled with old build folders ("No space left on device" while the
+simulator wrote a header); after the folders were removed, the remaining
+steps of the recipe ran in the same clone (run 65, continued;
+`runs/release_1_4.rst`). Every own check passed and every damaged case was rejected, except `make insertion_1_4`, which fails on the insertion-delay bound that 1.4 misses (open items); the picture of the run differs from `doc/images/release_1_4.png` in no pixel. Run 66, `signoff run
+signoff/kajaani_txp_1_4.toml --release` in the same clone, gave SIGNOFF
+PASS with the release bars (30 checks), and `signoff lock` gave LOCK PASS.
+The rehearsal is never released. `signoff/pending` is empty.
 
 Releases 1.0 to 1.3 are signed off. Run 47, `make signoff
 SIGNOFF_FLAGS=--record` in a fresh clone of 97a85f4 with an empty build
@@ -142,6 +167,88 @@ a revisit costing two slots (`make change_bench_8`, run 20).
 Figures of the SRAMs rest on their typical-only timing views and the
 locked macro powers, and are estimates. The block is one flat level, so no
 flat-timing script across a hierarchy is needed.
+
+## Release 1.4, wide index memories and spare cells
+
+The RTL of 1.4 is that of 1.1 with one more patch, `wide/rtl.patch`, which
+puts each index table in one fakeram7_256x256 (u_last, u_fetched); at 8
+lanes the other half of a wide word is written back as read. Ports, pins,
+pin order and outline are those of 1.1, and the abstract equals 1.0's byte
+for byte (specification, section 16; design review, findings D1 to D5).
+The wide macro's model is the project's own (`wide/sim/`), because the
+kit's model ORs its writes, and it equals two locked 256x128 models over
+200,000 random cycles. The RTL of 1.4 is proved equal to 1.1's at 16 lanes
+with each wide macro and its pair cut at their pins, and the locked
+testbench runs unchanged on it (at 8 lanes it gives the figures of 1.1: 4.000
+core cycles per line, 1.000 clk_half cycles per fetch, 7 polls in 16
+slots). 1.4 has its own constraints (`constraints_1_4/`, the wide macro's
+10% derate), sessions and stages (`flow/1_4/`), and its own sign-off
+configuration; no file that 1.0 to 1.3 read is edited.
+
+The index group stands in the south arm, u_last and u_fetched with their
+pin edges facing across a 26 um lane channel, derived from the 512 data
+pins on each face, and u_ring_size's read pins at the channel's north end
+(`runs/layout_1_4.rst`). The session of 1.4 times every endpoint within
+1.10 ps of sign-off (run 61), and the hold margins were measured on a 1.4
+database: 8.8 ps behind the trees and 9.7 ps at global route.
+
+The following table gives the targets of 1.4 beside 1.2 with the run of
+each figure of 1.4. The figures of run 63 are sign-off's on the layout that
+the release run rebuilds, those of run 64 come from the own checks on it.
+
+| Target | Goal or limit | 1.4 | 1.2 |
+|---|---|---|---|
+| Macros | 6 | 6 (two fakeram7_256x256) | 8 |
+| Abstract | 1.1's, byte for byte | equal (run 64, `make abstract_1_4`) | equal |
+| Polls in 16 slots under combined load | >= 15 | 15 (run 63) | 15 |
+| Cell area, spares included | <= 4,520 um2 | 4,319.4 um2 (run 63) | 4,393.6 um2 |
+| Power at the workload | <= 43.45 mW | 38.44 mW (run 63) | 43.29 mW |
+| Hold cells of all stages (own check) | <= 80 um2 | 15.16 um2, 244 cells (run 64) | 25.34 um2, 368 cells |
+| Setup at SS, func (shift) | >= 0 | +41.6 ps (+740.5 ps) (run 63) | +44.0 ps (+792.1 ps) |
+| Hold at SS, TT, FF, both modes | >= 0 | +18.6, +12.8, +4.6 ps (run 63) | +6.9, +5.4, +2.4 ps |
+| Mean insertion delay of each branch against 1.1, SS and FF (own check) | within 5 ps | not met: clk_core -8.3/-6.1, clk_half +1.5/-4.4, clk_quarter -6.0/-6.0, clk_ring +10.6/+5.5 ps (run 64) | +3.1 ps worst |
+| Spare cells | about 1%, every register within 25 um of a group | 352 (1.1% of 31,085 placed cells), worst register 19.01 um (run 62) | none |
+| Static IR drop, worst rail | <= 3% | 0.96% (run 63) | 0.79% |
+| Coverage, lines and branches | >= 1.2's | 99.692%, 98.502% (run 63) | 99.7%, 98.5% |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 63); every mutant of run 47 caught (run 64) | 29 of 30, 19 of 20 |
+| Rehearsal, frozen figures | metal alone | 0 cells added, moved, removed or resized, 9 nets rerouted (run 63) | \- |
+
+The following table gives the workload power of each macro instance, with
+1.2's pair beside each wide macro (run 64, `make power_breakdown_1_4`; each
+figure is the model's power plus the stated power of the configuration).
+
+| Memory | 1.2 macros | 1.2 model mW | 1.2 total mW | 1.4 macros | 1.4 model mW | 1.4 total mW |
+|---|---|---|---|---|---|---|
+| u_fetched | 2 | 4.815 | 9.815 | 1 | 2.602 | 7.602 |
+| u_last | 2 | 4.587 | 9.587 | 1 | 2.300 | 7.300 |
+| u_pend_act | 1 | 2.288 | 3.788 | 1 | 2.288 | 3.788 |
+| u_ring_size | 1 | 2.366 | 4.866 | 1 | 2.357 | 4.857 |
+| u_sched0 | 1 | 2.281 | 3.781 | 1 | 2.281 | 3.781 |
+| u_sched1 | 1 | 2.330 | 3.830 | 1 | 2.291 | 3.791 |
+| block | | | 43.294 | | | 38.437 |
+
+The kit's Liberty view of fakeram7_256x256 has the arcs, clock energy per
+edge and leakage of fakeram_256x128, so the models price an access of the
+wide macro like an access of a 256x128 macro. Most of the 4.5 mW saved in
+the two index tables is a property of the models, not of a compiled memory.
+
+The insertion delay of clk_core, clk_quarter and clk_ring is the one target
+that three attempts missed (runs 53 to 55, `runs/layout_1_4.rst`, section
+4), and the release goes on from the best routed database; a chip that
+drops 1.4 in must balance those branches again (integration notes, section
+11.3). `make insertion_1_4` fails on it and stays in `make signoff` as a
+listed miss.
+
+The own checks of 1.4 in `make signoff` are those of 1.2 (equivalence of
+both netlists with the RTL of 1.4, scan shift with the spares filtered,
+four-state reset, crossing reports at SS and FF, hold cells, insertion
+delay against 1.1, post-route sessions, SLVT share, power breakdown, IR
+estimate, view check of both modes at SS, TT and FF, abstract equal to
+1.0's), the spare check after every stage, the feed-list check on the 1.4
+DEF, the model comparison, the RTL equivalence with 1.1, the bench at 8
+lanes, the mutant comparison with run 47, the correlation, and the
+rehearsal's metal check and equivalence, each with a damaged input that it
+must reject.
 
 ## Release 1.3, the 1 GHz grade
 
@@ -318,7 +425,9 @@ its abstract equals that of 1.0. `make handoff_1_2` builds those of release
 1.2 in `build/handoff_1_2` from its post-route database, with the same
 checks, and `make handoff_1_3` those of the grade in `build/handoff_1_3`,
 with timing views of both modes at SS, TT and FF (integration notes,
-section 10). The integration notes (`doc/integration.rst`)
+section 10), and `make handoff_1_4` those of 1.4 in `build/handoff_1_4`,
+with the same six views and the spare list `spares.csv` from `make
+spare_list_1_4` (integration notes, section 11). The integration notes (`doc/integration.rst`)
 describe each file, the outline, pins, supplies, clocks, resets, port
 budgets, scan and constraints.
 
@@ -337,6 +446,36 @@ the abstract and DEF against damaged copies and compare each timing view
 with the flat routed block. In run 20 every difference was within 2 ps at SS, TT and FF for 1.0 and 1.1, and run 29 passed the same check for 1.2.
 
 ## Open items and known weaknesses
+
+* Release 1.4 misses the mean insertion delay of 1.1 by more than 5 ps on
+  three branches: clk_core -8.3/-6.1 ps, clk_quarter -6.0/-6.0 ps and
+  clk_ring +10.6/+5.5 ps at SS/FF; clk_half is within (-4.4 ps at FF). Three
+  attempts (runs 53 to 55) sized the delays ahead of the gates and held the
+  ring node beside its pins, and the residues ask for about equal delay at
+  both corners, which a cell cannot give. The trees themselves were not
+  rebuilt. `make insertion_1_4` fails on it (run 64), and the chip must
+  balance those branches of 1.4 again.
+* The worst setup path of 1.4 (+41.6 ps) runs from u_fetched's read data
+  through a lane to u_pend_act's write data, across u_fetched above M4,
+  because u_pend_act stands east of u_fetched. No placement of u_pend_act
+  beside the channel was tried.
+* The equivalence of 1.4 with 1.1 is proved at 16 lanes only. At 8 lanes
+  the testbench stands in (12 of 12 runs, the figures of 1.1), and gate
+  simulation at 8 lanes was not run, since the netlists are built at 16.
+* The sign-off's mutant draw of 1.4 took one mutant on the new wrapper and
+  left out mutant 31 of run 47, which the project runs itself on the RTL of
+  1.4 (`tests/bench_1_4/mutants`, caught by reset_ring). The survivors are
+  those of 1.2 (18 and 108 in its draw, 19 and 108 in the draw of 1.4).
+* The rehearsal cuts into two nets of the synthesized netlist by their
+  synthesis names (`_12253_`, `_12256_`), checked by their drivers; a new
+  synthesis of 1.4 would stop the rehearsal's stage until its nets are
+  chosen again. Nine groups of spares stand 7.6 to 17.8 um off their tiles'
+  centres, pushed off the macros; every register still lies within 19.01 um
+  of a group.
+* On the release layout of 1.4 the placement estimate's 99th-percentile
+  hold error is 7.74 ps and the global route's 8.11 ps (run 64), against the
+  7.66 and 8.55 ps from which the margins of 8.8 and 9.7 ps were taken on
+  the layout before (run 61).
 
 * The leave-one-out of the whole of F3 (the LOST_LINE part of the grade's
   testbench amendment) does not fail at 1.0 ns: without it the testbench
@@ -474,7 +613,7 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 |---|---|
 | `doc/specification.rst` | function, slots, clocks, resets, floorplan, clock tree, power, scan, sizing |
 | `doc/interface.rst` | ports, formats, registers, and the outcome wherever requests meet |
-| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4, of release 1.2 in section 5, of the 1 GHz grade in section 6 and of its testbench amendment in section 7 |
+| `doc/design_review.rst` | review findings with their fixes and the tests that cover them, those of change 1.1 in section 4, of release 1.2 in section 5, of the 1 GHz grade in section 6, of its testbench amendment in section 7 and of release 1.4 in section 8 |
 | `doc/model_checking.rst` | the two protocol models and what they found |
 | `doc/test_plan.rst` | testbench runs and checks |
 | `doc/integration.rst` | integration notes: hand-off files, outline and pins, supplies, clocks, resets, port budgets, scan, constraints, what the views leave out |
@@ -484,6 +623,8 @@ with the flat routed block. In run 20 every difference was within 2 ps at SS, TT
 | `runs/grade_1_3.rst` | the 1 GHz grade: 1.2 kept, path groups before and after, host wire budget, estimate errors and hold stages, sign-off, the testbench at 1.0 ns, power recovery, host port paths of 1.1 and the grade |
 | `runs/bench_1_3.rst` | the amendment of the grade's testbench: faults, causes and fixes, trials at 0.9 to 1.25 ns, mutants against run 39, leave-one-out, broken designs, the delay from a TICK write to the first age walk |
 | `runs/release_1_3.rst` | sign-off and release of 1.3 on the amended testbench, the release bars and the lock |
+| `runs/layout_1_4.rst` | layout of 1.4: floorplan and channel, setup by path group, the three attempts at 1.1's insertion delays, correlation and margins |
+| `runs/release_1_4.rst` | sign-off and release of 1.4 and its rehearsal, the release bars, the lock and the ci trial |
 | `tools/README.rst` | tool versions and which tool runs each step |
 
 ## Building and testing
@@ -510,9 +651,11 @@ four-state reset check, the lock, design and bench checks of change 1.1
 on the patched sources (`make change_ci`), and the flow of 1.2 through
 placement with its early sign-off (`make early_1_2`), the same for the
 1 GHz grade (`make early_1_3`), and a build of the grade's amended
-testbench with its reset_transfer run at 1.0 ns (`make grade_bench_ci_1_3`).
-In a fresh clone of 97a85f4 with an empty HOME and an otherwise empty
-environment it passed 14 of 14 steps in 7 min 45 s (run 49). The evidence for the
+testbench with its reset_transfer run at 1.0 ns (`make grade_bench_ci_1_3`),
+and for 1.4 the comparison of the wide macro's model and the lanes run of
+the locked testbench on the RTL of 1.4 (`make wide_ci_1_4`).
+In a fresh clone of 3fa3803 with an empty HOME and an otherwise empty
+environment it passed 15 of 15 steps in 8 min 23 s (run 67). The evidence for the
 testbench amendment (`make grade_candidate`, about 70 minutes) runs outside
 `make ci` and `make signoff`.
 
@@ -552,5 +695,10 @@ Other targets:
 | `make grade_trials`, `grade_trial_cases` | trials of the amendment: bench and gate simulation at 0.9, 1.0, 1.1 and 1.25 ns, eight lanes, nudged resets, coverage and mutants at 1.25 and 1.0 ns against run 39, and damaged inputs of the summary and comparison scripts |
 | `make grade_leave_one_out`, `grade_broken_designs` | the amendment with each part taken out, and the broken designs that each amended check must reject |
 | `make host_paths_1_3` | the worst host input and output paths of 1.1 and the grade at the grade's budgets |
-| `make signoff` | 1.0, 1.1, 1.2 and 1.3 from a clean checkout to GDS, the four sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make final_1_4`, `make handoff_1_4` | 1.4 from the RTL of 1.1 and `wide/rtl.patch` to GDS, and its hand-off set |
+| `make metal_1_4`, `final_metal_1_4` | the metal-only rehearsal on the routed 1.4 database |
+| `make model_compare_1_4`, `equiv_rtl_1_4`, `bench_8_1_4`, `mutants_1_4` | the wide macro's model against two locked 256x128 models, the RTL of 1.4 against 1.1's, the bench at 8 lanes, the mutants against run 47, each with its damaged input |
+| `make spare_check_1_4`, `spare_cases_1_4`, `spare_list_1_4` | the spare check of a stage (`SPARE_STAGE`), its damaged cases, and the hand-off list |
+| `make insertion_1_4`, `correlation_1_4`, `correlation_estimates_1_4` | branch delays against 1.1, the session of 1.4 against sign-off, and the stages' estimate errors |
+| `make signoff` | 1.0 to 1.4 and the rehearsal from a clean checkout to GDS, the six sign-off configurations and the project's own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
