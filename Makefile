@@ -399,3 +399,5 @@ include flow/1_4/release.mk
 include flow/1_4/checks.mk
 include flow/1_4/correlation.mk
 include flow/1_4/metal.mk
+include flow/1_5/units.mk
+include flow/1_5/layout.mk

@@ -1242,3 +1242,181 @@ the routed 1.4 database and keeps base layers, ports, pins, pin order and
 outline, and its own RTL (the 1.4 RTL with the new ID) and bench (the
 locked testbench with the model's ID at 0x7A02). It is signed off in every
 run of the whole sign-off and never released.
+
+17. Release 1.5: rectangular outline
+====================================
+
+Release 1.5 is a cost-down derivative for a chip that gives the MSI-X table
+a block of its own, so that each engine gets a rectangle. It takes the RTL,
+the six macros and the spare cells of 1.4 unchanged (section 16) into a
+rectangle sized at 60% starting utilization by the rule of section 8. It is
+a new abstract: outline, pin places, supply straps, feed points and
+insertion delays are new, while ports, interfaces, timing budgets and modes
+are those of 1.4. Releases 1.0 to 1.4 keep their outlines. The synthesized
+netlist of 1.4 is laid out as it stands, with the constraints and sessions
+of 1.4.
+
+17.1 Outline
+------------
+
+The rule of section 8 gives the area as (A_cells + A_macro) / 0.60. A_cells
+is the standard-cell area of the synthesized 1.4 netlist, 3,692.0 um2, plus
+the 280 spare cells of 1.5 (30.11 um2), and A_macro is 8,756.1 um2 for the
+six macros, so the rectangle must hold 20,797.0 um2.
+
+Two tiers of 84 um macros do not fit this area. The index pair with
+u_ring_size stacked on it, as in 1.4, needs a die about 188 um tall with the
+south band, and 20,800 um2 then leaves about 110 um of width, against 96.5
+um for the index tier alone, so no rows would stand beside it. One tier
+does fit, and the drawing of section 17.2 sets the height from the stack of
+that tier:
+
+=============================================  =========
+Item                                           Height
+=============================================  =========
+core margin, south                             2.16 um
+south band, rows and the tier's halo           11.61 um
+index tier                                     84.00 um
+halos between the tier and the north band      4.00 um
+schedule macros                                42.00 um
+halo above the schedules                       2.00 um
+core margin, north                             2.16 um
+total                                          147.93 um
+=============================================  =========
+
+Rounded up to whole row pairs (0.54 um) the height is 147.96 um, and the
+width follows from the area, 20,797.0 / 147.96 = 140.56 um, rounded up to
+whole site pairs (0.108 um). The outline is fixed as follows.
+
+================================  ==================================
+Item                              Value
+================================  ==================================
+die                               140.616 x 147.960 um, 20,805.5 um2
+core                              (2.160, 2.160) to (138.456, 145.800)
+starting utilization              60.0% (59.98%)
+area against the L of 1.0 to 1.4  12.4% less, 34.3% less than its box
+================================  ==================================
+
+The first layout of 1.5 (run 70) used 1.4's spare area (352 cells, 37.85
+um2) and so a height of 148.50 um. The tiles of the 1.5 core hold 35 groups,
+and the height was fixed at 147.96 um before any sign-off of 1.5.
+
+17.2 Drawing
+------------
+
+The drawing is one tier of 84 um macros above a south band, with a north
+band above the tier. Every macro keeps a halo of 2.0 um, the core margin is
+2.16 um, and no rows stand in a strip narrower than 14 um beside a macro.
+The following table gives the macros (lower-left corner in um, orientation
+as the layout tool names it).
+
+==============  ===================  ===========  =========================================
+Instance        Place                Orientation  Pin edge faces
+==============  ===================  ===========  =========================================
+u_last          (23.220, 13.770)     MY           east, the lane channel
+u_fetched       (82.458, 13.770)     R0           west, the lane channel
+u_ring_size     (119.718, 13.770)    R0           west, across u_fetched to the lanes
+u_sched0        (40.392, 101.790)    R0           west, the northwest region
+u_pend_act      (61.128, 101.790)    R0           west, over the channel's north end
+u_sched1        (81.864, 101.790)    MY           east, the northeast region
+==============  ===================  ===========  =========================================
+
+The places follow the data flow as follows.
+
+* The lane channel between the facing pin edges of u_last and u_fetched is
+  25.988 um, as in 1.4, because its width is set by pin access (section
+  16.2) and 1.5 changes neither the macros nor their pins.
+* u_ring_size stands east of u_fetched with its pins facing west. Its lane
+  k read pins lie at the same height as those of u_fetched (every 2.304 um
+  from the tier's foot), so its read data, which are part of the update
+  loop (read at S+1, written at S+2), cross the 4.0 um gap and u_fetched
+  straight to the lanes above M4, 39.3 um. The drawing budgets 30 ps for
+  this wire, the wire delay that the same crossing of u_fetched gave the
+  worst path of 1.4 (27.4 ps, run 63). u_ring_size then leaves only the
+  halo and the core margin at the east edge of the tier.
+* u_pend_act stands over the channel's north end, centred on it, so that
+  its data run down the channel to the lanes and cross no macro. It is
+  21.6 um tall, so the band above the tier holds it.
+* The schedule pair flanks u_pend_act with the pins facing away from it.
+  u_sched0 faces the northwest region, where the request queue sits beside
+  the host request pins, and u_sched1 faces the northeast region. The poll
+  scheduler, which serves both, takes the rows on both sides.
+* The fetch arbiter's issue logic and the fetch port take the south band
+  beside the fetch pins, and the three root gates stand above the clk_core
+  pin under the channel.
+* The ring node's registers are held in the northeast region beside the
+  ring pins (x from 123.0 um, y from 110.0 to 136.0 um), as in 1.4.
+* The host strip at the west edge of the tier is what the width leaves,
+  19.06 um. It holds the completion capture and the port buffers of the
+  512 completion pins, whose wires then cross u_last above M4.
+
+The following table gives the regions with rows, the free area in each (the
+box less the macros and their halos), the units that the drawing gives
+them and the cell area they must hold. The cell areas are those of each
+unit mapped alone from the RTL of 1.4 (make unit_areas_1_5, run 69: 3,673.5
+um2 in all against 3,692.0 um2 for the netlist), grown by 1.17, the growth
+of 1.4 from the synthesized netlist to its signed-off layout (run 63), with
+the lanes grown by 1.3 as in section 16.2, and taps and spare cells (66.1
+um2 in run 70) shared by free area.
+
+==========================  =============================  ========  ===============================  ========
+Region                      Box (um)                       Free um2  Units                            Cells um2
+==========================  =============================  ========  ===============================  ========
+south band                  (2.160, 2.160) to              1,309.8   fetch arbiter (issue and port),
+                            (138.456, 11.770)                        root gates, reset synchronizers
+host strip                  (2.160, 11.770) to             1,677.3   completion capture, host port
+                            (23.220, 99.770)                         buffers, fetch arbiter (records)
+lane channel                (56.470, 11.770) to            1,935.0   lanes, summary bits
+                            (82.458, 99.770)
+south regions together                                     4,922.1   fetch arbiter 1,666.5, lanes     2,397.9
+                                                                     578.6, completion capture 109.4,
+                                                                     clock and resets 6.2, taps and
+                                                                     spares 37.2
+northwest region            (2.160, 99.770) to             1,667.7   request queue, poll scheduler,
+                            (40.392, 145.800)                        configuration
+strip over u_pend_act       (57.112, 99.770) to            424.9     hint port
+                            (81.864, 145.800)
+northeast region            (98.584, 99.770) to            1,743.1   poll scheduler, slot arbiter,
+                            (138.456, 145.800)                       ring node
+north regions together                                     3,835.7   poll scheduler 1,450.6, slot     2,024.1
+                                                                     arbiter 174.7, configuration
+                                                                     128.6, request queue 109.3,
+                                                                     hint port 86.9, ring node 45.0,
+                                                                     taps and spares 29.0
+==========================  =============================  ========  ===============================  ========
+
+The south regions must hold 2,397.9 um2 and the north regions 2,024.1 um2.
+At the placement density of 0.60 they need 3,996.4 um2 and 3,373.4 um2 of
+free area, 81% and 88% of what they have, so every unit's cells can stand
+beside its pins at 60% utilization, and the rows stand at 50% density in
+all.
+
+17.3 Pins
+---------
+
+Each interface keeps the edge that the specification gives it. The
+following table gives the pin ranges (coordinates in um along the edge).
+
+=====  =============================  =====  ======  =========================================
+Edge   Range                          Layer  Pins    Pins, in order
+=====  =============================  =====  ======  =========================================
+west   13.770 to 97.770               M4     512     host_cpl_data[0] to [511], slot 0 at the
+                                                     tier's foot, 0.164 um apart on average
+west   99.770 to 145.800              M4     79      host_cpl_valid, host_cpl_ready,
+                                                     host_req_valid, host_req_ready, div_sync,
+                                                     host_cpl_tag, host_req_tag, host_req_addr
+south  69.468                         M5     1       clk_core, under the channel's middle
+south  2.160 to 56.470                M5     35      rst_core_n, test_mode, scan_en, scan_in,
+                                                     scan_out
+south  82.458 to 138.456              M5     48      fch_valid, fch_ready, fch_desc
+north  57.112 to 81.864               M5     65      hint_valid, hint_data
+east   99.770 to 145.800              M4     68      ring_in_*, ring_out_*, clk_ring, rst_ring_n
+=====  =============================  =====  ======  =========================================
+
+Completion slot k feeds lane k, and the lanes climb the channel from lane 0
+at the tier's foot, so the 512 data pins are spread over the tier's height
+in slot order and each lane's index bits meet their lane. Each data pin sits
+on an M4 track, at least three tracks (0.144 um) from the next, and the
+other 79 host pins stand above the tier beside the request queue. The 591
+west pins would need 0.24 um each along the whole edge, so only the data
+pins are held to the tier.
