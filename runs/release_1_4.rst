@@ -96,3 +96,33 @@ insertion delay against 1.1              FAIL, as above
 The picture of run 65 differs from ``doc/images/release_1_4.png`` in no
 pixel.
 
+4. Hash check
+=============
+
+Release 1.4 is checked against its hashes in every ``make signoff``, as
+1.0 to 1.3 are (``make release_1_4_check``, ``runs/release_1_4.sha256``).
+The hashes were taken from the build folder of run 65, the fresh clone of
+3fa3803 built by ``make signoff --record`` and resumed in the same clone
+after the disk filled. Every file was written before the stop and not again
+on the resume. The following table gives the files.
+
+====================  ===========================================================
+Folder                Files
+====================  ===========================================================
+build/final_1_4       kajaani_txp.def, kajaani_txp.v, kajaani_txp.spef, spares.csv
+build/handoff_1_4     kajaani_txp.lef, kajaani_txp.def, kajaani_txp.v,
+                      kajaani_txp.spef, kajaani_txp_func.sdc, kajaani_txp_shift.sdc,
+                      kajaani_txp_func_SS/TT/FF.lib, kajaani_txp_shift_SS/TT/FF.lib
+====================  ===========================================================
+
+Each SPEF is hashed without its ``*DATE`` line. The GDS holds the time of
+its writing and is left out. The SPEF and the hand-off views also name the
+version of the tool that wrote them, so a tool update changes their hashes.
+The DEF's hash is the one that the sign-off reports of runs 65 and 66 list
+among their inputs.
+
+The development build in ``build/`` gives the same hashes for all sixteen
+files: ``make release_1_4_check`` passes on it, and ``make
+release_1_4_cases`` rejects the copy with the last digit of the slow
+functional view's hash changed
+(``tests/cases/flow/release_1_4_altered.sha256``).
