@@ -13,10 +13,13 @@ FLOW_SDC_1_5 := $(FLOW_SDC_1_4)
 LAYOUT_1_5   ?= $(BUILD)/layout_1_5
 FINAL_1_5    := $(BUILD)/final_1_5
 
-# Hold margins in ps. These are the figures of 1.4 (run 61), taken as
-# starting values until the estimate errors are measured on a 1.5 database.
-HOLD_MARGIN_CTS_1_5   ?= 8.8
-HOLD_MARGIN_ROUTE_1_5 ?= 9.7
+# Hold margins in ps, measured on the routed 1.5 database of run 71 (run
+# 74): the optimistic error of the stage's estimate on hold paths at FF
+# (99th percentile, endpoints below 60 ps: 8.31 ps at placement, 7.57 ps at
+# global route) plus the error of the session against sign-off over every
+# endpoint (1.47 ps, scan outputs in shift mode at SS), rounded up to 1.5 ps.
+HOLD_MARGIN_CTS_1_5   ?= 9.9
+HOLD_MARGIN_ROUTE_1_5 ?= 9.1
 
 # Setup margins in ps of the power recovery at placement and global route,
 # those of 1.2 (run 27)
@@ -150,8 +153,8 @@ layout_1_5: $(LAYOUT_1_5)/5_route.odb
 # ------------------------------------------------------------------------------
 
 # The stage of 1.2 on the constraints of 1.4: endpoints below the error of
-# the flow against sign-off at FF get a delay cell each.
-HOLD_THRESHOLD_1_5 ?= 1.1
+# the session against sign-off (1.5 ps, run 74) at FF get a delay cell each.
+HOLD_THRESHOLD_1_5 ?= 1.5
 
 .PHONY: post_route_1_5 final_1_5 early_1_5
 
