@@ -810,3 +810,93 @@ each.
      - run 65 (SIGNOFF PASS of ``kajaani_txp_1_4_metal`` in make signoff,
        ``make equiv_metal_1_4 equiv_metal_cases_1_4 metal_check_1_4``); run
        60 (four spare gates, nine nets rerouted, no cell changed)
+
+9. Review of release 1.5
+========================
+
+The following table gives the five findings of the review of the plan of
+release 1.5, their fixes and the runs that cover each. The release run of
+1.5 (run 78) covers every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - An outline sized from the area alone cannot hold the two-tier
+       macro plan of 1.4. The index pair with u_ring_size stacked on it
+       needs a die about 188 um tall, and 20,800 um2 then leaves about
+       110 um of width against about 96.5 um for the index tier alone.
+       The host logic, the port buffers and the fetch logic would crowd
+       into the 26 um lane channel, which 1.4 already filled to overflow
+       at u_last's pin edge.
+     - serious
+     - The floorplan is drawn to coordinates before the outline is
+       fixed. One tier holds the index pair and u_ring_size, whose read
+       wire across u_fetched to the lanes is budgeted at 30 ps, and
+       u_pend_act stands over the channel's north end, where its data
+       cross no macro. The height follows from the tier's stack and the
+       width from the area.
+     - specification, sections 17.1 and 17.2 (the drawing and the cell
+       area of each region, ``scripts/region_area_1_5.py``); runs 70, 71
+       and 75 (placement and global-route pictures; congestion map with
+       14 gcell edges one track over the adjusted capacity at u_last's
+       pin face, all with free tracks; 0 router violations)
+   * - O2
+     - ``make signoff`` stopped at the listed miss of 1.4
+       (``insertion_1_4``), so the lines after it never ran, and a clean
+       run could not be told from a broken one.
+     - serious
+     - The sign-off runs come first, then the own checks of 1.5, then
+       those of 1.0 to 1.4. Every line runs whatever failed before it,
+       and a summary names each failed sign-off run and target. The
+       README states the expected result, which names
+       ``insertion_1_4`` alone.
+     - run 78, the release run, and its summary
+   * - O3
+     - The plan gave the hash check of 1.4 no release build to take its
+       hashes from, so the check could not show that ``make signoff``
+       still rebuilds the files of the release run.
+     - serious
+     - The hashes are taken from run 65's build of 3fa3803 in a fresh
+       clone, a list with one altered hash must be rejected, and the
+       record names the build (``runs/release_1_4.rst``, section 4).
+     - run 78, the release run (``release_1_4_check`` and
+       ``release_1_4_cases``)
+   * - O4
+     - The plan had dropped the target of 80 ps of skew between clk_core
+       and each divided clock on crossing paths (specification, section
+       9), so no check held the crossing pairs of the new clock trees to
+       it.
+     - serious
+     - ``make insertion_1_5`` checks 80 ps on every crossing pair at SS
+       and FF, beside the insertion and skew limits of each clock, and
+       ``make insertion_cases_1_5`` must reject eleven damaged fields of
+       the reports.
+     - run 77 (crossing reports of 1.5 at SS and FF, pair skew within
+       -28.7 to +27.9 ps, eleven of eleven cases rejected); run 78, the
+       release run
+   * - O5
+     - The uninterrupted release run had no disk budget. Run 65 stopped
+       when the disk filled and was resumed in the same clone, and 1.5
+       adds a layout and its checks to the same recipe.
+     - serious
+     - The peak use of an empty build folder is measured in a trial run
+       (run 68, ``make signoff`` in a fresh clone with a du sample every
+       minute). ``make signoff`` first checks the free space against
+       that peak times 1.25 and, when it is short, stops at once and
+       prints both figures. A threshold above the free space must be
+       rejected.
+     - ``make disk_space_cases``; run 78, the release run, and its record
+
+Two other fixes of O2 were not taken. Listing ``insertion_1_4`` in
+``signoff/pending`` would not serve, because that file lists open items of
+the sign-off, a release run must find it empty, and ``insertion_1_4`` is an
+own check of the project. Turning the miss into a passing check would
+change a recorded check of 1.4 and hide the miss from a chip that drops 1.4
+into the place of 1.1 (integration notes, section 11.3).

@@ -878,9 +878,278 @@ sign-off on a configuration of its own and is never released.
 11.5 Power
 ----------
 
-The workload's power of 1.4 is 38.40 mW against 43.29 mW for 1.2 (run 63),
+The workload's power of 1.4 is 38.44 mW against 43.29 mW for 1.2 (run 63),
 most of the difference in the macros. The kit's models price an access of a
 256x256 macro as an access of a 256x128 macro, so the saving of the two
 fewer macro accesses per slot is a property of the models and not of a
-compiled memory. The power of each macro instance is given in the README
-beside that of 1.2 (``make power_breakdown_1_4``).
+compiled memory. The power of each macro instance is given in the release
+history, section 1.4.4, beside that of 1.2 (``make power_breakdown_1_4``).
+
+12. Release 1.5, rectangular outline
+====================================
+
+Release 1.5 is the block of 1.4 for a chip that gives the MSI-X table a
+block of its own, so that the engine gets a rectangle (specification,
+section 17). The RTL, the synthesized netlist, the six macros, the spare
+cells, the constraints of both modes and the port budgets are those of 1.4.
+The abstract is new: outline, pin places, supply straps, feed points and
+insertion delays change, and 1.5 does not drop into the place of 1.0 to 1.4.
+It is handed off from its own build by ``make handoff_1_5`` into
+``build/handoff_1_5``, with the spare list ``spares.csv`` (``make
+spare_list_1_5``). The layout is that of run 75. Its sign-off (run 76)
+gave +30.7 ps of setup at SS and +5.5 ps of hold at FF, and passed every
+check but the record, which needs the first run with ``--record``. The
+project's own checks ran on the same layout in run 77.
+
+12.1 Abstract
+-------------
+
+The SIZE of the abstract is the die, and the outline is a rectangle with no
+notch. The routed DEF gives the same rectangle as its die area. The
+following table gives the abstract of run 77, which ``make abstract_1_5``
+checked against the routed DEF.
+
+==============================  ==============================================
+Item                            Value
+==============================  ==============================================
+die                             (0, 0) to (140.616, 147.960) um, 20,805.5 um2
+core                            (2.160, 2.160) to (138.456, 145.800) um
+signal and supply layers        M1 to M7
+signal pins                     808, on M4 on the west and east edges and on
+                                M5 on the south and north edges
+supply pins                     VDD and VSS, vertical M7 straps (section 12.3)
+obstructions                    M1 to M7 and the threshold-voltage implant
+                                layers, each closed over the whole die
+free layers                     M8, M9 and Pad over the whole die
+==============================  ==============================================
+
+Sign-off reports the die as 20,806 um2 (run 76). The chip floorplan must
+keep other blocks off the whole rectangle, since the overlap that section
+2.2 allows in the notch of the L does not exist here.
+
+The following table gives what changed against the abstract of 1.0 to 1.4.
+
+==========================  =========================================  =========================================
+Item                        1.0 to 1.4                                 1.5
+==========================  =========================================  =========================================
+outline                     L in a box of 158.004 x 200.340 um, notch  rectangle of 140.616 x 147.960 um
+                            for the MSI-X table (section 2.1)
+area                        23,741 um2 (box 31,655 um2)                20,805.5 um2, 12.4% less than the L and
+                                                                       34.3% less than its box
+completion data pins        slots 0 to 7 low on the west edge, slots   slots 0 to 15 upwards over the macro
+                            15 down to 8 above the control pins        tier, control pins above them
+pin places                  section 2.3                                section 12.2
+M7 straps                   14 VDD and 15 VSS, the eastern ones        13 VDD and 13 VSS, full height
+                            stopped below the notch
+feed points                 105 VDD and 110 VSS                        104 VDD and 91 VSS
+insertion delays            section 4.1                                section 12.4
+==========================  =========================================  =========================================
+
+Port names, directions and widths, the edge of each interface, the pin
+layers, the supply rule, the modes and the port budgets are unchanged.
+
+12.2 Pin map
+------------
+
+Each interface keeps the edge of section 2.3. Completion slot k
+(host_cpl_data[32k+31:32k]) feeds lane k, and the lanes climb the channel
+from lane 0 at the tier's foot, so the 512 data pins are spread over the
+height of the macro tier in bit order. Each data pin sits on an M4 track,
+at least 0.144 um (three tracks) from the next and 0.164 um apart on
+average, and each slot takes about 5.2 um of the edge. The other host pins
+stand above the tier in a fixed order as well. The pins of the south, north
+and east edges are placed by range, and their order within a range is that
+of the abstract.
+
+The following table gives the pins by edge, with the range that
+specification section 17.3 reserves and the span of the pin centres in the
+abstract of run 77. All coordinates are in um along the edge.
+
+=====  ==================  =====  ====  ==========================================  ==================
+Edge   Range               Layer  Pins  Pins, in order where one is kept            Pin centres
+=====  ==================  =====  ====  ==========================================  ==================
+west   13.770 to 97.770    M4     512   host_cpl_data[0] to [511] upwards, slot 0   13.836 to 97.692
+                                        at the tier's foot
+west   99.770 to 145.800   M4     79    host_cpl_valid, host_cpl_ready,             100.044 to 145.500
+                                        host_req_valid, host_req_ready, div_sync,
+                                        host_cpl_tag, host_req_tag, host_req_addr,
+                                        upwards
+south  69.468              M5     1     clk_core, under the lane channel            69.468
+south  2.160 to 56.470     M5     35    scan_en, scan_in, scan_out, test_mode,      2.220 to 56.460
+                                        rst_core_n
+south  82.458 to 138.456   M5     48    fch_valid, fch_ready, fch_desc              82.476 to 102.924
+north  57.112 to 81.864    M5     65    hint_valid, hint_data                       57.132 to 81.804
+east   99.770 to 145.800   M4     68    ring_in_valid, ring_in_data,                102.732 to 142.668
+                                        ring_out_valid, ring_out_data, clk_ring,
+                                        rst_ring_n
+=====  ==================  =====  ====  ==========================================  ==================
+
+As in section 2.3, the chip must keep this slot order, with slot 0 at the
+south end of the west edge and slot 15 at its north end.
+
+12.3 Supply straps and feed points
+----------------------------------
+
+The supply pins are the block's vertical M7 straps, as in section 3.1. They
+are 0.544 um wide, each rail repeats every 10.8 um, and every strap runs the
+full height of the core. The following table gives the straps of the
+abstract of run 77.
+
+====  ======  ==============================  ==================
+Rail  Straps  Centre x (um)                   Extent in y (um)
+====  ======  ==============================  ==================
+VDD   13      5.216 + 10.8 k, k = 0 to 12     2.151 to 145.809
+VSS   13      4.160 + 10.8 k, k = 0 to 12     2.151 to 145.809
+====  ======  ==============================  ==================
+
+The chip grid is taken to have horizontal M8 straps every 20 um for each
+rail, VDD at y = 5 + 20 n um and VSS at y = 15 + 20 n um from the lower
+edge of the block, with the block placed in orientation N, as in section
+3.2. The feed points are where these cross the M7 straps: eight rows of 13
+for VDD (y = 5 to 145 um) and seven rows of 13 for VSS (y = 15 to 135 um),
+104 and 91 points. ``signoff/power_sources_1_5.toml`` holds them, and ``make
+ir_sources_check_1_5`` requires them to equal the points derived from the
+final DEF (run 77). The chip grid must place a via stack at each of these
+sites, and a grid with another pitch or offset needs a new analysis.
+
+The drop is measured as in section 3.3, with the workload power of run 76
+and the stated macro powers of section 12.7. The following table gives the
+share of each rail (run 76). The worst point of both rails lies on
+u_pend_act.
+
+====  ==========  ===========  ======================
+Rail  Block drop  Share of 3%  Left for the chip grid
+====  ==========  ===========  ======================
+VDD   0.888%      30%          2.11%
+VSS   0.903%      30%          2.10%
+====  ==========  ===========  ======================
+
+12.4 Insertion delay
+--------------------
+
+The insertion delays of 1.5 are issued anew. The chip balances the sinks
+that exchange data with the block against the means below, as in section
+4.1, and no longer against those of 1.1. A chip balanced to 1.1 would find
+clk_core 22.7 ps earlier at SS and 11.4 ps earlier at FF. The limits are
+those of specification section 9: 350 ps for clk_core, 420 ps for clk_half
+and clk_quarter, 80 ps of skew within each clock, and 80 ps either way
+between clk_core and each divided clock on every crossing pair, at SS and
+FF.
+
+The following table gives the insertion delay in ps from each clock pin to
+the register and macro clock pins, from the crossing reports of run 77
+(``make insertion_1_5``, ``build/checks_1_5/clock_limits.rpt``). The spare
+flip-flops count among the sinks of their branch. Every figure is within
+its limit.
+
+===========  =====  ======  =======  ======  =======  ======  =======  ======  =======  =========
+Clock        Sinks  SS min  SS mean  SS max  SS skew  FF min  FF mean  FF max  FF skew  Insertion
+                                                                                         limit
+===========  =====  ======  =======  ======  =======  ======  =======  ======  =======  =========
+clk_core     2,603  272.1   277.4    287.9   15.8     147.9   156.6    164.9   17.0     350
+clk_half     1,967  258.3   262.7    267.4   9.1      131.9   137.5    146.8   15.0     420
+clk_quarter  31     265.0   265.3    265.7   0.8      149.4   149.6    150.1   0.7      420
+clk_ring     86     85.8    87.7     88.4    2.7      44.6    46.8     47.5    3.0      none
+===========  =====  ======  =======  ======  =======  ======  =======  ======  =======  =========
+
+Sign-off's mean arrivals of run 76 agree with these within 0.1 ps, and give
+200.6, 182.7, 192.6 and 61.3 ps at TT for clk_core, clk_half, clk_quarter
+and clk_ring.
+
+The following table gives the crossing pairs of run 77, with the skew
+(capture less launch arrival) and the pairs' own worst slack in the same
+reports, all in ps.
+
+=======================  =====  =============  =============  =========  ========
+Direction                Pairs  Skew, SS       Skew, FF       Setup, SS  Hold, FF
+=======================  =====  =============  =============  =========  ========
+clk_core to clk_half     7,154  -28.7 to -5.8  -25.4 to -3.4  26.1       62.4
+clk_half to clk_core     1,232  11.3 to 23.4   1.7 to 27.9    351.3      58.0
+clk_core to clk_quarter  1      -15.1          -3.7           828.6      103.2
+clk_quarter to clk_core  466    7.3 to 15.0    1.1 to 4.7     537.5      27.5
+=======================  =====  =============  =============  =========  ========
+
+The pairs' skew lies within -28.7 to +27.9 ps over both corners. The
+largest at SS is a read of u_fetched captured on clk_half in the fetch
+arbiter.
+
+12.5 Timing views and port budgets
+----------------------------------
+
+As for 1.3 and 1.4 (section 10.1), 1.5 has views of both modes at SS, TT
+and FF (``kajaani_txp_func_SS.lib`` to ``kajaani_txp_shift_FF.lib``), each
+corner of each mode written in a session of its own, and the shift views
+are written with scan_en free. The flat constraint files
+``kajaani_txp_func.sdc`` and ``kajaani_txp_shift.sdc`` are those of 1.4.
+
+``make check_views_1_5`` compares each view with the flat routed block as
+in section 9.4, with the same tolerance of 2 ps. The following table gives
+the largest difference of each mode at each corner (run 77).
+
+======  ==========  ===========  ======================
+Corner  func        shift        Where
+======  ==========  ===========  ======================
+SS      0.56 ps     0.56 ps      host outputs, setup
+TT      0.71 ps     0.70 ps      fetch outputs, setup
+FF      0.40 ps     0.40 ps      host outputs, setup
+======  ==========  ===========  ======================
+
+The port budgets are those of section 6 at clk_core 1.25 ns. The following
+table gives the worst port slack of each functional group of the routed
+block in ps, 1.5 (run 77, ``make port_slack_1_5``) beside 1.4 (run 64,
+section 11.2).
+
+==============  ===========  ===========  ==========  ==========
+Port group      Setup at SS  Setup at SS  Hold at FF  Hold at FF
+                1.4          1.5          1.4         1.5
+==============  ===========  ===========  ==========  ==========
+host_inputs     250.4        277.8        4.6         5.2
+host_outputs    218.8        274.6        92.6        67.1
+div_sync        533.8        527.8        7.0         12.8
+fch_ready       263.5        214.0        58.2        58.4
+fetch_outputs   953.8        870.8        62.3        72.8
+hint_inputs     2,295.9      2,325.9      11.9        10.4
+ring_inputs     5,455.1      5,480.5      12.8        9.5
+ring_outputs    5,641.9      5,485.9      53.8        56.4
+==============  ===========  ===========  ==========  ==========
+
+The slack comes from the flow's one-corner sessions. Sign-off's own worst
+hold at FF lies in the same group, on host_cpl_data[37], at +5.5 ps in run
+76, 0.3 ps above the session's figure.
+
+12.6 Spare cells
+----------------
+
+The block carries 280 spare cells in 35 groups of eight (30.11 um2), named
+``spare_*`` as in 1.4, which the chip's scan tools must leave out
+(interface sheet, section 7). Each group holds one of each of AO21x1,
+AO22x1, BUFx2, INVx1, NAND2xp5, NOR2xp33, SDFHx1 and TIELOx1. Their places
+are in ``spares.csv`` of the hand-off, which is written only when the final
+DEF passes the spare check. Every register lies within 25 um of a group,
+the worst at 18.58 um (run 77, ``make spare_check_1_5``). A spare
+flip-flop is already a sink of the clock tree of its nearest registers. No
+change in metal alone has been rehearsed on 1.5.
+
+12.7 Power
+----------
+
+The workload's power of 1.5 is 38.104 mW (run 76), against 38.44 mW for 1.4
+(run 63). As in 1.4, sign-off and the IR analysis load each
+fakeram7_256x256 with a stated 5.0 mW (section 11.1), each fakeram_256x128
+with 2.5 mW and each other macro with 1.5 mW. The following table gives
+the power by group (run 76, ``make power_breakdown_1_5``).
+
+==========================  ========
+Group                       Power mW
+==========================  ========
+clock network               1.592
+sequential cells            3.544
+combinational cells         1.743
+hold cells                  0.027
+macros, kit's models        14.198
+macros, stated power        17.000
+total                       38.104
+==========================  ========
+
+The macro figures rest on typical-only views and on the stated powers, so
+they are estimates, as in section 9.1.

@@ -1420,3 +1420,62 @@ on an M4 track, at least three tracks (0.144 um) from the next, and the
 other 79 host pins stand above the tier beside the request queue. The 591
 west pins would need 0.24 um each along the whole edge, so only the data
 pins are held to the tier.
+
+17.4 Grid and feed points
+-------------------------
+
+The grid follows the rules of 1.0 (section 10): M1 and M2 rails, the M5 and
+M6 mesh, and vertical M7 straps 0.544 um wide with each rail every 10.8 um,
+which are the supply pins of the abstract. Over the 136.3 um core that is
+13 straps of each rail. The macros' M4 rails are picked up by the M5
+straps. The chip's M8 straps keep their rule (each rail every 20 um, VDD at
+5 um and VSS at 15 um above the block's lower edge), so VDD is fed at 104
+points and VSS at 91, where those straps cross the M7 straps. The project's
+generator (``make ir_sources_1_5``) writes the list from the 1.5 DEF into
+``signoff/power_sources_1_5.toml``, and a check requires the committed
+list to equal the one derived from the DEF, and rejects a DEF with one M7
+strap moved (run 77). The IR analysis states 5.0 mW for fakeram7_256x256,
+as in 1.4 (section 16.6). The worst static drop is 0.903% on VSS under
+u_pend_act (run 76).
+
+17.5 Clock
+----------
+
+The trees are built as in 1.4: the three gates stand side by side at the
+root above the clk_core pin, the macros hang on leaf buffers of the
+register tree, and the ring tree stands at the east edge beside the ring
+pins. 1.5 has no branch delays to match, so no cell stands ahead of a gate.
+The insertion delays are issued anew in the integration notes (section
+12.4). The following table gives them for the layout of run 75 (run 77),
+against the targets of section 9.
+
+===========  ======  =========  =========  =========  ========  ========
+Clock        Corner  Min, ps    Mean, ps   Max, ps    Skew, ps  Limit
+===========  ======  =========  =========  =========  ========  ========
+clk_core     SS      272.1      277.4      287.9      15.8      350 ps
+clk_half     SS      258.3      262.7      267.4      9.1       420 ps
+clk_quarter  SS      265.0      265.3      265.7      0.8       420 ps
+clk_ring     SS      85.8       87.7       88.4       2.7       none
+clk_core     FF      147.9      156.6      164.9      17.0      350 ps
+clk_half     FF      131.9      137.5      146.8      15.0      420 ps
+clk_quarter  FF      149.4      149.6      150.1      0.7       420 ps
+clk_ring     FF      44.6       46.8       47.5       3.0       none
+===========  ======  =========  =========  =========  ========  ========
+
+On every crossing pair between clk_core and a divided clock the skew lies
+between -28.7 ps and +23.4 ps at SS and between -25.4 ps and +27.9 ps at
+FF, against 80 ps (run 77). A cell ahead of the half gate that moved
+clk_half after clk_core gave no setup back (run 73), so none is used.
+
+17.6 Constraints, margins and repair
+------------------------------------
+
+1.5 reads the constraints and sessions of 1.4, which hold no geometry. The
+stage margins of 1.4 came from a 1.4 database, so the correlation and the
+estimate errors were measured again on the first routed 1.5 database (run
+74). The session times every endpoint within 1.47 ps of sign-off in both
+modes at SS, TT and FF, and the stages' hold estimates at FF err by 8.31 ps
+at placement and 7.57 ps at global route (99th percentile), so 1.5 repairs
+hold behind the trees at a margin of 9.9 ps, at global route at 9.1 ps, and
+after routing pads the endpoints below 1.5 ps. Repair and recovery are
+otherwise those of 1.2 and 1.4, with the post-route stage last.

@@ -476,3 +476,119 @@ The rehearsal's bench is the locked testbench with one more patch,
 registers run fails on the rehearsal RTL with "register 00 reads 7a02,
 expected 7a01" (``make metal_bench_cases_1_4``). At 8 lanes the bench stands
 in for equivalence, since the netlists are built at 16 lanes.
+
+14. Release 1.5
+===============
+
+Release 1.5 lays out the synthesized netlist of 1.4 in the rectangle of
+specification section 17, so its RTL, testbench, coverage and mutants are
+those of 1.4 (section 13). Sign-off runs them again on 1.5: the locked
+testbench of 1.1 (``tb/`` with ``eco/tb.patch``), gate simulation of the
+synthesized and the final netlist, coverage and mutants. In run 76 all
+twelve runs passed on the RTL and on both netlists, coverage was 99.692% of
+lines and 98.502% of branches, 29 of 30 mutants and 19 of 20 in control
+logic were caught, and combined load gave 15 polls per 16 slots.
+
+The project's own tests of 1.5 are the targets of ``CHECKS_1_5_ALL`` in the
+Makefile. Most are the checks of 1.4 run on the final views of 1.5, and the
+clock targets, feed points, utilization and abstract have checks of their
+own. The following table gives each test, what it shows and the damaged
+input that it must reject, with the target that runs the damaged cases.
+
+==============================  ===============================================  =================================================
+Test                            What it shows                                    Damaged input rejected
+==============================  ===============================================  =================================================
+``equiv_1_5``                   the final netlist, spares included, equals the   the first AND2x2 that is neither a scan output
+                                RTL of 1.4 at 16 lanes                           gate nor a spare, turned into an OR2x2
+                                                                                 (``equiv_cases_1_5``)
+``scan_1_5``                    every chain of the final netlist, spares left    eight damaged links, lists, gates or files,
+                                out, shifts in simulation (16 chains, 4,638      while an added inverter must pass (in the same
+                                flip-flops)                                      target)
+``four_state_1_5``              no control output of the final netlist is        host_req_valid's driver cut off the port
+                                unknown after reset in four states               (``four_state_cases_1_5``)
+``slvt_1_5``                    SLVT cells stay below 25% of the cells           ``tests/cases/flow/slvt_heavy.v`` (in the same
+                                                                                 target)
+``crossings_1_5``               the crossing reports at SS and FF pass, with     the crossing cases of 1.0 at both corners (the
+                                register pairs in every direction and every      core to half crossing cut, the half gate late,
+                                bounded crossing within 1,250 ps                 the read-hold bound cut, ``crossing_cases_1_5``)
+``insertion_1_5``               mean and largest insertion delay at most 350 ps  eleven fields of the reports set beyond a limit
+                                (clk_core) and 420 ps (divided clocks), skew at  or removed, each with its own message
+                                most 80 ps in each clock, and every crossing     (``insertion_cases_1_5``,
+                                pair within 80 ps either way, at SS and FF       ``tests/cases/clock_1_5/cases.txt``)
+``post_route_checked_1_5``      both modes hold above 1.5 ps at FF and above 0   a mode without constraints, and the route
+                                at SS, a session each                            database before its post-route stage against
+                                                                                 20 ps at FF (``post_route_cases_1_5``)
+``hold_cells_1_5``              the hold cells of the three stages take at       a macro listed as a hold cell, and every
+                                most 80 um2                                      unlisted buffer listed (``hold_cells_cases_1_5``)
+``ir_sources_check_1_5``        the committed feed points equal those derived    one M7 strap moved by 1 um, and the first VDD
+                                from the final DEF                               feed point moved by 1 um
+                                                                                 (``ir_sources_cases_1_5``)
+``utilization_1_5``             the die is the rectangle derived from the cells  the die one row pair taller, and 720 flip-flops
+                                and macros at 60%, and they take at most 60% of  added (``utilization_cases_1_5``)
+                                it
+``power_breakdown_1_5``         power by cell group and by macro instance adds   the clock gates, or the first macro, left out
+                                up to sign-off's figures                         of the instance table
+                                                                                 (``power_breakdown_cases_1_5``)
+``ir_estimate_1_5``             the IR share from sign-off's drop with the       a report without the IR check, and stated
+                                stated macro powers                              powers without fakeram7_256x256
+                                                                                 (``ir_estimate_cases_1_5``)
+``handoff_1_5``                 the abstract has the size of the die, the        the abstract without scan_out[3] or one row
+                                abstract and each view carry the ports of the    pair taller, a renamed port, a view cut short,
+                                DEF, and the DEF's die is the rectangle          the DEF's die one row pair taller
+                                                                                 (``handoff_cases_1_5``)
+``abstract_1_5``                the abstract matches its DEF: outline, 808       ten single edits of pins, straps, size and
+                                signal pins, 13 + 13 M7 straps, M1 to M7         obstructions (``abstract_cases_1_5``)
+                                closed and nothing above
+``check_views_1_5``             each of the six views is within 2 ps of the      a scaled arc of host_req_valid, a missing view
+                                flat routed block                                and a view cut short (``check_views_cases_1_5``)
+``port_slack_1_5``              the worst slack of each port group, a figure     the fetch outputs cut by a false path
+                                table                                            (``port_slack_cases_1_5``)
+``spare_check_1_5``             each spare placed and connected as placement     a spare moved one site, an input on a logic
+                                left it, and every register within 25 um of a    net, a clock pin open, a flip-flop on another
+                                group                                            tree and a group deleted (``spare_cases_1_5``)
+``picture_1_5``                 the picture of hold cells and spare groups       an unknown hold cell, a missing hold list, a
+                                                                                 DEF without spares and an L-shaped die
+                                                                                 (``picture_cases_1_5``)
+``correlation_1_5``             the flow's session is within 2 ps of sign-off    none of its own. The comparison is that of 1.2,
+                                at every endpoint, both modes at SS, TT and FF   which ``make correlation_cases`` tests.
+``correlation_estimates_1_5``   the hold estimate errors at FF, a figure table   none, no verdict
+``path_groups_1_5``             the path groups at placement and global route,   none, no verdict
+                                a figure table
+``unit_areas_1_5``              the cell area of each unit for the drawing, a    none, no verdict
+                                figure table
+==============================  ===============================================  =================================================
+
+``handoff_1_5`` runs among the prerequisites of ``make signoff``, and the
+others in its line of own checks of 1.5. The hash check of 1.4
+(``release_1_4_check``, with ``release_1_4_cases`` rejecting an altered
+hash) runs among the prerequisites as well, and ``disk_space_cases`` in the
+line of 1.5. It requires the free-space check to reject a peak above the
+free space, a peak that the margin of 1.25 puts above it, and a build
+folder whose free space cannot be read. ``make ci`` runs the flow of 1.5 through placement
+with its early sign-off (``early_1_5``).
+
+No gate simulation runs at 8 lanes. The RTL at 8 lanes is checked by the
+bench alone (``bench_8_1_4``), as in 1.4, because the netlists are built at
+16 lanes. No change in metal alone has been rehearsed on 1.5, and the
+abstract has been checked against its own DEF, not read into a chip
+floorplan.
+
+``make signoff`` checks the free space first and stops at once when it is
+short, printing the free space and the space needed. It then builds its
+prerequisites, signs off the seven configurations, runs the own checks of
+1.5 and then those of 1.0 to 1.4, and every line runs whatever failed
+before it. In a correct build every configuration gives SIGNOFF PASS,
+every own check passes and every damaged case is rejected, except
+``insertion_1_4``, the listed miss of 1.4. The summary then reads:
+
+::
+
+    make signoff: sign-off runs failed: none
+    make signoff: targets failed: insertion_1_4
+
+The record check of 1.5 fails until the row of ``kajaani_txp_1_5`` from the
+first run with ``--record`` is in ``runs/signoff.csv``, so a run without
+``--record`` before then also names ``kajaani_txp_1_5`` among the failed
+sign-off runs. Release 1.5 is signed off by run 78 (``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone), run 79 (``--release`` of 1.5)
+and run 80 (a ci trial).
