@@ -280,10 +280,11 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
 # change_ci runs the lock, design and bench checks of change 1.1, early_1_2
 # the flow of 1.2 through placement and its early sign-off, early_1_3
 # the same for the 1 GHz grade, grade_bench_ci_1_3 builds the grade's
-# amended testbench and runs reset_transfer at 1.0 ns, and wide_ci_1_4 compares
-# the wide macro's model and runs the lanes test on the RTL of 1.4.
+# amended testbench and runs reset_transfer at 1.0 ns, wide_ci_1_4 compares
+# the wide macro's model and runs the lanes test on the RTL of 1.4, and
+# early_1_5 runs the flow of 1.5 through placement and its early sign-off.
 CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
-            early_1_3 grade_bench_ci_1_3 wide_ci_1_4
+            early_1_3 grade_bench_ci_1_3 wide_ci_1_4 early_1_5
 
 ci:
 	@failed=""; passed=0; \
@@ -326,18 +327,20 @@ four_state:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-# Releases 1.0 to 1.3 are rebuilt and checked against their release runs,
-# release 1.4 is synthesized and laid out from the RTL of 1.1 with the wide
-# index macros, and its metal-only rehearsal is made from the routed 1.4
-# database. The six configurations are signed off, then the project's own
-# checks of each run.
+SIGNOFF_CONFIG_1_5 := signoff/kajaani_txp_1_5.toml
+
+# Releases 1.0 to 1.4 are rebuilt and checked against their release runs,
+# the metal-only rehearsal of 1.4 is made from its routed database, and 1.5
+# lays out the netlist of 1.4 in its own outline. The seven configurations
+# are signed off, then the project's own checks of each run.
 SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
                          final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
                          release_1_1_check release_1_1_cases \
                          final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2 \
                          release_1_2_check release_1_2_cases final_1_3 handoff_1_3 grade_tb_sources \
                          release_1_3_check release_1_3_cases final_1_4 handoff_1_4 spare_list_1_4 \
-                         metal_sources synth_metal_1_4 final_metal_1_4
+                         release_1_4_check release_1_4_cases metal_sources synth_metal_1_4 final_metal_1_4 \
+                         final_1_5 handoff_1_5 spare_list_1_5
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
@@ -358,19 +361,110 @@ CHECKS_1_4_ALL         = $(CHECKS_1_4) model_compare_1_4 model_compare_cases_1_4
                          metal_bench_1_4 metal_bench_cases_1_4 metal_check_1_4 metal_check_cases_1_4 \
                          metal_cases_1_4 equiv_metal_1_4 equiv_metal_cases_1_4 correlation_1_4 correlation_estimates_1_4
 
-signoff: $(SIGNOFF_PREREQUISITES)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
-	signoff run $(SIGNOFF_CONFIG_1_1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
-	signoff run $(SIGNOFF_CONFIG_1_2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_2
-	signoff run $(SIGNOFF_CONFIG_1_3) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_3
-	signoff run $(SIGNOFF_CONFIG_1_4) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_4
-	signoff run $(SIGNOFF_CONFIG_1_4_METAL) -j $(SIGNOFF_JOBS) $(filter-out --release,$(SIGNOFF_FLAGS)) --out $(BUILD)/signoff_1_4_metal
-	$(MAKE) eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state
-	$(MAKE) $(CHANGE_CHECKS) CHANGE_PICTURE=$(BUILD)/release_1_1.png
-	$(MAKE) $(CHECKS_1_2) PICTURE_1_2=$(BUILD)/release_1_2.png
-	$(MAKE) -j 4 $(CHANGE_BENCHES)
-	$(MAKE) -k $(GRADE_CHECKS_1_3) POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png
-	$(MAKE) -k $(CHECKS_1_4_ALL) SPARE_STAGE=$(FINAL_1_4_STAGE) PICTURE_1_4=$(BUILD)/release_1_4.png
+# Expanded when used: CHECKS_1_5 is defined in flow/1_5/checks.mk.
+CHECKS_1_5_ALL         = $(CHECKS_1_5) handoff_cases_1_5 abstract_1_5 abstract_cases_1_5 check_views_1_5 \
+                         check_views_cases_1_5 port_slack_1_5 port_slack_cases_1_5 spare_check_1_5 spare_cases_1_5 \
+                         picture_1_5 picture_cases_1_5 path_groups_1_5 unit_areas_1_5 correlation_1_5 \
+                         correlation_estimates_1_5 correlation_cases
+
+.PHONY: disk_space disk_space_cases
+
+# ------------------------------------------------------------------------------
+# Free space
+# ------------------------------------------------------------------------------
+
+# Peak use of an empty build folder during make signoff, in GB of 1e9 bytes,
+# from the du samples of run 68. The 25 stands until that run has ended.
+SIGNOFF_DISK_PEAK_GB ?= 25
+SIGNOFF_DISK_MARGIN  ?= 1.25
+
+# The disk is the one that the build folder resolves to, links followed.
+disk_space:
+	@mkdir -p $(BUILD) 2> /dev/null; \
+	folder=$$(readlink -f $(BUILD)); \
+	free=$$(df --output=avail -B1 "$$folder" 2> /dev/null | tail -n 1 | tr -d ' '); \
+	if [[ ! $$free =~ ^[0-9]+$$ ]]; then \
+		echo "DISK SPACE FAIL: cannot read the free space of $(BUILD) ($${folder:-no such folder})"; exit 1; \
+	fi; \
+	number='^[0-9]+([.][0-9]+)?$$'; \
+	if [[ ! '$(SIGNOFF_DISK_PEAK_GB)' =~ $$number || ! '$(SIGNOFF_DISK_MARGIN)' =~ $$number ]]; then \
+		echo "DISK SPACE FAIL: peak '$(SIGNOFF_DISK_PEAK_GB)' or margin '$(SIGNOFF_DISK_MARGIN)' is not a number"; exit 1; \
+	fi; \
+	need=$$(awk 'BEGIN { printf "%.0f", $(SIGNOFF_DISK_PEAK_GB) * $(SIGNOFF_DISK_MARGIN) * 1e9 }'); \
+	figures=$$(awk -v free=$$free -v need=$$need -v folder="$$folder" \
+		'BEGIN { printf "%.1f GB free in %s, %.1f GB needed", free / 1e9, folder, need / 1e9 }'); \
+	figures="$$figures ($(SIGNOFF_DISK_PEAK_GB) GB peak x $(SIGNOFF_DISK_MARGIN))"; \
+	if (( free < need )); then echo "DISK SPACE FAIL: $$figures"; exit 1; fi; \
+	echo "DISK SPACE PASS: $$figures"
+
+DISK_CASE_LOG := $(BUILD)/disk_space_case.log
+
+# $(call disk_space_case,VARIABLES,MESSAGE)
+disk_space_case = if $(MAKE) --no-print-directory disk_space $(1) > $(DISK_CASE_LOG) 2>&1; then \
+		echo "not rejected: $(1)"; exit 1; \
+	fi; \
+	grep -E '^DISK SPACE FAIL: $(2)' $(DISK_CASE_LOG) \
+		|| { echo "stopped without a verdict: $(1)"; cat $(DISK_CASE_LOG); exit 1; }; \
+	echo "rejected as expected: $(1)"
+
+# A peak 1 GB above the free space, a peak at 90% of it that the margin
+# puts above it, and a build folder that cannot exist.
+disk_space_cases:
+	@free=$$(df --output=avail -B1 "$$(readlink -f $(BUILD))" 2> /dev/null | tail -n 1 | tr -d ' '); \
+	if [[ ! $$free =~ ^[0-9]+$$ ]]; then echo "could not run: free space of $(BUILD) not read"; exit 1; fi; \
+	above=$$(awk -v free=$$free 'BEGIN { printf "%.1f", free / 1e9 + 1 }'); \
+	below=$$(awk -v free=$$free 'BEGIN { printf "%.1f", free / 1e9 * 0.9 }'); \
+	$(call disk_space_case,SIGNOFF_DISK_PEAK_GB=$$above SIGNOFF_DISK_MARGIN=1,[0-9.]+ GB free in .* [0-9.]+ GB needed); \
+	$(call disk_space_case,SIGNOFF_DISK_PEAK_GB=$$below,[0-9.]+ GB free in .* [0-9.]+ GB needed); \
+	$(call disk_space_case,BUILD=/dev/null/build,cannot read the free space)
+
+# ------------------------------------------------------------------------------
+# Sign-off runs and own checks
+# ------------------------------------------------------------------------------
+
+# A mark file is written for each listed target that was made, so that one
+# make -k call per line still names every target that failed.
+SIGNOFF_MARKS := $(BUILD)/signoff_marks
+
+$(SIGNOFF_MARKS)/%.done: %
+	@touch $@
+
+# $(call signoff_make,TARGETS,OPTIONS)
+signoff_make = rm -rf $(SIGNOFF_MARKS) && mkdir -p $(SIGNOFF_MARKS); \
+	$(MAKE) -k $(2) $(patsubst %,$(SIGNOFF_MARKS)/%.done,$(1)); \
+	for target in $(1); do [ -e $(SIGNOFF_MARKS)/$$target.done ] || failed="$$failed $$target"; done
+
+# $(call signoff_run,CONFIG,OUT,FLAGS)
+signoff_run = echo "signoff run $(1) -j $(SIGNOFF_JOBS) $(3) --out $(BUILD)/$(2)"; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) $(3) --out $(BUILD)/$(2) || runs="$$runs $(basename $(notdir $(1)))"
+
+# The free space is checked before anything is built, and make stops there
+# when it is short. After that every line runs whatever failed before it. A
+# prerequisite that fails is named in the summary, the sign-off run of its
+# release then fails on the missing views, and every later line that needs
+# it tries to build it once more and names its own targets as well.
+# make -n signoff prints the recipe and runs nothing, because $(MAKE) is
+# only named inside the functions above.
+signoff: disk_space
+	@failed=""; runs=""; \
+	$(call signoff_make,$(SIGNOFF_PREREQUISITES)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG),signoff,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_1),signoff_1_1,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_2),signoff_1_2,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_3),signoff_1_3,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_4),signoff_1_4,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_4_METAL),signoff_1_4_metal,$(filter-out --release,$(SIGNOFF_FLAGS))); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_5),signoff_1_5,$(SIGNOFF_FLAGS)); \
+	$(call signoff_make,$(CHECKS_1_5_ALL) disk_space_cases,PICTURE_1_5=$(BUILD)/release_1_5.png); \
+	$(call signoff_make,eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state); \
+	$(call signoff_make,$(CHANGE_CHECKS),CHANGE_PICTURE=$(BUILD)/release_1_1.png); \
+	$(call signoff_make,$(CHECKS_1_2),PICTURE_1_2=$(BUILD)/release_1_2.png); \
+	$(call signoff_make,$(CHANGE_BENCHES),-j 4); \
+	$(call signoff_make,$(GRADE_CHECKS_1_3),POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png); \
+	$(call signoff_make,$(CHECKS_1_4_ALL),SPARE_STAGE=$(FINAL_1_4_STAGE) PICTURE_1_4=$(BUILD)/release_1_4.png); \
+	echo "make signoff: sign-off runs failed:$${runs:- none}"; \
+	echo "make signoff: targets failed:$${failed:- none}"; \
+	[ -z "$$runs$$failed" ]
 
 include flow/handoff.mk
 include flow/crossing.mk
@@ -401,3 +495,9 @@ include flow/1_4/correlation.mk
 include flow/1_4/metal.mk
 include flow/1_5/units.mk
 include flow/1_5/layout.mk
+include flow/1_5/release.mk
+include flow/1_5/checks.mk
+include flow/1_5/handoff.mk
+include flow/1_5/picture.mk
+include flow/1_5/spares.mk
+include flow/1_5/correlation.mk

@@ -1479,3 +1479,46 @@ at placement and 7.57 ps at global route (99th percentile), so 1.5 repairs
 hold behind the trees at a margin of 9.9 ps, at global route at 9.1 ps, and
 after routing pads the endpoints below 1.5 ps. Repair and recovery are
 otherwise those of 1.2 and 1.4, with the post-route stage last.
+
+17.7 Targets
+------------
+
+Every locked limit holds at 1.25 ns in both modes at SS, TT and FF. The
+following table gives the goals of 1.5 beside 1.4, with the run of each
+figure of 1.5. The figures of run 76 are sign-off's on the layout of run
+75, and those of run 77 come from the own checks on the same layout.
+
+=============================================  ===================  ======================  ===========================
+Figure                                         1.4                  1.5                     Goal of 1.5
+=============================================  ===================  ======================  ===========================
+die area (bounding box)                        31,655 um2           20,805.5 um2 (run 76)   at most the derived
+                                                                                            rectangle, 20,805.5 um2
+starting utilization                           53% of the L         59.98% (run 77)         60%
+macros                                         6                    6                       6
+bench_combined_polls_per_16_slots              15                   15 (run 76)             at least 15
+cell_area_um2, spare cells included            4,319.4              4,300.8 (run 76)        at most 4,520
+power_mw at the workload                       38.44                38.104 (run 76)         at most 38.8
+hold cells of all stages                       15.16 um2            31.52 um2 (run 77)      at most 80 um2
+setup at SS, func                              +41.6 ps             +30.7 ps (run 76)       at least 0
+hold at SS, TT and FF, both modes              +4.6 ps              +5.5 ps (run 76)        at least 0
+insertion delay, clk_core, SS                  291.8 ps mean        277.4 ps mean, 287.9    at most 350 ps
+                                                                    ps max (run 77)
+insertion delay, clk_half and clk_quarter, SS  303.5, 310.3 ps      262.7, 265.3 ps mean    at most 420 ps
+                                               mean                 (run 77)
+skew in each clock, SS and FF                  not recorded         17.0 ps at most         at most 80 ps
+                                                                    (run 77)
+skew clk_core to divided, every crossing       -26.4 to +21.5 ps    -28.7 to +27.9 ps       at most 80 ps
+pair, SS and FF                                                     (run 77)
+spare cells                                    352, worst register  280 in 35 groups,       about 1%, every register
+                                               19.01 um             worst register 18.58    within 25 um of a group
+                                                                    um (run 77)
+static IR drop                                 0.96%                0.903% (run 76)         at most 3%
+=============================================  ===================  ======================  ===========================
+
+The worst setup path runs from u_fetched's read data through a lane to the
+fetch arbiter's summary bit, a crossing from clk_core to clk_half. The
+update loop through u_ring_size's crossing of u_fetched keeps +116.0 ps,
+with 30.7 ps of wire along its worst path, within the budget of section
+17.2, and u_pend_act's paths keep +192.3 ps (run 75, session of 1.4 at SS
+on its SPEF). The spare cells are 0.9% of the placed cells, since the
+smaller core holds 35 tiles with free rows against 44 in 1.4.
