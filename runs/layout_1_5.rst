@@ -109,6 +109,13 @@ is not the worst group.
 With the measured hold margins (run 75) the flow's worst setup is +30.6 ps,
 and sign-off gives +30.7 ps at SS in the functional mode (run 76).
 
+On the routed database of run 75 (session of 1.4 at SS on its SPEF) the
+worst path from u_ring_size's read data keeps +116.0 ps with 30.7 ps of wire
+along it, against the 30 ps that the drawing budgets for the crossing of
+u_fetched, and the worst path from u_pend_act's read data keeps +192.3 ps.
+The worst path of the block runs from u_fetched's read data to the fetch
+arbiter's summary bit (+30.7 ps at sign-off).
+
 4. Hold and margins
 ===================
 
@@ -167,13 +174,45 @@ and 144 at global route, and none after routing (31.52 um2, run 77).
 5. Disk
 =======
 
-Run 68 ran the make signoff of 248cabc (releases 1.0 to 1.4) in a fresh
-clone with an empty build folder and sampled the folder's size every
-minute. Its peak and the build folders of 1.5 set the free-space check of
-make signoff (section 6).
+Run 68 ran the make signoff of 248cabc (releases 1.0 to 1.4, the recipe of
+1.4) in a fresh clone with an empty build folder, on 6 threads beside the
+layout runs of 1.5, and sampled the folder's size every minute. It took
+8,464 s and ended on the listed miss ``insertion_1_4``, its last line. The
+folder grew to 17.87 GB (GB of 10^9 bytes), and the largest sample was the
+last one, because no step of the recipe removes what an earlier step
+wrote. The folders that 1.5 adds in a build that has run its layout,
+sign-off and own checks took 2.99 GB after runs 75 to 77. The free-space
+check of make signoff therefore takes a peak of 20.9 GB and asks for 1.25
+times that, 26.1 GB, before anything is built.
 
 6. Own checks
 =============
 
-Run 77 ran every own check of 1.5 on the layout of run 75 and the sign-off
-output of run 76.
+Run 77 ran every target of ``CHECKS_1_5_ALL`` on the layout of run 75 and
+the sign-off output of run 76, with ``make -k`` as the recipe runs it. Every
+check passed and every damaged case was rejected (57 cases). The following
+table gives the verdicts.
+
+=================================  ========================================================
+Check                              Result
+=================================  ========================================================
+equivalence (final, synthesized)   equivalent to the RTL of 1.4; AND-to-OR cases rejected
+scan                               16 chains, 4,638 flip-flops, 684 shift cycles
+clock limits (SS and FF)           clk_core 277.4 ps mean at SS, skew 17.0 ps at most,
+                                   crossing pairs -28.7 to +27.9 ps; 11 cases rejected
+post-route sessions                both modes at SS and FF pass
+hold cells                         451 cells, 31.52 um2 of 80 um2
+feed points                        equal to the 1.5 DEF; moved strap and moved point
+                                   rejected
+utilization                        59.98% of 140.616 x 147.960 um; taller die and extra
+                                   cells rejected
+power breakdown                    38.10 mW, equal to sign-off's
+abstract against the DEF           808 pins, 13 + 13 straps; 10 damaged abstracts rejected
+spare check                        280 cells in 35 groups, worst register 18.58 um
+correlation                        every endpoint within 2 ps of sign-off
+=================================  ========================================================
+
+The correlation of run 77 reads the release layout of run 75, while the
+margins come from run 74 on run 71, as the plan asks. ``path_groups_1_5``,
+``unit_areas_1_5`` and ``correlation_estimates_1_5`` print figures and give
+no verdict of their own.
