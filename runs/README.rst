@@ -169,6 +169,24 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        3fa3803: PASS
 67     ci trial at 3fa3803, 15    ci            \-       \-         \-       \-        \-     \-          ``release_1_4.rst``
        of 15 steps
+68     ``make signoff`` of        sign-off      \-       \-         \-       \-        \-     \-          ``layout_1_5.rst``
+       248cabc in a fresh clone,
+       disk peak 17.87 GB
+69     unit areas for the 1.5     synthesis     \-       \-         \-       \-        \-     \-          ``layout_1_5.rst``
+       drawing
+70     first 1.5 layout, 148.50   route         19       0          \-       \-        0      \-          ``layout_1_5.rst``
+       um tall
+71     1.5 outline fixed at       route         26       0          \-       \-        0      \-          ``layout_1_5.rst``
+       140.616 x 147.960 um
+72     sign-off of run 71         sign-off      26       0          7.0      \-        0      13,059      ``layout_1_5.rst``
+73     BUFx6f ahead of the half   route         23       0          \-       \-        0      \-          ``layout_1_5.rst``
+       gate (not taken)
+74     correlation of 1.5         timing        \-       \-         \-       \-        \-     \-          ``layout_1_5.rst``
+75     hold margins of 1.5        route         31       0          \-       \-        0      \-          ``layout_1_5.rst``
+       (9.9, 9.1 ps)
+76     sign-off of run 75         sign-off      31       0          5.5      \-        0      13,057      ``layout_1_5.rst``
+77     own checks of 1.5 on run   checks        \-       \-         \-       \-        \-     \-          ``layout_1_5.rst``
+       75
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
