@@ -5,8 +5,9 @@ Release history
 Kajaani-TXP (``kajaani_txp``) is the transmit queue poller of a cloud NIC,
 one flat hardened block in ASAP7 at an 800 MHz core clock. Release 1.0 was
 followed by a functional change of its routed database (1.1), a new layout
-of the same RTL (1.2), a 1 GHz grade (1.3) and a derivative with wide index
-memories and spare cells (1.4). Every release is rebuilt from one checkout,
+of the same RTL (1.2), a 1 GHz grade (1.3), a derivative with wide index
+memories and spare cells (1.4) and that derivative in a rectangular outline
+of its own (1.5). Every release is rebuilt from one checkout,
 and no release edits a file that an earlier one reads. The runs named below
 are recorded in ``runs/README.rst``.
 
@@ -22,6 +23,8 @@ Release  Commit     Tag      Runs          Content
 1.2      754b861    v1.2     29            new layout of 1.1 with measured hold repair
 1.3      97a85f4    v1.3     47, 48        1 GHz grade of the RTL of 1.1
 1.4      3fa3803    \-       65, 66        wide index memories, six macros, 352 spare cells
+1.5      23fd769    v1.5     78, 79        1.4 in a rectangle of 140.616 x 147.960 um, new
+                                           abstract
 =======  =========  =======  ============  ================================================
 
 Release 1.0
@@ -1082,3 +1085,20 @@ The following items stand for 1.4.
   error is 7.74 ps and the global route's 8.11 ps (run 64), against the 7.66
   and 8.55 ps from which the margins of 8.8 and 9.7 ps were taken on the
   layout before (run 61).
+
+Release 1.5
+===========
+
+1.5.1 Design and records
+------------------------
+
+Release 1.5 lays out the RTL, six macros and spare cells of 1.4 in a
+rectangle of 140.616 x 147.960 um (20,805.5 um2, 59.98% starting
+utilization) with a new abstract. The drawing, pins, grid, clock and
+targets are given in specification section 17, the abstract, pin map,
+straps, feed points and insertion delays in integration notes section 12,
+the tests in test plan section 14 and the review in design review section
+9. The layout runs are recorded in ``runs/layout_1_5.rst`` (runs 68 to 77)
+and the release in ``runs/release_1_5.rst`` (runs 78 to 80). The targets of
+1.5 against its results are in the README, with run 78 for every figure.
+

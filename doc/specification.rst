@@ -1359,31 +1359,55 @@ of 1.4 from the synthesized netlist to its signed-off layout (run 63), with
 the lanes grown by 1.3 as in section 16.2, and taps and spare cells (66.1
 um2 in run 70) shared by free area.
 
-==========================  =============================  ========  ===============================  ========
-Region                      Box (um)                       Free um2  Units                            Cells um2
-==========================  =============================  ========  ===============================  ========
-south band                  (2.160, 2.160) to              1,309.8   fetch arbiter (issue and port),
-                            (138.456, 11.770)                        root gates, reset synchronizers
-host strip                  (2.160, 11.770) to             1,677.3   completion capture, host port
-                            (23.220, 99.770)                         buffers, fetch arbiter (records)
-lane channel                (56.470, 11.770) to            1,935.0   lanes, summary bits
-                            (82.458, 99.770)
-south regions together                                     4,922.1   fetch arbiter 1,666.5, lanes     2,397.9
-                                                                     578.6, completion capture 109.4,
-                                                                     clock and resets 6.2, taps and
-                                                                     spares 37.2
-northwest region            (2.160, 99.770) to             1,667.7   request queue, poll scheduler,
-                            (40.392, 145.800)                        configuration
-strip over u_pend_act       (57.112, 99.770) to            424.9     hint port
-                            (81.864, 145.800)
-northeast region            (98.584, 99.770) to            1,743.1   poll scheduler, slot arbiter,
-                            (138.456, 145.800)                       ring node
-north regions together                                     3,835.7   poll scheduler 1,450.6, slot     2,024.1
-                                                                     arbiter 174.7, configuration
-                                                                     128.6, request queue 109.3,
-                                                                     hint port 86.9, ring node 45.0,
-                                                                     taps and spares 29.0
-==========================  =============================  ========  ===============================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 10 36 12
+
+   * - Region
+     - Box (um)
+     - Free um2
+     - Units
+     - Cells um2
+   * - south band
+     - (2.160, 2.160) to (138.456, 11.770)
+     - 1,309.8
+     - fetch arbiter (issue and port), root gates, reset synchronizers
+     -
+   * - host strip
+     - (2.160, 11.770) to (23.220, 99.770)
+     - 1,677.3
+     - completion capture, host port buffers, fetch arbiter (records)
+     -
+   * - lane channel
+     - (56.470, 11.770) to (82.458, 99.770)
+     - 1,935.0
+     - lanes, summary bits
+     -
+   * - south regions together
+     -
+     - 4,922.1
+     - fetch arbiter 1,666.5, lanes 578.6, completion capture 109.4, clock and resets 6.2, taps and spares 37.2
+     - 2,397.9
+   * - northwest region
+     - (2.160, 99.770) to (40.392, 145.800)
+     - 1,667.7
+     - request queue, poll scheduler, configuration
+     -
+   * - strip over u_pend_act
+     - (57.112, 99.770) to (81.864, 145.800)
+     - 424.9
+     - hint port
+     -
+   * - northeast region
+     - (98.584, 99.770) to (138.456, 145.800)
+     - 1,743.1
+     - poll scheduler, slot arbiter, ring node
+     -
+   * - north regions together
+     -
+     - 3,835.7
+     - poll scheduler 1,450.6, slot arbiter 174.7, configuration 128.6, request queue 109.3, hint port 86.9, ring node 45.0, taps and spares 29.0
+     - 2,024.1
 
 The south regions must hold 2,397.9 um2 and the north regions 2,024.1 um2.
 At the placement density of 0.60 they need 3,996.4 um2 and 3,373.4 um2 of
@@ -1486,7 +1510,9 @@ otherwise those of 1.2 and 1.4, with the post-route stage last.
 Every locked limit holds at 1.25 ns in both modes at SS, TT and FF. The
 following table gives the goals of 1.5 beside 1.4, with the run of each
 figure of 1.5. The figures of run 76 are sign-off's on the layout of run
-75, and those of run 77 come from the own checks on the same layout.
+75, and those of run 77 come from the own checks on the same layout. The
+release run (run 78) rebuilt that layout byte for byte and gave the same
+figures.
 
 =============================================  ===================  ======================  ===========================
 Figure                                         1.4                  1.5                     Goal of 1.5

@@ -187,6 +187,14 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 76     sign-off of run 75         sign-off      31       0          5.5      \-        0      13,057      ``layout_1_5.rst``
 77     own checks of 1.5 on run   checks        \-       \-         \-       \-        \-     \-          ``layout_1_5.rst``
        75
+78     ``make signoff --record``  sign-off      31       0          5.5      \-        0      13,057      ``release_1_5.rst``
+       at 23fd769: all seven
+       PASS, insertion_1_4 the
+       only failing target
+79     ``--release`` of 1.5 at    sign-off      31       0          5.5      \-        0      13,057      ``release_1_5.rst``
+       23fd769: PASS
+80     ci trial at 1b1ee74, 16    ci            \-       \-         \-       \-        \-     \-          ``release_1_5.rst``
+       of 16 steps
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -239,4 +247,7 @@ the grade's release bars. Run 63 signed off release 1.4 and its metal-only
 rehearsal and wrote their rows of ``signoff.csv``. Run 65 signed off all
 six configurations from a fresh clone, with the figures of 1.0 to 1.4 and
 of the rehearsal unchanged in ``signoff.csv``, and run 66 passed the
-release bars of 1.4 (``release_1_4.rst``).
+release bars of 1.4 (``release_1_4.rst``). Run 78 signed off all seven,
+1.5 included, in one uninterrupted make signoff from a fresh clone, wrote
+the row of 1.5 and left the others unchanged, and run 79 passed the
+release bars of 1.5 (``release_1_5.rst``).

@@ -113,3 +113,22 @@ kajaani_txp_1_4_metal,setup_slack_ns,0.041626
 kajaani_txp_1_4_metal,synth_cells,28195
 kajaani_txp_1_4_metal,timed_endpoints,20534
 kajaani_txp_1_4_metal,wire_length_um,351893
+kajaani_txp_1_5,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_5,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_5,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_5,bench_core_cycles_per_line,2
+kajaani_txp_1_5,bench_half_cycles_per_fetch,1
+kajaani_txp_1_5,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_5,cell_area_um2,4300.76
+kajaani_txp_1_5,core_area_um2,19577.6
+kajaani_txp_1_5,die_area_um2,20805.5
+kajaani_txp_1_5,excepted_endpoints,208
+kajaani_txp_1_5,exceptions,18
+kajaani_txp_1_5,hold_slack_ns,0.005517
+kajaani_txp_1_5,max_delays_ns,1.25
+kajaani_txp_1_5,period_ns,1.25
+kajaani_txp_1_5,power_mw,38.1039
+kajaani_txp_1_5,setup_slack_ns,0.030651
+kajaani_txp_1_5,synth_cells,28319
+kajaani_txp_1_5,timed_endpoints,20534
+kajaani_txp_1_5,wire_length_um,302549
