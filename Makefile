@@ -281,10 +281,12 @@ CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mu
 # the flow of 1.2 through placement and its early sign-off, early_1_3
 # the same for the 1 GHz grade, grade_bench_ci_1_3 builds the grade's
 # amended testbench and runs reset_transfer at 1.0 ns, wide_ci_1_4 compares
-# the wide macro's model and runs the lanes test on the RTL of 1.4, and
-# early_1_5 runs the flow of 1.5 through placement and its early sign-off.
+# the wide macro's model and runs the lanes test on the RTL of 1.4,
+# early_1_5 runs the flow of 1.5 through placement and its early sign-off,
+# and ci_1_6 runs the displaced-revisit case of the 1.6 testbench, which
+# must pass on the RTL of 1.6 and fail on that of 1.5.
 CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
-            early_1_3 grade_bench_ci_1_3 wide_ci_1_4 early_1_5
+            early_1_3 grade_bench_ci_1_3 wide_ci_1_4 early_1_5 ci_1_6
 
 ci:
 	@failed=""; passed=0; \
@@ -328,11 +330,13 @@ SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_CONFIG_1_5 := signoff/kajaani_txp_1_5.toml
+SIGNOFF_CONFIG_1_6 := signoff/kajaani_txp_1_6.toml
 
-# Releases 1.0 to 1.4 are rebuilt and checked against their release runs,
-# the metal-only rehearsal of 1.4 is made from its routed database, and 1.5
-# lays out the netlist of 1.4 in its own outline. The seven configurations
-# are signed off, then the project's own checks of each run.
+# Releases 1.0 to 1.5 are rebuilt and checked against their release runs,
+# the metal-only rehearsal of 1.4 is made from its routed database, 1.5
+# lays out the netlist of 1.4 in its own outline, and 1.6 is made in metal
+# from the routed database of 1.5. The eight configurations are signed off,
+# then the project's own checks of each run.
 SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
                          final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
                          release_1_1_check release_1_1_cases \
@@ -340,7 +344,8 @@ SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release
                          release_1_2_check release_1_2_cases final_1_3 handoff_1_3 grade_tb_sources \
                          release_1_3_check release_1_3_cases final_1_4 handoff_1_4 spare_list_1_4 \
                          release_1_4_check release_1_4_cases metal_sources synth_metal_1_4 final_metal_1_4 \
-                         final_1_5 handoff_1_5 spare_list_1_5
+                         final_1_5 handoff_1_5 spare_list_1_5 release_1_5_check release_1_5_cases \
+                         sources_1_6 synth_1_6 final_1_6
 CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
                          change_picture change_picture_cases
 CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
@@ -445,6 +450,8 @@ signoff_run = echo "signoff run $(1) -j $(SIGNOFF_JOBS) $(3) --out $(BUILD)/$(2)
 # prerequisite that fails is named in the summary, the sign-off run of its
 # release then fails on the missing views, and every later line that needs
 # it tries to build it once more and names its own targets as well.
+# An empty CHECKS_1_6_ALL is named as a failed target, because the line of
+# 1.6 would otherwise pass with nothing run.
 # make -n signoff prints the recipe and runs nothing, because $(MAKE) is
 # only named inside the functions above.
 signoff: disk_space
@@ -457,6 +464,9 @@ signoff: disk_space
 	$(call signoff_run,$(SIGNOFF_CONFIG_1_4),signoff_1_4,$(SIGNOFF_FLAGS)); \
 	$(call signoff_run,$(SIGNOFF_CONFIG_1_4_METAL),signoff_1_4_metal,$(filter-out --release,$(SIGNOFF_FLAGS))); \
 	$(call signoff_run,$(SIGNOFF_CONFIG_1_5),signoff_1_5,$(SIGNOFF_FLAGS)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_6),signoff_1_6,$(SIGNOFF_FLAGS)); \
+	[ -n "$(strip $(CHECKS_1_6_ALL))" ] || failed="$$failed CHECKS_1_6_ALL"; \
+	$(call signoff_make,$(CHECKS_1_6_ALL),PICTURE_1_6=$(BUILD)/release_1_6.png); \
 	$(call signoff_make,$(CHECKS_1_5_ALL) disk_space_cases,PICTURE_1_5=$(BUILD)/release_1_5.png); \
 	$(call signoff_make,eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state); \
 	$(call signoff_make,$(CHANGE_CHECKS),CHANGE_PICTURE=$(BUILD)/release_1_1.png); \
@@ -503,3 +513,5 @@ include flow/1_5/handoff.mk
 include flow/1_5/picture.mk
 include flow/1_5/spares.mk
 include flow/1_5/correlation.mk
+include flow/1_6/release.mk
+include flow/1_6/eco.mk
