@@ -515,3 +515,6 @@ include flow/1_5/spares.mk
 include flow/1_5/correlation.mk
 include flow/1_6/release.mk
 include flow/1_6/eco.mk
+include flow/1_6/checks.mk
+include flow/1_6/handoff.mk
+include flow/1_6/picture.mk

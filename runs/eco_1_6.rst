@@ -17,6 +17,15 @@ Run    Change                                      Result                       
        handoff_1_5``)                              build byte for byte
 82     ECO plan at SS and FF (``make               points found, perform loads proved by their cones,  plan of section 3, written
        eco_plan_1_6``)                             four spares chosen, budget of section 3             before the first ECO run
+83     ECO stage on the build of run 81 (``make    4 spares wired, 4 loads moved, 16 nets routed       the database of 1.6
+       eco_1_6``)                                  again, 0 router violations, 0 of 72,851 cells
+                                                   changed, worst +30.6 ps setup and +30.1 ps hold at
+                                                   SS (layout session), 25 s
+84     groups of the stage on 1.5 and 1.6 in both  36 group slacks of 1.6 at or above zero (section    pass
+       modes at SS, TT and FF (``make              4), case at 0.70 ns rejected
+       eco_timing_1_6``)
+85     equivalence of the netlist of run 83 with   EQUIVALENT (exit 0); the netlist of 1.5 against     pass
+       the RTL of 1.6                              the RTL of 1.6 NOT-EQUIVALENT (exit 1)
 =====  ==========================================  ==================================================  ============================
 
 2. Points of the change
@@ -120,3 +129,92 @@ slot grants         249.1        249.1        43.2        43.2
 
 The budget is met with more than 80 ps of setup and hold on every new
 path, so the first ECO run routes the plan as it stands.
+
+4. ECO run
+==========
+
+Run 83 routed the plan of section 3 as it stood. The stage lifted the
+dont_touch of each spare and of its group's tie net for the edit only,
+moved the four loads, destroyed the wiring of the 16 nets that gained or
+lost a pin, and routed those nets alone with the incremental global route
+and the detailed router. The following lines are from the record of the
+stage.
+
+.. code-block:: text
+
+   loads moved
+     _35511_/A                          from _05500_      to eco_perform_block
+     _49424_/C2                         from net638       to eco_perform_block
+     _35481_/A                          from _11828_      to eco_hold_lift
+     u_cfg.read_hold[1]$_DFFE_PP_/D     from _12269_      to eco_read_hold_1
+   nets rerouted 16: _04188_ _04359_ _05500_ _11827_ _11828_ _12253_ _12256_ _12269_ eco_hold_lift
+     eco_id_read eco_perform_block eco_read_hold_1 net638 spare_g03_05_low spare_g03_06_low spare_g05_07_low
+   router violations 0
+   cells changed 0 of 72851
+   phase branch  5.16 um from u_cfg.swap_waiting$_SDFFE_PP0P_/SI to the perform spare, phase net 18.08 um
+     routed, was 12.26 um
+
+The metal check (``make metal_check_1_6``, the check of the 1.4 rehearsal)
+finds every cell of the routed 1.5 DEF, fill included, in the DEF of 1.6
+with its master, place and orientation, and 16 nets with new connections.
+Its seven damaged DEFs are rejected or passed as they should be. The
+stage's own two cases (``make eco_cases_1_6``) stop it with the lines
+below, before any edit.
+
+.. code-block:: text
+
+   ECO FAIL point config_valid_n: register u_cfg.config_valid$_SDFFE_PP0P_ is not in the netlist
+   ECO FAIL point revisit_clear: net _11827_ is driven by _35477_/Y/INVx2_ASAP7_75t_R, not by
+     _35478_/Y/AO221x1_ASAP7_75t_R
+
+The following table gives the worst paths through each spare after the
+route, with the extracted parasitics of the stage (run 83, SS, ps), beside
+the budget of run 82.
+
+========  ===========  ===========  ===========  ===========
+Spare     Setup plan   Setup        Hold plan    Hold
+========  ===========  ===========  ===========  ===========
+perform   234.3        271.8        237.6        235.5
+lift      561.5        586.0        195.0        190.3
+id_read   435.4        497.9        386.4        334.5
+id_bit    313.8        379.9        199.2        194.2
+========  ===========  ===========  ===========  ===========
+
+Run 84 timed the stage's groups on the database of 1.5 and on that of 1.6,
+each with its own extracted parasitics, in the functional and scan shift
+modes at SS, TT and FF (``make eco_timing_1_6``). No slack of 1.6 is below
+zero. The following table gives the functional mode (ps); the shift mode
+differs only in its setup figures, which are those of a 10 ns shift clock.
+
+==================  ======  =================  =================  ===============  ===============
+Group               Corner  Setup 1.5          Setup 1.6          Hold 1.5         Hold 1.6
+==================  ======  =================  =================  ===============  ===============
+perform registers   SS      145.6              145.3              99.6             99.6
+read_hold[1]        SS      442.9              379.9              141.2            194.2
+completion_ready    SS      646.3              586.0              155.3            155.4
+clock-gate enables  SS      304.0              303.8              399.3            399.8
+slot grants         SS      228.5              228.3              102.7            102.7
+whole design        SS      30.6               30.6               30.5             30.1
+perform registers   FF      695.1              695.0              39.7             39.7
+read_hold[1]        FF      850.9              823.7              59.3             86.7
+completion_ready    FF      921.9              891.8              69.8             70.0
+clock-gate enables  FF      741.4              741.3              194.0            194.2
+slot grants         FF      732.0              731.7              42.3             42.3
+whole design        FF      452.3              452.6              5.2              5.5
+==================  ======  =================  =================  ===============  ===============
+
+No hold or setup miss needed a repair, so no spare buffer and no longer
+route was used. With clk_core at 0.70 ns the same check fails ("ECO TIMING
+FAIL: 8 problems, first: perform registers setup slack -404.7 ps at func
+SS").
+
+5. Equivalence
+==============
+
+Run 85 proved the netlist of run 83, spare cells included, equal to the
+RTL of 1.6 at 16 lanes with the equivalence checker (EQUIVALENT, exit 0,
+with the synthesis stages of 1.4 as hints, because both netlists carry the
+register names that synthesis gave the RTL of 1.4). The netlist of 1.5
+against the same RTL is NOT-EQUIVALENT (exit 1), so the check sees the
+change. At 8 lanes the testbench stands in, since the netlists are built
+at 16.
