@@ -72,8 +72,8 @@ set perform_registers {
 set gates {
     perform  andor_1  {A1 sweep_busy  A2 sweep_busy  B phase_n  Y perform_block}
     lift     mux_1    {A1 hold_open  A2 config_valid_n  B1 hold_open  B2 revisit_clear  Y hold_lift}
-    id_read  nor2_1   {A load_n  B address_id_n  Y id_read}
     id_bit   andor_1  {A1 id_read  A2 id_read  B read_hold_1_next  Y read_hold_1}
+    id_read  nor2_1   {A load_n  B address_id_n  Y id_read}
 }
 
 # Loads moved to the new nets: instance, pin, the point it leaves, new net
@@ -320,9 +320,14 @@ stop_on_failures $lines
 # ------------------------------------------------------------------------------
 
 # Each gate is taken from the group that needs the least wire to the
-# drivers of its inputs and to the loads that its output reaches (through
-# the next new gate where one follows), a median rather than a mean, so
-# that one far driver does not pull it away from its cone.
+# drivers of its inputs and to the loads of its output, a median rather
+# than a mean, so that one far driver does not pull it away from its cone.
+# A spare is the weakest driver on its nets (NOR2xp33 and x1 cells), so its
+# output wire counts four times: the long wires go to the inputs, which the
+# design's own gates drive. A gate that feeds another new gate is chosen
+# after it and placed by it.
+set output_weight 4
+
 proc moved_loads {net_role} {
     set places {}
     foreach move $::moves {
@@ -333,7 +338,11 @@ proc moved_loads {net_role} {
     }
     foreach {role kind pins} $::gates {
         if {[lsearch -exact [dict values [dict remove $pins Y]] $net_role] >= 0} {
-            lappend places {*}[moved_loads [dict get $pins Y]]
+            if {[dict exists $::spares $role]} {
+                lappend places [centre [lindex [dict get $::spares $role] 0]]
+            } else {
+                lappend places {*}[moved_loads [dict get $pins Y]]
+            }
         }
     }
     return $places
@@ -363,14 +372,16 @@ lappend lines "" "spares, distances in um" \
     [format "  %-9s %-24s %-22s %-7s %8s %8s %8s" role instance cell group "to cone" farthest "wire"]
 foreach {role kind pins} $gates {
     set loads [moved_loads [dict get $pins Y]]
-    set places [concat [input_drivers $pins] $loads]
+    set drivers [input_drivers $pins]
+    set places [concat $drivers $loads]
     set best {}
     foreach inst [$block getInsts] {
         if {![regexp "^spare_(.+)_${kind}\$" [$inst getName] -> group]} continue
         if {[dict exists $taken [$inst getName]]} continue
         set tie_net [$block findNet spare_${group}_low]
         if {$tie_net eq "NULL" || ![spare_unused $inst $tie_net]} continue
-        set wire [tcl::mathop::+ {*}[lmap place $places { distance $place $inst }]]
+        set wire [expr {[tcl::mathop::+ {*}[lmap place $drivers { distance $place $inst }]]
+                        + $output_weight * [tcl::mathop::+ {*}[lmap place $loads { distance $place $inst }]]}]
         if {$best eq "" || $wire < [lindex $best 0]} {
             set best [list $wire $inst $group]
         }
@@ -379,7 +390,8 @@ foreach {role kind pins} $gates {
         fail "no unused spare $kind for $role"
         stop_on_failures $lines
     }
-    lassign $best wire inst group
+    lassign $best cost inst group
+    set wire [tcl::mathop::+ {*}[lmap place $places { distance $place $inst }]]
     dict set taken [$inst getName] 1
     set cone [expr {[tcl::mathop::+ {*}[lmap place $loads { distance $place $inst }]] / [llength $loads]}]
     set far [tcl::mathfunc::max {*}[lmap place $places { distance $place $inst }]]
@@ -472,7 +484,8 @@ if {$plan_only} {
         lappend lines [format "  %-20s %10s %10s" $role $setup $hold]
     }
     lassign [phase_branch] branch nearest
-    lappend lines "" [format "phase branch  %.2f um from %s to the perform spare" $branch $nearest]
+    lappend lines "" [format "phase branch  %.2f um from %s to the perform spare" $branch $nearest] \
+        "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
     lappend lines "" "new nets, half-perimeter of their pins, um"
     foreach name $new_nets {
         set net [dict get $nets $name]
@@ -567,6 +580,14 @@ foreach {role setup hold} [spare_slacks] {
             fail "$role spare $kind slack $slack ps at $corner"
         }
     }
+}
+# The spares are the weakest drivers of the nets they join, so their slew
+# and load are checked against the library limits here, before sign-off.
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+lappend lines "" "slew violations $slews, capacitance violations $loads"
+if {$slews + $loads > 0} {
+    fail "$slews slew and $loads capacitance violations at $corner, see $output.rpt"
 }
 lappend lines "" "slack at $corner, ps" [format "  %-20s %10s %10s %10s %10s" group "setup" "after" "hold" "after"]
 foreach {group setup hold} $slacks_before {group_after setup_after hold_after} $slacks_after {
