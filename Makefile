@@ -513,6 +513,7 @@ include flow/1_5/handoff.mk
 include flow/1_5/picture.mk
 include flow/1_5/spares.mk
 include flow/1_5/correlation.mk
+include flow/1_6/function.mk
 include flow/1_6/release.mk
 include flow/1_6/eco.mk
 include flow/1_6/checks.mk

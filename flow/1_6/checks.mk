@@ -33,10 +33,11 @@ CHECKS_1_6 := scan_1_6 four_state_1_6 four_state_cases_1_6 slvt_1_6 \
               power_breakdown_1_6 power_breakdown_cases_1_6 ir_estimate_1_6 ir_estimate_cases_1_6 \
               spare_check_1_6 spare_cases_1_6
 
-# The list that make signoff runs. The equivalence, ECO and metal checks
-# come with the ECO stage.
+# The list that make signoff runs. The equivalence, ECO, metal and timing
+# checks come with the ECO stage, the displaced revisits and mutants with
+# the function of 1.6.
 CHECKS_1_6_ALL = equiv_1_6 equiv_cases_1_6 eco_cases_1_6 metal_check_1_6 metal_check_cases_1_6 eco_timing_1_6 \
-                 eco_timing_cases_1_6 \
+                 eco_timing_cases_1_6 displaced_1_6 mutants_1_6 mutants_cases_1_6 \
                  $(CHECKS_1_6) handoff_1_6 handoff_cases_1_6 abstract_1_6 abstract_cases_1_6 check_views_1_6 \
                  check_views_cases_1_6 port_slack_1_6 port_slack_cases_1_6 picture_1_6 picture_cases_1_6 \
                  eco_picture_1_6 eco_picture_cases_1_6
