@@ -380,9 +380,12 @@ CHECKS_1_5_ALL         = $(CHECKS_1_5) handoff_cases_1_5 abstract_1_5 abstract_c
 
 # Peak use of an empty build folder during make signoff, in GB of 1e9 bytes:
 # 17.87 GB for releases 1.0 to 1.4 (run 68, the largest of its samples each
-# minute, reached at its end) and 2.99 GB for the folders of 1.5 in a build
-# that has run them (runs 75 to 77), rounded up.
-SIGNOFF_DISK_PEAK_GB ?= 20.9
+# minute, reached at its end), 2.99 GB for the folders of 1.5 in a build
+# that has run them (runs 75 to 77), which run 78 confirmed at 20.86 GB, and
+# 3.52 GB for the folders of 1.6 (run 101, measured with
+# scripts/disk_share.py on a build that has run every target of 1.6),
+# rounded up.
+SIGNOFF_DISK_PEAK_GB ?= 24.5
 SIGNOFF_DISK_MARGIN  ?= 1.25
 
 # The disk is the one that the build folder resolves to, links followed.

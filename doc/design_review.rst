@@ -900,3 +900,99 @@ the sign-off, a release run must find it empty, and ``insertion_1_4`` is an
 own check of the project. Turning the miss into a passing check would
 change a recorded check of 1.4 and hide the miss from a chip that drops 1.4
 into the place of 1.1 (integration notes, section 11.3).
+
+10. Review of release 1.6
+=========================
+
+The plan of release 1.6 was read against the requirements, the RTL of the
+configuration unit, slot arbiter, host interface and clock unit, the slot
+rules of the specification, the interface sheet, finding C2 of section 4,
+and the notes, sign-off configuration and layout record of 1.5 and the
+rehearsal of 1.4. The four findings were taken into the plan before the
+first change. The following table gives the findings, their fixes and the
+tests and runs that cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - 0x7A01 is one case item of the configuration unit's read value,
+       which synthesis folds into the load logic of the read hold
+       register, so a stage that names register pins alone finds no point
+       for the ID. Decoding the ID read from register pins takes about 14
+       spare gates over four or more groups, none of them budgeted.
+     - serious
+     - The stage runs only on a 1.5 build whose hashes equal the release
+       run's, names register instances where it can and synthesized nets
+       where it must, and checks each point by its driver cell and pin and
+       its loads. The perform term is built on the loads of sweep_busy in
+       the perform cone, so the ID bit needs about two gates.
+     - covered by the ECO stage's point check and the equivalence of the
+       ECO netlist
+   * - E2
+     - Under completion load a configuration waits behind the beat that
+       was accepted before it. At 16 lanes a beat accepted while a revisit
+       is due is granted at E1, the revisit and config_valid follow at E2
+       with a second beat, which ranks before the configuration, and the
+       configuration is granted at E4. A check that the configuration
+       takes the next slot fails about half the trials, and three slots
+       late at 8 lanes.
+     - serious
+     - The reference model predicts the slot order cycle by cycle, and a
+       configuration is expected at the first slot edge at which no hint
+       or beat waits. Each trial compares host_cpl_ready at every slot
+       edge and the revisit's grant with the model.
+     - ``+test=config_revisit`` and ``+test=config_revisit_random`` of
+       ``metal_eco/tb.patch`` at 16 and 8 lanes, passing on the RTL of
+       1.6 (runs 93 and 94)
+   * - E3
+     - With the perform term alone, an access performed in the second
+       cycle of slot 0 raises config_valid at E1 with a revisit due since
+       E0. In slot 1 both are due and no beat is held, so the hold is
+       lifted, the configuration takes E2 and the beat accepted there goes
+       at E3, one slot ahead of the revisit.
+     - minor
+     - The host interface lifts the hold at a configuration's edge only
+       when no revisit or second half is also due, which costs one beat
+       slot at each such meeting. The bench counts displaced revisits
+       (granted after a beat accepted while they were due), and the
+       configuration of 1.6 bounds the count at 0.
+     - the figure displaced_revisits of the bench of 1.6: 0 on the RTL of
+       1.6 and above 0 on the RTL of 1.5 at 16 and 8 lanes
+       (``make displaced_1_6``, run 95; ``make ci_1_6``, run 96)
+   * - E4
+     - The phase register stands by the root gates in the south band and
+       the configuration unit in the northwest region, more than 100 um
+       away. A branch from the register's pin loads the net that drives
+       the half and quarter clock-gate enables and every slot grant, and
+       the plan budgeted only the distances from spares to cones.
+     - minor
+     - The branch is taken where the routed phase net passes nearest the
+       unit, or isolated by a spare buffer. Wire, gates, setup at SS and
+       hold at FF are budgeted before the first ECO run, and the clock-gate
+       enable checks and grant paths are timed again.
+     - covered by the ECO run's budget table and the sign-off of 1.6
+   * - E2, E3
+     - The fetch run's trials of an activation beside a revisit accept
+       the revisit two slots late behind the beat accepted at the
+       configuration's edge, which is the order of 1.5. Their activations
+       were started at a fixed time, so few of them met the revisit.
+     - minor
+     - ``metal_eco/tb.patch`` changes these trials alone among the locked
+       cases. The request is aimed at each cycle around the revisit's due
+       cycle, the revisit may be at most one slot late, none may follow
+       the beat, and the run prints the displaced revisits, which
+       sign-off reads as bench_displaced_revisits.
+     - ``+test=fetch`` on the RTL of 1.6 at 16 and 8 lanes (runs 93, 94 and
+       97); the same run fails on the RTL of 1.5 (run 95)
+
+The perform term itself was found sound: config_valid rises only at a slot
+edge, the ring handshake takes the extra cycle because the held access
+stays stable until its acknowledge, and the new ID differs from 0x7A01 in
+one bit.

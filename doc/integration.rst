@@ -1153,3 +1153,157 @@ total                       38.104
 
 The macro figures rest on typical-only views and on the stated powers, so
 they are estimates, as in section 9.1.
+
+13. Release 1.6, metal revision of 1.5
+======================================
+
+Release 1.6 is the routed block of 1.5 changed in the metal layers alone
+(specification, section 18). Four spare cells of 1.5 are wired into the
+configuration unit, the host interface and the read path of the ID
+register, and 15 nets are routed again. No cell is added, moved, removed or
+resized, and the fill is kept, so a chip that has placed 1.5 takes 1.6 on
+the same masks below the metal. The database is that of run 89. It is
+handed off by ``make handoff_1_6`` into ``build/handoff_1_6``, with the
+spare list ``spares.csv``. The figures of this section come from the
+project's own checks on the views of run 89 (run 92), each named with its
+figure.
+
+13.1 What changes for the chip
+------------------------------
+
+The following table gives the changes that the chip sees. The interface
+sheet gives the rule of host_cpl_ready for 1.6 (section 2.2).
+
+=========================  ================================  ================================================
+Item                       1.5                               1.6
+=========================  ================================  ================================================
+captured ring access       performed in any core cycle       performed only in the cycle whose next edge is a
+                                                             slot edge, so config_valid rises only at a slot
+                                                             edge and an access waits at most one core cycle
+                                                             more
+hold at a configuration's  lifted                            lifted only when no revisit or second half is
+edge                                                         also due, at the cost of one beat slot at each
+                                                             such meeting
+displaced revisits         above zero in the testbench       zero
+ID register                0x7A01                            0x7A03
+timing views               ``kajaani_txp_*_*.lib`` of 1.5    new files from the database of 1.6 (section 13.4)
+=========================  ================================  ================================================
+
+A revisit that is due is therefore never granted after a beat that the host
+interface accepted while it was due. Software can tell 1.6 from 1.5 by the
+ID register alone.
+
+13.2 What does not change
+-------------------------
+
+The abstract of 1.6 is written from the database of 1.6 by the abstract
+writer of 1.5, and it equals the abstract of 1.5 byte for byte. Outline,
+pins, pin map, supply straps and obstructions of sections 12.1 to 12.3
+therefore stand. The following table gives each item with the check that
+holds it and its figure.
+
+==================  ===============================================  ==================================
+Item                1.6 against 1.5                                  Check
+==================  ===============================================  ==================================
+abstract            equal byte for byte, 130,771 bytes               ``make abstract_1_6``
+signal pins         808, places of section 12.2                      ``make abstract_1_6``
+supply straps       13 VDD and 13 VSS on M7, section 12.3            ``make abstract_1_6``
+feed points         104 VDD and 91 VSS, ``power_sources_1_5.toml``   ``make ir_sources_check_1_6``
+                    equal to the points of the DEF of 1.6
+cells               none of 72,851 added, moved, removed or          ``make metal_check_1_6``
+                    resized, fill included
+hold cells          451, each with its master, place and             ``make hold_cells_1_6``
+                    orientation of 1.5
+insertion delays    within 0.1 ps of section 12.4 (section 13.3)     ``make insertion_1_6``
+die utilization     59.98%                                           ``make utilization_1_6``
+==================  ===============================================  ==================================
+
+A chip grid that was built for 1.5 needs no new analysis of its feed
+points.
+
+13.3 Insertion delay
+--------------------
+
+The chip keeps the balance that it made for 1.5. Every mean and largest
+insertion delay of 1.6 must lie within 2 ps of the figures issued in
+section 12.4, at SS and FF. The following table gives both, in ps, from the
+crossing reports of the views of run 89.
+
+===========  ======  ========  ========  ======  ========  ========
+Clock        Corner  Mean 1.5  Mean 1.6  Change  Max 1.5   Max 1.6
+===========  ======  ========  ========  ======  ========  ========
+clk_core     SS      277.4     277.4     0.0     287.9     287.9
+clk_half     SS      262.7     262.7     0.0     267.4     267.4
+clk_quarter  SS      265.3     265.3     0.0     265.7     265.7
+clk_ring     SS      87.7      87.7      0.0     88.4      88.4
+clk_core     FF      156.6     156.6     0.0     164.9     164.9
+clk_half     FF      137.5     137.4     -0.1    146.8     146.8
+clk_quarter  FF      149.6     149.6     0.0     150.1     150.0
+clk_ring     FF      46.8      46.8      0.0     47.5      47.5
+===========  ======  ========  ========  ======  ========  ========
+
+The largest change of any figure is 0.1 ps. The skew within each clock is
+at most 17.0 ps (clk_core at FF), and the skew of the 8,853 crossing pairs
+lies within -28.7 to +27.9 ps over both corners, against the limit of 80 ps
+of specification section 9 (``make skew_1_6``).
+
+13.4 Timing views and port budgets
+----------------------------------
+
+The views of 1.6 are written as those of 1.5 (section 12.5), in both modes
+at SS, TT and FF, each corner of each mode in a session of its own, because
+with several corners loaded the fast view gets the slow delays. The flat
+constraint files are those of 1.4. ``make check_views_1_6`` compares each
+view with the flat routed block of 1.6 within 2 ps. The following table
+gives the largest difference of each mode and corner.
+
+======  ==========  ===========  ======================
+Corner  func        shift        Where
+======  ==========  ===========  ======================
+SS      0.56 ps     0.56 ps      host outputs, setup
+TT      0.71 ps     0.71 ps      fetch outputs, setup
+FF      0.40 ps     0.40 ps      host outputs, setup
+======  ==========  ===========  ======================
+
+The views must replace those of 1.5 in the chip's timing, although the
+port budgets of section 6 are unchanged. The following table gives the
+worst port slack of each functional group in ps, 1.5 (section 12.5) beside
+1.6 (``make port_slack_1_6``).
+
+==============  ===========  ===========  ==========  ==========
+Port group      Setup at SS  Setup at SS  Hold at FF  Hold at FF
+                1.5          1.6          1.5         1.6
+==============  ===========  ===========  ==========  ==========
+host_inputs     277.8        277.4        5.2         5.2
+host_outputs    274.6        275.0        67.1        67.1
+div_sync        527.8        527.5        12.8        12.7
+fch_ready       214.0        213.9        58.4        58.4
+fetch_outputs   870.8        870.9        72.8        72.8
+hint_inputs     2,325.9      2,325.9      10.4        10.4
+ring_inputs     5,480.5      5,480.5      9.5         9.5
+ring_outputs    5,485.9      5,485.9      56.4        56.4
+==============  ===========  ===========  ==========  ==========
+
+No group moves by more than 0.4 ps.
+
+13.5 Spare cells
+----------------
+
+The change uses four of the 280 spare cells of section 12.6. The other 276
+stay in their 35 groups, tied as in 1.5, and are listed in ``spares.csv``
+of the hand-off, which is written only when the DEF of 1.6 passes the spare
+check with the used cells named (``make spare_check_1_6``). The following
+table gives the used cells.
+
+=====================  ====================  ======  =================  =================
+Instance               Cell                  Group   Output net         Use
+=====================  ====================  ======  =================  =================
+spare_g03_05_andor_1   AO21x1_ASAP7_75t_R    g03_05  eco_perform_block  perform term
+spare_g03_05_mux_1     AO22x1_ASAP7_75t_R    g03_05  eco_hold_lift      hold lift
+spare_g05_07_nor2_1    NOR2xp33_ASAP7_75t_R  g05_07  eco_id_read        ID read decode
+spare_g05_07_andor_1   AO21x1_ASAP7_75t_R    g05_07  eco_read_hold_1    ID bit 1
+=====================  ====================  ======  =================  =================
+
+Every register is still within 25 um of a group, the worst at 18.58 um.
+Groups g03_05 and g05_07 hold fewer free cells than the others,
+which a later change in metal must take into account.

@@ -110,22 +110,26 @@ host_cpl_ready comes from a register and can be high only in the clk_core
 cycle that ends at an update-slot edge, so at most one beat is accepted per
 slot of two clk_core cycles. The decision is made in the first cycle of the
 slot. The following table gives host_cpl_ready in the second cycle of a
-slot, in release 1.1 and in release 1.0.
+slot, in release 1.0, in releases 1.1 to 1.5 and in release 1.6.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 40
+   :widths: 40 10 25 25
 
    * - State in the first cycle of the slot
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 to 1.5
+     - Release 1.6
    * - core reset or initialization sweep
+     - low
      - low
      - low
    * - an accepted beat will still wait after the edge
      - low
      - low
+     - low
    * - nothing is due
+     - high
      - high
      - high
    * - a configuration or revisit slot is due, no hint is buffered or
@@ -133,22 +137,39 @@ slot, in release 1.1 and in release 1.0.
      - low
      - high: the edge grants the held slot, and the beat accepted there is
        served at the next edge
+     - high, as in 1.1, unless the next row applies
+   * - a configuration is due together with a revisit or the high half of
+       one, no hint is buffered or being captured, and no accepted beat is
+       held
+     - low
+     - high: the configuration takes the edge, and the beat accepted there
+       goes ahead of the revisit
+     - low: the configuration takes the edge, and the revisit the next one
    * - a configuration or revisit slot is due, and a hint is buffered or
        being captured, or a beat is held
      - low
      - low
-   * - LANES = 8, the edge grants the low half of a revisit, or a
-       configuration while the high half waits
+     - low
+   * - LANES = 8, the edge grants the low half of a revisit
+     - low
      - low
      - low
    * - LANES = 8, the edge grants the high half of a revisit, as above
      - low
      - high
+     - high
 
 A beat accepted at the edge that grants a held slot is written four cycles
-after acceptance, as every beat is. A configuration that becomes valid in
-the second cycle of the slot takes that edge instead of the predicted
-revisit, and the accepted beat and the revisit follow in the next two slots.
+after acceptance, as every beat is.
+
+In releases 1.1 to 1.5 a configuration can become valid in the second
+cycle of a slot, after host_cpl_ready was decided. It then takes the edge
+that was predicted for a due revisit, and the beat accepted there and the
+revisit follow in the next two slots. In release 1.6 the configuration unit
+performs a captured access only in a cycle whose next edge is a slot edge,
+so config_valid rises only at a slot edge and is seen by the decision. With
+the hold of the table above, no beat accepted while a revisit is due is
+granted before that revisit.
 
 3. Fetch port
 =============
@@ -233,7 +254,7 @@ following table gives the register map.
 =======  ===========  ====  ======================================================
 Address  Name         Type  Content
 =======  ===========  ====  ======================================================
-0x00     ID           RO    0x7A01
+0x00     ID           RO    0x7A01 in releases 1.0 to 1.5, 0x7A03 in release 1.6
 0x01     ENGINE       RW    [1:0] engine number of hints and descriptors
 0x02     QUEUE        RW    [11:0] queue of the next command, line [11:4], lane [3:0]
 0x03     INDEX        RW    [15:0] index of the next activation

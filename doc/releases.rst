@@ -1102,3 +1102,55 @@ the tests in test plan section 14 and the review in design review section
 and the release in ``runs/release_1_5.rst`` (runs 78 to 80). The targets of
 1.5 against its results are in the README, with run 78 for every figure.
 
+1.5.2 Targets of 1.4 and 1.5
+----------------------------
+
+The README gave the targets of 1.4 and 1.5 side by side until release 1.6,
+and the table is kept here. A limit marked with one release holds for that
+release only. The figures of run 63 are sign-off's on the layout that the
+release run of 1.4 rebuilds, and those of runs 62 and 64 come from the own
+checks on the same layout (section 1.4.3). The figures of 1.5 come from run
+78, the release run of commit 23fd769, whose layout equals that of runs 75
+to 77 byte for byte. The insertion delays of 1.4 at SS and the skew of its
+crossing pairs are those of the integration notes, section 11.3, and the
+skew within each clock of 1.4 is not recorded.
+
+============================================  ==============================  ======================================  ======================================
+Figure                                        Limit or goal                   1.4                                     1.5
+============================================  ==============================  ======================================  ======================================
+Macros                                        6                               6, two of them fakeram7_256x256 (run    6, two of them fakeram7_256x256 (run
+                                                                              63)                                     78)
+Outline and abstract                          1.1's, byte for byte (1.4),     the L of 1.1, abstract equal (run 64,   140.616 x 147.960 um, 20,805.5 um2, a
+                                              and a rectangle of at most      ``make abstract_1_4``)                  new abstract checked against the 1.5
+                                              (A_cells + A_macro) / 0.60                                              DEF (run 78, ``make abstract_1_5``)
+                                              rounded up to row and site
+                                              pairs (1.5)
+Utilization, cells and macros over die area   sized at 60% (1.5)              not a goal                              59.98% (run 78, ``make
+                                                                                                                      utilization_1_5``)
+Polls in 16 slots under combined load         >= 15                           15 (run 63)                             15 (run 78)
+Cell area, spares included                    <= 4,520 um2                    4,319.4 um2 (run 63)                    4,300.8 um2 (run 78)
+Power at the workload                         <= 43.45 mW (1.4), <= 38.8 mW   38.44 mW (run 63)                       38.104 mW (run 78)
+                                              (1.5)
+Setup at SS, func (shift)                     >= 0                            +41.6 ps (+740.5 ps) (run 63)           +30.7 ps (+830.0 ps) (run 78)
+Hold at SS, TT, FF, both modes                >= 0                            +18.6, +12.8, +4.6 ps (run 63)          +30.5, +16.0, +5.5 ps (run 78)
+Hold cells of all stages (own check)          <= 80 um2                       15.16 um2, 244 cells (run 64)           31.52 um2, 451 cells (run 78)
+Insertion delay, clk_core                     <= 350 ps (1.5)                 291.8 ps mean at SS (run 64)            277.4 ps mean, 287.9 ps max at SS (run
+                                                                                                                      78)
+Insertion delay, clk_half, clk_quarter        <= 420 ps (1.5)                 303.5 ps, 310.3 ps mean at SS (run 64)  262.7 ps, 265.3 ps mean at SS (run 78)
+Mean insertion delay of each branch against   within 5 ps (1.4)               not met: clk_core -8.3/-6.1, clk_half   no such goal: 1.5 issues its insertion
+1.1, SS and FF (own check)                                                    +1.5/-4.4, clk_quarter -6.0/-6.0,       delays anew (integration notes,
+                                                                              clk_ring +10.6/+5.5 ps (run 64)         section 12.4)
+Skew within each clock, SS and FF             <= 80 ps (1.5)                  not recorded                            17.0 ps at most (run 78)
+Skew clk_core to each divided clock, every    <= 80 ps (1.5)                  -26.4 to +21.5 ps (SS), -16.1 to +14.5  -28.7 to +23.4 ps (SS), -25.4 to +27.9
+crossing pair                                                                 ps (FF) (run 64)                        ps (FF) (run 78)
+Spare cells                                   about 1%, groups of eight,      352 (1.1% of 31,085 placed cells),      280 in 35 groups (0.9% of the placed
+                                              every register within 25 um of  worst register 19.01 um (run 62)        cells), worst register 18.58 um (run
+                                              a group                                                                 78)
+Static IR drop, worst rail                    <= 3%                           0.96% (run 63)                          0.903% (run 78)
+Coverage, lines and branches                  >= 1.2's                        99.692%, 98.502% (run 63)               99.692%, 98.502% (run 78)
+Mutants caught, all and control               >= 26 of 30, 14 of 20           29 of 30, 19 of 20 (run 63), every      29 of 30, 19 of 20 (run 78)
+                                                                              mutant of run 47 caught (run 64)
+Rehearsal, frozen figures                     metal alone (1.4)               0 cells added, moved, removed or        no rehearsal on 1.5
+                                                                              resized, 9 nets rerouted (run 63)
+============================================  ==============================  ======================================  ======================================
+

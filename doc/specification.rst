@@ -1548,3 +1548,132 @@ with 30.7 ps of wire along its worst path, within the budget of section
 17.2, and u_pend_act's paths keep +192.3 ps (run 75, session of 1.4 at SS
 on its SPEF). The spare cells are 0.9% of the placed cells, since the
 smaller core holds 35 tiles with free rows against 44 in 1.4.
+
+18. Release 1.6: revisit order in metal
+=======================================
+
+Release 1.6 is the first change that a chip takes as a metal revision of
+1.5. It keeps the routed database of 1.5 below the metal layers, with its
+abstract, pins, supply straps, feed points and clock trees, and changes the
+order of slots where a configuration meets a due revisit, and the ID value.
+Its RTL is that of 1.5 with ``metal_eco/rtl.patch`` applied to a copy, and
+its testbench is the locked testbench of 1.1 with ``metal_eco/tb.patch``.
+Releases 1.0 to 1.5 keep their RTL, testbenches and databases.
+
+18.1 Change and rule
+--------------------
+
+A due revisit is never granted after a beat that the host interface
+accepted while the revisit was due. Release 1.5 breaks this rule in two
+cases, each with a beat offered at every slot edge:
+
+1. A captured access is performed in the first cycle of a slot, so
+   config_valid rises in its second cycle, after host_cpl_ready was decided
+   for the revisit's edge. The configuration takes that edge, the beat
+   accepted there goes at the next one, and the revisit follows one slot
+   later than predicted.
+2. config_valid and revisit_due are both high in the first cycle of a slot.
+   The hold is lifted for the configuration's edge, and the beat accepted
+   there ranks before the revisit, which follows one slot later.
+
+Release 1.6 removes both cases with two terms. The configuration unit
+performs a captured access only in a cycle whose next edge is a slot edge
+(its new input half_edge_next, phase[0]), so config_valid rises only at a
+slot edge and the host interface sees it when it decides host_cpl_ready.
+The held access stays stable until its acknowledge, so the wait of at most
+one more core cycle is safe for the ring handshake. At a configuration's
+edge the host interface lifts the hold only when no revisit or second half
+is also due. An RTL assertion (a_config_at_slot_edge) checks that
+config_valid rises only at a slot edge.
+
+The following table gives slot_hold_lift, the term with which the slot
+arbiter allows the hold to be lifted, in both releases.
+
+==========  ==========================================  =============================================================
+LANES       Release 1.1 to 1.5                          Release 1.6
+==========  ==========================================  =============================================================
+16          1                                           ~config_valid | ~(revisit_due | second_waiting)
+8           config_valid ? ~second_waiting              config_valid ? ~(revisit_due | second_waiting)
+            : second_waiting                            : second_waiting
+==========  ==========================================  =============================================================
+
+The ID register reads 0x7A03, a value that no earlier release and no
+rehearsal has used, so that software can tell 1.6 from 1.5.
+
+18.2 Slot order of 1.6
+----------------------
+
+Slots are granted at each slot edge in the order of section 2.2: hint,
+beat, configuration, second half of an eight-lane revisit, revisit. A
+configuration becomes valid at the first slot edge after its access is
+captured, and it is granted at the first slot edge at which no hint or
+beat waits. Under completion load a beat waits at nearly every edge, so the
+configuration waits behind one beat and is not granted at the next edge. A
+revisit is granted at the first slot edge at which no hint, beat,
+configuration or second half waits.
+
+host_cpl_ready follows the table of section 2.2 with the hold of the table
+above. Where a configuration and a revisit are due together, the hold stays
+at the configuration's edge and is lifted at the revisit's edge, so the
+configuration and then the revisit are granted, and a beat is accepted at
+the revisit's edge and served at the next one. Each such meeting costs one
+beat slot against 1.5. An access waits at most one more core cycle before it
+is performed. The wait bounds of section 6.2 still hold, since the hold now
+admits fewer beats, and their RTL assertions pass in every run of the
+testbench of 1.6.
+
+The testbench's reference model predicts this order cycle by cycle from the
+hints and beats at the ports, the revisit's due cycle and the clk_ring edge
+at which the ring node took the command. Its checks, and the count of
+displaced revisits (a revisit granted after a beat accepted while it was
+due), are given in the test plan, section 15.
+
+18.3 Metal-only change
+----------------------
+
+Release 1.6 is the routed database of 1.5 with four of its spare gates
+wired in, and every cell of 1.5 keeps its master, place and orientation.
+Fill stays, so every mask below the metal, the abstract, the pins, the
+supply straps, the feed points and the clock trees of 1.5 stand. Only the
+nets that gained or lost a pin are routed again (15 in run 89). The stage names its
+points by register pins where it can and by synthesized nets of the 1.4
+netlist where it must, and runs only on a build of 1.5 whose hashes equal
+those of its release (runs/release_1_5.sha256), so that a numbered net is
+the same net in every build. The following table gives the gates (run 89).
+
+========  =====================  ============  ========================================  ==================================
+Term      Spare                  Cell          Output                                    Loads
+========  =====================  ============  ========================================  ==================================
+perform   spare_g03_05_andor_1   AO21x1        sweep_busy | ~phase[0]                    the two loads of sweep_busy that
+                                                                                         form perform (_35511_/A, _49424_/C2)
+lift      spare_g03_05_mux_1     AO22x1        open term of the hold and not             _35481_/A, the gate of
+                                               (config_valid and revisit_due)            completion_ready's next value
+id_read   spare_g05_07_nor2_1    NOR2xp33      load of the read hold and address is ID   the AO21 below
+id_bit    spare_g05_07_andor_1   AO21x1        read_hold[1] next value or id_read        D of read_hold[1]
+========  =====================  ============  ========================================  ==================================
+
+The perform term goes only on the loads of sweep_busy whose cones reach
+the registers that perform feeds. The sweep counter's loads, the state
+bits and request_synced keep their logic, because they also serve the
+sweep, the capture and the abandoned access. The stage traces the cone of
+every load of sweep_busy to the registers and stops if that split does not
+hold. The hand-off spare list of 1.6 holds the 276 spares left unused.
+
+18.4 Timing of the change
+-------------------------
+
+The phase register stands at (65.9, 97.2) um in the database of 1.5, about
+12 um from the two perform loads, so the perform gate takes phase[0] from
+the phase net directly, 5.16 um from its nearest pin, and no spare buffer
+isolates the branch. The phase net grows from 12.26 to 18.08 um of wire.
+Every new path was budgeted before the first ECO run with placement
+estimates (run 82). After the route every path through a spare keeps more
+than 180 ps of setup and hold at SS (run 89), and the endpoints that the
+spares feed keep at least 70.0 ps of hold at FF (run 90). A spare is the
+weakest driver of the nets that it joins, so its output wire is kept short
+and the long wires go to its inputs, and the stage checks slew and load
+after extraction (``runs/eco_1_6.rst``, section 4). The clock-gate enables, the slot grants and
+the other endpoints that the change reaches move by at most 1.4 ps in
+either mode at SS, TT and FF, except the paths that end at read_hold[1]
+and completion_ready, which lose up to 62.1 ps of setup from several
+hundred (run 90). No repair was needed.

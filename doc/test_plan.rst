@@ -592,3 +592,160 @@ first run with ``--record`` is in ``runs/signoff.csv``, so a run without
 sign-off runs. Release 1.5 is signed off by run 78 (``make signoff
 SIGNOFF_FLAGS=--record`` in a fresh clone), run 79 (``--release`` of 1.5)
 and run 80 (a ci trial).
+
+15. Release 1.6
+===============
+
+Release 1.6 runs the locked testbench of 1.1 with one more patch,
+``metal_eco/tb.patch``, on the RTL of 1.6. The patch sets the model's ID to
+0x7A03, adds the slot-order model of specification section 18.2 to the
+reference model, adds two cases of a configuration beside a due revisit,
+and changes one locked case, the fetch run's trials of an activation beside
+a revisit (section 15.3). Every other case runs unchanged.
+
+15.1 Slot-order model
+---------------------
+
+The bench records every clk_core cycle of a trial as the ports show it:
+the divider phase, host_cpl_ready and host_cpl_valid, and a hint of the
+engine at the port for the next clk_quarter edge. The model runs over that
+record with the slot rules of release 1.6. It takes the beats that the port
+accepted, the hints that the port carried, the revisit's first due cycle
+and the clk_ring edge at which the ring node took the COMMAND write, which
+it turns into the first cycle of config_valid (two clk_core edges through
+the synchronizer, one for the capture, then the first cycle whose next edge
+is a slot edge). It predicts host_cpl_ready in every cycle and the grant of
+every slot.
+
+Each trial checks host_cpl_ready in every cycle after a warm-up of 16
+cycles, and the cycle whose edge completes the revisit's record, which the
+bench reads from the descriptor six cycles later. The configuration's own
+grant reaches no port, so a grant at another edge is seen where it moves
+the revisit or changes host_cpl_ready. A request taken at a clk_ring edge
+that coincides with a clk_core edge leaves the synchronizer's sample open,
+and the trial is not compared. The revisit's first due cycle is measured
+once in each run, with the revisit alone and every read held.
+
+A revisit is displaced when a beat was accepted at a slot edge while the
+revisit was due and the revisit was granted after that edge. No beat is
+accepted while a hint waits, so a revisit that waits behind hints is never
+counted. Each case prints the count as ``FIGURE displaced_revisits``, and a
+displaced revisit fails the run.
+
+15.2 Cases
+----------
+
+The following table gives the two new cases. Both use queues of lines 248
+to 255, which are not polled, so that no beat or hint brings work and every
+descriptor is the revisit's. Reads complete one or two cycles after their
+issue, so a beat waits at nearly every slot edge, and the load hints go to
+idle queues at every clk_quarter edge.
+
+==================================  ==================================================================
+Run                                 Trials
+==================================  ==================================================================
+``+test=config_revisit``            16 rounds 504 cycles apart, so that the ring phase slides over the
+                                    slots; in each, nine trials with the request aimed from six cycles
+                                    before the revisit's first due cycle to two after it; commands
+                                    rotate through activation, ring size and deactivation; hint load
+                                    in every second round. Each command must meet the due revisit with
+                                    its request in every cycle of the slot (16 lanes) or of both slots
+                                    of the revisit (8 lanes), under both loads.
+``+test=config_revisit_random``     120 trials of random command, aim from 16 cycles before the due
+                                    cycle to 8 after, hint load, completion latency of 1 to 6 cycles
+                                    and completion gaps of up to 40%
+==================================  ==================================================================
+
+Sign-off takes twelve runs at most, and ``metal_eco/design.json`` keeps the
+twelve of 1.5. ``make bench_1_6`` and ``make bench_8_1_6`` run them with the
+directed case and the random case at seeds 1 and 2 added, at 16 and 8
+lanes. The sign-off's bench reads the displaced revisits of the fetch run
+(section 15.3) as bench_displaced_revisits.
+
+15.3 Changed locked case
+------------------------
+
+The following table gives the one locked case that the patch changes.
+
+==================================  ================================  ======================================================
+Case                                Check of 1.5                      Check of 1.6, and the reason
+==================================  ================================  ======================================================
+``+test=fetch``, activation beside  the revisit at most two slots     the request aimed from six cycles before the revisit's
+a revisit with a beat offered at    late, which allows the beat of    due cycle to one after; the revisit at most one slot
+the grant edge (80 trials)          the configuration's edge ahead    late and never after that beat, because config_valid
+                                    of it                             now rises only at a slot edge and the hold stays at
+                                                                      the configuration's edge while the revisit is due
+==================================  ================================  ======================================================
+
+The activations of 1.5 started at a fixed time after each other, so that
+at 16 lanes none of the 80 trials met the revisit in the order that
+displaces it, and the run passed on the RTL of 1.5 with the tighter checks.
+Aimed, it fails there.
+
+15.4 Results
+------------
+
+The following table gives the new cases and the fetch run on both RTLs at
+both sizes (runs 93, 94 and 95). Trials met counts those in which config_valid
+and revisit_due (or the second half) were high in one cycle.
+
+==================================  ======  ===================  ==================  ==================
+Run                                 Lanes   Trials (met)         1.6                 1.5
+==================================  ======  ===================  ==================  ==================
+``+test=config_revisit``            16      144 (118)            pass, 0 displaced   fail, 119 displaced
+``+test=config_revisit``            8       144 (124)            pass, 0 displaced   fail, 118 displaced
+``+test=config_revisit_random``,    16      120 (55)             pass, 0 displaced   fail, 56 displaced
+seed 1
+``+test=config_revisit_random``,    8       120 (74)             pass, 0 displaced   fail, 69 displaced
+seed 1
+``+test=config_revisit_random``,    16      120 (42)             pass, 0 displaced   fail, 51 displaced
+seed 2
+``+test=config_revisit_random``,    8       120 (67)             pass, 0 displaced   fail, 61 displaced
+seed 2
+``+test=fetch``                     16      80                   pass, 0 displaced   fail, 20 displaced
+``+test=fetch``                     8       80                   pass, 0 displaced   fail, 4 displaced
+==================================  ======  ===================  ==================  ==================
+
+One trial of the directed case, and up to two of a random run, took its
+request at a clk_ring edge that coincides with a clk_core edge and was not
+compared.
+
+Sign-off's bench, coverage and mutant checks of ``kajaani_txp_1_6`` passed
+on the RTL of 1.6 (run 97). The twelve runs took 12.8 s together, within the
+40 s of the design file, and gave bench_displaced_revisits 0 from the fetch
+run and bench_combined_polls_per_16_slots 15. Coverage is 99.692% of lines
+(647 of 649) and 98.502% of branches (263 of 267), as in 1.5. The draw is
+that of 1.5 mutant by mutant: 29 of 30 caught over all modules and 19 of 20
+in control logic, with the same two survivors (19 and 108), and no mutant
+falls in the lines that the patch of 1.6 replaces. Those lines are tested
+by the RTL of 1.5, which holds both terms in their earlier form and fails
+the new runs at both sizes. ``make mutants_1_6``
+passes on this output and ``make mutants_cases_1_6`` rejects it with mutant
+0 turned to survived.
+
+The bench of 1.6 runs on the RTL of 1.5 with the model's ID set back to
+0x7A01, since the first ID read of every run would otherwise fail it
+before any slot is checked. Every other run of the bench passes on 1.6 at
+both sizes with the figures of 1.5: 2.000 and 4.000 core cycles per line,
+15 and 7 polls in 16 slots under combined load.
+
+The following table gives the project's own tests of 1.6 function.
+
+==================  ===============================================  ================================================
+Test                What it shows                                    Damaged input rejected
+==================  ===============================================  ================================================
+``bench_1_6``,      the 15 runs pass on the RTL of 1.6 at 16 and 8   none of their own
+``bench_8_1_6``     lanes
+``displaced_1_6``   the new cases and the fetch run count no         the RTL of 1.5 under the same runs, which must
+                    displaced revisit on 1.6                         fail and count displaced revisits at each size
+``ci_1_6``          the directed case passes on the RTL of 1.6       the RTL of 1.5 under the directed case
+``mutants_1_6``     every mutant that 1.5 caught outside the lines   a caught mutant turned survived
+                    that the patch replaces is caught, mutant by     (``mutants_cases_1_6``)
+                    mutant, no new mutant survives, and coverage is
+                    at least 1.5's (99.692% of lines, 98.502% of
+                    branches)
+==================  ===============================================  ================================================
+
+``tests/bench_1_6/mutants_1_5.csv`` is the mutant table of the sign-off of
+1.5 in the build of the release layout (run 76), with the build path taken
+out of the change column.

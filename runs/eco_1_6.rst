@@ -26,6 +26,25 @@ Run    Change                                      Result                       
        eco_timing_1_6``)
 85     equivalence of the netlist of run 83 with   EQUIVALENT (exit 0); the netlist of 1.5 against     pass
        the RTL of 1.6                              the RTL of 1.6 NOT-EQUIVALENT (exit 1)
+86     own checks of 1.6 on the views of run 83    every check passed and every damaged case was       superseded by run 89
+                                                   rejected, except the power and IR checks, which
+                                                   need the sign-off of 1.6
+87     sign-off of run 83, physical checks         electrical FAIL: 360.5 ps slew at the AO21 of       the ID decode moved
+       (``--only`` without the bench)              g05_07 (A1, A2), limit 320 ps; power and IR could
+                                                   not run (bench of 1.6 not yet in place); the other
+                                                   14 checks PASS
+88     ECO plan with the output wire of a spare    NOR2 of the ID decode in g05_07 beside its AO21     plan of run 89
+       weighted four times                         (1.19 um); no slew or load violation with
+                                                   placement estimates
+89     ECO stage again                             4 spares, 15 nets routed again, 0 router            the database of 1.6
+                                                   violations, 0 of 72,851 cells changed, 0 slew and
+                                                   0 load violations, ECO PASS
+90     electrical, slack and frozen on run 89;     electrical 13 of 13, slack 42 of 42, frozen 5 of    pass
+       groups in both modes (``make                5; 36 group slacks of 1.6 at or above zero; metal
+       eco_timing_1_6``), metal check              check and its 7 cases, the stage's 2 cases as
+                                                   expected
+91     equivalence of the netlist of run 89 with   EQUIVALENT (exit 0)                                 pass
+       the RTL of 1.6
 =====  ==========================================  ==================================================  ============================
 
 2. Points of the change
@@ -130,36 +149,59 @@ slot grants         249.1        249.1        43.2        43.2
 The budget is met with more than 80 ps of setup and hold on every new
 path, so the first ECO run routes the plan as it stands.
 
-4. ECO run
-==========
+4. ECO runs
+===========
 
 Run 83 routed the plan of section 3 as it stood. The stage lifted the
 dont_touch of each spare and of its group's tie net for the edit only,
-moved the four loads, destroyed the wiring of the 16 nets that gained or
-lost a pin, and routed those nets alone with the incremental global route
-and the detailed router. The following lines are from the record of the
-stage.
+moved the four loads, destroyed the wiring of the nets that gained or lost
+a pin, and routed those nets alone with the incremental global route and
+the detailed router. It passed with 16 nets routed again and no router
+violation, but the sign-off's electrical check of run 87 failed on the ID
+decode.
 
 .. code-block:: text
 
+   fail slew/func/SS: 2 pins over; worst spare_g05_07_andor_1/A2 0.3608 ns (at most 0.32),
+     spare_g05_07_andor_1/A1 0.3608 ns (at most 0.32)
+
+The NOR2xp33 of g03_06, the weakest gate of a group, drove 51 um of wire to
+the AO21 of g05_07, because the choice of group gave its output wire the
+same weight as its inputs. A spare is always the weakest driver on the nets
+that it joins, so its output wire now counts four times, a gate that feeds
+another new gate is placed after it and by it, and the stage checks slew
+and load against the library limits after extraction. The NOR2 moves into
+g05_07, 1.19 um from its AO21, and the long wires go to its inputs, which
+the OR3x1 of the read load and the NAND2x1 of the address decode drive. No
+spare buffer and no longer route was needed. Run 89 made the database of
+1.6. The following lines are from the record of the stage.
+
+.. code-block:: text
+
+   spares, distances in um
+     role      instance                 cell                   group    to cone farthest     wire
+     perform   spare_g03_05_andor_1     AO21x1_ASAP7_75t_R     g03_05      8.76    75.90   100.52
+     lift      spare_g03_05_mux_1       AO22x1_ASAP7_75t_R     g03_05      8.45     9.04    28.70
+     id_bit    spare_g05_07_andor_1     AO21x1_ASAP7_75t_R     g05_07      9.69    10.04    19.74
+     id_read   spare_g05_07_nor2_1      NOR2xp33_ASAP7_75t_R   g05_07      1.19    69.82   116.53
    loads moved
      _35511_/A                          from _05500_      to eco_perform_block
      _49424_/C2                         from net638       to eco_perform_block
      _35481_/A                          from _11828_      to eco_hold_lift
      u_cfg.read_hold[1]$_DFFE_PP_/D     from _12269_      to eco_read_hold_1
-   nets rerouted 16: _04188_ _04359_ _05500_ _11827_ _11828_ _12253_ _12256_ _12269_ eco_hold_lift
-     eco_id_read eco_perform_block eco_read_hold_1 net638 spare_g03_05_low spare_g03_06_low spare_g05_07_low
+   nets rerouted 15: _04188_ _04359_ _05500_ _11827_ _11828_ _12253_ _12256_ _12269_ eco_hold_lift
+     eco_id_read eco_perform_block eco_read_hold_1 net638 spare_g03_05_low spare_g05_07_low
    router violations 0
    cells changed 0 of 72851
    phase branch  5.16 um from u_cfg.swap_waiting$_SDFFE_PP0P_/SI to the perform spare, phase net 18.08 um
      routed, was 12.26 um
+   slew violations 0, capacitance violations 0
 
 The metal check (``make metal_check_1_6``, the check of the 1.4 rehearsal)
 finds every cell of the routed 1.5 DEF, fill included, in the DEF of 1.6
-with its master, place and orientation, and 16 nets with new connections.
-Its seven damaged DEFs are rejected or passed as they should be. The
-stage's own two cases (``make eco_cases_1_6``) stop it with the lines
-below, before any edit.
+with its master, place and orientation. Its seven damaged DEFs are
+rejected or passed as they should be. The stage's own two cases (``make
+eco_cases_1_6``) stop it with the lines below, before any edit.
 
 .. code-block:: text
 
@@ -168,51 +210,50 @@ below, before any edit.
      _35478_/Y/AO221x1_ASAP7_75t_R
 
 The following table gives the worst paths through each spare after the
-route, with the extracted parasitics of the stage (run 83, SS, ps), beside
-the budget of run 82.
+route, with the extracted parasitics of the stage (SS, ps), beside the
+budget of the plan that each run routed.
 
-========  ===========  ===========  ===========  ===========
-Spare     Setup plan   Setup        Hold plan    Hold
-========  ===========  ===========  ===========  ===========
-perform   234.3        271.8        237.6        235.5
-lift      561.5        586.0        195.0        190.3
-id_read   435.4        497.9        386.4        334.5
-id_bit    313.8        379.9        199.2        194.2
-========  ===========  ===========  ===========  ===========
+========  ===========  =================  ===========  =================
+Spare     Setup plan   Setup, run 89      Hold plan    Hold, run 89
+========  ===========  =================  ===========  =================
+perform   234.3        276.2              237.6        233.8
+lift      561.5        588.8              195.0        189.3
+id_bit    315.1        380.8              199.2        194.5
+id_read   598.8        629.7              280.6        254.7
+========  ===========  =================  ===========  =================
 
-Run 84 timed the stage's groups on the database of 1.5 and on that of 1.6,
+Run 90 timed the stage's groups on the database of 1.5 and on that of 1.6,
 each with its own extracted parasitics, in the functional and scan shift
 modes at SS, TT and FF (``make eco_timing_1_6``). No slack of 1.6 is below
-zero. The following table gives the functional mode (ps); the shift mode
+zero. The following table gives the functional mode (ps). The shift mode
 differs only in its setup figures, which are those of a 10 ns shift clock.
 
 ==================  ======  =================  =================  ===============  ===============
 Group               Corner  Setup 1.5          Setup 1.6          Hold 1.5         Hold 1.6
 ==================  ======  =================  =================  ===============  ===============
-perform registers   SS      145.6              145.3              99.6             99.6
-read_hold[1]        SS      442.9              379.9              141.2            194.2
-completion_ready    SS      646.3              586.0              155.3            155.4
+perform registers   SS      145.6              144.2              99.6             99.6
+read_hold[1]        SS      442.9              380.8              141.2            194.5
+completion_ready    SS      646.3              588.8              155.3            155.4
 clock-gate enables  SS      304.0              303.8              399.3            399.8
 slot grants         SS      228.5              228.3              102.7            102.7
 whole design        SS      30.6               30.6               30.5             30.1
 perform registers   FF      695.1              695.0              39.7             39.7
-read_hold[1]        FF      850.9              823.7              59.3             86.7
-completion_ready    FF      921.9              891.8              69.8             70.0
+read_hold[1]        FF      850.9              823.9              59.3             86.8
+completion_ready    FF      921.9              893.6              69.8             70.0
 clock-gate enables  FF      741.4              741.3              194.0            194.2
-slot grants         FF      732.0              731.7              42.3             42.3
-whole design        FF      452.3              452.6              5.2              5.5
+slot grants         FF      732.0              731.8              42.3             42.3
+whole design        FF      452.3              452.3              5.2              5.2
 ==================  ======  =================  =================  ===============  ===============
 
-No hold or setup miss needed a repair, so no spare buffer and no longer
-route was used. With clk_core at 0.70 ns the same check fails ("ECO TIMING
-FAIL: 8 problems, first: perform registers setup slack -404.7 ps at func
-SS").
+No hold or setup miss needed a repair. With clk_core at 0.70 ns the same
+check fails ("ECO TIMING FAIL: 8 problems, first: perform registers setup
+slack -404.7 ps at func SS").
 
 5. Equivalence
 ==============
 
-Run 85 proved the netlist of run 83, spare cells included, equal to the
-RTL of 1.6 at 16 lanes with the equivalence checker (EQUIVALENT, exit 0,
+Runs 85 and 91 proved the netlists of runs 83 and 89, spare cells
+included, equal to the RTL of 1.6 at 16 lanes with the equivalence checker (EQUIVALENT, exit 0,
 with the synthesis stages of 1.4 as hints, because both netlists carry the
 register names that synthesis gave the RTL of 1.4). The netlist of 1.5
 against the same RTL is NOT-EQUIVALENT (exit 1), so the check sees the
