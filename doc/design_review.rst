@@ -933,8 +933,14 @@ tests and runs that cover each.
        where it must, and checks each point by its driver cell and pin and
        its loads. The perform term is built on the loads of sweep_busy in
        the perform cone, so the ID bit needs about two gates.
-     - covered by the ECO stage's point check and the equivalence of the
-       ECO netlist
+     - ``make release_1_5_check`` before the stage and its altered-hash
+       case (run 81's hashes; runs 89 and 102); the point check of the
+       stage with its renamed-register and wrong-driver cases (``make
+       eco_cases_1_6``, runs 90 and 102); the cone trace of every load of
+       sweep_busy, 2 changed and 43 kept (runs 82 and 89); equivalence of
+       the ECO netlist with the RTL of 1.6 and the netlist of 1.5 rejected
+       (``make equiv_1_6 equiv_cases_1_6``, runs 91, 100 and 102). The ID
+       bit took two gates (NOR2 and AO21 of g05_07).
    * - E2
      - Under completion load a configuration waits behind the beat that
        was accepted before it. At 16 lanes a beat accepted while a revisit
@@ -977,7 +983,15 @@ tests and runs that cover each.
        unit, or isolated by a spare buffer. Wire, gates, setup at SS and
        hold at FF are budgeted before the first ECO run, and the clock-gate
        enable checks and grant paths are timed again.
-     - covered by the ECO run's budget table and the sign-off of 1.6
+     - the plan of run 82, written before the first ECO run
+       (``runs/eco_1_6.rst``, section 3): in the 1.5 database the phase
+       register stands about 12 um from the perform loads, so the branch
+       is taken 5.16 um from the phase net's nearest pin with no buffer,
+       and every path through a spare keeps more than 80 ps of setup at SS
+       and of hold at FF; the groups of the clock-gate enables and slot
+       grants timed on 1.5 and 1.6 in both modes at SS, TT and FF (``make
+       eco_timing_1_6``, run 90, within 0.5 ps); the sign-off of 1.6 in
+       both modes at SS, TT and FF (runs 99 and 102)
    * - E2, E3
      - The fetch run's trials of an activation beside a revisit accept
        the revisit two slots late behind the beat accepted at the

@@ -749,3 +749,46 @@ Test                What it shows                                    Damaged inp
 ``tests/bench_1_6/mutants_1_5.csv`` is the mutant table of the sign-off of
 1.5 in the build of the release layout (run 76), with the build path taken
 out of the change column.
+
+15.5 Layout checks
+------------------
+
+The metal-only change is checked on the database of the ECO stage (run 89)
+and again in the release run (run 102). The following table gives the
+project's own layout checks of 1.6, each with the damaged inputs that it
+must reject.
+
+=============================  ===============================================  ================================================
+Test                           What it shows                                    Damaged input rejected
+=============================  ===============================================  ================================================
+``release_1_5_check``          the build of 1.5 equals the hashes of run 81     a hash file with one digit altered
+``eco_cases_1_6``              the stage stops on a missing point or a point    the configuration-valid register renamed; the
+                               driven otherwise, with a line that names it      revisit term of the hold driven by another gate
+``metal_check_1_6``            every cell of the routed 1.5 DEF, fill           a cell moved, flipped, resized, added or
+                               included, keeps master, place and orientation    removed; the start compared with itself
+``equiv_1_6``                  the netlist of 1.6 equals the RTL of 1.6         the netlist of 1.5 against the RTL of 1.6
+``eco_timing_1_6``             the stage's groups keep slack at or above zero   clk_core at 0.70 ns in the functional mode
+                               in both modes at SS, TT and FF
+``insertion_1_6``              mean and largest insertion delay of each clock   figures 2.1 ps off, a clock missing, the issued
+                               within 2 ps of integration notes 12.4            table altered (9 cases)
+``skew_1_6``                   skew within each clock and on every crossing     81 ps in each clock and each direction, a
+                               pair at most 80 ps                               direction missing (9 cases)
+``hold_cells_1_6``             the 451 hold cells of 1.5 unchanged              a hold cell moved, resized, flipped, copied or
+                                                                                removed
+``ir_sources_check_1_6``       the feed points of 1.5 equal those of the 1.6    a strap moved by 1 um; a point moved
+                               DEF
+``abstract_1_6``               the abstract of 1.6 equals 1.5's byte for byte   a pin edge moved 1 nm, a strap dropped, a line
+                                                                                added, the file missing
+``spare_check_1_6``            276 free spares as listed, the 4 used named      a used spare listed, a free spare left out or
+                                                                                moved, a tied spare named as used
+=============================  ===============================================  ================================================
+
+The checks of 1.5 that apply to the final views (scan, four-state reset,
+SLVT share, crossings, post-route hold, utilization, power breakdown, IR
+estimate, hand-off, views, port slack and the pictures) run on the views of
+1.6 with the damaged cases of 1.5. Correlation of the layout session with
+sign-off is not measured again, because no cell moved and the stage times
+the 15 rerouted nets with the session's extraction, whose error against
+sign-off was 1.47 ps at most on the database of 1.5 (run 74).
+Every check passed and every damaged input was rejected in runs 90, 92,
+100 and 101 on the database of run 89.

@@ -45,6 +45,25 @@ Run    Change                                      Result                       
                                                    expected
 91     equivalence of the netlist of run 89 with   EQUIVALENT (exit 0)                                 pass
        the RTL of 1.6
+92     own checks of 1.6 on the views of run 89    32 targets passed, every damaged case rejected      pass
+       (``CHECKS_1_6`` less power, IR, equivalence
+       and function)
+93     ``make bench_1_6`` (16 lanes)               15 of 15 runs pass, 0 displaced revisits            pass
+94     ``make bench_8_1_6`` (8 lanes)              15 of 15 runs pass, 4.000 cycles per line, 7        pass
+                                                   polls in 16 slots
+95     ``make displaced_1_6``: the bench of 1.6    every run of the new cases and the fetch run fails  pass
+       on the RTL of 1.5 at 16 and 8 lanes         on 1.5 with displaced revisits (section 6)
+96     ``make ci_1_6``                             passes on 1.6, rejected as expected on 1.5          pass
+97     sign-off's bench, coverage and mutants of   PASS; 99.692% and 98.502%; 29 of 30 and 19 of 20;   pass
+       1.6, then ``make mutants_1_6`` and its      every mutant that 1.5 caught is caught, the same
+       case                                        survivors
+98     ``make synth_1_6``                          28,612 cells, 4,646 registers, as 1.4 and 1.5       the sign-off's netlist of
+                                                                                                       the RTL
+99     sign-off of run 89 (without ``--record``)   29 checks PASS, record not yet possible (no row     pass but record
+                                                   of 1.6 in signoff.csv)
+100    ``make equiv_1_6 equiv_cases_1_6``          EQUIVALENT; the netlist of 1.5 rejected (exit 1)    pass
+101    power and IR checks, mutant comparison,     38.11 mW by group, the macros as in 1.5; 3.52 GB    pass; free-space check set
+       disk share of the folders of 1.6            for the folders of 1.6                              to 24.5 GB
 =====  ==========================================  ==================================================  ============================
 
 2. Points of the change
@@ -259,3 +278,54 @@ register names that synthesis gave the RTL of 1.4). The netlist of 1.5
 against the same RTL is NOT-EQUIVALENT (exit 1), so the check sees the
 change. At 8 lanes the testbench stands in, since the netlists are built
 at 16.
+
+6. Function
+===========
+
+Runs 93 to 97 ran the bench of 1.6 (``metal_eco/tb.patch``, test plan
+section 15) on the RTL of 1.6 and, in run 95, on the RTL of 1.5 with the
+model's ID set back to 0x7A01. The following table gives the displaced
+revisits that each run counted. "Met" counts the trials in which
+config_valid was high while the revisit was due.
+
+===============================  ============  ======================  ===========  ===========
+Run                              Lanes         Trials (met)            On 1.6       On 1.5
+===============================  ============  ======================  ===========  ===========
+config_revisit                   16 / 8        144 (118) / 144 (124)   0 / 0        119 / 118
+config_revisit_random, seed 1    16 / 8        120 (55) / 120 (74)     0 / 0        56 / 69
+config_revisit_random, seed 2    16 / 8        120 (42) / 120 (67)     0 / 0        51 / 61
+fetch                            16 / 8        80 / 80                 0 / 0        20 / 4
+===============================  ============  ======================  ===========  ===========
+
+One or two trials in each run are not compared, where the ring node's take
+falls on a clk_core edge and the synchronizer's sample is open. Every run
+on the RTL of 1.5 fails its checks. The workload keeps 2.000 core cycles
+per line and 15 polls in 16 slots at 16 lanes, 4.000 and 7 at 8 lanes.
+
+7. Sign-off of the ECO database
+===============================
+
+Run 99 signed off the database of run 89 with every check of the
+configuration of 1.6. Every check passed but the record, which needs the
+row of 1.6 that only a run with ``--record`` writes (the release run). The
+following lines are from its report.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  goals        8 of 8 items passed
+   figures: bench_combined_polls_per_16_slots=15 bench_displaced_revisits=0 die_area_um2=20806
+     cell_area_um2=4300.8 power_mw=38.105 setup_slack_ns=0.030636 hold_slack_ns=0.005196
+
+The frozen check counts 0 cells added, moved, removed or resized and 15
+nets rerouted against the routed DEF of 1.5, and 0 changes of the base
+layers, ports, pins, pin order and outline. The worst setup path (+30.6 ps
+at SS) and the worst hold path (+5.2 ps at FF) are those of 1.5, which the
+change does not touch. The static IR drop is 0.888% on VDD and 0.903% on
+VSS.
