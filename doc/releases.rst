@@ -6,8 +6,9 @@ Kajaani-TXP (``kajaani_txp``) is the transmit queue poller of a cloud NIC,
 one flat hardened block in ASAP7 at an 800 MHz core clock. Release 1.0 was
 followed by a functional change of its routed database (1.1), a new layout
 of the same RTL (1.2), a 1 GHz grade (1.3), a derivative with wide index
-memories and spare cells (1.4) and that derivative in a rectangular outline
-of its own (1.5). Every release is rebuilt from one checkout,
+memories and spare cells (1.4), that derivative in a rectangular outline
+of its own (1.5) and a metal revision of it (1.6). Every release is rebuilt
+from one checkout,
 and no release edits a file that an earlier one reads. The runs named below
 are recorded in ``runs/README.rst``.
 
@@ -25,6 +26,8 @@ Release  Commit     Tag      Runs          Content
 1.4      3fa3803    \-       65, 66        wide index memories, six macros, 352 spare cells
 1.5      23fd769    v1.5     78, 79        1.4 in a rectangle of 140.616 x 147.960 um, new
                                            abstract
+1.6      09f8587    v1.6     102, 103      revisit order and ID 0x7A03 in metal alone on
+                                           the routed database of 1.5
 =======  =========  =======  ============  ================================================
 
 Release 1.0
@@ -1154,3 +1157,65 @@ Rehearsal, frozen figures                     metal alone (1.4)               0 
                                                                               resized, 9 nets rerouted (run 63)
 ============================================  ==============================  ======================================  ======================================
 
+Release 1.6
+===========
+
+1.6.1 Design and records
+------------------------
+
+Release 1.6 is the routed database of 1.5 with four of its spare gates
+wired in and 15 nets routed again, and no cell added, moved, removed or
+resized. A captured ring access is performed only in a cycle whose next
+edge is a slot edge, the hold stays at a configuration's edge while a
+revisit or a second half is due, and the ID register reads 0x7A03, so a
+due revisit is never granted after a beat that the host interface accepted
+while it was due. The change and its slot order are given in specification
+section 18, the interface sheet's host port rules, what the chip sees in
+integration notes section 13, the tests in test plan section 15 and the
+review in design review section 10. The ECO runs are recorded in
+``runs/eco_1_6.rst`` (runs 81 to 101) and the release in
+``runs/release_1_6.rst``. The targets of 1.5 and 1.6 against their results
+are in the README.
+
+1.6.2 Make targets
+------------------
+
+The following table gives the make targets of 1.6. Every check is listed
+in ``CHECKS_1_6_ALL`` and runs in ``make signoff``, each with its damaged
+cases.
+
+==================================  ==============================================================
+Target                              What it does
+==================================  ==============================================================
+``release_1_5_check``               the build of 1.5 against ``runs/release_1_5.sha256`` (run 81)
+``sources_1_6``, ``synth_1_6``      the RTL and bench of 1.6 in ``build/src_1_6``, its synthesized
+                                    netlist for sign-off
+``eco_plan_1_6``                    points, cones, spares and the timing budget, nothing written
+``eco_1_6``, ``final_1_6``          the metal-only ECO on the routed database of 1.5, its final
+                                    views and the spare list of 1.6
+``eco_cases_1_6``                   a renamed register and a wrong driver stop the stage
+``metal_check_1_6``                 every cell of the routed 1.5 DEF kept, fill included
+``eco_timing_1_6``                  the groups of the change on 1.5 and 1.6, both modes, SS/TT/FF
+``equiv_1_6``                       the netlist of 1.6 against the RTL of 1.6
+``bench_1_6``, ``bench_8_1_6``      the bench of 1.6 at 16 and 8 lanes
+``displaced_1_6``, ``ci_1_6``       displaced revisits, none on 1.6 and some on the RTL of 1.5
+``mutants_1_6``                     mutants of 1.6 against the verdicts of 1.5
+``handoff_1_6``                     abstract, views of both modes at SS, TT and FF, spare list
+``insertion_1_6``, ``skew_1_6``     insertion delays against integration notes 12.4, skew limits
+``hold_cells_1_6``                  the hold cells of 1.5 unchanged
+``spare_check_1_6``                 the spare list of 1.6 with the used spares named
+``abstract_1_6``                    the abstract of 1.6 equal to that of 1.5 byte for byte
+``eco_picture_1_6``                 the picture of the used spares and the changed nets
+==================================  ==============================================================
+
+1.6.3 Open items
+----------------
+
+* The ECO stage names nine synthesized nets of the 1.4 netlist, so it runs only on a build of 1.5 that passes ``make release_1_5_check``, and a new synthesis would stop it.
+* No mutant of the sign-off's draw falls in the lines that 1.6 changes. The RTL of 1.5, which the bench of 1.6 rejects, is the only test of the two new terms.
+* Sign-off's bench takes twelve runs, so its displaced-revisit figure comes from the fetch run, and the directed and random cases run in ``make displaced_1_6`` and ``make ci_1_6`` outside it.
+* One or two trials of each run of the new cases are not compared, where the ring node's take falls on a clk_core edge.
+* The netlists are built at 16 lanes, so the change at 8 lanes is shown by the bench only, and no gate simulation at 8 lanes was run.
+* After 1.6, groups g03_05 and g05_07 hold five free cells each beside their tie cell.
+* The review's premise that the phase register stands more than 100 um from the configuration unit does not hold in the database of 1.5 (about 12 um), so no spare buffer was needed to isolate the phase branch.
+* Capture mode is not signed off, as in every release.

@@ -195,6 +195,45 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        23fd769: PASS
 80     ci trial at 1b1ee74, 16    ci            \-       \-         \-       \-        \-     \-          ``release_1_5.rst``
        of 16 steps
+81     1.5 rebuilt in a fresh     route         31       0          \-       \-        0      13,057      ``eco_1_6.rst``
+       clone of 23fd769, hashes
+82     ECO plan of 1.6 (SS, FF)   ECO           \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+83     first ECO of 1.6           ECO           31       0          \-       \-        0      13,057      ``eco_1_6.rst``
+84     groups of run 83 in both   timing        31       0          5.5      \-        \-     \-          ``eco_1_6.rst``
+       modes, SS/TT/FF
+85     equivalence of run 83      equivalence   \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+86     own checks on run 83       checks        \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+87     sign-off of run 83,        sign-off      31       0          5.2      \-        0      13,057      ``eco_1_6.rst``
+       physical checks: slew
+88     ECO plan, output wire      ECO           \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+       weighted four times
+89     ECO of 1.6 (release)       ECO           31       0          \-       \-        0      13,057      ``eco_1_6.rst``
+90     electrical, slack, frozen  timing        31       0          5.2      \-        \-     \-          ``eco_1_6.rst``
+       and groups on run 89
+91     equivalence of run 89      equivalence   \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+92     own checks on run 89       checks        \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+93     bench of 1.6, 16 lanes     simulation    \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+94     bench of 1.6, 8 lanes      simulation    \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+95     bench of 1.6 on the RTL    simulation    \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+       of 1.5 (displaced)
+96     CI step of 1.6             simulation    \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+97     bench, coverage, mutants   sign-off      \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+       of 1.6; mutant compare
+98     synthesis of the RTL of    synthesis     12       \-         \-       \-        \-     12,347      ``eco_1_6.rst``
+       1.6
+99     sign-off of run 89         sign-off      31       0          5.2      \-        0      13,057      ``eco_1_6.rst``
+100    ``make equiv_1_6``,        equivalence   \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+       its case
+101    power and IR checks,       checks        \-       \-         \-       \-        \-     \-          ``eco_1_6.rst``
+       mutants; disk share
+102    ``make signoff --record``  sign-off      31       0          5.2      \-        0      13,057      ``release_1_6.rst``
+       at 09f8587: all eight
+       PASS, insertion_1_4 the
+       only failing target
+103    ``--release`` of 1.6 at    sign-off      31       0          5.2      \-        0      13,057      ``release_1_6.rst``
+       09f8587: PASS
+104    ci trial at 09f8587, 17    ci            \-       \-         \-       \-        \-     \-          ``release_1_6.rst``
+       of 17
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths
@@ -250,4 +289,7 @@ of the rehearsal unchanged in ``signoff.csv``, and run 66 passed the
 release bars of 1.4 (``release_1_4.rst``). Run 78 signed off all seven,
 1.5 included, in one uninterrupted make signoff from a fresh clone, wrote
 the row of 1.5 and left the others unchanged, and run 79 passed the
-release bars of 1.5 (``release_1_5.rst``).
+release bars of 1.5 (``release_1_5.rst``). Run 102 signed off all eight, 1.6
+included, in one uninterrupted make signoff from a fresh clone, wrote the
+row of 1.6 and left the others unchanged, and run 103 passed the release
+bars of 1.6 (``release_1_6.rst``).

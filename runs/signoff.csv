@@ -132,3 +132,23 @@ kajaani_txp_1_5,setup_slack_ns,0.030651
 kajaani_txp_1_5,synth_cells,28319
 kajaani_txp_1_5,timed_endpoints,20534
 kajaani_txp_1_5,wire_length_um,302549
+kajaani_txp_1_6,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_6,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_6,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_6,bench_core_cycles_per_line,2
+kajaani_txp_1_6,bench_displaced_revisits,0
+kajaani_txp_1_6,bench_half_cycles_per_fetch,1
+kajaani_txp_1_6,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_6,cell_area_um2,4300.76
+kajaani_txp_1_6,core_area_um2,19577.6
+kajaani_txp_1_6,die_area_um2,20805.5
+kajaani_txp_1_6,excepted_endpoints,208
+kajaani_txp_1_6,exceptions,18
+kajaani_txp_1_6,hold_slack_ns,0.005196
+kajaani_txp_1_6,max_delays_ns,1.25
+kajaani_txp_1_6,period_ns,1.25
+kajaani_txp_1_6,power_mw,38.1055
+kajaani_txp_1_6,setup_slack_ns,0.030636
+kajaani_txp_1_6,synth_cells,28606
+kajaani_txp_1_6,timed_endpoints,20534
+kajaani_txp_1_6,wire_length_um,302651

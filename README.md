@@ -5,7 +5,8 @@ transmit queues, polls their 16-bit producer indices from host memory, sixteen
 queues to a 64-byte line, merges doorbell hints by the same wrap-aware rule,
 and turns pending queues into descriptor-fetch requests in round-robin order.
 The block is one flat hardened level, `kajaani_txp`, in ASAP7 at an 800 MHz
-core clock. Release 1.3 is a grade of the RTL of 1.1 at 1 GHz.
+core clock. Release 1.3 is a grade of the RTL of 1.1 at 1 GHz, and release
+1.6 is a metal revision of 1.5.
 
 The block is made of the host interface, the poll scheduler, the slot
 arbiter, the update unit with its sixteen lanes, the doorbell hint interface,
@@ -23,52 +24,61 @@ scan shift (shift) modes.
 Releases 1.0 to 1.4 share one abstract with an L-shaped outline around the
 NIC's MSI-X table (31,655 um2). Release 1.5 lays out the RTL, macros and
 spare cells of 1.4 in a rectangle of 140.616 x 147.960 um (20,805.5 um2)
-with a new abstract. The function is given in the specification
-(`doc/specification.rst`), and the figures, checks and open items of
-releases 1.0 to 1.4 in the release history (`doc/releases.rst`).
+with a new abstract. Release 1.6 changes the routed database of 1.5 in the
+metal layers alone, on four of its spare cells: a due revisit is never
+granted after a beat that the host interface accepted while it was due, and
+the ID register reads 0x7A03. Every mask below the metal, the abstract,
+pins, supply straps, feed points and clock trees of 1.5 stand. The function
+is given in the specification (`doc/specification.rst`, section 18 for
+1.6), and the figures, checks and open items of releases 1.0 to 1.5 in the
+release history (`doc/releases.rst`).
 
-![Layout of release 1.5](doc/images/release_1_5.png)
+![Layout of release 1.6](doc/images/release_1_6.png)
+
+The following picture shows the spare cells that 1.6 uses and the nets
+that it routes again (`make eco_picture_1_6`).
+
+![Metal-only change of release 1.6](doc/images/eco_1_6.png)
 
 ## Targets
 
-The following table gives the targets of 1.4 and 1.5 against their measured
-results, with the run of each figure. A limit marked with one release holds
-for that release only. The figures of run 63 are sign-off's on the layout
-that the release run of 1.4 rebuilds, and those of runs 62 and 64 come from
-the own checks on the same layout (release history, section 1.4.3). The
-figures of 1.5 come from run 78, the release run of commit 23fd769, whose
-layout equals that of runs 75 to 77 byte for byte (`runs/release_1_5.rst`).
+The following table gives the targets of 1.5 and 1.6 against their
+measured results, with the run of each figure. A limit marked with one
+release holds for that release only. The figures of 1.5 come from run 78,
+the release run of commit 23fd769. The figures of 1.6 come from run 102,
+the release run of commit 09f8587, whose database equals that of the ECO
+run 89 byte for byte (`runs/eco_1_6.rst`, `runs/release_1_6.rst`). The
+targets of 1.4 are in the release history, section 1.5.2.
 
-| Figure | Limit or goal | 1.4 | 1.5 |
+| Figure | Limit or goal | 1.5 | 1.6 |
 |---|---|---|---|
-| Macros | 6 | 6, two of them fakeram7_256x256 (run 63) | 6, two of them fakeram7_256x256 (run 78) |
-| Outline and abstract | 1.1's, byte for byte (1.4), and a rectangle of at most (A_cells + A_macro) / 0.60 rounded up to row and site pairs (1.5) | the L of 1.1, abstract equal (run 64, `make abstract_1_4`) | 140.616 x 147.960 um, 20,805.5 um2, a new abstract checked against the 1.5 DEF (run 78, `make abstract_1_5`) |
-| Utilization, cells and macros over die area | sized at 60% (1.5) | not a goal | 59.98% (run 78, `make utilization_1_5`) |
-| Polls in 16 slots under combined load | >= 15 | 15 (run 63) | 15 (run 78) |
-| Cell area, spares included | <= 4,520 um2 | 4,319.4 um2 (run 63) | 4,300.8 um2 (run 78) |
-| Power at the workload | <= 43.45 mW (1.4), <= 38.8 mW (1.5) | 38.44 mW (run 63) | 38.104 mW (run 78) |
-| Setup at SS, func (shift) | >= 0 | +41.6 ps (+740.5 ps) (run 63) | +30.7 ps (+830.0 ps) (run 78) |
-| Hold at SS, TT, FF, both modes | >= 0 | +18.6, +12.8, +4.6 ps (run 63) | +30.5, +16.0, +5.5 ps (run 78) |
-| Hold cells of all stages (own check) | <= 80 um2 | 15.16 um2, 244 cells (run 64) | 31.52 um2, 451 cells (run 78) |
-| Insertion delay, clk_core | <= 350 ps (1.5) | 291.8 ps mean at SS (run 64) | 277.4 ps mean, 287.9 ps max at SS (run 78) |
-| Insertion delay, clk_half, clk_quarter | <= 420 ps (1.5) | 303.5 ps, 310.3 ps mean at SS (run 64) | 262.7 ps, 265.3 ps mean at SS (run 78) |
-| Mean insertion delay of each branch against 1.1, SS and FF (own check) | within 5 ps (1.4) | not met: clk_core -8.3/-6.1, clk_half +1.5/-4.4, clk_quarter -6.0/-6.0, clk_ring +10.6/+5.5 ps (run 64) | no such goal: 1.5 issues its insertion delays anew (integration notes, section 12.4) |
-| Skew within each clock, SS and FF | <= 80 ps (1.5) | not recorded | 17.0 ps at most (run 78) |
-| Skew clk_core to each divided clock, every crossing pair | <= 80 ps (1.5) | -26.4 to +21.5 ps (SS), -16.1 to +14.5 ps (FF) (run 64) | -28.7 to +23.4 ps (SS), -25.4 to +27.9 ps (FF) (run 78) |
-| Spare cells | about 1%, groups of eight, every register within 25 um of a group | 352 (1.1% of 31,085 placed cells), worst register 19.01 um (run 62) | 280 in 35 groups (0.9% of the placed cells), worst register 18.58 um (run 78) |
-| Static IR drop, worst rail | <= 3% | 0.96% (run 63) | 0.903% (run 78) |
-| Coverage, lines and branches | >= 1.2's | 99.692%, 98.502% (run 63) | 99.692%, 98.502% (run 78) |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 63), every mutant of run 47 caught (run 64) | 29 of 30, 19 of 20 (run 78) |
-| Rehearsal, frozen figures | metal alone (1.4) | 0 cells added, moved, removed or resized, 9 nets rerouted (run 63) | no rehearsal on 1.5 |
-
-The insertion delays of 1.4 at SS and the skew of its crossing pairs are
-those of the integration notes, section 11.3. The skew within each clock of
-1.4 is not recorded.
+| Macros | 6 | 6, two of them fakeram7_256x256 (run 78) | the 6 of 1.5 (run 102) |
+| Outline and abstract | a rectangle of at most (A_cells + A_macro) / 0.60 rounded up to row and site pairs (1.5), 1.5's byte for byte (1.6) | 140.616 x 147.960 um, 20,805.5 um2, a new abstract checked against the 1.5 DEF (run 78, `make abstract_1_5`) | the abstract of 1.5, byte for byte (run 102, `make abstract_1_6`) |
+| Metal alone, against the routed DEF of 1.5 | base layers, ports, pins, pin order and outline kept; no cell added, moved, removed or resized (1.6) | not a goal | 0 changes; 0 cells added, moved, removed or resized, 15 nets routed again (run 102) |
+| Utilization, cells and macros over die area | sized at 60% (1.5) | 59.98% (run 78, `make utilization_1_5`) | 59.98% (run 102) |
+| Polls in 16 slots under combined load | >= 15 | 15 (run 78) | 15 (run 102) |
+| Displaced revisits in the bench of 1.6 | 0 (1.6) | 119 and 118 at 16 and 8 lanes in the directed case (run 95) | 0 (run 102) |
+| ID register | a value of its own (1.6) | 0x7A01 | 0x7A03 (run 102) |
+| Cell area, spares included | <= 4,520 um2 | 4,300.8 um2 (run 78) | 4,300.8 um2 (run 102) |
+| Power at the workload | <= 38.8 mW | 38.104 mW (run 78) | 38.105 mW (run 102) |
+| Setup at SS, func (shift) | >= 0 | +30.7 ps (+830.0 ps) (run 78) | +30.6 ps (+830.0 ps) (run 102) |
+| Hold at SS, TT, FF, both modes | >= 0 | +30.5, +16.0, +5.5 ps (run 78) | +30.1, +16.0, +5.2 ps (run 102) |
+| Hold cells of all stages (own check) | <= 80 um2 (1.5), 1.5's unchanged (1.6) | 31.52 um2, 451 cells (run 78) | the 451 of 1.5 unchanged (run 102) |
+| Insertion delay, clk_core | <= 350 ps (1.5), within 2 ps of 1.5's mean and max at SS and FF (1.6) | 277.4 ps mean, 287.9 ps max at SS (run 78) | 277.4 ps mean, 287.9 ps max at SS; no figure moves by more than 0.1 ps (run 102) |
+| Insertion delay, clk_half, clk_quarter | <= 420 ps (1.5), as clk_core (1.6) | 262.7 ps, 265.3 ps mean at SS (run 78) | 262.7 ps, 265.3 ps mean at SS (run 102) |
+| Skew within each clock, SS and FF | <= 80 ps | 17.0 ps at most (run 78) | 17.0 ps at most (run 102) |
+| Skew clk_core to each divided clock, every crossing pair | <= 80 ps | -28.7 to +23.4 ps (SS), -25.4 to +27.9 ps (FF) (run 78) | -28.7 to +23.5 ps (SS), -25.4 to +27.9 ps (FF) (run 102) |
+| Feed points | 1.5's (1.6) | 104 VDD, 91 VSS (run 78) | equal to 1.5's (run 102) |
+| Spare cells | about 1%, groups of eight, every register within 25 um of a group | 280 in 35 groups (0.9% of the placed cells), worst register 18.58 um (run 78) | 276 free, 4 used (AO21 and AO22 of g03_05, NOR2 and AO21 of g05_07), worst register 18.58 um (run 102) |
+| Static IR drop, worst rail | <= 3% | 0.903% (run 78) | 0.903% (run 102) |
+| Equivalence with the RTL of the release | proved | the final netlist (run 78) | the netlist of the ECO (run 102); the netlist of 1.5 is rejected against the RTL of 1.6 |
+| Coverage, lines and branches | >= 1.5's | 99.692%, 98.502% (run 78) | 99.692%, 98.502% (run 102) |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 78) | 29 of 30, 19 of 20, every mutant that 1.5 caught caught again (run 102) |
 
 ## Releases
 
 Every release is built from the same checkout, and the records of each
-follow in later commits. Tag v1.3 is present where the tags are copied. The
+follow in later commits. The tags named below are present where the tags are copied. The
 following table gives each release with its commit and the run that signed
 it off.
 
@@ -80,14 +90,17 @@ it off.
 | 1.3 | 97a85f4 (tag v1.3) | 47, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then 48, `signoff run signoff/kajaani_txp_1_3.toml --release` (`runs/release_1_3.rst`) | SIGNOFF PASS for all four configurations (28, 29, 29 and 30 checks passed), every own check passed, then SIGNOFF PASS with the release bars for 1.3, 31 checks passed (record included), LOCK PASS |
 | 1.4 | 3fa3803 | 65, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then 66, `signoff run signoff/kajaani_txp_1_4.toml --release` (`runs/release_1_4.rst`) | SIGNOFF PASS for all six configurations (28, 29, 29, 30, 29 and 29 checks passed), every own check passed except `make insertion_1_4` (listed miss), then SIGNOFF PASS with the release bars for 1.4, 30 checks passed (record included), LOCK PASS |
 | 1.5 | 23fd769 | 78, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, one uninterrupted run of 125 min 34 s with a peak of 20.86 GB, then 79, `signoff run signoff/kajaani_txp_1_5.toml --release` (`runs/release_1_5.rst`) | SIGNOFF PASS for all seven configurations (28, 29, 29, 30, 29, 29 and 28 checks passed), every own check passed except `make insertion_1_4` (listed miss of 1.4), then SIGNOFF PASS with the release bars for 1.5, 29 checks passed (record included), LOCK PASS |
+| 1.6 | 09f8587 (tag v1.6) | 102, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, one uninterrupted run of 196 min 27 s with a peak of 23.92 GB (25.17 GB with run 103 beside it), then 103, `signoff run signoff/kajaani_txp_1_6.toml --release` (`runs/release_1_6.rst`) | SIGNOFF PASS for all eight configurations (28, 29, 29, 30, 29, 29, 28 and 29 checks passed), every own check passed except `make insertion_1_4` (listed miss of 1.4), then SIGNOFF PASS with the release bars for 1.6, 30 checks passed (record included), LOCK PASS |
 
 ## Status
 
-Releases 1.0 to 1.5 are signed off, and `signoff/pending` is empty. The
+Releases 1.0 to 1.6 are signed off, and `signoff/pending` is empty. The
 metal-only rehearsal of 1.4 (ID revision 0x7A01 to 0x7A02 wired from four
-spare gates) is signed off beside it and never released. Release 1.5 meets
-every target of its plan, 60% starting utilization included (59.98%, the
-rectangle of the rule rounded up to row and site pairs).
+spare gates) is signed off beside them and never released. Release 1.5
+meets every target of its plan, 60% starting utilization included (59.98%,
+the rectangle of the rule rounded up to row and site pairs). Release 1.6
+meets every target of its plan in metal alone, with four spare gates and
+15 nets routed again, and needed no timing repair.
 
 The following items are open now. The full list of each release is in the
 release history.
@@ -108,16 +121,21 @@ release history.
 * Capture mode is not signed off.
 * 1.5 is a new abstract: its insertion delays, pins and feed points differ from those of 1.0 to 1.4, and it has not been read into a chip floorplan (integration notes, section 12).
 * The hold margins of 1.5 were measured on a routed database that had its hold cells, and the global-route estimate's pessimistic tail on the hint port's entries (p1 -15.19 ps) was not traced (`runs/layout_1_5.rst`, section 4).
-* 1.5 has no metal-only rehearsal of its own, and its spare cells are 0.9% of the placed cells (35 groups on the smaller core).
+* The spare cells of 1.5 are 0.9% of the placed cells (35 groups on the smaller core), and after 1.6 groups g03_05 and g05_07 hold five free cells each beside their tie cell.
+* The ECO stage of 1.6 names nine synthesized nets of the 1.4 netlist, so it runs only on a build of 1.5 that passes `make release_1_5_check`, and a new synthesis would stop it.
+* No mutant of the sign-off's draw falls in the lines that 1.6 changes; the RTL of 1.5, which the bench of 1.6 rejects, is the only test of the two new terms.
+* Sign-off's bench takes twelve runs, so its displaced-revisit figure comes from the fetch run, and the directed and random cases of 1.6 run in `make displaced_1_6` and `make ci_1_6` outside it.
+* One or two trials in each run of the new cases are not compared, where the ring node's take falls on a clk_core edge and the synchronizer's sample is open.
 * The outline of 1.5 leaves 5.1 um2 of cell or spare area before the netlist would no longer fit at 60%, so a larger netlist needs a new outline.
 
 ## Expected result of make signoff
 
 `make signoff` checks the free space of the build folder first and stops
-there when it is short. It then rebuilds releases 1.0 to 1.4 and checks each
+there when it is short. It then rebuilds releases 1.0 to 1.5 and checks each
 against the hashes of its release run, makes the metal-only rehearsal of
-1.4, lays out 1.5, and runs the seven sign-off configurations and the
-project's own checks. The recipe runs every line whatever failed before it.
+1.4 and the metal-only change of 1.6 from the routed databases of 1.4 and
+1.5, and runs the eight sign-off configurations and the project's own
+checks. The recipe runs every line whatever failed before it.
 The following table gives the verdict that each configuration must give.
 
 | Configuration | File | Verdict |
@@ -129,6 +147,7 @@ The following table gives the verdict that each configuration must give.
 | 1.4 | `signoff/kajaani_txp_1_4.toml` | SIGNOFF PASS |
 | 1.4 rehearsal | `signoff/kajaani_txp_1_4_metal.toml` | SIGNOFF PASS (never run with `--release`) |
 | 1.5 | `signoff/kajaani_txp_1_5.toml` | SIGNOFF PASS |
+| 1.6 | `signoff/kajaani_txp_1_6.toml` | SIGNOFF PASS |
 
 Every own check must pass and every damaged case must be rejected, except
 `make insertion_1_4`, which fails on the insertion-delay bound that 1.4
@@ -161,14 +180,16 @@ checks, the flows of 1.0, 1.2 and the grade through placement with their
 early sign-off, the equivalence proof of the placed netlist of 1.0, its
 floorplan and scan check, SLVT share, scan shift simulation and four-state
 reset check, and short checks of change 1.1, the grade's testbench and the
-wide macro of 1.4, and the flow of 1.5 through placement with its early
-sign-off. It ends with a line that counts the passed and failed
+wide macro of 1.4, the flow of 1.5 through placement with its early
+sign-off, and the directed case of 1.6, which must pass on the RTL of 1.6
+and fail on that of 1.5. It ends with a line that counts the passed and failed
 steps and names the failed ones. The steps are described in the release
 history, section 1.4.8, and in the Makefile's CI_STEPS. The ci trial of run
-80 (commit 1b1ee74, empty HOME and environment) passed 16 of 16 steps in
-9 min 32 s.
+104 (commit 09f8587, empty HOME and environment) passed 17 of 17 steps in
+12 min 54 s, while the release run of 1.6 ran beside it.
 
 `make signoff` builds every release and the rehearsal from a clean checkout
-to GDS, runs the seven sign-off configurations and the project's own checks,
+to GDS, runs the eight sign-off configurations and the project's own checks,
 and takes `SIGNOFF_FLAGS=--record` or `--release`. It runs outside `make
-ci`, takes about two hours on 8 threads and needs 26.1 GB free. The make targets of each release are listed in the release history.
+ci`, takes about three and a quarter hours on 8 threads and needs 30.6 GB free (a peak of
+24.5 GB times 1.25). The make targets of each release are listed in the release history.
