@@ -128,6 +128,12 @@ slot, in release 1.0, in releases 1.1 to 1.5 and in release 1.6.
      - low
      - low
      - low
+   * - a beat accepted at the slot's first edge is dropped by the tag
+       check (UNEXPECTED, STALE or LATE), and a hint is buffered or being
+       captured, or LANES = 8
+     - low
+     - low
+     - low
    * - nothing is due
      - high
      - high
@@ -255,7 +261,8 @@ following table gives the register map.
 Address  Name         Type  Content
 =======  ===========  ====  ======================================================
 0x00     ID           RO    0x7A01 in releases 1.0 to 1.5, 0x7A03 in release 1.6
-0x01     ENGINE       RW    [1:0] engine number of hints and descriptors
+0x01     ENGINE       RW    [1:0] engine number of hints and descriptors,
+                            written only while no queue is active
 0x02     QUEUE        RW    [11:0] queue of the next command, line [11:4], lane [3:0]
 0x03     INDEX        RW    [15:0] index of the next activation
 0x04     SIZE         RW    [3:0] ring-size code of the next command

@@ -82,9 +82,13 @@ lanes the hold stays at the edge that grants the low half of a revisit and
 is lifted at the edge that grants the high half, so that no beat comes
 between the halves.
 
-The prediction never lets a beat in ahead of a held grant, but it can miss
-one. A beat that the tag check then drops keeps the port closed through the
-slot that grants the revisit. A configuration that becomes valid in the
+host_cpl_ready is decided before the tag check has kept or dropped the beat
+accepted at the slot's first edge, so that beat counts as waiting. A beat
+that the tag check then drops (UNEXPECTED, STALE or LATE) keeps the port low
+at the next slot edge when a hint is buffered or being captured, at eight
+lanes always, and through the slot that grants a held configuration or
+revisit. The prediction never lets a beat in ahead of a held grant. A
+configuration that becomes valid in the
 second cycle of a slot takes the edge that was predicted for the revisit,
 and the revisit moves one slot later. RTL assertions bound the wait of a
 held grant under any completion and hint traffic (section 6.2).
@@ -163,8 +167,10 @@ register at H+3 and accepted at H+4, because the port loads from a record
 and never from the lanes, which keeps a 16-way select off the slot loop.
 Two records leave the port idle whenever the lines hold one or two pending
 queues each. With three records, lines of two or more pending queues keep
-the port busy as long as revisits get their slots. A backlog of single
-queues per line runs at about three fetches in four cycles.
+the port busy as long as revisits get their slots. At sixteen lanes a
+backlog of single queues per line runs at about three fetches in four
+clk_half cycles. At eight lanes a revisit takes two slots, so such a backlog
+runs at about one fetch in two clk_half cycles.
 
 2.6 Doorbell hints
 ------------------
@@ -207,6 +213,9 @@ Each line has an in-flight bit, a stale bit, a lost bit and a two-bit age.
   its age advanced, or times out if its age is already 3. A time-out is
   counted (TIMEOUT), the line goes to LOST_LINE and becomes lost. Ticks that
   come during an age walk are ignored, so TICK values below 256 act as 256.
+  A write to TICK applies at once to the running tick count, so a smaller
+  value can start an age walk in the next cycle, and reads already ageing
+  are timed out by a mix of the old and new periods.
   A completion accepted at the visit's edge wins over the time-out.
 * A lost line stays in flight and is not polled. Its late completion is
   dropped as above. Software can also release a lost line with the RELEASE
