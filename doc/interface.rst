@@ -78,7 +78,10 @@ host_req_ready high. host_req_addr is the byte address of the 64-byte line,
 schedule entry. host_req_tag is the line number. Once host_req_valid is high,
 it and the request stay unchanged until accepted. The block issues at most
 one request per two clk_core cycles and never a second request for a line
-whose read is in flight.
+whose read is in flight. A read is in flight from the first cycle that
+host_req_valid offers its request. A request that is offered when a schedule
+swap takes effect stays until accepted, and no other request read from the
+old schedule is offered after the swap's acknowledge.
 
 2.2 Completions
 ---------------
@@ -239,10 +242,11 @@ Bits         Width  Field
 [15:0]       16     write data, or read data in a reply
 ===========  =====  ==============================================================
 
-A frame addressed to this engine is taken when the handshake is idle and the
-core domain is out of reset. It is then forwarded with the acknowledge bit
-set, and the access is performed in clk_core. Otherwise it is forwarded with
-the acknowledge bit clear, and the master retries. A write needs nothing
+A frame addressed to this engine is taken when the handshake is idle and
+rst_core_n has been high for two clk_ring edges, so no frame sampled while
+rst_core_n is asserted is taken. It is then forwarded with the acknowledge
+bit set, and the access is performed in clk_core. Otherwise it is forwarded
+with the acknowledge bit clear, and the master retries. A write needs nothing
 more. A read's reply is a frame with operation 2, hop count 0, the same
 address and the read data, placed in the first cycle after the acknowledge
 returns in which no frame arrives. The reply's acknowledge bit is set, or
@@ -338,8 +342,11 @@ two hints for one queue                                applied in arrival order;
 hint and take of one queue                             a hint behind the new fetched index is
                                                        not valid and changes nothing
 activation or deactivation against a read in flight    the read's completion is dropped as stale
+activation or deactivation against a waiting request   a request not yet offered is not in
+                                                       flight, and its completion is applied
 swap against reads in flight                           every line in flight at the wrap becomes
-                                                       stale
+                                                       stale, and requests not yet offered are
+                                                       dropped
 revisit and completion on one line                     served in slot order; an advance that
                                                        comes after the revisit stays pending for
                                                        the next revisit
@@ -352,7 +359,10 @@ register write and command in flight                   QUEUE, INDEX and SIZE are
                                                        access at a time, so none can change first
 core reset during a ring access                        the access is abandoned; a read gets a
                                                        reply with acknowledge clear
-ring reset during a ring access                        an access not yet performed is abandoned
+ring reset during a ring access                        the core side gives the access up when it
+                                                       sees the request fall; a configuration slot
+                                                       still runs and its change stays, a SWAP not
+                                                       yet applied is cancelled
 hint during core reset or the sweep                    discarded
 completion on a lost line                              dropped as late; the line is polled again
 completion on a line both stale and lost               dropped as late; both bits cleared

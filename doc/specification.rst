@@ -197,6 +197,10 @@ descriptors after an activation start at the activation index.
 -------------------
 
 Each line has an in-flight bit, a stale bit, a lost bit and a two-bit age.
+A read is in flight from the first cycle that its request is offered on the
+host port (host_req_valid high), because an offered request cannot be
+withdrawn. A request that still waits in the block behind a held one is not
+in flight, so it is neither aged nor made stale.
 
 * Accepting a completion of a line in flight clears the line's in-flight,
   stale and lost bits and its age. The beat is dropped and counted as LATE
@@ -226,13 +230,13 @@ A dropped completion never takes a slot. A lost line is not polled again
 until its late completion or a release, because a reissued read would carry
 the same tag, and its completion could not be told from the late one.
 
-The time-out also bounds the stale-poll argument of section 2.3. A read
-clears its line's age when it is issued, the next three visits advance it,
-and the fourth times the read out, so a read is lost three to four tick
-periods after its issue. TICK resets to 4,096, so at 800 MHz a read is lost
-after 15.4 to 20.5 us. Software that raises TICK, or
-sets it to 0 to disable time-outs, must make sure that no queue can move on
-by 49,152 descriptors while a read is in flight.
+The time-out also bounds the stale-poll argument of section 2.3. A read's
+age is 0 in the first cycle that its request is offered, the next three
+visits advance it, and the fourth times the read out, so a read is lost
+three to four tick periods after its request is first offered. TICK resets
+to 4,096, so at 800 MHz a read is lost after 15.4 to 20.5 us. Software that
+raises TICK, or sets it to 0 to disable time-outs, must make sure that no
+queue can move on by 49,152 descriptors while a read is in flight.
 
 2.9 Schedules
 -------------
@@ -243,6 +247,16 @@ configuration writes only the shadow one. A swap command takes effect when
 the walk wraps to line 0, and it is acknowledged then, so no other register
 access can meet a pending swap. A line is polled in walk w only when w is a
 multiple of 2^d, where w counts completed walks modulo 2^16.
+
+While the host holds a request on the port (host_req_ready low), the walk
+goes on reading and passes every line that is not eligible, including lines
+in flight and lines whose requests wait. It stops once three requests wait
+behind the held one, in the spare register of the host interface and the
+two candidate registers of the scheduler. A pending swap therefore takes
+effect behind a held request if the walk reaches the wrap before it stops.
+The held request stays offered until accepted, and the waiting requests are
+dropped, so no other request read from the old schedule is offered after
+the swap's acknowledge.
 
 2.10 Register ring
 ------------------
@@ -339,9 +353,9 @@ Reset       Minimum   What the length covers
 ==========  ========  ========================================================
 rst_core_n  80 ns     reset synchronizer (2 clk_core cycles), a clk_quarter
                       edge for the divided domains (4 cycles), and the ring
-                      side seeing the core reset through its synchronizer and
-                      dropping its request (3 clk_ring cycles, 30 ns) before
-                      the core side leaves reset
+                      side dropping its request at its next edge (1 clk_ring
+                      cycle, 10 ns) and the core side seeing it fall
+                      (2 clk_core cycles) before the core side leaves reset
 rst_ring_n  80 ns     reset synchronizer (2 clk_ring cycles) and the core side
                       seeing the request fall (3 clk_core cycles)
 ==========  ========  ========================================================
@@ -364,13 +378,12 @@ A core reset alone has these effects:
   emptied, and the ENGINE register returns to 0.
 * The SRAM contents are kept. After reset the initialization sweep clears
   u_pend_act and both schedules (section 3.3).
-* The ring node keeps forwarding. Frames for this engine pass with their
-  acknowledge bit clear while the core is in reset. An access in the
-  handshake is abandoned: its request falls, and a read gets a reply with
-  the acknowledge bit clear, which the master retries. The ring side sees
-  the core reset through a synchronizer, so a write taken up to three
-  clk_ring cycles after the reset is asserted is lost with the rest of the
-  core's state.
+* The ring node keeps forwarding. Its own synchronizer of rst_core_n is
+  cleared as soon as the reset is asserted, so every frame for this engine
+  that is sampled from then on, until two clk_ring edges after the release,
+  passes with its acknowledge bit clear. An access in the handshake is
+  abandoned: its request falls, and a read gets a reply with the
+  acknowledge bit clear, which the master retries.
 
 A ring reset alone has these effects:
 
@@ -378,8 +391,14 @@ A ring reset alone has these effects:
   arrive while the ring domain is in reset (including the two clk_ring
   cycles of the synchronizer) are not forwarded.
 * The core side abandons an access whose request falls before it was
-  acknowledged. An access that the core has already performed stays
-  performed, and a read's reply is lost.
+  acknowledged as soon as it sees the request fall, without waiting for the
+  fetch port or the wrap. An access that the core has already performed
+  stays performed, and a read's reply is lost. An ACTIVATE, DEACTIVATE or
+  RING_SIZE still runs its slot, which comes within 11 slot edges
+  (section 6.2), and its change stays. The core side is therefore idle
+  before the ring reset can end, and the next access is served at once. A
+  SWAP that the walk has not yet applied is cancelled, so that no later
+  access meets a pending swap.
 * The ring side starts no new access until it has seen the acknowledge low.
 
 3.3 Initialization sweep
