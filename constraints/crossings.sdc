@@ -39,17 +39,21 @@ set read_hold [matching cells u_cfg.read_hold*]
 set_max_delay $max_crossing -ignore_clock_latency -from $read_hold -to [get_clocks clk_ring]
 set_false_path -hold -from $read_hold -to [get_clocks clk_ring]
 
+# Core reset state into the ring side's synchronizer
+set core_reset_out   [matching cells u_clkrst.u_core_reset_sync.second_stage*]
+set core_state_first [matching pins u_ring_node.u_core_state_sync.first_stage*/D]
+set_max_delay $max_crossing -ignore_clock_latency -from $core_reset_out -to $core_state_first
+set_false_path -hold -from $core_reset_out -to $core_state_first
+
 # ------------------------------------------------------------------------------
 # Reset inputs
 # ------------------------------------------------------------------------------
 
-# Core reset, asserted straight into its synchronizers and released through
-# them. The ring node's copy runs on clk_ring and stops frame takes.
+# Core reset, asserted straight into its synchronizers and released through them
 set core_reset_sync [matching cells {
     u_clkrst.u_core_reset_sync.*_stage*
     u_clkrst.u_host_port_reset_sync.*_stage*
     u_clkrst.u_fetch_port_reset_sync.*_stage*
-    u_ring_node.u_core_state_sync.*_stage*
 }]
 set_max_delay $max_crossing -ignore_clock_latency -from [matching ports rst_core_n] -to $core_reset_sync
 set_false_path -hold -from [matching ports rst_core_n] -to $core_reset_sync
