@@ -27,11 +27,17 @@ set block [ord::get_db_block]
 set_routing_layers -clock M5-M7
 set_wire_rc -clock -layer M5
 
+# CLOCK_CLUSTER_DIAMETER, in um, widens the clusters of a denser placement.
+set cluster_diameter 40
+if {[info exists ::env(CLOCK_CLUSTER_DIAMETER)]} {
+    set cluster_diameter $::env(CLOCK_CLUSTER_DIAMETER)
+}
+
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R} \
     -sink_clustering_size 28 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_max_diameter $cluster_diameter \
     -apply_ndr full \
     {*}$::env(CTS_OPTIONS)
 

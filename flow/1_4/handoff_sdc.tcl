@@ -38,6 +38,12 @@ read_spef $::env(LAYOUT_SPEF)
 # Mode constraints
 # ------------------------------------------------------------------------------
 
+# HANDOFF_SDC_DIR holds the mode files of a later release.
+set sdc_dir constraints_1_4
+if {[info exists ::env(HANDOFF_SDC_DIR)]} {
+    set sdc_dir $::env(HANDOFF_SDC_DIR)
+}
+
 set clock_tree_built 1
-read_sdc constraints_1_4/$mode.sdc
+read_sdc $sdc_dir/$mode.sdc
 write_sdc -digits 4 $::env(HANDOFF_SDC)

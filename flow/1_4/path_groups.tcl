@@ -17,6 +17,9 @@ set stage       $::env(PATH_GROUPS_STAGE)
 set parasitics  $::env(PATH_GROUPS_PARASITICS)
 set sdc         constraints_1_4/func.sdc
 set tree_built  [expr {[string index $stage 0] >= 3}]
+if {[info exists ::env(PATH_GROUPS_SDC)]} {
+    set sdc $::env(PATH_GROUPS_SDC)
+}
 
 if {$parasitics eq "global_routing"} {
     read_stage $stage $tree_built $sdc

@@ -183,8 +183,10 @@ insertion_cases_1_5: crossing_reports_1_5
 # ------------------------------------------------------------------------------
 
 # Every mode at FF against the threshold and at SS against 0, each in a
-# session of its own on the mode files of 1.4. Every session runs before the
-# verdict, and one without a verdict line fails.
+# session of its own on the mode files of 1.4 (POST_ROUTE_SDC_DIR_1_5). Every
+# session runs before the verdict, and one without a verdict line fails.
+POST_ROUTE_SDC_DIR_1_5 ?= constraints_1_4
+
 # $(call post_route_checks_1_5,STAGE,THRESHOLD,MODES,NAME)
 define post_route_checks_1_5
 	failed=0; \
@@ -193,7 +195,7 @@ define post_route_checks_1_5
 		for mode in $(3); do \
 			name=$(CHECKS_1_5_DIR)/$(4)_$${corner}_$$mode; \
 			rm -f $$name.rpt; \
-			( CORNER=$$corner HOLD_THRESHOLD=$$limit POST_ROUTE_STAGE=$(1) POST_ROUTE_SDC=constraints_1_4/$$mode.sdc \
+			( CORNER=$$corner HOLD_THRESHOLD=$$limit POST_ROUTE_STAGE=$(1) POST_ROUTE_SDC=$(POST_ROUTE_SDC_DIR_1_5)/$$mode.sdc \
 				POST_ROUTE_REPORT=$$name.rpt $(call stage_1_5,$(POST_ROUTE_CHECK),$$name.log) ) > /dev/null; \
 			status=$$?; \
 			verdict=$$(grep -h '^POST-ROUTE' $$name.rpt 2>/dev/null); \
@@ -215,9 +217,9 @@ post_route_checked_1_5: $(CHECKS_1_5_INPUTS)
 post_route_cases_1_5: $(CHECKS_1_5_INPUTS)
 	@mkdir -p $(CHECKS_1_5_DIR)
 	@if ( $(call post_route_checks_1_5,$(FINAL_1_5_STAGE),$(HOLD_THRESHOLD_1_5),absent,case_absent) ) > /dev/null; then \
-		echo "not rejected: the mode absent, without constraints_1_4/absent.sdc"; exit 1; \
+		echo "not rejected: the mode absent, without $(POST_ROUTE_SDC_DIR_1_5)/absent.sdc"; exit 1; \
 	fi
-	@echo "rejected as expected: the mode absent, without constraints_1_4/absent.sdc"
+	@echo "rejected as expected: the mode absent, without $(POST_ROUTE_SDC_DIR_1_5)/absent.sdc"
 	@if ( $(call post_route_checks_1_5,5_route,20,func shift,case_5_route) ) > $(CHECKS_1_5_DIR)/case_5_route.log; then \
 		echo "not rejected: 5_route as routed against 20 ps at FF"; exit 1; \
 	fi

@@ -104,8 +104,12 @@ source flow/1_5/pins.tcl
 source flow/scan_swap.tcl
 
 # The constraints are read only now, since the swap replaces the registers
-# that the crossings name.
-read_sdc constraints_1_4/flow.sdc
+# that the crossings name. FLOORPLAN_SDC names those of a later release.
+set floorplan_sdc constraints_1_4/flow.sdc
+if {[info exists ::env(FLOORPLAN_SDC)]} {
+    set floorplan_sdc $::env(FLOORPLAN_SDC)
+}
+read_sdc $floorplan_sdc
 
 write_stage 1_floorplan
 write_db  $layout_dir/1_pins.odb

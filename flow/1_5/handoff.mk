@@ -271,6 +271,7 @@ check_views_cases_1_5: $(HANDOFF_1_5_LIBS) $(HANDOFF_1_5_VIEWS)
 # The case cuts the fetch outputs with a false path, and the hold session
 # must stop on a group without a constrained path.
 PORT_SLACK_1_5 := $(HANDOFF_1_5)/port_slack
+PORT_SLACK_SDC_1_5 ?= constraints_1_4/func.sdc
 
 # $(call time_ports_1_5,CORNER,SDC,NAME)
 time_ports_1_5 = CORNER=$(1) LAYOUT_DIR=$(LAYOUT_1_5) FLOW_SDC=$(FLOW_SDC_1_5) PORT_SLACK_SDC=$(2) \
@@ -281,14 +282,14 @@ time_ports_1_5 = CORNER=$(1) LAYOUT_DIR=$(LAYOUT_1_5) FLOW_SDC=$(FLOW_SDC_1_5) P
 port_slack_1_5: $(FINAL_1_5)/kajaani_txp.gds
 	@mkdir -p $(PORT_SLACK_1_5)
 	@for corner in SS FF; do \
-		$(call time_ports_1_5,$$corner,constraints_1_4/func.sdc,port_slack_$$corner) || exit 1; \
+		$(call time_ports_1_5,$$corner,$(PORT_SLACK_SDC_1_5),port_slack_$$corner) || exit 1; \
 	done
 	@cat $(PORT_SLACK_1_5)/port_slack_SS.txt $(PORT_SLACK_1_5)/port_slack_FF.txt
 
 port_slack_cases_1_5: $(FINAL_1_5)/kajaani_txp.gds
 	@mkdir -p $(PORT_SLACK_1_5)
 	@rm -f $(PORT_SLACK_1_5)/fetch_cut.txt
-	@{ echo 'source constraints_1_4/func.sdc'; \
+	@{ echo 'source $(PORT_SLACK_SDC_1_5)'; \
 	   echo 'set_false_path -to [get_ports {fch_valid fch_desc*}]'; } > $(PORT_SLACK_1_5)/fetch_cut.sdc
 	@if ( $(call time_ports_1_5,FF,$(PORT_SLACK_1_5)/fetch_cut.sdc,fetch_cut) ) > /dev/null; then \
 		echo "not rejected: fetch outputs cut"; exit 1; \
