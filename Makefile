@@ -19,7 +19,7 @@ SDC := $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan place cts route eco final ir_sources ir_sources_check ir_sources_cases picture routed_picture equiv early check_layout check_cases eco_cases clock_report slvt model ci scan scan_cases four_state signoff FORCE
 
-all: synth
+all: synth_1_7
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -271,32 +271,129 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Lock, design, bench, coverage and mutants run under sign-off's own command.
+# Lock, design, bench, coverage and mutants of 1.7 run under sign-off's own
+# command, on the sources that make writes first.
 CI_JOBS    ?= 8
-CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
-              -j $(CI_JOBS) --out $(BUILD)/signoff_ci
+CI_SIGNOFF ?= signoff run $(SIGNOFF_CONFIG_1_7) --only lock,design,bench,coverage,mutants \
+              -j $(CI_JOBS) --out $(BUILD)/signoff_ci_1_7
 
 # Every step runs even after one fails, so that one failure hides no other.
-# change_ci runs the lock, design and bench checks of change 1.1, early_1_2
-# the flow of 1.2 through placement and its early sign-off, early_1_3
-# the same for the 1 GHz grade, grade_bench_ci_1_3 builds the grade's
-# amended testbench and runs reset_transfer at 1.0 ns, wide_ci_1_4 compares
-# the wide macro's model and runs the lanes test on the RTL of 1.4,
-# early_1_5 runs the flow of 1.5 through placement and its early sign-off,
-# and ci_1_6 runs the displaced-revisit case of the 1.6 testbench, which
-# must pass on the RTL of 1.6 and fail on that of 1.5.
-CI_STEPS := place equiv early check_layout slvt check_cases scan scan_cases four_state change_ci early_1_2 \
-            early_1_3 grade_bench_ci_1_3 wide_ci_1_4 early_1_5 ci_1_6
+# place_1_7 runs the flow of 1.7 through global placement and early_1_7 its
+# early sign-off. The placed netlist is proved equal to the RTL of 1.7, and
+# its outline, grid, SLVT share, scan chains and reset state are checked
+# with their damaged cases. model_compare_1_4 checks the model of the wide
+# macro that the bench uses, and ci_1_7 runs one fault run, which must
+# pass on the RTL of 1.7 and fail on that of 1.6.
+CI_STEPS := place_1_7 equiv_place_1_7 early_1_7 check_layout_1_7 check_layout_cases_1_7 slvt_place_1_7 \
+            scan_place_1_7 four_state_place_1_7 model_compare_1_4 ci_1_7
+
+# $(MAKE) is named only through ci_make, so that make -n ci prints the
+# recipe and runs nothing, the sign-off command included.
+ci_make = $(MAKE) $(1)
 
 ci:
 	@failed=""; passed=0; \
-	if $(CI_SIGNOFF); then passed=1; else failed="signoff"; fi; \
+	if $(call ci_make,sources_1_7) && $(CI_SIGNOFF); then passed=1; else failed="signoff"; fi; \
 	for step in $(CI_STEPS); do \
-		if $(MAKE) $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+		if $(call ci_make,$$step); then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
 	echo "ci: $$passed passed, $$count failed"; \
 	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Placement checks of 1.7
+# ------------------------------------------------------------------------------
+
+# Each check first brings the placement of 1.7 up to date. Set
+# PLACED_INPUTS_1_7 empty to check a placement as it stands.
+PLACED_1_7         = $(LAYOUT_1_7)/2_place
+PLACED_CHAINS_1_7  = $(LAYOUT_1_7)/scan_chains_placed.txt
+PLACED_DIR_1_7    ?= $(BUILD)/placed_1_7
+PLACED_INPUTS_1_7 ?= place_1_7 sources_1_7
+
+.PHONY: equiv_place_1_7 check_layout_1_7 check_layout_cases_1_7 slvt_place_1_7 scan_place_1_7 four_state_place_1_7
+
+# The register names are those that synthesis gave the RTL of 1.7, so its
+# stages are the checker's hints. The spare cells stay in the netlist.
+equiv_place_1_7: $(PLACED_INPUTS_1_7)
+	$(call prove_equal_1_4,$(PLACED_DIR_1_7)/equiv,$(PLACED_1_7).v,$(SYNTH_1_7)/stages,$(LANES),$(RTL_1_7))
+
+# The outline of 1.5 without routing blockages, and the feed points of the
+# grid of 1.5, which the floorplan lays before placement.
+# $(call placed_layout_1_7,DEF,NAME)
+define placed_layout_1_7
+	mkdir -p $(PLACED_DIR_1_7); \
+	$(PYTHON_EXE) scripts/def_outline_1_5.py $(1) $(DIE_1_5) > $(PLACED_DIR_1_7)/outline_$(2).log 2>&1; \
+	status=$$?; \
+	grep '^def outline: \(PASS\|FAIL\)' $(PLACED_DIR_1_7)/outline_$(2).log \
+		|| echo "def outline: FAIL, no verdict in $(PLACED_DIR_1_7)/outline_$(2).log"; \
+	python3 scripts/ir_sources_1_5.py $(1) $(PLACED_DIR_1_7)/power_sources_$(2).toml > /dev/null \
+		|| { echo "IR SOURCES FAIL: no feed points from $(1)"; exit 1; }; \
+	grep -v '^#' $(IR_SOURCES_1_5) > $(PLACED_DIR_1_7)/committed.points; \
+	grep -v '^#' $(PLACED_DIR_1_7)/power_sources_$(2).toml > $(PLACED_DIR_1_7)/placed_$(2).points; \
+	if ! cmp -s $(PLACED_DIR_1_7)/committed.points $(PLACED_DIR_1_7)/placed_$(2).points; then \
+		diff $(PLACED_DIR_1_7)/committed.points $(PLACED_DIR_1_7)/placed_$(2).points | head -6; \
+		echo "IR SOURCES FAIL: $(IR_SOURCES_1_5) differs from the feed points of $(1)"; exit 1; \
+	fi; \
+	echo "IR SOURCES PASS: $(IR_SOURCES_1_5) matches the feed points of $(1)"; \
+	exit $$status
+endef
+
+check_layout_1_7: $(PLACED_INPUTS_1_7)
+	@$(call placed_layout_1_7,$(PLACED_1_7).def,placed)
+
+# The placed DEF with its die one row pair taller, and with one M7 strap
+# moved by 1 um
+check_layout_cases_1_7: $(PLACED_INPUTS_1_7)
+	@mkdir -p $(PLACED_DIR_1_7)/cases
+	@awk '/^DIEAREA/ && NF == 10 { $$8 += 540 } { print }' $(PLACED_1_7).def > $(PLACED_DIR_1_7)/cases/die_taller.def
+	@python3 scripts/strap_moved_1_4.py $(PLACED_1_7).def $(PLACED_DIR_1_7)/cases/strap_moved.def
+	@for entry in "die_taller:def outline: FAIL" "strap_moved:IR SOURCES FAIL: .* differs from"; do \
+		name=$${entry%%:*}; message=$${entry#*:}; \
+		if cmp -s $(PLACED_1_7).def $(PLACED_DIR_1_7)/cases/$$name.def; then \
+			echo "could not run: $$name damaged nothing"; exit 1; \
+		fi; \
+		if ( $(call placed_layout_1_7,$(PLACED_DIR_1_7)/cases/$$name.def,$$name) ) > $(PLACED_DIR_1_7)/cases/$$name.log 2>&1; then \
+			echo "not rejected: $$name"; exit 1; \
+		fi; \
+		grep -q "^$$message" $(PLACED_DIR_1_7)/cases/$$name.log \
+			|| { echo "could not run: $$name"; tail -3 $(PLACED_DIR_1_7)/cases/$$name.log; exit 1; }; \
+		echo "rejected as expected: $$name ($$(grep -m1 "^$$message" $(PLACED_DIR_1_7)/cases/$$name.log))"; \
+	done
+
+slvt_place_1_7: $(PLACED_INPUTS_1_7)
+	python3 scripts/slvt_share.py $(PLACED_1_7).v
+	@if python3 scripts/slvt_share.py tests/cases/flow/slvt_heavy.v > /dev/null; then \
+		echo "not rejected: tests/cases/flow/slvt_heavy.v"; exit 1; \
+	fi
+	@echo "rejected as expected: tests/cases/flow/slvt_heavy.v"
+
+# The chains as placement stitched them, before the tree stage orders them
+# again
+scan_place_1_7: $(PLACED_INPUTS_1_7)
+	@mkdir -p $(PLACED_DIR_1_7)
+	$(SPARE_FILTER_1_4) $(PLACED_1_7).v $(PLACED_DIR_1_7)/kajaani_txp_no_spares.v
+	python3 scripts/scan_check_1_4.py $(PLACED_DIR_1_7)/kajaani_txp_no_spares.v $(PLACED_CHAINS_1_7) \
+		--work $(PLACED_DIR_1_7)/scan
+	SCAN_CASES_DIR=$(PLACED_DIR_1_7)/scan_cases scripts/scan_cases_1_4.sh $(PLACED_DIR_1_7)/kajaani_txp_no_spares.v \
+		$(PLACED_CHAINS_1_7)
+
+# A copy whose host_req_valid driver is cut off the port must be rejected.
+four_state_place_1_7: $(PLACED_INPUTS_1_7)
+	@mkdir -p $(PLACED_DIR_1_7)
+	cp $(PLACED_1_7).v $(PLACED_DIR_1_7)/kajaani_txp_placed.v
+	scripts/four_state_1_4.sh $(PLACED_DIR_1_7)/kajaani_txp_placed.v
+	@sed 's/\.Y(host_req_valid)/.Y()/' $(PLACED_1_7).v > $(PLACED_DIR_1_7)/undriven_placed.v
+	@if cmp -s $(PLACED_1_7).v $(PLACED_DIR_1_7)/undriven_placed.v; then \
+		echo "could not run: no driver of host_req_valid found in $(PLACED_1_7).v"; exit 1; \
+	fi
+	@if scripts/four_state_1_4.sh $(PLACED_DIR_1_7)/undriven_placed.v > $(PLACED_DIR_1_7)/four_state_case.log 2>&1; then \
+		echo "not rejected: host_req_valid undriven"; exit 1; \
+	fi
+	@grep -q '^FOUR-STATE FAIL: [0-9]* cycles with an unknown control output' $(PLACED_DIR_1_7)/four_state_case.log \
+		|| { echo "could not run: see $(PLACED_DIR_1_7)/four_state_case.log"; exit 1; }
+	@echo "rejected as expected: host_req_valid undriven ($$(grep -m1 'FOUR-STATE' $(PLACED_DIR_1_7)/four_state_case.log))"
 
 # ------------------------------------------------------------------------------
 # Own checks of the scan chains and the reset state
@@ -329,44 +426,16 @@ four_state:
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_FLAGS ?=
 
-SIGNOFF_CONFIG_1_5 := signoff/kajaani_txp_1_5.toml
-SIGNOFF_CONFIG_1_6 := signoff/kajaani_txp_1_6.toml
+# Release 1.7 from its RTL to the hand-off views, checked against the feed
+# points of 1.5, then signed off with the own checks of its layout and of
+# its function. Releases 1.0 to 1.6 are signed off by make signoff at their
+# release commit, 09f8587.
+SIGNOFF_PREREQUISITES_1_7 := sources_1_7 synth_1_7 layout_1_7 final_1_7 handoff_1_7 ir_sources_check_1_7
+FUNCTION_CHECKS_1_7       := bench_1_7 bench_8_1_7 faults_1_7 mutants_1_7 mutants_cases_1_7 \
+                             model_compare_1_4 model_compare_cases_1_4 disk_space_cases
 
-# Releases 1.0 to 1.5 are rebuilt and checked against their release runs,
-# the metal-only rehearsal of 1.4 is made from its routed database, 1.5
-# lays out the netlist of 1.4 in its own outline, and 1.6 is made in metal
-# from the routed database of 1.5. The eight configurations are signed off,
-# then the project's own checks of each run.
-SIGNOFF_PREREQUISITES := final handoff ir_sources_check ir_sources_cases release_1_0_check release_1_0_cases \
-                         final_1_1 handoff_1_1 ir_sources_check_1_1 ir_sources_cases_1_1 \
-                         release_1_1_check release_1_1_cases \
-                         final_1_2 handoff_1_2 ir_sources_check_1_2 ir_sources_cases_1_2 \
-                         release_1_2_check release_1_2_cases final_1_3 handoff_1_3 grade_tb_sources \
-                         release_1_3_check release_1_3_cases final_1_4 handoff_1_4 spare_list_1_4 \
-                         release_1_4_check release_1_4_cases metal_sources synth_metal_1_4 final_metal_1_4 \
-                         final_1_5 handoff_1_5 spare_list_1_5 release_1_5_check release_1_5_cases \
-                         sources_1_6 synth_1_6 final_1_6
-CHANGE_CHECKS         := change_registers change_cases change_equiv change_scan change_four_state change_slvt \
-                         change_picture change_picture_cases
-CHANGE_BENCHES        := change_bench change_bench_8 change_bench_cases change_mutants
-CHECKS_1_2            := post_route_checked_1_2 hold_cells_1_2 hold_cells_cases insertion_1_2 insertion_cases \
-                         equiv_1_2 scan_1_2 four_state_1_2 slvt_1_2 power_breakdown_1_1 power_breakdown_1_2 \
-                         power_breakdown_cases post_route_trial post_route_cases picture_1_2 picture_1_2_cases
-# Expanded when used: CHECKS_1_3 is defined in flow/1_3/checks.mk, which is
-# included below.
-GRADE_CHECKS_1_3       = $(CHECKS_1_3) hold_guard_cases_1_3 check_views_cases_1_3 abstract_1_3 abstract_cases_1_3 \
-                         path_groups_1_3 picture_1_3 port_slack_1_3 check_views_1_3 \
-                         grade_bench_cases_1_3 grade_mutants_1_3 grade_mutants_cases_1_3
-# Expanded when used: CHECKS_1_4 is defined in flow/1_4/checks.mk.
-CHECKS_1_4_ALL         = $(CHECKS_1_4) model_compare_1_4 model_compare_cases_1_4 equiv_rtl_1_4 equiv_rtl_cases_1_4 \
-                         bench_8_1_4 bench_figures_cases_1_4 mutants_1_4 mutants_cases_1_4 \
-                         spare_check_1_4 spare_cases_1_4 handoff_cases_1_4 check_views_1_4 check_views_cases_1_4 \
-                         abstract_1_4 abstract_cases_1_4 port_slack_1_4 port_slack_cases_1_4 \
-                         picture_1_4 picture_cases_1_4 path_groups_1_4 lane_area_1_4 \
-                         metal_bench_1_4 metal_bench_cases_1_4 metal_check_1_4 metal_check_cases_1_4 \
-                         metal_cases_1_4 equiv_metal_1_4 equiv_metal_cases_1_4 correlation_1_4 correlation_estimates_1_4
-
-# Expanded when used: CHECKS_1_5 is defined in flow/1_5/checks.mk.
+# The own checks of 1.5 as its release ran them. Expanded when used:
+# CHECKS_1_5 is defined in flow/1_5/checks.mk.
 CHECKS_1_5_ALL         = $(CHECKS_1_5) handoff_cases_1_5 abstract_1_5 abstract_cases_1_5 check_views_1_5 \
                          check_views_cases_1_5 port_slack_1_5 port_slack_cases_1_5 spare_check_1_5 spare_cases_1_5 \
                          picture_1_5 picture_cases_1_5 path_groups_1_5 unit_areas_1_5 correlation_1_5 \
@@ -378,13 +447,14 @@ CHECKS_1_5_ALL         = $(CHECKS_1_5) handoff_cases_1_5 abstract_1_5 abstract_c
 # Free space
 # ------------------------------------------------------------------------------
 
-# Peak use of an empty build folder during make signoff, in GB of 1e9 bytes:
-# 17.87 GB for releases 1.0 to 1.4 (run 68, the largest of its samples each
-# minute, reached at its end), 2.99 GB for the folders of 1.5 in a build
-# that has run them (runs 75 to 77), which run 78 confirmed at 20.86 GB, and
-# 3.52 GB for the folders of 1.6 (run 101, measured with
-# scripts/disk_share.py on a build that has run every target of 1.6),
-# rounded up.
+# Peak use of an empty build folder during make signoff of releases 1.0 to
+# 1.6 (commit 09f8587), in GB of 1e9 bytes: 17.87 GB for releases 1.0 to
+# 1.4 (run 68, the largest of its samples each minute, reached at its end),
+# 2.99 GB for the folders of 1.5 in a build that has run them (runs 75 to
+# 77), which run 78 confirmed at 20.86 GB, and 3.52 GB for the folders of
+# 1.6 (run 101, measured with scripts/disk_share.py on a build that has run
+# every target of 1.6), rounded up. The peak of make signoff with 1.7 alone
+# has not been measured yet, so this figure stands until it is.
 SIGNOFF_DISK_PEAK_GB ?= 24.5
 SIGNOFF_DISK_MARGIN  ?= 1.25
 
@@ -450,33 +520,22 @@ signoff_run = echo "signoff run $(1) -j $(SIGNOFF_JOBS) $(3) --out $(BUILD)/$(2)
 
 # The free space is checked before anything is built, and make stops there
 # when it is short. After that every line runs whatever failed before it. A
-# prerequisite that fails is named in the summary, the sign-off run of its
-# release then fails on the missing views, and every later line that needs
-# it tries to build it once more and names its own targets as well.
-# An empty CHECKS_1_6_ALL is named as a failed target, because the line of
-# 1.6 would otherwise pass with nothing run.
+# prerequisite that fails is named in the summary, the sign-off run then
+# fails on the missing views, and every later line that needs it tries to
+# build it once more and names its own targets as well.
+# An empty CHECKS_1_7_ALL is named as a failed target, because the line of
+# 1.7 would otherwise pass with nothing run.
+# The function checks run four at a time, because each bench build keeps
+# about one core busy for ten minutes.
 # make -n signoff prints the recipe and runs nothing, because $(MAKE) is
 # only named inside the functions above.
 signoff: disk_space
 	@failed=""; runs=""; \
-	$(call signoff_make,$(SIGNOFF_PREREQUISITES)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG),signoff,$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_1),signoff_1_1,$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_2),signoff_1_2,$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_3),signoff_1_3,$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_4),signoff_1_4,$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_4_METAL),signoff_1_4_metal,$(filter-out --release,$(SIGNOFF_FLAGS))); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_5),signoff_1_5,$(SIGNOFF_FLAGS)); \
-	$(call signoff_run,$(SIGNOFF_CONFIG_1_6),signoff_1_6,$(SIGNOFF_FLAGS)); \
-	[ -n "$(strip $(CHECKS_1_6_ALL))" ] || failed="$$failed CHECKS_1_6_ALL"; \
-	$(call signoff_make,$(CHECKS_1_6_ALL),PICTURE_1_6=$(BUILD)/release_1_6.png); \
-	$(call signoff_make,$(CHECKS_1_5_ALL) disk_space_cases,PICTURE_1_5=$(BUILD)/release_1_5.png); \
-	$(call signoff_make,eco_cases crossing_cases handoff_cases check_views check_views_cases slvt check_layout scan four_state); \
-	$(call signoff_make,$(CHANGE_CHECKS),CHANGE_PICTURE=$(BUILD)/release_1_1.png); \
-	$(call signoff_make,$(CHECKS_1_2),PICTURE_1_2=$(BUILD)/release_1_2.png); \
-	$(call signoff_make,$(CHANGE_BENCHES),-j 4); \
-	$(call signoff_make,$(GRADE_CHECKS_1_3),POWER_SIGNOFF_1_3=$(BUILD)/signoff_1_3 PICTURE_1_3=$(BUILD)/release_1_3.png); \
-	$(call signoff_make,$(CHECKS_1_4_ALL),SPARE_STAGE=$(FINAL_1_4_STAGE) PICTURE_1_4=$(BUILD)/release_1_4.png); \
+	$(call signoff_make,$(SIGNOFF_PREREQUISITES_1_7)); \
+	$(call signoff_run,$(SIGNOFF_CONFIG_1_7),signoff_1_7,$(SIGNOFF_FLAGS)); \
+	[ -n "$(strip $(CHECKS_1_7_ALL))" ] || failed="$$failed CHECKS_1_7_ALL"; \
+	$(call signoff_make,$(CHECKS_1_7_ALL),PICTURE_1_7=$(BUILD)/release_1_7.png); \
+	$(call signoff_make,$(FUNCTION_CHECKS_1_7),-j 4); \
 	echo "make signoff: sign-off runs failed:$${runs:- none}"; \
 	echo "make signoff: targets failed:$${failed:- none}"; \
 	[ -z "$$runs$$failed" ]
@@ -522,3 +581,8 @@ include flow/1_6/eco.mk
 include flow/1_6/checks.mk
 include flow/1_6/handoff.mk
 include flow/1_6/picture.mk
+include flow/1_7/function.mk
+include flow/1_7/layout.mk
+include flow/1_7/handoff.mk
+include flow/1_7/checks.mk
+include flow/1_7/picture.mk

@@ -5,12 +5,16 @@
 # ==============================================================================
 set -uo pipefail
 
-# Sources of 1.4, output folder, mutant patches
+# Sources, output folder, mutant patches. MUTANT_REFERENCE, MUTANT_DESIGN
+# and MUTANT_LABEL name the mutant table, the design file and the run of a
+# later release; the defaults are those of 1.4.
 source_dir=$1
 out=$2
 shift 2
 
-reference=tests/bench_1_4/mutants_run47.csv
+reference=${MUTANT_REFERENCE:-tests/bench_1_4/mutants_run47.csv}
+design=${MUTANT_DESIGN:-wide/design.json}
+label=${MUTANT_LABEL:-run 47}
 threads=${BENCH_THREADS:-4}
 limit=${BENCH_LIMIT:-3600}
 
@@ -66,7 +70,7 @@ check_original() {
     original_built=1
     reuse=0
   fi
-  BENCH_REUSE=$reuse bench "$source_dir/tb/run_bench.sh" wide/design.json "$original" "$log" "$@" || status=$?
+  BENCH_REUSE=$reuse bench "$source_dir/tb/run_bench.sh" "$design" "$original" "$log" "$@" || status=$?
   failed_runs "$log" > /dev/null || { tail -5 "$log"; error "unchanged sources, $log"; }
   if [ "$status" -ne 0 ] || ! grep -qE "^$# passed, 0 failed$" "$log"; then
     grep '^FAIL' "$log"
@@ -80,17 +84,17 @@ check_original() {
 
 for patch in "$@"; do
   name=$(basename "$patch" .patch)
-  number=$(sed -nE '1s/^mutant of run 47: ([0-9]+),.*/\1/p' "$patch")
-  [ -n "$number" ] || error "$patch does not start with 'mutant of run 47: NUMBER,'"
+  number=$(sed -nE "1s/^mutant of $label: ([0-9]+),.*/\\1/p" "$patch")
+  [ -n "$number" ] || error "$patch does not start with 'mutant of $label: NUMBER,'"
 
-  # Run that caught it in run 47, as the bench's plusargs
+  # Run that caught it in the reference, as the bench's plusargs
   caught_by=$(python3 -c '
 import csv, sys
 rows = [row for row in csv.DictReader(open(sys.argv[1])) if row["number"] == sys.argv[2]]
 if len(rows) == 1 and rows[0]["verdict"] == "caught":
     print(" ".join("+" + part for part in rows[0]["run"].split(",")))
 ' "$reference" "$number")
-  [ -n "$caught_by" ] || error "mutant $number of $patch is not one that run 47 caught"
+  [ -n "$caught_by" ] || error "mutant $number of $patch is not one that $label caught"
 
   # Patched copy and its design file
   work=$out/$name
@@ -99,10 +103,10 @@ if len(rows) == 1 and rows[0]["verdict"] == "caught":
   cp -r "$source_dir/rtl" "$source_dir/tb" "$work/src/"
   patch -p1 -s -F0 -d "$work/src" < "$patch" > "$work/patch.log" 2>&1 \
     || { cat "$work/patch.log"; error "$patch does not apply to $source_dir"; }
-  sed "s|$source_dir/|$work/src/|g" wide/design.json > "$work/design.json"
-  cmp -s wide/design.json "$work/design.json" && error "wide/design.json names no file of $source_dir"
+  sed "s|$source_dir/|$work/src/|g" "$design" > "$work/design.json"
+  cmp -s "$design" "$work/design.json" && error "$design names no file of $source_dir"
 
-  # The run that caught it in 1.2, then every run
+  # The run that caught it in the reference, then every run
   echo "mutant $number ($name): $caught_by"
   bench "$work/src/tb/run_bench.sh" "$work/design.json" "$work" "$work/bench.first.log" "$caught_by"
   caught=$(failed_runs "$work/bench.first.log") || { tail -5 "$work/bench.first.log"; error "$name, $work/bench.first.log"; }
