@@ -1307,3 +1307,144 @@ spare_g05_07_andor_1   AO21x1_ASAP7_75t_R    g05_07  eco_read_hold_1    ID bit 1
 Every register is still within 25 um of a group, the worst at 18.58 um.
 Groups g03_05 and g05_07 hold fewer free cells than the others,
 which a later change in metal must take into account.
+
+14. Release 1.7, function repair in a new layout of 1.5's floorplan
+===================================================================
+
+Release 1.7 repairs five faults of the function of 1.6 (specification,
+section 19) and is laid out anew in the floorplan of 1.5. Every cell and
+wire is new, so a chip takes it as a new block on all masks, but it drops
+into the place of 1.5 and 1.6: the abstract, pins, supply straps and feed
+points are those of 1.5. The database is that of layout run 118. It is
+handed off by ``make handoff_1_7`` into ``build/handoff_1_7``, with the
+spare list ``spares.csv``. The figures of this section come from sign-off
+run 119 and from the project's own checks on its views (run 121), each
+named with its check.
+
+14.1 What changes for the chip
+------------------------------
+
+The following table gives the changes that the chip sees.
+
+=========================  ===============================  ==================================================
+Item                       1.6                              1.7
+=========================  ===============================  ==================================================
+host request port          a line could be requested again  one request per line until its completion; a read
+                           while its read was in flight,    is in flight and ages from its first offered cycle
+                           and a queued request aged and    (interface sheet, section 2.1)
+                           could be made stale
+swap behind a held         a request of the old schedule    after the acknowledge only the request already
+request                    could follow the acknowledge     offered at the wrap carries an old address
+ring reset alone           the core side could wait on a    the core side gives the access up at once, and a
+                           dropped access until the fetch   SWAP not yet applied is cancelled (interface
+                           port drained or the walk         sheet, section 6)
+                           wrapped
+frames in core reset       taken and acknowledged up to     refused from the assertion of rst_core_n until two
+                           three clk_ring cycles after the  clk_ring edges after its release
+                           assertion
+rst_core_n                 into the synchronizers of        also clears the ring node's synchronizer of the
+                           u_clkrst                         core state, in the clk_ring domain, at once
+masks                      metal revision of 1.5            new on every layer
+insertion delays           those of 1.5 (section 12.4)      later by up to 43.4 ps (section 14.3)
+timing views               from the database of 1.6         new files from the database of 1.7 (section 14.4)
+=========================  ===============================  ==================================================
+
+The ID register reads 0x7A03 in 1.6 and 1.7, so software cannot tell the
+two apart by the ID register alone.
+
+rst_core_n keeps its minimum of 80 ns and its asynchronous assertion. Its
+crossing row in the hand-off constraints bounds it to one clk_core period
+into every reset synchronizer that it clears, the ring node's among them,
+and cuts hold there.
+
+14.2 What does not change
+-------------------------
+
+The abstract of 1.7 is written from its database by the abstract writer of
+1.5 and equals the abstract of 1.5 byte for byte. The following table gives
+each item with the check that holds it.
+
+==================  =================================================  ==================================
+Item                1.7 against 1.5                                    Check
+==================  =================================================  ==================================
+abstract            equal byte for byte, 130,771 bytes, and to the     ``make abstract_1_7``
+                    hash of the released abstract of 1.5
+signal pins         808, places of section 12.2                        ``make abstract_1_7``
+supply straps       13 VDD and 13 VSS on M7, section 12.3              ``make abstract_1_7``
+feed points         104 VDD and 91 VSS, ``power_sources_1_5.toml``     ``make ir_sources_check_1_7``
+                    equal to the points of the DEF of 1.7
+outline             140.616 x 147.960 um                               ``make handoff_1_7``
+port budgets        section 6, every group of 1.5 timed                ``make port_slack_1_7``
+==================  =================================================  ==================================
+
+A chip grid that was built for 1.5 needs no new analysis of its feed
+points. The static IR drop of 1.7 is 0.902% on the worst rail (run 119).
+
+14.3 Insertion delay
+--------------------
+
+The clock trees of 1.7 are built anew and arrive later than those of 1.5,
+so a chip balanced to 1.5 must balance the branches of clk_core, clk_half
+and clk_quarter again. The following table gives both, in ps, from the
+crossing reports of the views of run 118 (``make insertion_1_7``, run 121).
+
+===========  ======  ========  ========  ======  ========  ========
+Clock        Corner  Mean 1.5  Mean 1.7  Change  Max 1.5   Max 1.7
+===========  ======  ========  ========  ======  ========  ========
+clk_core     SS      277.4     297.9     +20.5   287.9     303.9
+clk_half     SS      262.7     306.1     +43.4   267.4     312.2
+clk_quarter  SS      265.3     306.9     +41.6   265.7     307.3
+clk_ring     SS      87.7      86.7      -1.0    88.4      87.0
+clk_core     FF      156.6     169.1     +12.5   164.9     175.2
+clk_half     FF      137.5     166.0     +28.5   146.8     173.2
+clk_quarter  FF      149.6     172.0     +22.4   150.1     172.4
+clk_ring     FF      46.8      45.4      -1.4    47.5      45.9
+===========  ======  ========  ========  ======  ========  ========
+
+Every figure meets the limits of specification section 9 (350 ps for
+clk_core, 420 ps for the divided clocks). The skew within each clock is at
+most 19.1 ps (clk_half at FF), and the skew of the crossing pairs lies
+within -16.9 to +20.8 ps over both corners, against the limit of 80 ps.
+Sign-off gives a clock skew of 19.0 ps (run 119).
+
+14.4 Timing views and port budgets
+----------------------------------
+
+The views of 1.7 are written as those of 1.5 (section 12.5), in both modes
+at SS, TT and FF, each corner of each mode in a session of its own, from
+the constraints of 1.7 (``constraints_1_7``). ``make check_views_1_7``
+compares each view with the flat routed block of 1.7 within 2 ps. The
+largest difference is 0.55 ps at SS (ring output setup), 0.72 ps at TT
+(fetch output setup) and 0.35 ps at FF (ring output setup), the same in
+both modes (run 121).
+
+The port budgets of section 6 are unchanged. The following table gives the
+worst port slack of each functional group in ps, 1.5 (section 12.5) beside
+1.7 (``make port_slack_1_7``, run 121).
+
+==============  ===========  ===========  ==========  ==========
+Port group      Setup at SS  Setup at SS  Hold at FF  Hold at FF
+                1.5          1.7          1.5         1.7
+==============  ===========  ===========  ==========  ==========
+host_inputs     277.8        321.2        5.2         10.6
+host_outputs    274.6        273.6        67.1        83.0
+div_sync        527.8        515.7        12.8        10.6
+fch_ready       214.0        164.9        58.4        71.0
+fetch_outputs   870.8        850.1        72.8        61.1
+hint_inputs     2,325.9      2,307.8      10.4        12.2
+ring_inputs     5,480.5      5,570.8      9.5         10.7
+ring_outputs    5,485.9      5,482.5      56.4        57.0
+==============  ===========  ===========  ==========  ==========
+
+The port budgets count from the mean clock arrival, so these slacks do not
+show the later trees. fch_ready loses 49.1 ps of setup, on a path of 14
+cells into the fetch arbiter's port descriptors, and keeps 164.9 ps.
+
+14.5 Spare cells and power
+--------------------------
+
+1.7 places the 280 spare cells of 1.5 in its 35 groups, all free, tied as
+in 1.5 and listed in ``spares.csv`` of the hand-off. Every register is
+within 25 um of a group, the worst at 18.47 um (``make spare_check_1_7``).
+The block takes 38.411 mW at the workload (run 119), against 38.105 mW in
+1.6, with the macro powers of section 12.7.

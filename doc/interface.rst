@@ -113,7 +113,7 @@ host_cpl_ready comes from a register and can be high only in the clk_core
 cycle that ends at an update-slot edge, so at most one beat is accepted per
 slot of two clk_core cycles. The decision is made in the first cycle of the
 slot. The following table gives host_cpl_ready in the second cycle of a
-slot, in release 1.0, in releases 1.1 to 1.5 and in release 1.6.
+slot, in release 1.0, in releases 1.1 to 1.5 and in releases 1.6 and 1.7.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +122,7 @@ slot, in release 1.0, in releases 1.1 to 1.5 and in release 1.6.
    * - State in the first cycle of the slot
      - Release 1.0
      - Releases 1.1 to 1.5
-     - Release 1.6
+     - Releases 1.6 and 1.7
    * - core reset or initialization sweep
      - low
      - low
@@ -174,7 +174,7 @@ after acceptance, as every beat is.
 In releases 1.1 to 1.5 a configuration can become valid in the second
 cycle of a slot, after host_cpl_ready was decided. It then takes the edge
 that was predicted for a due revisit, and the beat accepted there and the
-revisit follow in the next two slots. In release 1.6 the configuration unit
+revisit follow in the next two slots. In releases 1.6 and 1.7 the configuration unit
 performs a captured access only in a cycle whose next edge is a slot edge,
 so config_valid rises only at a slot edge and is seen by the decision. With
 the hold of the table above, no beat accepted while a revisit is due is
@@ -264,7 +264,8 @@ following table gives the register map.
 =======  ===========  ====  ======================================================
 Address  Name         Type  Content
 =======  ===========  ====  ======================================================
-0x00     ID           RO    0x7A01 in releases 1.0 to 1.5, 0x7A03 in release 1.6
+0x00     ID           RO    0x7A01 in releases 1.0 to 1.5, 0x7A03 in releases 1.6
+                            and 1.7
 0x01     ENGINE       RW    [1:0] engine number of hints and descriptors,
                             written only while no queue is active
 0x02     QUEUE        RW    [11:0] queue of the next command, line [11:4], lane [3:0]

@@ -7,7 +7,8 @@ one flat hardened block in ASAP7 at an 800 MHz core clock. Release 1.0 was
 followed by a functional change of its routed database (1.1), a new layout
 of the same RTL (1.2), a 1 GHz grade (1.3), a derivative with wide index
 memories and spare cells (1.4), that derivative in a rectangular outline
-of its own (1.5) and a metal revision of it (1.6). Every release is rebuilt
+of its own (1.5), a metal revision of it (1.6) and a repair of the function
+of 1.6 in a new layout of the same floorplan (1.7). Every release is rebuilt
 from one checkout,
 and no release edits a file that an earlier one reads. The runs named below
 are recorded in ``runs/README.rst``.
@@ -1103,7 +1104,7 @@ straps, feed points and insertion delays in integration notes section 12,
 the tests in test plan section 14 and the review in design review section
 9. The layout runs are recorded in ``runs/layout_1_5.rst`` (runs 68 to 77)
 and the release in ``runs/release_1_5.rst`` (runs 78 to 80). The targets of
-1.5 against its results are in the README, with run 78 for every figure.
+1.5 against its results are in section 1.6.4, with run 78 for every figure.
 
 1.5.2 Targets of 1.4 and 1.5
 ----------------------------
@@ -1175,7 +1176,7 @@ integration notes section 13, the tests in test plan section 15 and the
 review in design review section 10. The ECO runs are recorded in
 ``runs/eco_1_6.rst`` (runs 81 to 101) and the release in
 ``runs/release_1_6.rst``. The targets of 1.5 and 1.6 against their results
-are in the README.
+are in section 1.6.4.
 
 1.6.2 Make targets
 ------------------
@@ -1218,4 +1219,191 @@ Target                              What it does
 * The netlists are built at 16 lanes, so the change at 8 lanes is shown by the bench only, and no gate simulation at 8 lanes was run.
 * After 1.6, groups g03_05 and g05_07 hold five free cells each beside their tie cell.
 * The review's premise that the phase register stands more than 100 um from the configuration unit does not hold in the database of 1.5 (about 12 um), so no spare buffer was needed to isolate the phase branch.
+* Capture mode is not signed off, as in every release.
+
+1.6.4 Targets of 1.5 and 1.6
+----------------------------
+
+The README gave the targets of 1.5 and 1.6 side by side until release 1.7,
+and the table is kept here. A limit marked with one release holds for that
+release only. The figures of 1.5 come from run 78, the release run of
+commit 23fd769. The figures of 1.6 come from run 102, the release run of
+commit 09f8587, whose database equals that of the ECO run 89 byte for byte
+(``runs/eco_1_6.rst``, ``runs/release_1_6.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Figure
+     - Limit or goal
+     - 1.5
+     - 1.6
+   * - Macros
+     - 6
+     - 6, two of them fakeram7_256x256 (run 78)
+     - the 6 of 1.5 (run 102)
+   * - Outline and abstract
+     - a rectangle of at most (A_cells + A_macro) / 0.60 rounded up to row and site pairs (1.5), 1.5's byte for byte (1.6)
+     - 140.616 x 147.960 um, 20,805.5 um2, a new abstract checked against the 1.5 DEF (run 78, ``make abstract_1_5``)
+     - the abstract of 1.5, byte for byte (run 102, ``make abstract_1_6``)
+   * - Metal alone, against the routed DEF of 1.5
+     - base layers, ports, pins, pin order and outline kept; no cell added, moved, removed or resized (1.6)
+     - not a goal
+     - 0 changes; 0 cells added, moved, removed or resized, 15 nets routed again (run 102)
+   * - Utilization, cells and macros over die area
+     - sized at 60% (1.5)
+     - 59.98% (run 78, ``make utilization_1_5``)
+     - 59.98% (run 102)
+   * - Polls in 16 slots under combined load
+     - >= 15
+     - 15 (run 78)
+     - 15 (run 102)
+   * - Displaced revisits in the bench of 1.6
+     - 0 (1.6)
+     - 119 and 118 at 16 and 8 lanes in the directed case (run 95)
+     - 0 (run 102)
+   * - ID register
+     - a value of its own (1.6)
+     - 0x7A01
+     - 0x7A03 (run 102)
+   * - Cell area, spares included
+     - <= 4,520 um2
+     - 4,300.8 um2 (run 78)
+     - 4,300.8 um2 (run 102)
+   * - Power at the workload
+     - <= 38.8 mW
+     - 38.104 mW (run 78)
+     - 38.105 mW (run 102)
+   * - Setup at SS, func (shift)
+     - >= 0
+     - +30.7 ps (+830.0 ps) (run 78)
+     - +30.6 ps (+830.0 ps) (run 102)
+   * - Hold at SS, TT, FF, both modes
+     - >= 0
+     - +30.5, +16.0, +5.5 ps (run 78)
+     - +30.1, +16.0, +5.2 ps (run 102)
+   * - Hold cells of all stages (own check)
+     - <= 80 um2 (1.5), 1.5's unchanged (1.6)
+     - 31.52 um2, 451 cells (run 78)
+     - the 451 of 1.5 unchanged (run 102)
+   * - Insertion delay, clk_core
+     - <= 350 ps (1.5), within 2 ps of 1.5's mean and max at SS and FF (1.6)
+     - 277.4 ps mean, 287.9 ps max at SS (run 78)
+     - 277.4 ps mean, 287.9 ps max at SS; no figure moves by more than 0.1 ps (run 102)
+   * - Insertion delay, clk_half, clk_quarter
+     - <= 420 ps (1.5), as clk_core (1.6)
+     - 262.7 ps, 265.3 ps mean at SS (run 78)
+     - 262.7 ps, 265.3 ps mean at SS (run 102)
+   * - Skew within each clock, SS and FF
+     - <= 80 ps
+     - 17.0 ps at most (run 78)
+     - 17.0 ps at most (run 102)
+   * - Skew clk_core to each divided clock, every crossing pair
+     - <= 80 ps
+     - -28.7 to +23.4 ps (SS), -25.4 to +27.9 ps (FF) (run 78)
+     - -28.7 to +23.5 ps (SS), -25.4 to +27.9 ps (FF) (run 102)
+   * - Feed points
+     - 1.5's (1.6)
+     - 104 VDD, 91 VSS (run 78)
+     - equal to 1.5's (run 102)
+   * - Spare cells
+     - about 1%, groups of eight, every register within 25 um of a group
+     - 280 in 35 groups (0.9% of the placed cells), worst register 18.58 um (run 78)
+     - 276 free, 4 used (AO21 and AO22 of g03_05, NOR2 and AO21 of g05_07), worst register 18.58 um (run 102)
+   * - Static IR drop, worst rail
+     - <= 3%
+     - 0.903% (run 78)
+     - 0.903% (run 102)
+   * - Equivalence with the RTL of the release
+     - proved
+     - the final netlist (run 78)
+     - the netlist of the ECO (run 102); the netlist of 1.5 is rejected against the RTL of 1.6
+   * - Coverage, lines and branches
+     - >= 1.5's
+     - 99.692%, 98.502% (run 78)
+     - 99.692%, 98.502% (run 102)
+   * - Mutants caught, all and control
+     - >= 26 of 30, 14 of 20
+     - 29 of 30, 19 of 20 (run 78)
+     - 29 of 30, 19 of 20, every mutant that 1.5 caught caught again (run 102)
+
+The following pictures show the layout of 1.6 (``make picture_1_6``) and
+the spare cells that it uses with the nets that it routes again (``make
+eco_picture_1_6``).
+
+.. image:: images/release_1_6.png
+
+.. image:: images/eco_1_6.png
+
+Release 1.7
+===========
+
+1.7.1 Design and records
+------------------------
+
+Release 1.7 is the RTL of 1.6 with five repairs (``repair/rtl.patch``):
+one read per line in flight, a read in flight from its first offered
+cycle, no request of the old schedule after a swap's acknowledge, a core
+side that gives a dropped access up at once after a ring reset, and no
+register frame taken while the core is in reset. The repairs need logic
+that the spare cells cannot make, so 1.7 is a new layout of its own
+netlist in the floorplan of 1.5, with the abstract, pins, supply straps and
+feed points of 1.5 and new clock trees. The ID register reads 0x7A03, as in
+1.6. The repairs and the layout are given in specification section 19 and
+sections 2.1, 2.8, 2.9 and 3.2, what the chip sees in integration notes
+section 14, and the tests in test plan section 16. The layout runs are
+recorded in ``runs/layout_1_7.rst`` (runs 105 to 122). The targets of 1.6 and 1.7 against their results
+are in the README.
+
+From 1.7 on, ``make signoff`` builds and signs off the newest release alone.
+Releases 1.0 to 1.6 and the rehearsal of 1.4 are rebuilt and signed off by
+``make signoff`` at their release commit 09f8587 (tag v1.6). The ECO and
+metal-only scripts of 1.1, 1.4 and 1.6 stay in the tree and run there.
+
+1.7.2 Make targets
+------------------
+
+The following table gives the make targets of 1.7. The layout checks are
+listed in ``CHECKS_1_7_ALL`` and the function checks in
+``FUNCTION_CHECKS_1_7``, and both run in ``make signoff``, each with its
+damaged cases.
+
+==================================  ==============================================================
+Target                              What it does
+==================================  ==============================================================
+``sources_1_7``, ``synth_1_7``      the RTL and bench of 1.7 in ``build/src_1_7``, its synthesized
+                                    netlist
+``layout_1_7``                      the layout in the floorplan of 1.5, with the pins of 1.5's pin
+                                    stage, to the routed and padded database
+``final_1_7``, ``handoff_1_7``      the final views, the abstract, views of both modes at SS, TT
+                                    and FF, the spare list
+``early_1_7``, ``place_1_7``        the flow through global placement and its early sign-off
+``bench_1_7``, ``bench_8_1_7``      the bench of 1.7 at 16 and 8 lanes (19 runs)
+``faults_1_7``, ``ci_1_7``          the four runs of the repairs, which fail on the RTL of 1.6
+``mutants_1_7``                     mutants and uncovered points of 1.7 against those of 1.6, with
+                                    own runs of the mutants that the draw of 1.7 lacks
+``equiv_1_7``                       the synthesized and final netlists against the RTL of 1.7
+``crossings_1_7``,                  the crossing report of 1.7 and its damaged cases
+``crossing_cases_1_7``
+``abstract_1_7``                    the abstract equal to 1.5's and to its released hash
+``port_slack_1_7``                  the port slack of 1.7 beside that of 1.5
+``utilization_figure_1_7``          the utilization of the die of 1.5, as a figure
+``insertion_1_7``                   insertion delays and skew against the limits of section 9
+``picture_1_7``                     the picture of the routed block
+==================================  ==============================================================
+
+The other checks of 1.5 run on the views of 1.7 under the same names with
+``_1_7`` for ``_1_5``.
+
+1.7.3 Open items
+----------------
+
+* The clock trees arrive up to 43.4 ps later than the insertion delays that 1.5 issued (clk_half at SS), so a chip balanced to 1.5 or 1.6 must balance clk_core, clk_half and clk_quarter again (integration notes, section 14.3).
+* The cells and macros take 60.02% of the die of 1.5, above the 60% by which 1.5 sized it; the outline is kept for the drop-in.
+* The ID register reads 0x7A03 in 1.6 and 1.7.
+* fch_ready keeps 164.9 ps of setup at SS, 49.1 ps less than in 1.5.
+* Sign-off's bench takes the twelve runs of 1.6, so the four runs of the repairs run outside it and its coverage does not count them; no own coverage run was made with them.
+* The weaknesses of the new runs are listed in test plan section 16.4.
+* The netlists are built at 16 lanes, so the repairs at 8 lanes are shown by the bench only.
 * Capture mode is not signed off, as in every release.

@@ -1705,3 +1705,120 @@ the other endpoints that the change reaches move by at most 1.4 ps in
 either mode at SS, TT and FF, except the paths that end at read_hold[1]
 and completion_ready, which lose up to 62.1 ps of setup from several
 hundred (run 90). No repair was needed.
+
+19. Release 1.7: function repair in a new layout
+================================================
+
+Release 1.7 repairs the function of 1.6 in five places, each at the ports:
+a second request of a line whose read is in flight, a read counted in
+flight before its request is offered, a request of the old schedule after
+the acknowledge of a swap, a core side that waits on a dropped access
+after a ring reset alone, and register frames taken while the core is in
+reset. Its RTL is that of 1.6 with ``repair/rtl.patch`` applied to a copy,
+and its testbench that of 1.6 with ``repair/tb.patch``. The ID register
+reads 0x7A03, as in 1.6. The repairs add registers and compares that the
+spare cells of 1.5 cannot make, so 1.7 is a new layout of its own
+netlist in the floorplan of 1.5, with the abstract, pins, supply straps and
+feed points of 1.5. Releases 1.0 to 1.6 keep their RTL, testbenches and
+databases.
+
+19.1 Repairs
+------------
+
+The following table gives each repair, the section that states the rule,
+and the testbench run that fails on the RTL of 1.6 and passes on that of
+1.7 (test plan, section 16).
+
+==================================  =========================================  ======================
+Repair                              Change in the RTL                          Rule and run
+==================================  =========================================  ======================
+one read per line in flight         the walk passes a line that waits in the   2.1, 2.9;
+                                    head or second candidate register or in    ``held_port``
+                                    the host interface's spare register
+in flight from the first offer      a line is in flight, and its age starts,   2.8; ``held_port``
+                                    at the edge that loads the host port's
+                                    output register
+no old schedule after a swap        at the swap edge nothing new is offered    2.9; ``held_swap``
+                                    and the spare request is dropped
+core side after a ring reset        the port and command waits leave at once   3.2; ``ring_reset_access``
+                                    on a dropped request; a SWAP not yet
+                                    applied is cancelled
+no frame taken in core reset        the ring node's copy of the core state is  3.2;
+                                    a reset synchronizer cleared by            ``core_reset_frame``
+                                    rst_core_n at once
+==================================  =========================================  ======================
+
+Two RTL assertions check the first two repairs in every run:
+a_one_read (no request is offered for a line in flight) and a_idle_age (a
+line out of flight has age 0).
+
+19.2 Layout
+-----------
+
+The layout of 1.7 takes the floorplan of 1.5 as it stands (section 17):
+outline, macros, grid, feed points, spare groups, clock gates and ring
+node region, with the stage scripts of 1.4 and 1.5
+(``flow/1_7/layout.mk``). The pin placer orders the pins of an edge range
+by the netlist that it is given, so a pin stage after the floorplan puts
+every signal pin where the pin stage of 1.5 has it, and the abstract of
+1.7 equals that of 1.5 byte for byte. The constraints are those of 1.4
+(``constraints_1_7``) with one change in the crossings: the ring node's
+synchronizer of the core state is reset from rst_core_n, so it is bounded
+as a reset synchronizer from that port and no longer as a crossing from
+clk_core to clk_ring.
+
+The hold margins are measured on a routed database of 1.7 by the rule of
+1.5 (section 17.6): the 99th percentile of the stages' optimistic hold
+error at FF plus the post-route threshold of 1.5 ps, which gives 11.1 ps
+behind the trees and 11.4 ps at global route (``runs/layout_1_7.rst``,
+section 4). The clock trees are built by the clock stage of 1.4 with the
+leaf clusters of 1.5. On the placement of 1.7 it gives clk_core eight
+levels where 1.5 had seven, so the insertion delays of 1.7 are later than
+those that 1.5 issued. They meet the limits of section 9. The following
+table gives the mean insertion delays in ps (run 121).
+
+===========  ======  =====  =====  ======  =======
+Clock        Corner  1.5    1.7    Change  Limit
+===========  ======  =====  =====  ======  =======
+clk_core     SS      277.4  297.9  +20.5   350
+clk_half     SS      262.7  306.1  +43.4   420
+clk_quarter  SS      265.3  306.9  +41.6   420
+clk_ring     SS      87.7   86.7   -1.0    \-
+clk_core     FF      156.6  169.1  +12.5   350
+clk_half     FF      137.5  166.0  +28.5   420
+clk_quarter  FF      149.6  172.0  +22.4   420
+clk_ring     FF      46.8   45.4   -1.4    \-
+===========  ======  =====  =====  ======  =======
+
+The outline of 1.5 was sized at 60% utilization for the netlist of 1.4.
+The cells and macros of 1.7 take 60.02% of it (3,732.2 um2 of cells and
+spares and 8,756.1 um2 of macros in 20,805.5 um2, run 121). The outline is
+kept for the drop-in, so the rule of section 17.1 is not applied to 1.7,
+and the figure is given.
+
+19.3 Results
+------------
+
+The following table gives the sign-off figures of 1.7 (run 119, the
+sign-off of layout run 118) beside those of 1.6 (run 102).
+
+=======================================  ==================  ==================
+Figure                                   1.6                 1.7
+=======================================  ==================  ==================
+setup at SS, func (shift)                +30.6 ps (+830.0)   +74.3 ps (+932.4)
+hold at SS, TT, FF                       +30.1, +16.0, +5.2  +36.1, +20.6,
+                                         ps                  +10.7 ps
+power at the workload                    38.105 mW           38.411 mW
+cell area, spare cells included          4,300.8 um2         4,333.2 um2
+synthesized cells, registers             \-                  28,406, 4,644
+hold cells                               451, 31.52 um2      416, 30.09 um2
+static IR drop, worst rail               0.903%              0.902%
+skew within a clock                      17.0 ps             19.0 ps
+router violations, DRC                   0, pass             0, pass
+polls in 16 slots under combined load    15                  15
+displaced revisits (sign-off bench)      0                   0
+=======================================  ==================  ==================
+
+The worst setup path at SS runs from u_fetched's read data to the fetch
+arbiter's summary bit, the crossing from clk_core to clk_half that limits
+1.5 as well.

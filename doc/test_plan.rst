@@ -792,3 +792,182 @@ the 15 rerouted nets with the session's extraction, whose error against
 sign-off was 1.47 ps at most on the database of 1.5 (run 74).
 Every check passed and every damaged input was rejected in runs 90, 92,
 100 and 101 on the database of run 89.
+
+16. Release 1.7
+===============
+
+Release 1.7 runs the testbench of 1.6 with one more patch,
+``repair/tb.patch``, on the RTL of 1.7. The patch adds four runs, one for
+each fault of 1.6 that 1.7 repairs (specification, section 19.1), and
+makes three checks of the models stricter in every run. The ID stays
+0x7A03, so the bench runs on the RTL of 1.6 unchanged, which is its
+damaged input.
+
+16.1 Model checks
+-----------------
+
+The following table gives the checks that the patch adds to the models.
+Each holds in every run of the bench.
+
+===========================  ===============================================================
+Model                        Check
+===========================  ===============================================================
+host model                   at the first cycle that a request is offered: the line is not in
+                             flight, not lost, and the address is that of the active
+                             schedule, or of the schedule before a swap only if the request
+                             was offered before the swap's acknowledge
+reference model              a read is in flight and ages from the first cycle its request is
+                             offered (specification, section 2.8), so STALE, TIMEOUT, LATE and
+                             LOST_LINE are predicted from that cycle
+ring master                  a frame for this engine taken while rst_core_n is low, or at the
+                             first two clk_ring edges after its release, fails the run
+===========================  ===============================================================
+
+16.2 Runs
+---------
+
+The following table gives the four new runs.
+
+=============================  ================================================================
+Run                            Trials
+=============================  ================================================================
+``+test=held_port``            lines 41, 79 and 250 with reads answered after 100 cycles; each
+                               line's request held for 400 to 1,300 cycles (27 holds); the
+                               restart of queue 79.3 at INDEX 1000 behind holds of 1,000, 800 and
+                               600 cycles; 8 activations and deactivations of a queue of line
+                               60 while line 100's request is held and line 60's waits behind
+                               it; 4 holds of 1,500 to 2,100 cycles at TICK 256
+``+test=held_swap``            lines 40, 152 and 250 in both schedules at addresses of their
+                               own; each line's request held while SWAP is written at several
+                               points of the hold (15 swaps, 10 acknowledged while the request
+                               was held)
+``+test=ring_reset_access``    a SWAP taken while line 10's request holds the walk, and an
+                               ACTIVATE or DEACTIVATE whose acknowledge waits on the fetch port,
+                               each followed by rst_ring_n low for 80 ns alone and a read, which
+                               must be answered within 24 clk_ring cycles of the reset's end;
+                               the active schedule must be unchanged after a swap given up, and
+                               the command must stay performed
+``+test=core_reset_frame``     84 writes to INDEX whose first frame is sampled 0 to 3 clk_ring
+                               cycles after rst_core_n falls, at phases off the clock edges;
+                               every frame sampled in the reset must pass unacknowledged, so the
+                               write is retried and performed after the sweep
+=============================  ================================================================
+
+Sign-off takes twelve runs at most, and ``repair/design.json`` keeps the
+twelve of 1.6. ``make bench_1_7`` and ``make bench_8_1_7`` run them with the
+three configuration runs of 1.6 and the four new runs, at 16 and 8 lanes.
+``make faults_1_7`` runs the four new runs on the RTL of 1.6 at both sizes,
+each of which must end on a BENCH FAIL line there, and ``make ci_1_7`` runs
+``held_port`` on both RTLs.
+
+16.3 Results
+------------
+
+Every one of the 19 runs passes on the RTL of 1.7 at 16 and at 8 lanes
+(run 122), with the figures of 1.6: 2.000 and 4.000 core cycles per line,
+1.984 and 3.953 clk_half cycles per sparse fetch, 0 displaced revisits. The
+following table gives the four new runs on the RTL of 1.6 in the same run,
+at 16 lanes (8 lanes in brackets where the count differs). Each fails
+there.
+
+=============================  ====================================================================
+Run                            Failures on the RTL of 1.6
+=============================  ====================================================================
+``+test=held_port``            14 second requests of a line in flight, in 11 of the 27 holds (line
+                               250's of 600 cycles and more, lines 41's and 79's of 800 and
+                               more); 3 descriptors of queue 79.3 for entries
+                               never posted after its restart; 8 commands behind a held read that
+                               raised STALE, 6 (8) with the next completion of line 60 dropped; 4
+                               holds at TICK 256 with TIMEOUT and LATE raised by 2, not 1, and
+                               LOST_LINE 60, not 100
+``+test=held_swap``            10 (6) requests of the old schedule offered after the swap's
+                               acknowledge, beside 5 (9) second requests of a line in flight
+``+test=ring_reset_access``    3 (1) STATUS reads after a swap given up answered 403 or 404
+                               clk_ring cycles late, and 8 ID reads after a held activation or
+                               deactivation 255 or 256 late, against 24; the old swap applied
+                               afterwards (6 checks of the active schedule, 195 (363) requests
+                               at its addresses)
+``+test=core_reset_frame``     48 of 84 frames taken and acknowledged 0.08 to 19.96 ns after
+                               rst_core_n fell, and their writes lost
+=============================  ====================================================================
+
+Sign-off's bench, coverage and mutant checks of ``kajaani_txp_1_7`` passed
+on the RTL of 1.7 (run 119). Coverage is 99.688% of lines (640 of 642)
+and 98.513% of branches (265 of 269), against 99.692% and 98.502% in 1.6
+(run 120). The patch removes lines, so the percentages are not compared: the points left
+uncovered are the same two lines and four branches of txp_cfg.sv as in 1.6
+(run 120), at their places moved by the patch. The draw of 1.7 catches 29
+of 30 mutants and 19 of 20 in control logic, with the survivors of 1.6
+(19, and 107 for 1.6's 108). Every mutant that 1.6 caught outside the
+lines that the patch replaces is caught again, and the two that the new
+draw lacks, 13 and 100, are run as own patches on the RTL of 1.7
+(``tests/bench_1_7/mutants``) and caught by the run that caught them in
+1.6 (``make mutants_1_7``, run 122).
+
+The following table gives the project's own tests of 1.7 function.
+
+==================  ===============================================  ================================================
+Test                What it shows                                    Damaged input rejected
+==================  ===============================================  ================================================
+``bench_1_7``,      the 19 runs pass on the RTL of 1.7 at 16 and 8   none of their own
+``bench_8_1_7``     lanes
+``faults_1_7``      the four new runs pass on 1.7                    the RTL of 1.6 under the four runs, which must
+                                                                     fail each at each size
+``ci_1_7``          ``held_port`` passes on the RTL of 1.7           the RTL of 1.6 under ``held_port``
+``mutants_1_7``     every mutant that 1.6 caught outside the lines   a caught mutant turned survived, one more point
+                    that the patch replaces is caught, by the draw   left uncovered, and the own verdicts turned
+                    or by its own patch, no new mutant survives,     survived (``mutants_cases_1_7``)
+                    and no point that 1.6 covered is left uncovered
+==================  ===============================================  ================================================
+
+``tests/bench_1_7/mutants_1_6.csv`` and ``uncovered_1_6.txt`` are the
+mutant table and the uncovered points of the sign-off of 1.6 in run 120,
+with the build path taken out.
+
+16.4 Weaknesses
+---------------
+
+* ``held_port`` makes 1.6 request a line twice only with holds of 600
+  cycles and more; its holds of 400 to 550 cycles pass on 1.6.
+* The host model accepts a request of either schedule for about 30 core
+  cycles after a swap's acknowledge.
+* The limit of 24 clk_ring cycles in ``ring_reset_access`` is a choice of
+  the bench: 1.7 answers within it in every trial, 1.6 in 255 or more
+  (run 122).
+* A cancelled swap is modelled in the directed trials of
+  ``ring_reset_access`` only; the random runs do not model it.
+* A ring reset before a configuration's slot has run, and a RING_SIZE
+  command across a ring reset, are not tried.
+* 36 of the 84 trials of ``core_reset_frame`` pass on 1.6 by design, where
+  the frame is sampled after the old synchronizer has seen the reset.
+* Sign-off's coverage does not count the four new runs, and no own
+  coverage run with them was made.
+
+16.5 Layout checks
+------------------
+
+1.7 is a new layout in the floorplan of 1.5, so the checks of 1.5 apply as
+they stand and run on the views of 1.7 with the damaged cases of 1.5
+(``flow/1_7/checks.mk``), in run 121 on the database of run 118. The
+following table gives the checks of 1.7 that differ from those of 1.5.
+
+=============================  ===============================================  ================================================
+Test                           What it shows                                    Damaged input rejected
+=============================  ===============================================  ================================================
+``equiv_1_7``                  the synthesized and the final netlist equal the  the AND-to-OR case of 1.5; the synthesized
+                               RTL of 1.7                                       netlist of 1.6 against the RTL of 1.7
+``crossing_cases_1_7``         the crossing report of 1.7 passes at SS and FF,  the three cases of 1.0, and the ring node's
+                               with a bounded path from rst_core_n into each    synchronizer cut from rst_core_n, at both
+                               of the four reset synchronizers                  corners
+``abstract_1_7``               the abstract equals 1.5's byte for byte and the  the cases of 1.6; a pin moved and a line added
+                               hash of the released abstract of 1.5             also against the hash
+``port_slack_1_7``             every port group of 1.5 is timed in 1.7, the     the fetch outputs cut; a table of 1.5 without
+                               two tables side by side                          its fch_ready hold row
+``utilization_figure_1_7``     the utilization of the die of 1.5, printed       none: it fails only where no figure is found
+``power_breakdown_1_7``        the groups add up to sign-off's power of 1.7     the clock gates left out of the instance table
+=============================  ===============================================  ================================================
+
+Every check passed and every damaged input was rejected in run 121. The
+correlation of the layout session with sign-off (within 2 ps at every
+endpoint) and the estimate errors behind the hold margins were measured
+again on run 118, with the figures of ``runs/layout_1_7.rst``, section 4.

@@ -234,6 +234,40 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
        09f8587: PASS
 104    ci trial at 09f8587, 17    ci            \-       \-         \-       \-        \-     \-          ``release_1_6.rst``
        of 17
+105    1.7 trial on the netlist   route         142      0          \-       \-        0      \-          ``layout_1_7.rst``
+       of 1.6, pins by the pin
+       script of 1.5
+106    first layout of the RTL    route         66       0          \-       \-        0      \-          ``layout_1_7.rst``
+       of 1.7, margins of 1.5
+107    trial with the pins of     route         30       0          \-       \-        0      \-          ``layout_1_7.rst``
+       1.5
+108    slack, clocks, power and   sign-off      30       0          8.4      \-        \-     \-          ``layout_1_7.rst``
+       IR of run 107
+109    sign-off of run 106,       sign-off      66       0          7.9      \-        0      13,088      ``layout_1_7.rst``
+       no function checks,
+       crossings failed
+110    own checks on run 106      checks        \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+111    crossings with the         sign-off      \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+       crossing list of 1.7
+112    power, IR and correlation  timing        \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+       on run 106
+113    hold margins of 1.7        route         74       0          \-       \-        0      \-          ``layout_1_7.rst``
+       (11.1, 11.4 ps)
+114    whole sign-off of run 113  sign-off      74       0          10.7     \-        0      13,089      ``layout_1_7.rst``
+115    own checks on run 113      checks        \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+116    power, IR and correlation  timing        \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+       on run 113
+117    early sign-off of 1.7 on   sign-off      \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+       run 113's placement
+118    layout of 1.7 with         route         74       0          \-       \-        0      \-          ``layout_1_7.rst``
+       constraints_1_7, new
+       build folder
+119    whole sign-off of run 118  sign-off      74       0          10.7     \-        0      13,089      ``layout_1_7.rst``
+120    bench, coverage and        sign-off      \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+       mutants of 1.6
+121    own checks on runs 118     checks        \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+       and 119
+122    function checks of 1.7     bench         \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

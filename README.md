@@ -5,17 +5,18 @@ transmit queues, polls their 16-bit producer indices from host memory, sixteen
 queues to a 64-byte line, merges doorbell hints by the same wrap-aware rule,
 and turns pending queues into descriptor-fetch requests in round-robin order.
 The block is one flat hardened level, `kajaani_txp`, in ASAP7 at an 800 MHz
-core clock. Release 1.3 is a grade of the RTL of 1.1 at 1 GHz, and release
-1.6 is a metal revision of 1.5.
+core clock. Release 1.3 is a grade of the RTL of 1.1 at 1 GHz, release 1.6
+is a metal revision of 1.5, and release 1.7 repairs the function of 1.6 in a
+new layout in the floorplan of 1.5.
 
 The block is made of the host interface, the poll scheduler, the slot
 arbiter, the update unit with its sixteen lanes, the doorbell hint interface,
 the fetch arbiter, the register ring node and the configuration unit. One
 more unit holds the clock gates and the reset synchronizers. Releases 1.0 to
-1.3 hold eight SRAM macros. Releases 1.4 and 1.5 hold six, because each index
+1.3 hold eight SRAM macros. Releases 1.4 to 1.7 hold six, because each index
 table is one fakeram7_256x256 (u_last, u_fetched), and they carry spare
 cells for later changes in the metal layers alone (352 in 44 groups in 1.4,
-280 in 35 groups in 1.5). The block
+280 in 35 groups in 1.5 to 1.7). The block
 runs on four clocks. clk_half and clk_quarter are divided from clk_core by
 clock gates on the block, and clk_ring, the clock of the register ring, is
 asynchronous at 10 ns. The block is signed off in the functional (func) and
@@ -28,52 +29,56 @@ with a new abstract. Release 1.6 changes the routed database of 1.5 in the
 metal layers alone, on four of its spare cells: a due revisit is never
 granted after a beat that the host interface accepted while it was due, and
 the ID register reads 0x7A03. Every mask below the metal, the abstract,
-pins, supply straps, feed points and clock trees of 1.5 stand. The function
-is given in the specification (`doc/specification.rst`, section 18 for
-1.6), and the figures, checks and open items of releases 1.0 to 1.5 in the
-release history (`doc/releases.rst`).
+pins, supply straps, feed points and clock trees of 1.5 stand. Release 1.7
+repairs five faults of 1.6 at the ports (a second request of a line in
+flight, a read counted in flight before it is offered, an old-schedule
+request after a swap, a core side that waits on a dropped access after a
+ring reset, and register frames taken in core reset). The repairs need new
+logic, so 1.7 is a new layout of its own netlist in the floorplan of 1.5,
+with the abstract, pins, supply straps and feed points of 1.5; its clock
+trees are new. The function is given in the specification
+(`doc/specification.rst`, section 18 for 1.6 and section 19 for 1.7), the
+chip's view in the integration notes (`doc/integration.rst`, section 14
+for 1.7), and the figures, checks and open items of releases 1.0 to 1.6 in
+the release history (`doc/releases.rst`).
 
-![Layout of release 1.6](doc/images/release_1_6.png)
-
-The following picture shows the spare cells that 1.6 uses and the nets
-that it routes again (`make eco_picture_1_6`).
-
-![Metal-only change of release 1.6](doc/images/eco_1_6.png)
+![Layout of release 1.7](doc/images/release_1_7.png)
 
 ## Targets
 
-The following table gives the targets of 1.5 and 1.6 against their
+The following table gives the targets of 1.6 and 1.7 against their
 measured results, with the run of each figure. A limit marked with one
-release holds for that release only. The figures of 1.5 come from run 78,
-the release run of commit 23fd769. The figures of 1.6 come from run 102,
-the release run of commit 09f8587, whose database equals that of the ECO
-run 89 byte for byte (`runs/eco_1_6.rst`, `runs/release_1_6.rst`). The
-targets of 1.4 are in the release history, section 1.5.2.
+release holds for that release only. The figures of 1.6 come from run 102,
+the release run of commit 09f8587 (`runs/release_1_6.rst`). The figures of
+1.7 come from the layout run 118 and its sign-off run 119, with the own
+checks of run 121 and the function checks of run 122 (`runs/layout_1_7.rst`). The targets of 1.4 and 1.5 are in the release
+history, sections 1.5.2 and 1.6.
 
-| Figure | Limit or goal | 1.5 | 1.6 |
+| Figure | Limit or goal | 1.6 | 1.7 |
 |---|---|---|---|
-| Macros | 6 | 6, two of them fakeram7_256x256 (run 78) | the 6 of 1.5 (run 102) |
-| Outline and abstract | a rectangle of at most (A_cells + A_macro) / 0.60 rounded up to row and site pairs (1.5), 1.5's byte for byte (1.6) | 140.616 x 147.960 um, 20,805.5 um2, a new abstract checked against the 1.5 DEF (run 78, `make abstract_1_5`) | the abstract of 1.5, byte for byte (run 102, `make abstract_1_6`) |
-| Metal alone, against the routed DEF of 1.5 | base layers, ports, pins, pin order and outline kept; no cell added, moved, removed or resized (1.6) | not a goal | 0 changes; 0 cells added, moved, removed or resized, 15 nets routed again (run 102) |
-| Utilization, cells and macros over die area | sized at 60% (1.5) | 59.98% (run 78, `make utilization_1_5`) | 59.98% (run 102) |
-| Polls in 16 slots under combined load | >= 15 | 15 (run 78) | 15 (run 102) |
-| Displaced revisits in the bench of 1.6 | 0 (1.6) | 119 and 118 at 16 and 8 lanes in the directed case (run 95) | 0 (run 102) |
-| ID register | a value of its own (1.6) | 0x7A01 | 0x7A03 (run 102) |
-| Cell area, spares included | <= 4,520 um2 | 4,300.8 um2 (run 78) | 4,300.8 um2 (run 102) |
-| Power at the workload | <= 38.8 mW | 38.104 mW (run 78) | 38.105 mW (run 102) |
-| Setup at SS, func (shift) | >= 0 | +30.7 ps (+830.0 ps) (run 78) | +30.6 ps (+830.0 ps) (run 102) |
-| Hold at SS, TT, FF, both modes | >= 0 | +30.5, +16.0, +5.5 ps (run 78) | +30.1, +16.0, +5.2 ps (run 102) |
-| Hold cells of all stages (own check) | <= 80 um2 (1.5), 1.5's unchanged (1.6) | 31.52 um2, 451 cells (run 78) | the 451 of 1.5 unchanged (run 102) |
-| Insertion delay, clk_core | <= 350 ps (1.5), within 2 ps of 1.5's mean and max at SS and FF (1.6) | 277.4 ps mean, 287.9 ps max at SS (run 78) | 277.4 ps mean, 287.9 ps max at SS; no figure moves by more than 0.1 ps (run 102) |
-| Insertion delay, clk_half, clk_quarter | <= 420 ps (1.5), as clk_core (1.6) | 262.7 ps, 265.3 ps mean at SS (run 78) | 262.7 ps, 265.3 ps mean at SS (run 102) |
-| Skew within each clock, SS and FF | <= 80 ps | 17.0 ps at most (run 78) | 17.0 ps at most (run 102) |
-| Skew clk_core to each divided clock, every crossing pair | <= 80 ps | -28.7 to +23.4 ps (SS), -25.4 to +27.9 ps (FF) (run 78) | -28.7 to +23.5 ps (SS), -25.4 to +27.9 ps (FF) (run 102) |
-| Feed points | 1.5's (1.6) | 104 VDD, 91 VSS (run 78) | equal to 1.5's (run 102) |
-| Spare cells | about 1%, groups of eight, every register within 25 um of a group | 280 in 35 groups (0.9% of the placed cells), worst register 18.58 um (run 78) | 276 free, 4 used (AO21 and AO22 of g03_05, NOR2 and AO21 of g05_07), worst register 18.58 um (run 102) |
-| Static IR drop, worst rail | <= 3% | 0.903% (run 78) | 0.903% (run 102) |
-| Equivalence with the RTL of the release | proved | the final netlist (run 78) | the netlist of the ECO (run 102); the netlist of 1.5 is rejected against the RTL of 1.6 |
-| Coverage, lines and branches | >= 1.5's | 99.692%, 98.502% (run 78) | 99.692%, 98.502% (run 102) |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 78) | 29 of 30, 19 of 20, every mutant that 1.5 caught caught again (run 102) |
+| Macros | 6 | the 6 of 1.5 (run 102) | the 6 of 1.5 (run 119) |
+| Outline and abstract | 1.5's byte for byte | the abstract of 1.5, byte for byte (run 102, `make abstract_1_6`) | the abstract of 1.5, byte for byte and equal to its released hash (run 121, `make abstract_1_7`) |
+| Metal alone, against the routed DEF of 1.5 | no cell added, moved, removed or resized (1.6) | 0 cells added, moved, removed or resized, 15 nets routed again (run 102) | not a goal: a new layout |
+| Utilization, cells and macros over die area | sized at 60% (1.5) | 59.98% (run 102) | 60.02% of the die of 1.5, a figure, since the outline is kept (run 121, `make utilization_figure_1_7`) |
+| One read per line in flight, in flight from the first offer, no old schedule after a swap, no wait on a dropped access, no frame taken in core reset | the rules of the specification, sections 2.1, 2.8, 2.9 and 3.2 (1.7) | broken: each of the four runs of 1.7 fails on the RTL of 1.6 at 16 and 8 lanes (run 122) | the four runs pass at 16 and 8 lanes (run 122, `make faults_1_7`) |
+| Polls in 16 slots under combined load | >= 15 | 15 (run 102) | 15 (run 119) |
+| Displaced revisits in the sign-off bench | 0 | 0 (run 102) | 0 (run 119) |
+| ID register | 0x7A03 (1.6) | 0x7A03 (run 102) | 0x7A03 (run 119) |
+| Cell area, spares included | <= 4,520 um2 | 4,300.8 um2 (run 102) | 4,333.2 um2 (run 119) |
+| Power at the workload | <= 38.8 mW | 38.105 mW (run 102) | 38.411 mW (run 119) |
+| Setup at SS, func (shift) | >= 0 | +30.6 ps (+830.0 ps) (run 102) | +74.3 ps (+932.4 ps) (run 119) |
+| Hold at SS, TT, FF, both modes | >= 0 | +30.1, +16.0, +5.2 ps (run 102) | +36.1, +20.6, +10.7 ps (run 119) |
+| Hold cells of all stages (own check) | <= 80 um2 | the 451 of 1.5 unchanged, 31.52 um2 (run 102) | 416 cells, 30.09 um2 (run 121) |
+| Insertion delay, clk_core | <= 350 ps | 277.4 ps mean, 287.9 ps max at SS (run 102) | 297.9 ps mean, 303.9 ps max at SS, 20.5 ps later than 1.5's mean (run 121) |
+| Insertion delay, clk_half, clk_quarter | <= 420 ps | 262.7 ps, 265.3 ps mean at SS (run 102) | 306.1 ps, 306.9 ps mean at SS (run 121) |
+| Skew within each clock, SS and FF | <= 80 ps | 17.0 ps at most (run 102) | 19.1 ps at most (run 121) |
+| Skew clk_core to each divided clock, every crossing pair | <= 80 ps | -28.7 to +23.5 ps (SS), -25.4 to +27.9 ps (FF) (run 102) | -15.0 to +16.6 ps (SS), -16.9 to +20.8 ps (FF) (run 121) |
+| Feed points | 1.5's | equal to 1.5's (run 102) | equal to 1.5's (run 121) |
+| Spare cells | about 1%, groups of eight, every register within 25 um of a group | 276 free, 4 used, worst register 18.58 um (run 102) | 280 free in 35 groups, worst register 18.47 um (run 121) |
+| Static IR drop, worst rail | <= 3% | 0.903% (run 102) | 0.902% (run 119) |
+| Equivalence with the RTL of the release | proved | the netlist of the ECO (run 102) | the synthesized and the final netlist (run 121); the netlist of 1.6 is rejected against the RTL of 1.7 |
+| Coverage, lines and branches | >= 90%, and no point that the release before covered left uncovered (own check) | 99.692%, 98.502% (run 102) | 99.688%, 98.513%: the same two lines and four branches of txp_cfg.sv uncovered as in 1.6, on a patch that removes lines (runs 119 and 122, `make mutants_1_7`) |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 102) | 29 of 30, 19 of 20; every mutant that 1.6 caught caught again, the two that the new draw lacks by their own runs (runs 119 and 122) |
 
 ## Releases
 
@@ -100,11 +105,23 @@ spare gates) is signed off beside them and never released. Release 1.5
 meets every target of its plan, 60% starting utilization included (59.98%,
 the rectangle of the rule rounded up to row and site pairs). Release 1.6
 meets every target of its plan in metal alone, with four spare gates and
-15 nets routed again, and needed no timing repair.
+15 nets routed again, and needed no timing repair. Release 1.7 repairs the
+five faults of 1.6, each shown by a run of the testbench that fails on 1.6
+and passes on 1.7, and meets every sign-off target in the floorplan and
+abstract of 1.5 (run 119, every check but record passing); its clock trees
+arrive later than those that 1.5 issued. Its release run follows.
 
 The following items are open now. The full list of each release is in the
 release history.
 
+* The clock trees of 1.7 arrive up to 43.4 ps later than the insertion delays that 1.5 issued (clk_half at SS), within the limits of specification section 9, so a chip balanced to 1.5 or 1.6 must balance clk_core, clk_half and clk_quarter again (integration notes, section 14.3). A leaf cluster diameter of 50 um gave seven tree levels in a trial outside the flow, but the divided clocks then lost the lead on clk_core that the fetch arbiter's crossing paths use, about 50 ps of setup at SS, so it was not taken (`runs/layout_1_7.rst`, section 6).
+* The cells and macros of 1.7 take 60.02% of the die of 1.5, above the 60% by which 1.5 sized it; the outline is kept for the drop-in, so this is a figure and no target (`make utilization_figure_1_7`).
+* The ID register reads 0x7A03 in 1.6 and 1.7, so software cannot tell them apart by it.
+* fch_ready keeps 164.9 ps of setup at SS in 1.7, 49.1 ps less than in 1.5 (integration notes, section 14.4).
+* Sign-off's bench takes the twelve runs of 1.6, so the four runs of the repairs run in `make bench_1_7`, `make faults_1_7` and `make ci_1_7` outside it, and sign-off's coverage does not count them. Its coverage leaves the dropped-access exits of the slot and command waits of txp_cfg.sv uncovered, as in 1.6; no own coverage run was made with the four runs.
+* The draw of 1.7 lacks two mutants that 1.6 caught (13 and 100); each is run on the RTL of 1.7 as an own patch (`tests/bench_1_7/mutants`) and caught.
+* Weaknesses of the runs of 1.7: `held_port` makes 1.6 request a line twice only with its holds of 600 and 800 cycles, not with holds of 400 to 500; the host model accepts either schedule for about 30 core cycles after a swap's acknowledge; the limit of 24 clk_ring cycles in `ring_reset_access` is a choice of the testbench; a cancelled swap is modelled in the directed run only; a ring reset before a configuration's slot has run and a RING_SIZE command across a ring reset are not tried; 36 of the 84 trials of `core_reset_frame` pass on 1.6 by design, where the frame is sampled after the old synchronizer has seen the reset.
+* `make signoff` builds and signs off 1.7 alone; releases 1.0 to 1.6 and the rehearsal are rebuilt and signed off by `make signoff` at their release commit 09f8587 (tag v1.6).
 * 1.4 misses 1.1's mean insertion delay by more than 5 ps on clk_core, clk_quarter and clk_ring, so `make insertion_1_4` fails.
 * A chip that drops 1.4 in place of 1.1 must balance those branches again (integration notes, section 11.3).
 * The worst setup path of 1.4 (+41.6 ps) crosses u_fetched above M4 to u_pend_act, and no place of u_pend_act beside the channel was tried.
@@ -126,39 +143,27 @@ release history.
 * No mutant of the sign-off's draw falls in the lines that 1.6 changes; the RTL of 1.5, which the bench of 1.6 rejects, is the only test of the two new terms.
 * Sign-off's bench takes twelve runs, so its displaced-revisit figure comes from the fetch run, and the directed and random cases of 1.6 run in `make displaced_1_6` and `make ci_1_6` outside it.
 * One or two trials in each run of the new cases are not compared, where the ring node's take falls on a clk_core edge and the synchronizer's sample is open.
-* The outline of 1.5 leaves 5.1 um2 of cell or spare area before the netlist would no longer fit at 60%, so a larger netlist needs a new outline.
 
 ## Expected result of make signoff
 
 `make signoff` checks the free space of the build folder first and stops
-there when it is short. It then rebuilds releases 1.0 to 1.5 and checks each
-against the hashes of its release run, makes the metal-only rehearsal of
-1.4 and the metal-only change of 1.6 from the routed databases of 1.4 and
-1.5, and runs the eight sign-off configurations and the project's own
-checks. The recipe runs every line whatever failed before it.
-The following table gives the verdict that each configuration must give.
-
-| Configuration | File | Verdict |
-|---|---|---|
-| 1.0 | `signoff/kajaani_txp.toml` | SIGNOFF PASS |
-| 1.1 | `signoff/kajaani_txp_1_1.toml` | SIGNOFF PASS |
-| 1.2 | `signoff/kajaani_txp_1_2.toml` | SIGNOFF PASS |
-| 1.3 | `signoff/kajaani_txp_1_3.toml` | SIGNOFF PASS |
-| 1.4 | `signoff/kajaani_txp_1_4.toml` | SIGNOFF PASS |
-| 1.4 rehearsal | `signoff/kajaani_txp_1_4_metal.toml` | SIGNOFF PASS (never run with `--release`) |
-| 1.5 | `signoff/kajaani_txp_1_5.toml` | SIGNOFF PASS |
-| 1.6 | `signoff/kajaani_txp_1_6.toml` | SIGNOFF PASS |
-
-Every own check must pass and every damaged case must be rejected, except
-`make insertion_1_4`, which fails on the insertion-delay bound that 1.4
-misses (a listed miss). The recipe ends with a summary that names the
-failed sign-off runs and the failed targets. In a correct build it reads:
+there when it is short. It then builds release 1.7 from its RTL to the
+hand-off views, with the pin stage of 1.5 that its pins come from, checks
+its feed points, runs its sign-off configuration
+`signoff/kajaani_txp_1_7.toml`, which must give SIGNOFF PASS, and then the
+project's own checks of its layout (`CHECKS_1_7_ALL`) and of its function
+(`FUNCTION_CHECKS_1_7`). The recipe runs every line whatever failed before
+it. Every own check must pass and every damaged case must be rejected. The
+recipe ends with a summary that names the failed sign-off runs and the
+failed targets. In a correct build it reads:
 
     make signoff: sign-off runs failed: none
-    make signoff: targets failed: insertion_1_4
+    make signoff: targets failed: none
 
-Because a target is named, `make signoff` then ends with an error. Any
-other failed run or target is a fault of the build.
+Any failed run or target is a fault of the build. Releases 1.0 to 1.6 and
+the rehearsal of 1.4 are signed off by `make signoff` at commit 09f8587
+(tag v1.6), whose README gives their verdicts, with `make insertion_1_4`
+as the listed miss of 1.4.
 
 ## Building and testing
 
@@ -176,20 +181,20 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flows of 1.0, 1.2 and the grade through placement with their
-early sign-off, the equivalence proof of the placed netlist of 1.0, its
-floorplan and scan check, SLVT share, scan shift simulation and four-state
-reset check, and short checks of change 1.1, the grade's testbench and the
-wide macro of 1.4, the flow of 1.5 through placement with its early
-sign-off, and the directed case of 1.6, which must pass on the RTL of 1.6
-and fail on that of 1.5. It ends with a line that counts the passed and failed
-steps and names the failed ones. The steps are described in the release
-history, section 1.4.8, and in the Makefile's CI_STEPS. The ci trial of run
-104 (commit 09f8587, empty HOME and environment) passed 17 of 17 steps in
-12 min 54 s, while the release run of 1.6 ran beside it.
+checks on 1.7, the flow of 1.7 through global placement with its early
+sign-off, the equivalence proof of the placed netlist with the RTL of 1.7,
+its outline and feed points with two damaged cases, its SLVT share, scan
+chains and four-state reset check, each with its damaged cases, the
+comparison of the wide macro's model that the testbench uses, and the run
+`held_port`, which must pass on the RTL of 1.7 and fail on that of 1.6. It
+ends with a line that counts the passed and failed steps and names the
+failed ones. The steps are listed in the Makefile's CI_STEPS. Each step of
+1.7 passed in runs 121 and 122; no ci trial of these steps in a fresh clone
+has been run yet.
 
-`make signoff` builds every release and the rehearsal from a clean checkout
-to GDS, runs the eight sign-off configurations and the project's own checks,
-and takes `SIGNOFF_FLAGS=--record` or `--release`. It runs outside `make
-ci`, takes about three and a quarter hours on 8 threads and needs 30.6 GB free (a peak of
-24.5 GB times 1.25). The make targets of each release are listed in the release history.
+`make signoff` builds and signs off 1.7 from a clean checkout, runs the
+project's own checks, and takes `SIGNOFF_FLAGS=--record` or `--release`.
+It runs outside `make ci` and needs 30.6 GB free, the peak of 24.5 GB of
+releases 1.0 to 1.6 times 1.25, since the peak of 1.7 alone has not been
+measured yet. The make targets of each
+release are listed in the release history.
