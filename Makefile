@@ -453,8 +453,9 @@ CHECKS_1_5_ALL         = $(CHECKS_1_5) handoff_cases_1_5 abstract_1_5 abstract_c
 # 2.99 GB for the folders of 1.5 in a build that has run them (runs 75 to
 # 77), which run 78 confirmed at 20.86 GB, and 3.52 GB for the folders of
 # 1.6 (run 101, measured with scripts/disk_share.py on a build that has run
-# every target of 1.6), rounded up. The peak of make signoff with 1.7 alone
-# has not been measured yet, so this figure stands until it is.
+# every target of 1.6), rounded up. make signoff with 1.7 alone reached
+# about 5.12 GB (run 123, 6.31 GB with the 1.19 GB of run 124 in the same
+# folder); the larger figure is kept as the bound.
 SIGNOFF_DISK_PEAK_GB ?= 24.5
 SIGNOFF_DISK_MARGIN  ?= 1.25
 

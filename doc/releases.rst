@@ -29,6 +29,8 @@ Release  Commit     Tag      Runs          Content
                                            abstract
 1.6      09f8587    v1.6     102, 103      revisit order and ID 0x7A03 in metal alone on
                                            the routed database of 1.5
+1.7      d5360f2    v1.7     123, 124      five function repairs of 1.6, new layout in the
+                                           floorplan and abstract of 1.5
 =======  =========  =======  ============  ================================================
 
 Release 1.0
@@ -1353,8 +1355,15 @@ feed points of 1.5 and new clock trees. The ID register reads 0x7A03, as in
 1.6. The repairs and the layout are given in specification section 19 and
 sections 2.1, 2.8, 2.9 and 3.2, what the chip sees in integration notes
 section 14, and the tests in test plan section 16. The layout runs are
-recorded in ``runs/layout_1_7.rst`` (runs 105 to 122). The targets of 1.6 and 1.7 against their results
+recorded in ``runs/layout_1_7.rst`` (runs 105 to 122) and the release in
+``runs/release_1_7.rst`` (runs 123 to 125). The targets of 1.6 and 1.7 against their results
 are in the README.
+
+Release 1.7 is commit d5360f2. It was signed off by run 123, ``make signoff
+SIGNOFF_FLAGS=--record`` in a fresh clone (62 min 31 s, every own check
+passed), and run 124, ``signoff run signoff/kajaani_txp_1_7.toml
+--release``, which gave SIGNOFF PASS with the release bars (29 checks,
+record included); ``signoff lock`` passed.
 
 From 1.7 on, ``make signoff`` builds and signs off the newest release alone.
 Releases 1.0 to 1.6 and the rehearsal of 1.4 are rebuilt and signed off by

@@ -268,6 +268,12 @@ Run    Change                     Stage         WNS ps   TNS ns     Hold ps  Ove
 121    own checks on runs 118     checks        \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
        and 119
 122    function checks of 1.7     bench         \-       \-         \-       \-        \-     \-          ``layout_1_7.rst``
+123    make signoff --record in   release       74       0          10.7     \-        0      13,089      ``release_1_7.rst``
+       a fresh clone of d5360f2:
+       PASS
+124    --release of 1.7: PASS     release       \-       \-         \-       \-        \-     \-          ``release_1_7.rst``
+125    ci trial at d5360f2, 11    ci            \-       \-         \-       \-        \-     \-          ``release_1_7.rst``
+       of 11
 =====  =========================  ============  =======  =========  =======  ========  =====  ==========  ==============================
 
 In runs 5 to 7 all failing endpoints are fch_valid and fch_desc, whose paths

@@ -10,21 +10,21 @@ alone on four spare gates (``eco_1_6.rst``). The following table gives the
 runs. Runs 102 and 103 ran in one fresh clone of 09f8587 with an empty
 build folder, on 8 threads and 8 sign-off jobs.
 
-======  ================================================================  ==========  ======================================
-Run     What                                                              Time        Verdict
-======  ================================================================  ==========  ======================================
+======  ================================================================  ==============  ======================================
+Run     What                                                              Time            Verdict
+======  ================================================================  ==============  ======================================
 102     ``make signoff SIGNOFF_FLAGS=--record``, one uninterrupted run:   196 min 27 s    PASS for all eight; every own check
-        free space, 1.0 to 1.5 rebuilt and checked against their                      passed but insertion_1_4
+        free space, 1.0 to 1.5 rebuilt and checked against their                          passed but insertion_1_4
         hashes, the rehearsal of 1.4 and the ECO of 1.6 made, eight
         configurations signed off, then the own checks of 1.6, of 1.5
         and of 1.0 to 1.4
 103     ``signoff run signoff/kajaani_txp_1_6.toml --release`` in the     11 min 48 s     PASS with the release bars, 30 checks
         clone of run 102, once its sign-off of 1.6 had written the row
         of 1.6
-\-      ``signoff lock`` in the same clone                                \-          LOCK PASS
+\-      ``signoff lock`` in the same clone                                \-              LOCK PASS
 104     ci trial at 09f8587, ``.ci/run`` with an empty HOME and           12 min 54 s     17 of 17 steps
         environment
-======  ================================================================  ==========  ======================================
+======  ================================================================  ==============  ======================================
 
 Run 102 began with ``DISK SPACE PASS: 88.8 GB free in
 /var/cache/kajaani/rel102_build, 30.6 GB needed (24.5 GB peak x 1.25)``.

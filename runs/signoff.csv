@@ -152,3 +152,23 @@ kajaani_txp_1_6,setup_slack_ns,0.030636
 kajaani_txp_1_6,synth_cells,28606
 kajaani_txp_1_6,timed_endpoints,20534
 kajaani_txp_1_6,wire_length_um,302651
+kajaani_txp_1_7,bench_combined_core_cycles_per_line,2.133
+kajaani_txp_1_7,bench_combined_half_cycles_per_fetch,1
+kajaani_txp_1_7,bench_combined_polls_per_16_slots,15
+kajaani_txp_1_7,bench_core_cycles_per_line,2
+kajaani_txp_1_7,bench_displaced_revisits,0
+kajaani_txp_1_7,bench_half_cycles_per_fetch,1
+kajaani_txp_1_7,bench_half_cycles_per_fetch_sparse,1.984
+kajaani_txp_1_7,cell_area_um2,4333.22
+kajaani_txp_1_7,core_area_um2,19577.6
+kajaani_txp_1_7,die_area_um2,20805.5
+kajaani_txp_1_7,excepted_endpoints,212
+kajaani_txp_1_7,exceptions,16
+kajaani_txp_1_7,hold_slack_ns,0.010723
+kajaani_txp_1_7,max_delays_ns,1.25
+kajaani_txp_1_7,period_ns,1.25
+kajaani_txp_1_7,power_mw,38.4115
+kajaani_txp_1_7,setup_slack_ns,0.074287
+kajaani_txp_1_7,synth_cells,28406
+kajaani_txp_1_7,timed_endpoints,20524
+kajaani_txp_1_7,wire_length_um,302688

@@ -50,35 +50,36 @@ The following table gives the targets of 1.6 and 1.7 against their
 measured results, with the run of each figure. A limit marked with one
 release holds for that release only. The figures of 1.6 come from run 102,
 the release run of commit 09f8587 (`runs/release_1_6.rst`). The figures of
-1.7 come from the layout run 118 and its sign-off run 119, with the own
-checks of run 121 and the function checks of run 122 (`runs/layout_1_7.rst`). The targets of 1.4 and 1.5 are in the release
+1.7 come from run 123, the release run of commit d5360f2, whose layout
+equals that of run 118 byte for byte (`runs/layout_1_7.rst`,
+`runs/release_1_7.rst`). The targets of 1.4 and 1.5 are in the release
 history, sections 1.5.2 and 1.6.
 
 | Figure | Limit or goal | 1.6 | 1.7 |
 |---|---|---|---|
-| Macros | 6 | the 6 of 1.5 (run 102) | the 6 of 1.5 (run 119) |
-| Outline and abstract | 1.5's byte for byte | the abstract of 1.5, byte for byte (run 102, `make abstract_1_6`) | the abstract of 1.5, byte for byte and equal to its released hash (run 121, `make abstract_1_7`) |
+| Macros | 6 | the 6 of 1.5 (run 102) | the 6 of 1.5 (run 123) |
+| Outline and abstract | 1.5's byte for byte | the abstract of 1.5, byte for byte (run 102, `make abstract_1_6`) | the abstract of 1.5, byte for byte and equal to its released hash (run 123, `make abstract_1_7`) |
 | Metal alone, against the routed DEF of 1.5 | no cell added, moved, removed or resized (1.6) | 0 cells added, moved, removed or resized, 15 nets routed again (run 102) | not a goal: a new layout |
-| Utilization, cells and macros over die area | sized at 60% (1.5) | 59.98% (run 102) | 60.02% of the die of 1.5, a figure, since the outline is kept (run 121, `make utilization_figure_1_7`) |
-| One read per line in flight, in flight from the first offer, no old schedule after a swap, no wait on a dropped access, no frame taken in core reset | the rules of the specification, sections 2.1, 2.8, 2.9 and 3.2 (1.7) | broken: each of the four runs of 1.7 fails on the RTL of 1.6 at 16 and 8 lanes (run 122) | the four runs pass at 16 and 8 lanes (run 122, `make faults_1_7`) |
-| Polls in 16 slots under combined load | >= 15 | 15 (run 102) | 15 (run 119) |
-| Displaced revisits in the sign-off bench | 0 | 0 (run 102) | 0 (run 119) |
-| ID register | 0x7A03 (1.6) | 0x7A03 (run 102) | 0x7A03 (run 119) |
-| Cell area, spares included | <= 4,520 um2 | 4,300.8 um2 (run 102) | 4,333.2 um2 (run 119) |
-| Power at the workload | <= 38.8 mW | 38.105 mW (run 102) | 38.411 mW (run 119) |
-| Setup at SS, func (shift) | >= 0 | +30.6 ps (+830.0 ps) (run 102) | +74.3 ps (+932.4 ps) (run 119) |
-| Hold at SS, TT, FF, both modes | >= 0 | +30.1, +16.0, +5.2 ps (run 102) | +36.1, +20.6, +10.7 ps (run 119) |
-| Hold cells of all stages (own check) | <= 80 um2 | the 451 of 1.5 unchanged, 31.52 um2 (run 102) | 416 cells, 30.09 um2 (run 121) |
-| Insertion delay, clk_core | <= 350 ps | 277.4 ps mean, 287.9 ps max at SS (run 102) | 297.9 ps mean, 303.9 ps max at SS, 20.5 ps later than 1.5's mean (run 121) |
-| Insertion delay, clk_half, clk_quarter | <= 420 ps | 262.7 ps, 265.3 ps mean at SS (run 102) | 306.1 ps, 306.9 ps mean at SS (run 121) |
-| Skew within each clock, SS and FF | <= 80 ps | 17.0 ps at most (run 102) | 19.1 ps at most (run 121) |
-| Skew clk_core to each divided clock, every crossing pair | <= 80 ps | -28.7 to +23.5 ps (SS), -25.4 to +27.9 ps (FF) (run 102) | -15.0 to +16.6 ps (SS), -16.9 to +20.8 ps (FF) (run 121) |
-| Feed points | 1.5's | equal to 1.5's (run 102) | equal to 1.5's (run 121) |
-| Spare cells | about 1%, groups of eight, every register within 25 um of a group | 276 free, 4 used, worst register 18.58 um (run 102) | 280 free in 35 groups, worst register 18.47 um (run 121) |
-| Static IR drop, worst rail | <= 3% | 0.903% (run 102) | 0.902% (run 119) |
-| Equivalence with the RTL of the release | proved | the netlist of the ECO (run 102) | the synthesized and the final netlist (run 121); the netlist of 1.6 is rejected against the RTL of 1.7 |
-| Coverage, lines and branches | >= 90%, and no point that the release before covered left uncovered (own check) | 99.692%, 98.502% (run 102) | 99.688%, 98.513%: the same two lines and four branches of txp_cfg.sv uncovered as in 1.6, on a patch that removes lines (runs 119 and 122, `make mutants_1_7`) |
-| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 102) | 29 of 30, 19 of 20; every mutant that 1.6 caught caught again, the two that the new draw lacks by their own runs (runs 119 and 122) |
+| Utilization, cells and macros over die area | sized at 60% (1.5) | 59.98% (run 102) | 60.02% of the die of 1.5, a figure, since the outline is kept (run 123, `make utilization_figure_1_7`) |
+| One read per line in flight, in flight from the first offer, no old schedule after a swap, no wait on a dropped access, no frame taken in core reset | the rules of the specification, sections 2.1, 2.8, 2.9 and 3.2 (1.7) | broken: each of the four runs of 1.7 fails on the RTL of 1.6 at 16 and 8 lanes (run 123) | the four runs pass at 16 and 8 lanes (run 123, `make faults_1_7`) |
+| Polls in 16 slots under combined load | >= 15 | 15 (run 102) | 15 (run 123) |
+| Displaced revisits in the sign-off bench | 0 | 0 (run 102) | 0 (run 123) |
+| ID register | 0x7A03 (1.6) | 0x7A03 (run 102) | 0x7A03 (run 123) |
+| Cell area, spares included | <= 4,520 um2 | 4,300.8 um2 (run 102) | 4,333.2 um2 (run 123) |
+| Power at the workload | <= 38.8 mW | 38.105 mW (run 102) | 38.411 mW (run 123) |
+| Setup at SS, func (shift) | >= 0 | +30.6 ps (+830.0 ps) (run 102) | +74.3 ps (+932.4 ps) (run 123) |
+| Hold at SS, TT, FF, both modes | >= 0 | +30.1, +16.0, +5.2 ps (run 102) | +36.1, +20.6, +10.7 ps (run 123) |
+| Hold cells of all stages (own check) | <= 80 um2 | the 451 of 1.5 unchanged, 31.52 um2 (run 102) | 416 cells, 30.09 um2 (run 123) |
+| Insertion delay, clk_core | <= 350 ps | 277.4 ps mean, 287.9 ps max at SS (run 102) | 297.9 ps mean, 303.9 ps max at SS, 20.5 ps later than 1.5's mean (run 123) |
+| Insertion delay, clk_half, clk_quarter | <= 420 ps | 262.7 ps, 265.3 ps mean at SS (run 102) | 306.1 ps, 306.9 ps mean at SS (run 123) |
+| Skew within each clock, SS and FF | <= 80 ps | 17.0 ps at most (run 102) | 19.1 ps at most (run 123) |
+| Skew clk_core to each divided clock, every crossing pair | <= 80 ps | -28.7 to +23.5 ps (SS), -25.4 to +27.9 ps (FF) (run 102) | -15.0 to +16.6 ps (SS), -16.9 to +20.8 ps (FF) (run 123) |
+| Feed points | 1.5's | equal to 1.5's (run 102) | equal to 1.5's (run 123) |
+| Spare cells | about 1%, groups of eight, every register within 25 um of a group | 276 free, 4 used, worst register 18.58 um (run 102) | 280 free in 35 groups, worst register 18.47 um (run 123) |
+| Static IR drop, worst rail | <= 3% | 0.903% (run 102) | 0.902% (run 123) |
+| Equivalence with the RTL of the release | proved | the netlist of the ECO (run 102) | the synthesized and the final netlist (run 123); the netlist of 1.6 is rejected against the RTL of 1.7 |
+| Coverage, lines and branches | >= 90%, and no point that the release before covered left uncovered (own check) | 99.692%, 98.502% (run 102) | 99.688%, 98.513%: the same two lines and four branches of txp_cfg.sv uncovered as in 1.6, on a patch that removes lines (run 123, `make mutants_1_7`) |
+| Mutants caught, all and control | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (run 102) | 29 of 30, 19 of 20; every mutant that 1.6 caught caught again, the two that the new draw lacks by their own runs (run 123) |
 
 ## Releases
 
@@ -96,10 +97,11 @@ it off.
 | 1.4 | 3fa3803 | 65, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, then 66, `signoff run signoff/kajaani_txp_1_4.toml --release` (`runs/release_1_4.rst`) | SIGNOFF PASS for all six configurations (28, 29, 29, 30, 29 and 29 checks passed), every own check passed except `make insertion_1_4` (listed miss), then SIGNOFF PASS with the release bars for 1.4, 30 checks passed (record included), LOCK PASS |
 | 1.5 | 23fd769 | 78, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, one uninterrupted run of 125 min 34 s with a peak of 20.86 GB, then 79, `signoff run signoff/kajaani_txp_1_5.toml --release` (`runs/release_1_5.rst`) | SIGNOFF PASS for all seven configurations (28, 29, 29, 30, 29, 29 and 28 checks passed), every own check passed except `make insertion_1_4` (listed miss of 1.4), then SIGNOFF PASS with the release bars for 1.5, 29 checks passed (record included), LOCK PASS |
 | 1.6 | 09f8587 (tag v1.6) | 102, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, one uninterrupted run of 196 min 27 s with a peak of 23.92 GB (25.17 GB with run 103 beside it), then 103, `signoff run signoff/kajaani_txp_1_6.toml --release` (`runs/release_1_6.rst`) | SIGNOFF PASS for all eight configurations (28, 29, 29, 30, 29, 29, 28 and 29 checks passed), every own check passed except `make insertion_1_4` (listed miss of 1.4), then SIGNOFF PASS with the release bars for 1.6, 30 checks passed (record included), LOCK PASS |
+| 1.7 | d5360f2 (tag v1.7) | 123, `make signoff SIGNOFF_FLAGS=--record` in a fresh clone, one uninterrupted run of 62 min 31 s with a peak of about 5.12 GB (6.31 GB with run 124 beside it), then 124, `signoff run signoff/kajaani_txp_1_7.toml --release` (`runs/release_1_7.rst`) | SIGNOFF PASS for 1.7 (28 checks passed), every own check passed, then SIGNOFF PASS with the release bars, 29 checks passed (record included), LOCK PASS |
 
 ## Status
 
-Releases 1.0 to 1.6 are signed off, and `signoff/pending` is empty. The
+Releases 1.0 to 1.7 are signed off, and `signoff/pending` is empty. The
 metal-only rehearsal of 1.4 (ID revision 0x7A01 to 0x7A02 wired from four
 spare gates) is signed off beside them and never released. Release 1.5
 meets every target of its plan, 60% starting utilization included (59.98%,
@@ -108,8 +110,8 @@ meets every target of its plan in metal alone, with four spare gates and
 15 nets routed again, and needed no timing repair. Release 1.7 repairs the
 five faults of 1.6, each shown by a run of the testbench that fails on 1.6
 and passes on 1.7, and meets every sign-off target in the floorplan and
-abstract of 1.5 (run 119, every check but record passing); its clock trees
-arrive later than those that 1.5 issued. Its release run follows.
+abstract of 1.5 (run 123); its clock trees arrive later than those that 1.5
+issued.
 
 The following items are open now. The full list of each release is in the
 release history.
@@ -188,13 +190,13 @@ chains and four-state reset check, each with its damaged cases, the
 comparison of the wide macro's model that the testbench uses, and the run
 `held_port`, which must pass on the RTL of 1.7 and fail on that of 1.6. It
 ends with a line that counts the passed and failed steps and names the
-failed ones. The steps are listed in the Makefile's CI_STEPS. Each step of
-1.7 passed in runs 121 and 122; no ci trial of these steps in a fresh clone
-has been run yet.
+failed ones. The steps are listed in the Makefile's CI_STEPS. The ci trial
+of run 125 (commit d5360f2, empty HOME and environment) passed 11 of 11
+steps in 8 min 22 s, beside the release run of 1.7.
 
 `make signoff` builds and signs off 1.7 from a clean checkout, runs the
 project's own checks, and takes `SIGNOFF_FLAGS=--record` or `--release`.
-It runs outside `make ci` and needs 30.6 GB free, the peak of 24.5 GB of
-releases 1.0 to 1.6 times 1.25, since the peak of 1.7 alone has not been
-measured yet. The make targets of each
+It runs outside `make ci`, took 62 min 31 s on 8 threads in run 123 with a
+peak of about 5.12 GB, and checks for 30.6 GB free, the peak of 24.5 GB of
+releases 1.0 to 1.6 times 1.25, which it keeps as its bound. The make targets of each
 release are listed in the release history.
