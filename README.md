@@ -39,7 +39,7 @@ with the abstract, pins, supply straps and feed points of 1.5; its clock
 trees are new. The function is given in the specification
 (`doc/specification.rst`, section 18 for 1.6 and section 19 for 1.7), the
 chip's view in the integration notes (`doc/integration.rst`, section 14
-for 1.7), and the figures, checks and open items of releases 1.0 to 1.6 in
+for 1.7), and the figures, checks and open items of releases 1.0 to 1.7 in
 the release history (`doc/releases.rst`).
 
 ![Layout of release 1.7](doc/images/release_1_7.png)
@@ -53,7 +53,7 @@ the release run of commit 09f8587 (`runs/release_1_6.rst`). The figures of
 1.7 come from run 123, the release run of commit d5360f2, whose layout
 equals that of run 118 byte for byte (`runs/layout_1_7.rst`,
 `runs/release_1_7.rst`). The targets of 1.4 and 1.5 are in the release
-history, sections 1.5.2 and 1.6.
+history, sections 1.5.2 and 1.6.4.
 
 | Figure | Limit or goal | 1.6 | 1.7 |
 |---|---|---|---|
@@ -122,7 +122,7 @@ release history.
 * fch_ready keeps 164.9 ps of setup at SS in 1.7, 49.1 ps less than in 1.5 (integration notes, section 14.4).
 * Sign-off's bench takes the twelve runs of 1.6, so the four runs of the repairs run in `make bench_1_7`, `make faults_1_7` and `make ci_1_7` outside it, and sign-off's coverage does not count them. Its coverage leaves the dropped-access exits of the slot and command waits of txp_cfg.sv uncovered, as in 1.6; no own coverage run was made with the four runs.
 * The draw of 1.7 lacks two mutants that 1.6 caught (13 and 100); each is run on the RTL of 1.7 as an own patch (`tests/bench_1_7/mutants`) and caught.
-* Weaknesses of the runs of 1.7: `held_port` makes 1.6 request a line twice only with its holds of 600 and 800 cycles, not with holds of 400 to 500; the host model accepts either schedule for about 30 core cycles after a swap's acknowledge; the limit of 24 clk_ring cycles in `ring_reset_access` is a choice of the testbench; a cancelled swap is modelled in the directed run only; a ring reset before a configuration's slot has run and a RING_SIZE command across a ring reset are not tried; 36 of the 84 trials of `core_reset_frame` pass on 1.6 by design, where the frame is sampled after the old synchronizer has seen the reset.
+* Weaknesses of the runs of 1.7: `held_port` makes 1.6 request a line twice only with holds of 600 cycles and more (line 250) or 800 and more (lines 41 and 79), not with its holds of 400 to 550; the host model accepts either schedule for about 30 core cycles after a swap's acknowledge; the limit of 24 clk_ring cycles in `ring_reset_access` is a choice of the testbench; a cancelled swap is modelled in the directed run only; a ring reset before a configuration's slot has run and a RING_SIZE command across a ring reset are not tried; 36 of the 84 trials of `core_reset_frame` pass on 1.6 by design, where the frame is sampled after the old synchronizer has seen the reset.
 * `make signoff` builds and signs off 1.7 alone; releases 1.0 to 1.6 and the rehearsal are rebuilt and signed off by `make signoff` at their release commit 09f8587 (tag v1.6).
 * 1.4 misses 1.1's mean insertion delay by more than 5 ps on clk_core, clk_quarter and clk_ring, so `make insertion_1_4` fails.
 * A chip that drops 1.4 in place of 1.1 must balance those branches again (integration notes, section 11.3).
